@@ -1,0 +1,588 @@
+Morwong-TNL specification
+=========================
+
+Morwong-TNL is the transform-and-lighting engine of the instrument-cluster
+graphics SoC. It takes command packets from command fetch on a 64-bit
+AXI4-Stream, keeps per-draw state in four renamed state banks, runs
+per-vertex microcode that issues one dot product per cycle, and sends two
+64-bit beats per vertex to rasterizer setup. It is one flat block in
+sky130hd with eight SRAM macros from the kit and a 12.0 ns core clock.
+
+The ancestor design is described in "Implementation of a 3D Graphics
+Hardwired T&L Accelerator based on a SoC Platform for a Mobile System",
+section III. That design hard-wires the lighting sequence. Morwong-TNL keeps
+its split into a transform stage and a lighting stage that share one
+dot-product array, but drives the array from microcode.
+
+Clocks and resets
+-----------------
+
+============ ========= ============================================================
+Signal       Domain    Description
+============ ========= ============================================================
+``clk``      core      12.0 ns in mission mode, 40.0 ns in the test modes
+``rst_n``    core      Active low, asserted asynchronously, released on the second
+                       rising edge of ``clk`` by ``tnl_reset_sync``
+``pclk``     APB       20.0 ns, asynchronous to ``clk``; 40.0 ns in the test modes
+``presetn``  APB       Active low, asserted asynchronously, released by its own
+                       ``tnl_reset_sync``
+============ ========= ============================================================
+
+In test mode (``test_mode`` high) both reset synchronizers pass the reset
+pin straight through, so scan controls every reset.
+
+Number formats
+--------------
+
+F24 floating point
+~~~~~~~~~~~~~~~~~~
+
+A state or vertex value is a 24-bit float: bit 23 is the sign, bits 22:15
+the exponent with bias 127, and bits 14:0 the fraction. A value with
+exponent ``e`` from 1 to 255 is ``(-1)^s * 2^(e-127) * 1.f``. Exponent 255
+is an ordinary exponent, so there is no infinity and no NaN. Any word with
+exponent 0 is zero, whatever its sign and fraction. Every zero that the
+engine produces is encoded as ``24'h000000``. The largest magnitude is
+``exponent 255, fraction 7FFF``.
+
+The significand of an operand is ``m = {1'b1, f}`` (16 bits). All arithmetic
+truncates: bits shifted out are dropped, and no rounding is done.
+
+Multiply ``a * b``:
+
+#. If either exponent is 0, the result is zero.
+#. ``p = ma * mb`` (32 bits). If ``p[31]`` is set, the fraction is
+   ``p[30:16]`` and the exponent is ``ea + eb - 126``. Otherwise the fraction
+   is ``p[29:15]`` and the exponent is ``ea + eb - 127``.
+#. An exponent above 255 saturates to the largest magnitude with the
+   product's sign. An exponent below 1 flushes to zero.
+#. The sign is ``sa ^ sb``.
+
+Add ``a + b`` (subtraction adds the operand with its sign inverted):
+
+#. If ``ea`` is 0 the result is ``b``; if ``eb`` is 0 the result is ``a``
+   (a zero result is encoded as ``24'h000000``).
+#. The operand with the larger ``{e, f}`` is called ``x``, the other ``y``.
+   With equal ``{e, f}`` either may be ``x``.
+#. ``d = ex - ey``, and ``my_aligned = my >> d`` (zero when ``d`` is 16 or
+   more).
+#. Equal signs: ``s = mx + my_aligned`` (17 bits). If ``s[16]`` is set, the
+   fraction is ``s[15:1]`` and the exponent ``ex + 1``, which saturates to
+   the largest magnitude above 255. Otherwise the fraction is ``s[14:0]``
+   and the exponent ``ex``.
+#. Different signs: ``s = mx - my_aligned`` (16 bits). If ``s`` is 0 the
+   result is zero. Otherwise ``s`` is shifted left by its leading-zero
+   count ``z`` within 16 bits, the fraction is the shifted ``s[14:0]``, and
+   the exponent ``ex - z``, which flushes to zero below 1.
+#. The sign is that of ``x``.
+
+A dot product of a four-word row ``a`` with a vector ``b`` is
+``(a0*b0 + a1*b1) + (a2*b2 + a3*b3)``, in exactly that association at
+every LANES value.
+
+Fixed-point formats
+~~~~~~~~~~~~~~~~~~~
+
+============ ================================================================
+Format       Meaning
+============ ================================================================
+U4.12        unsigned 16-bit color, 12 fraction bits (1.0 is ``16'h1000``)
+S12.4        signed 16-bit screen coordinate, two's complement, 4 fraction bits
+U0.24        unsigned 24-bit depth, 1.0 saturates to ``24'hFFFFFF``
+RGBA8        four 8-bit channels, red in bits 7:0, alpha in bits 31:24
+============ ================================================================
+
+Conversions from F24 (``m`` is the 16-bit significand):
+
+* U4.12: negative or zero gives 0. Exponent 131 or more gives ``16'hFFFF``.
+  Otherwise the result is ``m >> (130 - e)`` (zero for shifts of 16 or
+  more).
+* S12.4: zero gives 0. Exponent 138 or more saturates the magnitude to
+  32767. Otherwise the magnitude is ``m >> (138 - e)``. A negative value
+  is the two's complement of the magnitude.
+* U0.24: negative or zero gives 0. Exponent 127 or more gives
+  ``24'hFFFFFF``. Exponent 118 to 126 gives ``m << (e - 118)``; below 118,
+  ``m >> (118 - e)``.
+* RGBA8 from U4.12: a channel of ``16'h1000`` or more gives 255, otherwise
+  its bits 11:4.
+
+Command packets
+---------------
+
+The command stream carries packets of 64-bit beats. ``s_axis_tlast`` marks
+the last beat of a packet. The first beat is the header, with the opcode in
+bits 63:60.
+
+====== ====== ================================================================
+Opcode Packet Header fields
+====== ====== ================================================================
+1      STATE  ``[5:0]`` first row. The payload is whole rows, two beats a row,
+              written to consecutive rows of the open version
+2      DRAW   ``[0]`` vertices carry normals, ``[11:8]`` light count (0 to 8),
+              ``[23:16]`` microcode entry address. The payload is the draw's
+              vertices
+others        Reserved. The packet is discarded up to its last beat and the
+              protocol error is set
+====== ====== ================================================================
+
+A state row takes two beats: the first carries words 0 (bits 31:0) and 1
+(bits 63:32), the second words 2 and 3. Each word holds an F24 value in bits
+23:0. Bits 31:24 of every payload word are ignored.
+
+A vertex takes two beats, ``{y, x}`` then ``{w, z}``, or four with normals,
+followed by ``{ny, nx}`` and ``{nw, nz}``. The lower word of a beat is bits
+31:0.
+
+Errors in packets set the sticky protocol error in the status word:
+
+* A STATE packet that ends inside a row. The missing words of that row are
+  written as zero, and the row counts as written.
+* A STATE packet that runs past row 63. The words past row 63 are dropped.
+* A DRAW with a light count above 8. It runs with 8 lights.
+* A DRAW that ends inside a vertex. The missing words are zero, and the
+  vertex is processed.
+* A reserved opcode.
+
+A DRAW header with ``s_axis_tlast`` set is an empty draw. It seals the open
+version like any DRAW, issues nothing, sends nothing and takes no entry in
+the per-draw constant queue.
+
+State
+-----
+
+Row map
+~~~~~~~
+
+A version has 64 rows of four words. Unused rows read as zero unless
+written.
+
+========== ====================================================================
+Rows       Content
+========== ====================================================================
+0 to 3     Transform rows for clip x, y, z and w (clip = row · position)
+4 to 6     Normal rows for eye-space nx, ny and nz (eye = row · normal)
+7          Viewport scale (sx, sy, sz, unused)
+8          Viewport offset (ox, oy, oz, unused)
+9          Draw color (r, g, b, a); the base color of every vertex
+10 to 15   Spare
+16 + 5l    Light l direction toward the light, eye space (lx, ly, lz, 0)
+17 + 5l    Light l half vector and specular exponent (hx, hy, hz, n)
+18 + 5l    Light l red terms (ambient, diffuse, specular, 0)
+19 + 5l    Light l green terms
+20 + 5l    Light l blue terms
+56 to 63   Spare
+========== ====================================================================
+
+Banks and slots
+~~~~~~~~~~~~~~~
+
+Word ``k`` of row ``r`` in slot ``s`` is stored in bank ``k`` at address
+``{s[2:0], r[5:0]}``. Bits 23:0 hold the F24 value and bits 26:24 the even
+parity of bytes 0, 1 and 2 (bit ``24+i`` makes byte ``i`` and itself an even
+number of ones). Bits 31:27 are written as zero. Slot 0 is the base, slots
+1 to 7 are delta slots.
+
+Versions
+~~~~~~~~
+
+A version number is three bits, counted modulo eight. The state store keeps
+the base version number, and for each delta slot whether it is live, its
+version number and a 64-bit written-row mask.
+
+* After ``rst_n`` the base holds version 0, no delta slot is live and no
+  version is open. The base is cleared to zero (64 cycles of port 0 writes
+  to all four banks) while ``s_axis_tready`` is low.
+* A STATE packet with no open version opens version ``newest + 1`` in the
+  next delta slot in ring order (1, 2, ..., 7, 1). While all seven delta
+  slots are live, the parser holds ``s_axis_tready`` low before it opens
+  another.
+* A row's mask bit is set when its second beat is written, never after the
+  first alone.
+* A DRAW seals the open version if there is one. Its vertices run on the
+  newest version, sealed or base. Two DRAWs with no STATE packet between
+  them share a version.
+* A version's vertices are counted from acceptance by the parser until the
+  sequencer has issued their last instruction. A version is in use while
+  any of its vertices is counted or the parser is inside one of its DRAW
+  packets.
+* Merge: when the base version is not in use and the version after it is
+  sealed, that version's written rows are copied into the base over port 0
+  (read the delta row, then write it to the base, two cycles a row, in
+  cycles that the parser and constant reads leave free). At the edge after
+  the last write the base version number becomes the merged version, and
+  the slot's mask and live bit are cleared.
+* Version lookup for row ``r`` by a vertex of version ``v``: let
+  ``dist(x) = (x - base) mod 8``. Among live delta slots whose mask has bit
+  ``r`` set and whose version ``u`` has ``1 <= dist(u) <= dist(v)``, the one
+  with the largest ``dist(u)`` is read. With none, the base is read. A
+  vertex of the base version always reads the base.
+
+Port 0 of each bank serves parser writes, base clear, merges and per-draw
+constant reads. Port 1 serves the sequencer's row reads. The macros do not
+define a read and a write of one address in one cycle, so the sequencer
+does not issue a read of the address that port 0 writes in that cycle.
+
+Per-draw constants
+~~~~~~~~~~~~~~~~~~
+
+When the parser accepts the header of a DRAW that has vertices, the state
+store reads rows 7, 8 and 9 of the draw's version over port 0, with the
+version lookup above, and pushes them as one entry into the output unit's
+per-draw constant queue (four entries). The queue's head advances when the
+draw's last vertex leaves the output unit. The parser holds the draw's
+first vertex beat until the queue has room.
+
+Microcode
+---------
+
+The microcode memory holds 256 instructions of 64 bits, the upper word in
+``u_ucode_hi`` and the lower in ``u_ucode_lo``. Both halves of an
+instruction are written in one core cycle.
+
+========== =========== ==========================================================
+Bits       Field       Meaning
+========== =========== ==========================================================
+63:60      op          0 no operation, 1 dot product (DOT); others act as 0
+59         end         Last instruction of the vertex program
+58         end_unlit   Ends the program here when the draw's light count is 0
+57         loop        Light loop: after this instruction the light index
+                       increments; while it is below the light count the next
+                       instruction is ``target``, otherwise ``end`` applies
+56         light_rel   The row is ``row + 5 * light index``
+53:48      row         State row read by a DOT
+46:44      src         B operand: 0 position (x, y, z, w), 1 normal
+                       (nx, ny, nz, nw), 2 eye normal (ex, ey, ez, 0),
+                       3 light terms (1.0, d, s, 0)
+43:40      dest        Result: 0 none, 1 clip x, 2 clip y, 3 clip z, 4 clip w,
+                       5 eye nx, 6 eye ny, 7 eye nz, 8 diffuse d, 9 specular
+                       input, 10 red, 11 green, 12 blue
+7:0        target      Loop target address
+========== =========== ==========================================================
+
+All other bits are zero. An instruction with op 0 issues nothing and takes
+one cycle of its context. The light index is zero at the start of every
+vertex.
+
+Destinations:
+
+* clip x, y, z, w go to the output unit.
+* eye nx, ny, nz go to the context's eye-normal register.
+* diffuse writes ``d = 0`` when the result is negative or zero, else the
+  result, into the context's light-term register. The condition "diffuse
+  not positive" is kept with it.
+* specular input goes with lane 3's A operand (the exponent ``n``) to the
+  specular-power unit, whose result ``s`` is written into the light-term
+  register.
+* red, green, blue are converted to U4.12 and added, saturating at
+  ``16'hFFFF``, to the context's light accumulator channel.
+
+Reference programs
+~~~~~~~~~~~~~~~~~~
+
+Position only (entry 0)::
+
+    0  DOT row 3  src position -> clip w
+    1  DOT row 0  src position -> clip x
+    2  DOT row 1  src position -> clip y
+    3  DOT row 2  src position -> clip z    end
+
+Lit (entry 16)::
+
+    16 DOT row 4  src normal   -> eye nx
+    17 DOT row 5  src normal   -> eye ny
+    18 DOT row 6  src normal   -> eye nz
+    19 DOT row 3  src position -> clip w
+    20 DOT row 0  src position -> clip x
+    21 DOT row 1  src position -> clip y
+    22 DOT row 2  src position -> clip z    end_unlit
+    23 DOT row 16 light_rel src eye normal  -> diffuse
+    24 DOT row 17 light_rel src eye normal  -> specular input
+    25 DOT row 18 light_rel src light terms -> red
+    26 DOT row 19 light_rel src light terms -> green
+    27 DOT row 20 light_rel src light terms -> blue   loop target 23, end
+
+The microcode is loaded by software. The engine does not check it.
+
+Sequencer
+---------
+
+The sequencer runs two vertex contexts. Vertex ``k`` since reset runs in
+context ``k mod 2``, so vertices leave in order when the output unit takes
+the contexts alternately. Each context has a program counter, a light index,
+the vertex's draw fields (entry, light count, version), position and normal
+registers, an eye-normal register, a light-term register and a scoreboard of
+results still in flight to its registers.
+
+Context 0 fetches on port 1 of both microcode macros and context 1 on port
+0, so each context can fetch every cycle. A fetched instruction is
+registered before the issue decision.
+
+Each cycle the issue decision picks at most one context's instruction. A
+context can issue when:
+
+* RUN is set or the vertex has already started (RUN gates only the start of
+  a vertex, and a started vertex runs to its end),
+* its position words are all in its registers (and its normal words, for
+  an instruction that reads them),
+* no result for a register that the instruction reads is in flight,
+* the context holds an output credit (at the vertex's first instruction),
+* port 0 does not write the bank address that the instruction reads in
+  this cycle.
+
+With both ready, the context holding the older vertex issues. The issue
+decision also gives the next fetch address of each context and the bank
+address of the row (the version lookup).
+
+The sequencer is idle when neither context holds a vertex and the input
+buffer holds no vertex word. Microcode can be written only then.
+
+Dot-product array
+-----------------
+
+``LANES`` (package ``tnl_pkg``) is 2 or 4; elaboration fails on any other
+value. Lane ``k`` multiplies bank ``k``'s word; at LANES 2 a row takes two
+passes (words 0 and 1, then 2 and 3), and a partial-sum adder adds the two
+pair sums.
+
+A DOT issued in cycle ``i`` puts its bank address into the macros at the
+edge that ends cycle ``i``. The bank data and the B operand enter the lane
+operand registers at the end of cycle ``i + 1``. Two multiply stages and
+two adder levels of two stages each follow, so the result is registered at
+the end of cycle ``i + 7`` at LANES 4, and one cycle later at LANES 2.
+Parity of the A operand is checked after the operand register, and a
+mismatch sets the sticky parity error.
+
+The light accumulator holds three U4.12 channels for each context. It
+starts at zero with each vertex. When the result of a vertex's last
+instruction leaves the array, the accumulator's channels go to the output
+unit with the vertex, and the context's accumulator is cleared.
+
+Special-function unit
+---------------------
+
+Reciprocal of ``w`` (four cycles):
+
+* If ``w`` is zero, the result is ``24'h7FFFFF``.
+* Seed ``y0``: sign of ``w``, exponent ``253 - ew`` (zero if below 1),
+  fraction ``SEED[f[14:8]]`` with
+  ``SEED[i] = floor(32768 * (255 - 2i) / (257 + 2i))``.
+* ``e = w * y0``, ``t = 2.0 - e``, ``y1 = y0 * t``, with the F24 operations
+  above. The result is ``y1``.
+
+Specular power ``s = x ^ n`` of ``x = N·H`` with exponent ``n`` (four
+cycles):
+
+* If ``x`` is negative or zero, ``s`` is zero.
+* If ``x >= 1.0`` (exponent 127 or more), ``s = 1.0``.
+* ``nq = floor(16 * n)`` as 12-bit unsigned (0 for negative ``n``, 4095
+  above). If ``nq`` is 0, ``s = 1.0``.
+* ``lg = (ex - 127) * 256 + LOG2T[f[14:9]]`` (signed), with
+  ``LOG2T[i] = floor(256 * log2(1 + i / 64))``.
+* ``t = (-(lg * nq)) >> 6``, ``k = t >> 6``, ``j = t & 63``.
+* With ``EXP2T[j] = floor(32768 * 2^(-j / 64))``: for ``j = 0``, ``s`` has
+  exponent ``127 - k`` and fraction 0; otherwise exponent ``126 - k`` and
+  fraction ``{EXP2T[j][13:0], 1'b0}``. An exponent below 1 gives zero.
+
+Output unit
+-----------
+
+For each vertex, in order:
+
+* ``iw = 1/w``, ``xn = x * iw``, ``yn = y * iw``, ``zn = z * iw``
+* ``xs = xn * sx + ox`` (multiply, then add), likewise ``ys`` and ``zs``
+* X and Y in S12.4, Z in U0.24
+* base color: the draw color's four channels in U4.12; red, green and blue
+  of the vertex color are ``min(base + accumulator, 16'hFFFF)``, alpha is
+  the base alpha
+* RGBA8 from the vertex color
+
+The color-saturation condition is high in a cycle in which a vertex's color
+leaves the output unit and any of its four U4.12 channels is above
+``16'h1000`` (exactly 1.0 does not count).
+
+Vertex packets
+--------------
+
+=== ======================================== ==========================
+Beat Bits 31:0                               Bits 63:32
+=== ======================================== ==========================
+0   ``{Y, X}`` (S12.4 each, X in 15:0)         ``{8'h00, Z}``
+1   ``{8'h00, 1/w}`` (F24)                    RGBA8
+=== ======================================== ==========================
+
+``m_axis_tlast`` is set on beat 1 of a draw's last vertex.
+
+Registers
+---------
+
+APB addresses are byte addresses; ``paddr[1:0]`` are ignored.
+
+======= ============= ====== =======================================================
+Address Name          Access Fields
+======= ============= ====== =======================================================
+0x000   CTRL          RW     ``[0]`` RUN (reset 0), ``[1]`` PARITY_INJECT (reset 0):
+                             state words written while set get byte 0's parity bit
+                             inverted
+0x004   STATUS        RO     Snapshot of the core's status, taken by handshake
+0x008   UCODE_ADDR    RW     ``[7:0]`` microcode address (reset 0)
+0x00C   UCODE_LO      WO     Lower word of the next instruction (held, not reset)
+0x010   UCODE_HI      WO     Upper word; writes the instruction at UCODE_ADDR by
+                             handshake, then UCODE_ADDR increments
+0x014   CONFIG        RO     ``[3:0]`` LANES
+======= ============= ====== =======================================================
+
+STATUS bits:
+
+======= =================== ==========================================================
+Bit     Name                Meaning
+======= =================== ==========================================================
+0       IDLE                Sequencer idle, both buffers empty
+1       PARITY_ERROR        Sticky; cleared when a snapshot captures it
+2       PROTOCOL_ERROR      Sticky; cleared when a snapshot captures it
+3       COLOR_SATURATION    Reserved, reads 0 (the respin's sticky flag)
+7:4     LIVE_VERSIONS       Number of live delta slots
+15:8    0
+31:16   VERTEX_COUNT        Vertices sent since ``rst_n``, modulo 65536
+======= =================== ==========================================================
+
+A sticky bit is cleared at the snapshot edge only if the snapshot captured
+it set, so an event after the snapshot is kept for the next read.
+
+An access to an unmapped address ends with ``pslverr``; a read returns 0.
+A write to UCODE_HI ends with ``pslverr`` and changes nothing when RUN is
+set, when the sequencer is not idle, or when the core is in reset. A read
+of STATUS ends with ``pslverr`` and returns 0 when the core is in reset.
+CTRL, UCODE_ADDR, UCODE_LO and CONFIG are in the APB domain and answer
+without wait states.
+
+Resets alone
+------------
+
+* ``rst_n`` alone: the core domain returns to its reset state (versions,
+  buffers, contexts, sticky bits, counters). Microcode and RUN are kept.
+  ``s_axis_tready`` stays low until the base clear has finished, and
+  ``m_axis_tvalid`` is low. The core end of both handshakes is reset, and
+  the APB end is reset by the synchronized core reset, so a pending access
+  ends with ``pslverr``.
+* ``presetn`` alone: the APB registers return to reset (RUN is 0), so no
+  new vertex starts; vertices already started finish. The APB end of both
+  handshakes is reset and the core end is reset by the synchronized APB
+  reset. A microcode write that the core has not yet taken is dropped.
+
+Unit interfaces
+---------------
+
+The top level ``morwong_tnl`` connects the units as below. All signals are
+in the core domain unless the unit is ``u_apb``. "Valid" signals are single
+cycle unless a ready is named. A transfer with a ready happens in a cycle in
+which valid and ready are both high.
+
+Parser and input buffer to sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================= ===========================================================
+Signal                            Meaning
+================================= ===========================================================
+``vtx_valid/ready``               One vertex beat: ``vtx_data[23:0]`` the first word of the
+                                  beat (x, z, nx or nz), ``[47:24]`` the second
+``vtx_beat_last``                 Last beat of a vertex (beat 1, or beat 3 with normals)
+``vtx_draw_last``                 With ``vtx_beat_last``: the vertex is its draw's last
+``draw_valid/ready`` and fields   One descriptor for each draw that has vertices, in stream
+                                  order, taken by the sequencer before the draw's first beat.
+                                  ``draw_valid`` is high in the cycle in which the DRAW header
+                                  is in the parser's input register when the queue is empty
+                                  (bypass), so the entry instruction can be fetched at once
+``base_version``, ``slot_*``      Version tables (bit and entry 0 of the slot arrays unused);
+                                  they change only at clock edges
+``port0_wr_valid/addr``           Port 0 writes this bank address in this cycle (any bank)
+``vertex_done_valid/version``     The sequencer has issued a vertex's last instruction; one
+                                  cycle after that issue
+``bank_rd_en/addr``               Port 1 read of all four banks, driven by the sequencer in
+                                  the issue cycle and taken by the macros at its closing edge
+``bank_rd_data``                  Port 1 data, valid after the falling edge of the next cycle;
+                                  goes straight to the lane operand registers
+================================= ===========================================================
+
+The input buffer moves beats straight to its output when it is empty
+(bypass), so a vertex's beats reach the sequencer in the cycle after they
+enter the parser's input register. Beats through the SRAM move at one word
+a cycle.
+
+Per-draw constants
+~~~~~~~~~~~~~~~~~~
+
+``const_push`` with ``const_index`` 0, 1, 2 delivers rows 7, 8, 9
+(``const_data`` holds words 0 to 3, word 0 in bits 23:0) of one draw, in
+that order. ``const_room`` is high while the output unit's queue can take a
+whole draw.
+
+Sequencer to array
+~~~~~~~~~~~~~~~~~~
+
+In the cycle after an issue (the cycle in which the bank data arrives), the
+sequencer drives ``op_valid``, ``op_ctx``, ``op_dest``, ``op_end`` (last
+instruction of the vertex), ``op_draw_last`` (the vertex is its draw's last),
+``op_diffuse_off`` (the context's "diffuse not positive" bit, for light-term
+instructions) and ``op_b`` (the B operand, word 0 in bits 23:0). The array
+registers them with the bank data at the end of that cycle. At LANES 2 the
+sequencer issues at most every second cycle.
+
+Array results
+~~~~~~~~~~~~~
+
+``res_valid`` with ``res_ctx``, ``res_dest`` and ``res_value`` is the
+registered dot product, six cycles after the operand registers at
+LANES 4. ``res_aux`` is lane 3's A operand of that instruction (the
+specular exponent). Results leave in issue order. ``color_valid`` comes
+with the result of a vertex's last instruction, or later, and carries the
+context's three accumulator channels (``color_acc[15:0]`` red, ``[31:16]``
+green, ``[47:32]`` blue).
+
+Special-function results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``recip_valid/ctx/value`` gives ``1/w`` at most four cycles after a clip-w
+result. ``spec_valid/ctx/value`` gives ``s`` at most four cycles after a
+specular-input result. Both keep the order of their inputs. The sequencer writes ``s`` into the context's light-term register.
+
+Output unit
+~~~~~~~~~~~
+
+The output unit holds up to four vertices of each context. The sequencer
+keeps four output credits for each context: it takes one when it starts a
+vertex on context ``c`` and starts none without one. ``out_credit[c]``
+pulses for one cycle to return a credit when the output unit has passed on
+a vertex of context ``c``. Each of a vertex's fields (clip x, y, z, w,
+``1/w`` and the color) arrives once, in order within its context, so the
+output unit keeps a write position for each field and context. It takes
+the contexts alternately, starting with context 0 after reset.
+``ob_valid/ready/data/last`` carries the vertex
+beats to the output buffer, beat 0 first. ``vertex_sent`` pulses once for
+each vertex that the output unit passes on, and ``out_empty`` is high when
+it holds no vertex.
+
+Control and status
+~~~~~~~~~~~~~~~~~~
+
+``run`` and ``parity_inject`` are CTRL bits synchronized into the core.
+``ucode_wr_valid`` writes ``ucode_wr_data`` at ``ucode_wr_addr`` in both
+microcode macros in one cycle; the APB unit raises it only while ``run`` is
+low and ``seq_idle`` is high. ``parity_error`` and ``protocol_error`` are
+single-cycle event pulses that set the sticky status bits.
+``live_versions`` counts the live delta slots.
+``diffuse_not_positive`` and ``color_over_one`` are the two respin points.
+Both are kept through synthesis and drive nothing in the base design.
+
+Latency
+-------
+
+Cycle 0 is the cycle in which a vertex's first position beat is in the
+parser's input register; the beat entered it at the edge that starts cycle
+0. Latency ends at the edge that puts the vertex's last beat into the
+output register of the vertex stream, with both buffers empty,
+``m_axis_tready`` high. It is at
+most 26 cycles at either LANES value.
+
+The sequencer may issue the vertex's first instruction in the cycle in
+which its last position beat arrives from the input buffer, because the B
+operand is needed only at the end of the next cycle.
