@@ -133,12 +133,16 @@ A vertex takes two beats, ``{y, x}`` then ``{w, z}``, or four with normals,
 followed by ``{ny, nx}`` and ``{nw, nz}``. The lower word of a beat is bits
 31:0.
 
+Header bits outside the fields listed are ignored. A STATE header with
+``s_axis_tlast`` set writes nothing and opens a version like any STATE
+packet, and is not an error.
+
 Errors in packets set the sticky protocol error in the status word:
 
 * A STATE packet that ends inside a row. The missing words of that row are
   written as zero, and the row counts as written.
 * A STATE packet that runs past row 63. The words past row 63 are dropped.
-* A DRAW with a light count above 8. It runs with 8 lights.
+* A DRAW with a light count above 8, empty or not. It runs with 8 lights.
 * A DRAW that ends inside a vertex. The missing words are zero, and the
   vertex is processed.
 * A reserved opcode.
@@ -260,8 +264,22 @@ Bits       Field       Meaning
 ========== =========== ==========================================================
 
 All other bits are zero. An instruction with op 0 issues nothing and takes
-one cycle of its context. The light index is zero at the start of every
-vertex.
+one cycle of its context. The end, end_unlit, loop and target fields act on
+every instruction, whatever its op. The light index is zero at the start of
+every vertex. The row ``row + 5 * light index`` is taken modulo 64. Source
+values 4 to 7 give a B operand of zero, and destinations 13 to 15 write
+nothing.
+
+After a loop instruction the light index increments, and the next
+instruction is ``target`` while the index is below the light count.
+Otherwise the program ends if end is set, or if end_unlit is set and the
+light count is 0, and continues at the next address (modulo 256) if not.
+
+A program must write the eye-normal register, ``d`` and ``s`` in a vertex
+before an instruction reads them, and must write each of the four clip
+values exactly once. Otherwise the results are undefined. In a draw without
+normals every normal word is zero, and an instruction that reads them does
+not wait for them.
 
 Destinations:
 
@@ -372,6 +390,8 @@ Reciprocal of ``w`` (four cycles):
 Specular power ``s = x ^ n`` of ``x = N·H`` with exponent ``n`` (four
 cycles):
 
+The conditions below are applied in the order listed.
+
 * If ``x`` is negative or zero, ``s`` is zero.
 * If ``x >= 1.0`` (exponent 127 or more), ``s = 1.0``.
 * ``nq = floor(16 * n)`` as 12-bit unsigned (0 for negative ``n``, 4095
@@ -403,12 +423,15 @@ leaves the output unit and any of its four U4.12 channels is above
 Vertex packets
 --------------
 
-=== ======================================== ==========================
-Beat Bits 31:0                               Bits 63:32
-=== ======================================== ==========================
-0   ``{Y, X}`` (S12.4 each, X in 15:0)         ``{8'h00, Z}``
-1   ``{8'h00, 1/w}`` (F24)                    RGBA8
-=== ======================================== ==========================
+===== =========================================== ==========================
+Beat  Bits 31:0                                   Bits 63:32
+===== =========================================== ==========================
+0     ``{Y, X}`` (S12.4 each, X in bits 15:0)     ``{8'h00, Z}``
+1     ``{8'h00, 1/w}`` (F24)                      RGBA8
+===== =========================================== ==========================
+
+S12.4 saturates symmetrically, so a negative coordinate never reads
+``16'h8000``. The reciprocal truncates, so ``1/1.0`` is ``24'h3F7FFF``.
 
 ``m_axis_tlast`` is set on beat 1 of a draw's last vertex.
 
@@ -508,8 +531,8 @@ The input buffer moves beats straight to its output when it is empty
 enter the parser's input register. Beats through the SRAM move at one word
 a cycle.
 
-Per-draw constants
-~~~~~~~~~~~~~~~~~~
+Constant queue
+~~~~~~~~~~~~~~
 
 ``const_push`` with ``const_index`` 0, 1, 2 delivers rows 7, 8, 9
 (``const_data`` holds words 0 to 3, word 0 in bits 23:0) of one draw, in
@@ -545,8 +568,8 @@ Special-function results
 result. ``spec_valid/ctx/value`` gives ``s`` at most four cycles after a
 specular-input result. Both keep the order of their inputs. The sequencer writes ``s`` into the context's light-term register.
 
-Output unit
-~~~~~~~~~~~
+Output credits
+~~~~~~~~~~~~~~
 
 The output unit holds up to four vertices of each context. The sequencer
 keeps four output credits for each context: it takes one when it starts a

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan of Morwong-TNL was reviewed before design work by readers who had
+no part in it and worked concrete cases through it. A second reading of the
+plan against the requirements added the cases D1 to D6. The table keeps
+each fault that held, the fix that the design carries and the run that
+shows it. Bench runs are the ``+test`` runs of ``tb_morwong_tnl``. Layout
+runs are recorded under ``runs/``.
+
+Serious
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Copying a whole version when it opens raced with later state writes,
+       marked half-written rows as valid and copied rows that were never
+       written, so a second draw read stale words with bad parity.
+     - A base slot and seven delta slots with written-row masks, merged
+       into the base when the older version retires. A row counts as
+       written only after its second beat. The base is cleared after
+       ``rst_n``.
+     - Bench runs ``versions`` (state write next to a merge, unwritten row
+       read by the second version) and ``protocol`` (half-row packet).
+   * - R2
+     - Copying 128 words per version made small draws with one matrix
+       change cost about 21 cycles per vertex against 4.
+     - Only written rows are merged, two cycles a row.
+     - Bench run ``small_draws`` prints cycles per draw.
+   * - R3
+     - The output unit had no path to the viewport and color rows, and
+       reading them per draw mapped the last vertices of one draw with the
+       next draw's viewport.
+     - Rows 7 to 9 are read when the DRAW header arrives into a per-draw
+       constant queue whose head advances after the draw's last vertex.
+     - Bench run ``viewport`` (two draws that differ only in viewport and
+       color).
+   * - R4
+     - No halted state, so a DRAW before microcode was loaded ran random
+       code and a 64-bit instruction written as two APB words could issue
+       half new.
+     - RUN resets to 0 and gates the start of a vertex. Microcode is
+       written only while RUN is 0 and the sequencer is idle, both halves
+       in one core cycle, else the access ends with ``pslverr``.
+     - Bench run ``apb``.
+   * - R5
+     - A reset of one domain alone left the other end of a handshake in a
+       state that gave a false acknowledge or wrote zero to address 0.
+     - Both ends of each handshake are reset by either reset,
+       synchronized. Holding registers are not reset. An access to a core
+       in reset ends at once with ``pslverr``.
+     - Bench runs ``reset_core`` and ``reset_apb``, with an access in the
+       first cycle after each reset.
+   * - R6
+     - A clear-on-read strobe that reached the core cycles after the
+       snapshot erased events that happened in between.
+     - At the snapshot edge only the captured sticky bits are cleared.
+     - Bench run ``apb`` (parity error moved around the snapshot).
+   * - R7
+     - A perpendicular light (N·L = +0) kept part of its specular term in
+       the respin, and eight bright lights wrapped the accumulator.
+     - The respin net is "sign set or value zero". The light accumulator
+       saturates. The saturation tap is any channel above 1.0.
+     - Bench run ``lights``.
+   * - R8
+     - The sizing rule could choose three lanes, which needs two passes per
+       row and misses the latency.
+     - LANES is 2 or 4, checked at elaboration.
+     - Synthesis at both values, bench figures at the chosen one.
+   * - R9
+     - The first band plan crowded channel A to 70% while the middle slot
+       ran at 32%.
+     - Bands are sized from the first synthesis for at most 65% local
+       density.
+     - Per-band density and congestion at global placement, held by the
+       floorplan check in CI.
+   * - R10
+     - SRAM pins lie on all four faces, with only routing margin on some,
+       and the address pins allow 0.04 ns of transition.
+     - Driver rows on every face with pins, drivers at the pins, the pins
+       listed under ``[[timing.macro_pin]]``, the read-address route
+       counted in the issue budget.
+     - Slew and slack reports at placement, sign-off's electrical check.
+   * - R11
+     - The SRAM rings can be reached only by via4 from met5, so met3 straps
+       left every SRAM off the grid.
+     - Short met5 straps over each SRAM's ring sides on the SoC's met5
+       tracks, joined to the met4 straps.
+     - The first power grid run (``check_power_grid`` on each net).
+   * - R12
+     - Spare groups only in the channels left cells in the middle slot
+       over 200 um from a group.
+     - The spare grid covers every placeable region.
+     - The spare-distance script after placement.
+   * - D1
+     - A delta slot reused while vertices of the oldest draw still wait
+       gave them a newer draw's state, because eight live versions cannot
+       be told apart by seven slot numbers.
+     - Vertices carry a version number modulo eight, separate from the
+       slot. The lookup searches only deltas newer than the base version
+       and not newer than the vertex's own.
+     - Bench run ``versions``.
+   * - D2
+     - Two draws on one version: the merge of the next version started when
+       the first retired, so the second drew with the newer transform.
+     - Vertices are counted per version, and the merge waits until the base
+       version has none queued and the parser is not inside one of its
+       draws.
+     - Bench run ``versions``.
+   * - D3
+     - Clearing RUN in mid-vertex either blocked microcode loading for good
+       or resumed the vertex in a new program.
+     - RUN gates only the start of a vertex. A started vertex finishes, and
+       the sequencer then reports idle. A ``presetn`` alone acts the same.
+     - Bench runs ``apb`` and ``reset_apb``.
+   * - D4
+     - The saturation tap was set by every opaque vertex (alpha exactly
+       1.0) and by idle pipeline data.
+     - The tap is any channel strictly above 1.0, qualified by the output
+       unit's valid.
+     - Bench runs ``lights`` and ``arith`` (channels exactly 1.0).
+   * - D5
+     - Synthesis would remove the reserved status bit's snapshot flop and
+       read path, which the respin needs.
+     - The reserved bit's snapshot flop is fed from a kept net tied low, so
+       it and its read path survive synthesis. Spare flops have a reset.
+     - Synthesized netlist inspection in the first synthesis run.
+   * - D6
+     - A DRAW without vertices never retired, so later versions were never
+       merged and the stream stopped once all delta slots were live.
+     - A DRAW without vertices seals its version and takes no descriptor
+       and no constant-queue entry.
+     - Bench run ``versions`` (more than eight empty draws in succession).
+
+Minor
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - R13
+     - At LANES 4 the output buffer fills and drains at the same rate, so
+       a stall stretched every later vertex, and the output unit offered
+       two words at once to a one-word port.
+     - A two-word holding register at the buffer's write port. The
+       specification states how a stall extends latency.
+     - Bench run ``backpressure`` (an 8-cycle gap in ``m_axis_tready``).
+   * - R14
+     - Issuing the w row late missed the latency budget.
+     - The w row is the first instruction of the position-only program,
+       issued in the cycle in which the last position beat arrives.
+     - Bench run ``latency``.
+   * - R15
+     - The SRAMs have only a typical view at 25 C, so no half-cycle read
+       figure at the slow corner can be trusted.
+     - None within the kit. Figures that rest on the SRAM views are marked
+       as estimates.
+     - None can decide it with the kit's views.
+   * - R16
+     - Insertion from the northwest corner to the far corner came near the
+       3.5 ns cap.
+     - A placed trunk with repeaters about 1 mm apart on met3 and met4.
+     - A trunk-only run at the first floorplan.

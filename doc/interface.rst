@@ -1,0 +1,109 @@
+Morwong-TNL interface
+=====================
+
+Morwong-TNL sits between command fetch and rasterizer setup. Command fetch
+sends packets on a 64-bit AXI4-Stream, rasterizer setup receives two beats
+per vertex on a second one, and software reaches the registers over APB.
+Packet and register formats are given in the specification, sections
+"Command packets", "Vertex packets" and "Registers". This document gives
+every port and what happens where two requests meet.
+
+Ports
+-----
+
+============================ ====== ===== ======= =========================================
+Port                         Dir    Width Clock   Description
+============================ ====== ===== ======= =========================================
+``clk``                      in     1     n/a     Core clock, 12.0 ns
+``rst_n``                    in     1     async   Core reset, active low
+``s_axis_tvalid``            in     1     clk     Command beat valid
+``s_axis_tready``            out    1     clk     Command beat accepted
+``s_axis_tdata``             in     64    clk     Command beat
+``s_axis_tlast``             in     1     clk     Last beat of a packet
+``m_axis_tvalid``            out    1     clk     Vertex beat valid
+``m_axis_tready``            in     1     clk     Vertex beat accepted
+``m_axis_tdata``             out    64    clk     Vertex beat
+``m_axis_tlast``             out    1     clk     Beat 1 of a draw's last vertex
+``pclk``                     in     1     n/a     APB clock, 20.0 ns, asynchronous to ``clk``
+``presetn``                  in     1     async   APB reset, active low
+``psel``                     in     1     pclk    APB select
+``penable``                  in     1     pclk    APB enable
+``pwrite``                   in     1     pclk    APB write
+``paddr``                    in     12    pclk    APB byte address
+``pwdata``                   in     32    pclk    APB write data
+``prdata``                   out    32    pclk    APB read data
+``pready``                   out    1     pclk    APB ready
+``pslverr``                  out    1     pclk    APB error
+``scan_en``                  in     1     test    Scan shift enable
+``test_mode``                in     1     test    Test mode; resets bypass their synchronizers
+``scan_in``                  in     8     test    Scan chain inputs
+``scan_out``                 out    8     test    Scan chain outputs
+============================ ====== ===== ======= =========================================
+
+Both streams follow AXI4-Stream: a beat moves in a cycle in which valid and
+ready are high, and the sender holds data and ``tlast`` while valid is high
+and ready is low. ``s_axis_tready`` does not depend combinationally on
+``s_axis_tvalid``.
+
+Ports in reset
+--------------
+
+No port accepts a transfer while the logic behind it is in reset.
+
+* While ``rst_n`` is asserted and until the base clear has finished (64
+  cycles after the reset is released), ``s_axis_tready`` is low.
+* While ``rst_n`` is asserted, ``m_axis_tvalid`` is low.
+* While ``presetn`` is asserted, the APB port does not answer.
+* While the core is in reset, an access to STATUS or UCODE_HI ends at once
+  with ``pslverr``. CTRL, UCODE_ADDR, UCODE_LO and CONFIG answer as usual.
+
+Requests that meet
+------------------
+
+State writes, merges and reads
+  State packets write only the open version's delta slot, which no vertex
+  reads until a DRAW seals it. A merge copies a sealed version's rows into
+  the base with the same values that its delta slot holds, so a vertex of
+  that version reads the same word before, during and after the merge. A
+  merge writes the base only in cycles that parser writes and per-draw
+  constant reads leave free, so a state packet is never held up by a merge.
+  The sequencer does not issue a row read of the address that port 0 writes
+  in the same cycle and reads it in the next cycle instead.
+
+Microcode writes and instruction fetch
+  A microcode write is performed only while RUN is 0 and the sequencer is
+  idle, so it never meets a fetch. Otherwise it ends with ``pslverr`` and
+  changes nothing.
+
+Clearing RUN during a vertex
+  RUN gates only the start of a vertex. A vertex already started runs to
+  its end. Vertices that have not started wait in the input buffer until
+  RUN is set again.
+
+APB against either reset
+  A reset of either domain alone resets both ends of both handshakes. An
+  access in progress when ``rst_n`` is asserted ends with ``pslverr``. An
+  access in progress when ``presetn`` is asserted is abandoned by the APB
+  master with the reset, and a microcode write that the core had not yet
+  taken is dropped. The first access after either reset ends is served
+  normally.
+
+Status snapshot against sticky events
+  A sticky event in the same cycle as the snapshot edge is kept for the next
+  read unless the snapshot captured it. Each event is therefore seen by
+  exactly one STATUS read.
+
+Stream backpressure against full buffers
+  The input buffer holds 512 words (128 position-only vertices or 64 with
+  normals). When it is full, or when all seven delta slots are live and a
+  state packet would open another version, ``s_axis_tready`` is low until
+  room is made. The output buffer holds 512 words. When ``m_axis_tready`` is
+  low, vertices collect there and then stall the engine. A stall of ``n``
+  cycles adds up to ``n`` cycles to the latency of every later vertex until
+  the command stream pauses, because under sustained load at LANES 4 the
+  output buffer fills and drains at the same rate.
+
+Empty draws
+  A DRAW header with ``s_axis_tlast`` set seals the open version, sends
+  nothing and does not hold up the stream, however many follow one
+  another.

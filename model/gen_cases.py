@@ -1,0 +1,540 @@
+# Morwong-TNL test cases
+
+import math
+import random
+import sys
+from pathlib import Path
+
+import tnl_float as fp
+import tnl_model
+import ucode
+
+DRAW_FIELDS = (0xF << 60) | (0xFF << 16) | (0xF << 8) | 1
+POSITION_ENTRY = ucode.POSITION_ONLY_ENTRY
+LIT_ENTRY = ucode.LIT_ENTRY
+
+
+class Raw(int):
+    pass
+
+
+def encode(value):
+    if isinstance(value, Raw):
+        return int(value)
+    return fp.from_float(float(value))
+
+
+class CommandStream:
+    def __init__(self, junk_seed=None):
+        self.beats = []
+        self.junk = random.Random(junk_seed) if junk_seed is not None else None
+
+    def payload_word(self, value):
+        word = encode(value)
+        if self.junk:
+            word |= self.junk.getrandbits(8) << 24
+        return word
+
+    def pair(self, low, high):
+        return (self.payload_word(high) << 32) | self.payload_word(low)
+
+    def packet(self, header, payload):
+        beats = [header] + payload
+        for index, data in enumerate(beats):
+            self.beats.append((index == len(beats) - 1, data))
+
+    def state(self, first_row, rows, header_bits=0):
+        payload = []
+        for row in rows:
+            payload += [self.pair(row[0], row[1]), self.pair(row[2], row[3])]
+        self.packet((tnl_model.OPCODE_STATE << 60) | header_bits | first_row, payload)
+
+    def state_rows(self, rows):
+        # Write a row map as one packet per run of consecutive rows
+        ordered = sorted(rows)
+        start = 0
+        for index in range(1, len(ordered) + 1):
+            if index == len(ordered) or ordered[index] != ordered[index - 1] + 1:
+                run = ordered[start:index]
+                self.state(run[0], [rows[row] for row in run])
+                start = index
+
+    def draw_header(self, entry, lights, normals, header_bits=0):
+        return ((tnl_model.OPCODE_DRAW << 60) | header_bits | (entry << 16)
+                | (lights << 8) | int(normals))
+
+    def vertex_beats(self, vertices, normals):
+        payload = []
+        for position, normal in vertices:
+            payload += [self.pair(position[0], position[1]), self.pair(position[2], position[3])]
+            if normals:
+                payload += [self.pair(normal[0], normal[1]), self.pair(normal[2], normal[3])]
+        return payload
+
+    def draw(self, vertices, entry=POSITION_ENTRY, lights=0, normals=False, header_bits=0):
+        self.packet(self.draw_header(entry, lights, normals, header_bits),
+                    self.vertex_beats(vertices, normals))
+
+    def lit_draw(self, vertices, lights):
+        self.draw(vertices, LIT_ENTRY, lights, True)
+
+    def empty_draw(self, entry=POSITION_ENTRY, lights=0):
+        self.draw([], entry, lights)
+
+
+# Scene arithmetic
+
+def multiply_matrices(a, b):
+    return [[sum(a[i][k] * b[k][j] for k in range(4)) for j in range(4)] for i in range(4)]
+
+
+def identity():
+    return [[1.0 if i == j else 0.0 for j in range(4)] for i in range(4)]
+
+
+def rotation(axis, degrees):
+    c = math.cos(math.radians(degrees))
+    s = math.sin(math.radians(degrees))
+    i, j = {"x": (1, 2), "y": (2, 0), "z": (0, 1)}[axis]
+    matrix = identity()
+    matrix[i][i] = c
+    matrix[i][j] = -s
+    matrix[j][i] = s
+    matrix[j][j] = c
+    return matrix
+
+
+def translation(x, y, z):
+    matrix = identity()
+    matrix[0][3] = x
+    matrix[1][3] = y
+    matrix[2][3] = z
+    return matrix
+
+
+def perspective(fov_degrees, aspect, near, far):
+    f = 1 / math.tan(math.radians(fov_degrees) / 2)
+    return [[f / aspect, 0.0, 0.0, 0.0],
+            [0.0, f, 0.0, 0.0],
+            [0.0, 0.0, (far + near) / (near - far), 2 * far * near / (near - far)],
+            [0.0, 0.0, -1.0, 0.0]]
+
+
+def normalize(vector):
+    length = math.sqrt(sum(component * component for component in vector))
+    return [component / length for component in vector]
+
+
+def model_view(yaw, pitch, distance=6.0):
+    return multiply_matrices(translation(0.0, 0.0, -distance),
+                             multiply_matrices(rotation("y", yaw), rotation("x", pitch)))
+
+
+PROJECTION = perspective(60.0, 4 / 3, 1.0, 20.0)
+
+
+def transform_rows(view):
+    clip = multiply_matrices(PROJECTION, view)
+    return {row: clip[row] for row in range(4)}
+
+
+def normal_rows(view):
+    return {4 + row: view[row][:3] + [0.0] for row in range(3)}
+
+
+def viewport_rows(scale, offset, color):
+    return {7: list(scale) + [0.0], 8: list(offset) + [0.0], 9: list(color)}
+
+
+SCREEN_SCALE = (320.0, -240.0, 0.5)
+SCREEN_OFFSET = (320.0, 240.0, 0.5)
+
+
+def light_rows(light, direction, exponent, red, green, blue, half=None):
+    if half is None:
+        half = normalize([direction[0], direction[1], direction[2] + 1.0])
+    base = 16 + 5 * light
+    return {
+        base: list(direction) + [0.0],
+        base + 1: list(half) + [exponent],
+        base + 2: list(red) + [0.0],
+        base + 3: list(green) + [0.0],
+        base + 4: list(blue) + [0.0],
+    }
+
+
+def two_lights():
+    rows = light_rows(0, normalize((0.3, 0.5, 0.8)), 16.0,
+                      (0.05, 0.6, 0.35), (0.05, 0.55, 0.35), (0.04, 0.4, 0.35))
+    rows.update(light_rows(1, normalize((-0.6, 0.2, 0.5)), 40.0,
+                           (0.02, 0.2, 0.3), (0.03, 0.25, 0.3), (0.05, 0.45, 0.3)))
+    return rows
+
+
+def random_positions(rng, count, extent=1.5):
+    return [([rng.uniform(-extent, extent) for _ in range(3)] + [1.0], None)
+            for _ in range(count)]
+
+
+def random_lit_vertices(rng, count, extent=1.5):
+    vertices = []
+    for _ in range(count):
+        position = [rng.uniform(-extent, extent) for _ in range(3)] + [1.0]
+        normal = normalize([rng.gauss(0.0, 1.0) for _ in range(3)]) + [0.0]
+        vertices.append((position, normal))
+    return vertices
+
+
+def scene_rows(view, color):
+    rows = transform_rows(view)
+    rows.update(normal_rows(view))
+    rows.update(viewport_rows(SCREEN_SCALE, SCREEN_OFFSET, color))
+    return rows
+
+
+# Cases
+
+def workload():
+    rng = random.Random(101)
+    stream = CommandStream()
+    stream.state_rows(scene_rows(model_view(30.0, 20.0), (0.15, 0.2, 0.25, 1.0)))
+    stream.state_rows(two_lights())
+    stream.draw(random_positions(rng, 96))
+    stream.state_rows(transform_rows(model_view(75.0, -10.0)))
+    stream.lit_draw(random_lit_vertices(rng, 96), 2)
+    return stream
+
+
+def latency():
+    rng = random.Random(102)
+    stream = CommandStream()
+    stream.state_rows(scene_rows(model_view(30.0, 20.0), (1.0, 1.0, 1.0, 1.0)))
+    stream.draw(random_positions(rng, 8))
+    return stream
+
+
+def small_draws():
+    rng = random.Random(103)
+    stream = CommandStream()
+    stream.state_rows(viewport_rows(SCREEN_SCALE, SCREEN_OFFSET, (0.4, 0.6, 0.8, 1.0)))
+    for draw in range(24):
+        stream.state_rows(transform_rows(model_view(15.0 * draw, 5.0 * (draw % 5))))
+        stream.draw(random_positions(rng, 6))
+    return stream
+
+
+def versions():
+    rng = random.Random(104)
+    stream = CommandStream()
+
+    # Draw A on the first version
+    stream.state_rows(scene_rows(model_view(30.0, 20.0), (0.1, 0.1, 0.15, 1.0)))
+    stream.state_rows(two_lights())
+    stream.lit_draw(random_lit_vertices(rng, 20), 2)
+
+    # Change state before each of seven small draws, the seventh reusing the first delta slot
+    changes = [
+        {**transform_rows(model_view(40.0, 10.0)),
+         **light_rows(0, (0.0, 0.0, 1.0), 4.0, (0.3, 0.3, 0.3), (0.2, 0.2, 0.2), (0.1, 0.1, 0.1))},
+        {**transform_rows(model_view(50.0, 0.0)), 9: [0.3, 0.2, 0.1, 1.0]},
+        viewport_rows((300.0, -200.0, 0.4), (330.0, 250.0, 0.55), (0.2, 0.3, 0.2, 1.0)),
+        transform_rows(model_view(60.0, -15.0)),
+        {**light_rows(0, normalize((0.5, 0.5, 0.5)), 8.0, (0.4, 0.1, 0.1), (0.1, 0.4, 0.1), (0.1, 0.1, 0.4)),
+         **light_rows(1, normalize((-0.5, 0.5, 0.5)), 2.0, (0.2, 0.2, 0.0), (0.0, 0.2, 0.2), (0.2, 0.0, 0.2))},
+        {9: [0.05, 0.1, 0.2, 1.0]},
+        {**transform_rows(model_view(70.0, 25.0)),
+         **light_rows(0, normalize((1.0, 0.0, 0.2)), 32.0, (0.5, 0.0, 0.0), (0.0, 0.5, 0.0), (0.0, 0.0, 0.5)),
+         **light_rows(1, normalize((0.0, 1.0, 0.2)), 32.0, (0.0, 0.5, 0.0), (0.0, 0.0, 0.5), (0.5, 0.0, 0.0))},
+    ]
+    for index, change in enumerate(changes):
+        stream.state_rows(change)
+        if index == 0:
+            # Read never-written rows 26 to 30 with a third light on the second version
+            stream.lit_draw(random_lit_vertices(rng, 1), 3)
+        elif index in (3, 6):
+            stream.draw(random_positions(rng, 1))
+        else:
+            stream.empty_draw()
+
+    # Share one version between two draws, then change state for a third
+    stream.state_rows(scene_rows(model_view(20.0, 30.0), (0.2, 0.15, 0.1, 1.0)))
+    shared = random_lit_vertices(rng, 8)
+    stream.draw([(position, None) for position, _ in shared])
+    stream.lit_draw(shared, 2)
+    stream.state_rows({**scene_rows(model_view(-20.0, 30.0), (0.1, 0.2, 0.3, 1.0)),
+                       **light_rows(0, normalize((0.2, 0.2, 1.0)), 12.0,
+                                    (0.3, 0.2, 0.1), (0.3, 0.2, 0.1), (0.3, 0.2, 0.1)),
+                       **light_rows(1, normalize((-0.2, -0.2, 1.0)), 6.0,
+                                    (0.1, 0.2, 0.3), (0.1, 0.2, 0.3), (0.1, 0.2, 0.3))})
+    stream.draw([(position, None) for position, _ in shared])
+
+    # Put empty draws between normal ones, ten of them in a row
+    stream.draw(random_positions(rng, 4))
+    for _ in range(10):
+        stream.empty_draw()
+    stream.draw(random_positions(rng, 4))
+    stream.state_rows(transform_rows(model_view(-40.0, 10.0)))
+    stream.empty_draw()
+    stream.state_rows({9: [0.6, 0.4, 0.2, 1.0]})
+    stream.empty_draw(LIT_ENTRY, 2)
+
+    # Open a version with a state packet that has no rows
+    stream.state(0, [])
+    stream.empty_draw()
+    stream.draw(random_positions(rng, 4))
+
+    # Follow a short draw at once with a long state packet
+    stream.state_rows({**scene_rows(model_view(10.0, -20.0), (0.1, 0.1, 0.1, 1.0)), **two_lights()})
+    stream.draw(random_positions(rng, 1))
+    stream.state_rows({**scene_rows(model_view(-10.0, 20.0), (0.2, 0.1, 0.1, 1.0)),
+                       **light_rows(0, normalize((0.1, 0.9, 0.4)), 20.0,
+                                    (0.1, 0.3, 0.2), (0.1, 0.3, 0.2), (0.1, 0.3, 0.2)),
+                       **light_rows(1, normalize((0.9, 0.1, 0.4)), 10.0,
+                                    (0.05, 0.2, 0.2), (0.05, 0.2, 0.2), (0.05, 0.2, 0.2))})
+    stream.lit_draw(random_lit_vertices(rng, 4), 2)
+    stream.state_rows(transform_rows(model_view(0.0, 0.0)))
+    stream.draw(random_positions(rng, 4))
+    return stream
+
+
+def viewport():
+    rng = random.Random(105)
+    stream = CommandStream()
+    vertices = random_positions(rng, 8)
+    stream.state_rows(scene_rows(model_view(30.0, 20.0), (0.25, 0.5, 0.75, 1.0)))
+    stream.draw(vertices)
+    stream.state_rows(viewport_rows((200.0, 150.0, 0.25), (400.0, 300.0, 0.25), (1.0, 1.0, 1.0, 1.0)))
+    stream.draw(vertices)
+    return stream
+
+
+def lights():
+    stream = CommandStream()
+    rows = scene_rows(identity(), (0.1, 0.1, 0.1, 1.0))
+    rows.update({2: [0.0, 0.0, 0.5, 0.25], 3: [0.0, 0.0, 0.0, 1.0]})
+    stream.state_rows(rows)
+    normals = [(0.0, 0.0, 1.0), (0.6, 0.8, 0.0), (0.0, 0.0, -1.0), (-0.6, -0.8, 0.0),
+               (0.0, 0.0, 1.5), (0.2, 0.3, 0.93), (0.96, 0.0, 0.28), (0.0, 0.02, 0.9998)]
+    vertices = [([0.1 * index - 0.4, 0.3 - 0.08 * index, 0.2, 1.0], list(normal) + [0.0])
+                for index, normal in enumerate(normals)]
+
+    # Saturate the red accumulator with eight lights of 2.06 each
+    rows = {}
+    for light in range(8):
+        rows.update(light_rows(light, (0.0, 0.0, 1.0), 8.0, (2.06, 0.0, 0.0),
+                               (0.01 * (light + 1), 0.05, 0.0), (0.0, 0.02, 0.03)))
+    stream.state_rows(rows)
+    stream.lit_draw(vertices[:4], 8)
+
+    # Cover specular exponents, a perpendicular light and back-facing normals
+    setups = [
+        ((0.0, 0.0, 1.0), (0.0, 0.0, 1.0), 8.0),
+        ((0.8, -0.6, 0.0), (0.3, 0.3, 0.9), 0.5),
+        ((0.0, 0.6, 0.8), (0.0, 0.0, 0.5), 1.0),
+        ((0.5, 0.5, 0.707), (0.3, 0.3, 0.906), 5.0),
+        ((-0.3, 0.2, 0.93), (0.0, 0.0, 1.25), 64.0),
+        ((0.1, 0.1, 0.99), (0.1, 0.2, 0.97), 255.9375),
+        ((0.0, -1.0, 0.0), (0.2, -0.5, 0.84), 300.0),
+        ((0.577, 0.577, 0.577), (0.3, 0.3, 0.9), 0.0),
+    ]
+    rows = {}
+    for light, (direction, half, exponent) in enumerate(setups):
+        rows.update(light_rows(light, direction, exponent, (0.0, 0.05, 0.12),
+                               (0.01, 0.05, 0.1), (0.0, 0.03, 0.08), half))
+    stream.state_rows(rows)
+    stream.lit_draw(vertices, 8)
+
+    # Run the lit program with no lights
+    stream.lit_draw(vertices[:3], 0)
+
+    # Use three lights with exponents near zero
+    rows = {}
+    for light, exponent in enumerate((-2.0, 0.05, 0.0625)):
+        rows.update(light_rows(light, normalize((0.2 * light, 0.3, 0.9)), exponent,
+                               (0.1, 0.2, 0.3), (0.2, 0.1, 0.3), (0.3, 0.2, 0.1)))
+    stream.state_rows(rows)
+    stream.lit_draw(vertices[:4], 3)
+    return stream
+
+
+def protocol():
+    rng = random.Random(106)
+    stream = CommandStream(junk_seed=206)
+    rows = scene_rows(model_view(30.0, 20.0), (0.2, 0.3, 0.4, 1.0))
+    for light in range(8):
+        rows.update(light_rows(light, normalize((0.1 * light - 0.3, 0.4, 0.8)), 4.0 + light,
+                               (0.02, 0.08, 0.05), (0.03, 0.07, 0.05), (0.01, 0.09, 0.05)))
+
+    # Set unused header bits, which must be ignored
+    stream.state(0, [rows[row] for row in range(10)], header_bits=0x0ABCDEF012345640)
+    stream.state(16, [rows[row] for row in range(16, 56)])
+    stream.draw(random_positions(rng, 3), header_bits=0x0123456789ABCDEF & ~DRAW_FIELDS)
+
+    # Discard reserved packets, including payloads that look like headers
+    stream.packet(0x0 << 60, [0x1000000000000000, 0x2000000000000001, 0x1000000000000003])
+    stream.packet(0xF << 60 | 0x10, [])
+    stream.packet(0x3 << 60, [0x2000000000000000])
+    stream.draw(random_positions(rng, 3))
+
+    # Run eight lights for a light count of twelve
+    stream.draw(random_lit_vertices(rng, 3), LIT_ENTRY, 12, True)
+
+    # End a state packet inside row 2
+    view = model_view(45.0, 15.0)
+    clip = multiply_matrices(PROJECTION, view)
+    payload = [stream.pair(*clip[0][:2]), stream.pair(*clip[0][2:]),
+               stream.pair(*clip[1][:2]), stream.pair(*clip[1][2:]),
+               stream.pair(*clip[2][:2])]
+    stream.packet(tnl_model.OPCODE_STATE << 60, payload)
+    stream.draw(random_positions(rng, 3))
+
+    # Run a state packet past row 63, with rows that would show if written to rows 0 and 1
+    stream.state(62, [[5.0, 5.0, 5.0, 5.0]] * 4)
+    stream.draw(random_positions(rng, 3))
+    stream.packet(tnl_model.OPCODE_STATE << 60 | 63,
+                  [stream.pair(6.0, 6.0), stream.pair(6.0, 6.0), stream.pair(7.0, 7.0)])
+    stream.draw(random_positions(rng, 3))
+
+    # End draws inside a vertex
+    positions = random_positions(rng, 3)
+    stream.packet(stream.draw_header(POSITION_ENTRY, 0, False),
+                  stream.vertex_beats(positions, False)[:5])
+    lit = random_lit_vertices(rng, 3)
+    stream.packet(stream.draw_header(LIT_ENTRY, 2, True),
+                  stream.vertex_beats(lit, True)[:11])
+    stream.packet(stream.draw_header(LIT_ENTRY, 2, True),
+                  stream.vertex_beats(lit, True)[:9])
+
+    # Check that normal traffic follows
+    stream.lit_draw(random_lit_vertices(rng, 2), 2)
+    stream.draw(random_positions(rng, 3))
+    return stream
+
+
+def arith():
+    stream = CommandStream(junk_seed=207)
+    stream.state_rows({**{row: identity()[row] for row in range(4)},
+                       **viewport_rows((100.0, 100.0, 0.25), (200.0, 150.0, 0.5), (0.5, 0.5, 0.5, 1.0))})
+
+    # Pass corner values through an identity transform
+    tiny = Raw(0x008000)
+    largest = Raw(fp.LARGEST)
+    stream.draw([
+        ([1.0, 1.0, 0.5, 0.0], None),
+        ([0.0, 0.0, 0.0, Raw(0x800000)], None),
+        ([1.0, -1.0, 0.5, -2.0], None),
+        ([3.0, 2.0, -0.5, -1.0], None),
+        ([1e30, -1e30, 1e30, 1.0], None),
+        ([Raw(0x7F8000), Raw(0xFF8000), 1.0, 1.0], None),
+        ([largest, 0.5, 0.5, 1.0], None),
+        ([tiny, Raw(0x80ABCD), 2.0 ** -120, 1.0], None),
+        ([1.0, 1.0, 1.0, Raw(0x7F8000)], None),
+        ([1.0, 1.0, 1.0, Raw(0x7E8000)], None),
+        ([1.0, 1.0, 0.5, Raw(0x7E0000)], None),
+        ([1e-3, 1e-3, 1e-3, tiny], None),
+        ([1.0, -1.0, 0.999, 1.0], None),
+        ([2.0, 2.0, 2.0, 1.0], None),
+        ([4.0, -4.0, 3.0, 1.0], None),
+        ([0.5, 0.25, 2.0 ** -30, Raw(0x001234)], None),
+    ])
+
+    # Cancel, overflow and renormalize in the adder
+    stream.state_rows({0: [1.0, -1.0, 0.0, 0.0], 1: [1.0, 1.0, 1.0, 0.0],
+                       2: [0.5, 0.0, 0.0, 0.25], 3: [0.0, 0.0, 0.0, 1.0],
+                       7: [1.0, 1.0, 0.5, 0.0], 8: [0.0, 0.0, 0.0, 0.0]})
+    stream.draw([
+        ([5.0, 5.0, 1.0, 1.0], None),
+        ([largest, largest, 0.0, 1.0], None),
+        ([1.0, 1.0 + 2.0 ** -15, 0.0, 1.0], None),
+        ([1.0, -(1.0 - 2.0 ** -16), 0.0, 1.0], None),
+        ([2.0 ** 100, -(2.0 ** 100), Raw(0xFF8000), 1.0], None),
+        ([-3.0, 1.5, -2.0, 4.0], None),
+        ([2048.0, 0.0, 0.0, 1.0], None),
+        ([-2048.0, 0.0, 0.0, 0.5], None),
+    ])
+
+    # Hit the fixed-point limits exactly through the viewport offset
+    limits = [
+        ((2047.9375, -2047.9375, 1.0), (1.0, 1.0, 1.0, 1.0)),
+        ((2048.0, -2048.0, 1.0 - 2.0 ** -24), (1.0 + 2.0 ** -15, 1.0 + 2.0 ** -13, 1.0, 1.0)),
+        ((2047.875, -0.0625, 2.0 ** -24), (1.0 + 2.0 ** -12, 0.5, 0.5, 1.0)),
+        ((0.0625, -4096.5, 2.0 ** -25), (0.5, 0.5, 0.5, 1.0 + 2.0 ** -12)),
+        ((-0.03125, 0.03125, -0.5), (16.0, 15.99, -1.0, 2.0 ** -12)),
+    ]
+    for offset, color in limits:
+        stream.state_rows(viewport_rows((0.0, 0.0, 0.0), offset, color))
+        stream.draw([([1.0, 2.0, 0.5, 1.0], None), ([-3.0, 0.0, 0.25, 2.0], None)])
+
+    # Bring a lit color to exactly 1.0 on two channels and just above on the third
+    stream.state_rows({**{row: identity()[row] for row in range(4)}, **normal_rows(identity()),
+                       **viewport_rows((100.0, 100.0, 0.25), (200.0, 150.0, 0.5), (0.75, 0.75, 0.75, 1.0)),
+                       **light_rows(0, (0.0, 0.0, 1.0), 1.0, (0.25, 0.0, 0.0), (0.25, 0.0, 0.0),
+                                    (0.25 + 2.0 ** -12, 0.0, 0.0))})
+    stream.lit_draw([([0.5, 0.5, 0.5, 1.0], [0.0, 0.0, 1.0, 0.0])], 1)
+    return stream
+
+
+def color_limit():
+    rng = random.Random(109)
+    stream = CommandStream()
+    stream.state_rows(scene_rows(model_view(30.0, 20.0), (1.0, 1.0, 1.0, 1.0)))
+    stream.draw(random_positions(rng, 4))
+
+    # Truncate channels just above 1.0 to exactly 1.0
+    stream.state_rows({9: [1.0 + 2.0 ** -15, 1.0 + 2.0 ** -14, 1.0 + 2.0 ** -13, 1.0]})
+    stream.draw(random_positions(rng, 4))
+
+    # Light a base color up to exactly 1.0 on every channel
+    rows = {9: [0.75, 0.5, 0.25, 1.0]}
+    rows.update(light_rows(0, (0.0, 0.0, 1.0), 8.0, (0.25, 0.0, 0.0), (0.5, 0.0, 0.0), (0.75, 0.0, 0.0)))
+    rows.update(light_rows(1, (0.0, 1.0, 0.0), 8.0, (0.0, 0.0, 0.0), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0)))
+    stream.state_rows(rows)
+    stream.lit_draw(random_lit_vertices(rng, 4), 2)
+    return stream
+
+
+CASES = {
+    "workload": workload,
+    "latency": latency,
+    "small_draws": small_draws,
+    "versions": versions,
+    "viewport": viewport,
+    "lights": lights,
+    "protocol": protocol,
+    "arith": arith,
+    "color_limit": color_limit,
+}
+
+
+def main(arguments):
+    directory = Path(arguments[0]) if arguments else Path(__file__).resolve().parent.parent / "tests" / "cases"
+    directory.mkdir(parents=True, exist_ok=True)
+    image_path = ucode.write_image(directory)
+    print(f"wrote {image_path}")
+    image = ucode.reference_image()
+
+    total_commands = 0
+    total_outputs = 0
+    for name, build in CASES.items():
+        stream = build()
+        engine = tnl_model.Engine(image).run(stream.beats)
+        meta = engine.meta(len(stream.beats))
+
+        # Write the case files
+        case = directory / name
+        case.mkdir(exist_ok=True)
+        (case / "cmd.hex").write_text(tnl_model.format_beats(stream.beats))
+        (case / "expect.hex").write_text(tnl_model.format_beats(engine.output_beats()))
+        (case / "meta.hex").write_text(tnl_model.format_meta(meta))
+
+        total_commands += meta[0]
+        total_outputs += meta[1]
+        print(f"{name}: {meta[0]} command beats, {meta[1]} vertex beats, {meta[4]} vertices, "
+              f"protocol error {meta[2]}, color saturation {meta[3]}", flush=True)
+
+    print(f"{len(CASES)} cases, {total_commands} command beats, {total_outputs} vertex beats")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
