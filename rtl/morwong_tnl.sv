@@ -145,45 +145,132 @@ module morwong_tnl (
     logic [3:0]        live_versions;
     logic              diffuse_not_positive;
 
-    // Parser, state store and input buffer
+    // Parser to state store
+    logic              base_clear_busy;
+    logic              version_is_open;
+    logic              version_can_open;
+    logic [2:0]        newest_version;
+    logic              version_open;
+    logic              version_seal;
+    logic              row_write_valid;
+    logic              row_write_ready;
+    logic [5:0]        row_write_row;
+    logic              row_write_half;
+    logic [63:0]       row_write_data;
+    logic              vertex_accept;
+    logic [2:0]        vertex_accept_version;
+    logic              draw_busy;
+    logic [2:0]        draw_busy_version;
+    logic              const_request;
+    logic [2:0]        const_request_version;
+    logic              const_grant;
+
+    // Parser to input buffer
+    logic              beat_valid;
+    logic              beat_ready;
+    logic [47:0]       beat_data;
+    logic              beat_last;
+    logic              beat_draw_last;
+    logic              parser_empty;
+
+    // Command parser
     tnl_parser u_parser (
-        .clk                 (clk),
-        .rst_n               (core_rst_n),
-        .scan_en             (scan_en),
-        .s_axis_tvalid       (s_axis_tvalid),
-        .s_axis_tready       (s_axis_tready),
-        .s_axis_tdata        (s_axis_tdata),
-        .s_axis_tlast        (s_axis_tlast),
-        .parity_inject       (parity_inject),
-        .vtx_valid           (vtx_valid),
-        .vtx_ready           (vtx_ready),
-        .vtx_data            (vtx_data),
-        .vtx_beat_last       (vtx_beat_last),
-        .vtx_draw_last       (vtx_draw_last),
-        .draw_valid          (draw_valid),
-        .draw_ready          (draw_ready),
-        .draw_entry          (draw_entry),
-        .draw_lights         (draw_lights),
-        .draw_normals        (draw_normals),
-        .draw_version        (draw_version),
-        .base_version        (base_version),
-        .slot_live           (slot_live),
-        .slot_version        (slot_version),
-        .slot_mask           (slot_mask),
-        .port0_wr_valid      (port0_wr_valid),
-        .port0_wr_addr       (port0_wr_addr),
-        .vertex_done_valid   (vertex_done_valid),
-        .vertex_done_version (vertex_done_version),
-        .bank_rd_en          (bank_rd_en),
-        .bank_rd_addr        (bank_rd_addr),
-        .bank_rd_data        (bank_rd_data),
-        .const_push          (const_push),
-        .const_index         (const_index),
-        .const_data          (const_data),
-        .const_room          (const_room),
-        .input_empty         (input_empty),
-        .protocol_error      (protocol_error),
-        .live_versions       (live_versions)
+        .clk                   (clk),
+        .rst_n                 (core_rst_n),
+        .s_axis_tvalid         (s_axis_tvalid),
+        .s_axis_tready         (s_axis_tready),
+        .s_axis_tdata          (s_axis_tdata),
+        .s_axis_tlast          (s_axis_tlast),
+        .base_clear_busy       (base_clear_busy),
+        .version_is_open       (version_is_open),
+        .version_can_open      (version_can_open),
+        .newest_version        (newest_version),
+        .version_open          (version_open),
+        .version_seal          (version_seal),
+        .row_write_valid       (row_write_valid),
+        .row_write_ready       (row_write_ready),
+        .row_write_row         (row_write_row),
+        .row_write_half        (row_write_half),
+        .row_write_data        (row_write_data),
+        .vertex_accept         (vertex_accept),
+        .vertex_accept_version (vertex_accept_version),
+        .draw_busy             (draw_busy),
+        .draw_busy_version     (draw_busy_version),
+        .const_request         (const_request),
+        .const_request_version (const_request_version),
+        .const_grant           (const_grant),
+        .beat_valid            (beat_valid),
+        .beat_ready            (beat_ready),
+        .beat_data             (beat_data),
+        .beat_last             (beat_last),
+        .beat_draw_last        (beat_draw_last),
+        .parser_empty          (parser_empty),
+        .draw_valid            (draw_valid),
+        .draw_ready            (draw_ready),
+        .draw_entry            (draw_entry),
+        .draw_lights           (draw_lights),
+        .draw_normals          (draw_normals),
+        .draw_version          (draw_version),
+        .protocol_error        (protocol_error)
+    );
+
+    // State store with its four banks
+    tnl_state u_state (
+        .clk                   (clk),
+        .rst_n                 (core_rst_n),
+        .parity_inject         (parity_inject),
+        .base_clear_busy       (base_clear_busy),
+        .version_is_open       (version_is_open),
+        .version_can_open      (version_can_open),
+        .newest_version        (newest_version),
+        .version_open          (version_open),
+        .version_seal          (version_seal),
+        .row_write_valid       (row_write_valid),
+        .row_write_ready       (row_write_ready),
+        .row_write_row         (row_write_row),
+        .row_write_half        (row_write_half),
+        .row_write_data        (row_write_data),
+        .vertex_accept         (vertex_accept),
+        .vertex_accept_version (vertex_accept_version),
+        .draw_busy             (draw_busy),
+        .draw_busy_version     (draw_busy_version),
+        .vertex_done_valid     (vertex_done_valid),
+        .vertex_done_version   (vertex_done_version),
+        .base_version          (base_version),
+        .slot_live             (slot_live),
+        .slot_version          (slot_version),
+        .slot_mask             (slot_mask),
+        .live_versions         (live_versions),
+        .port0_wr_valid        (port0_wr_valid),
+        .port0_wr_addr         (port0_wr_addr),
+        .bank_rd_en            (bank_rd_en),
+        .bank_rd_addr          (bank_rd_addr),
+        .bank_rd_data          (bank_rd_data),
+        .const_request         (const_request),
+        .const_request_version (const_request_version),
+        .const_grant           (const_grant),
+        .const_room            (const_room),
+        .const_push            (const_push),
+        .const_index           (const_index),
+        .const_data            (const_data)
+    );
+
+    // Input buffer
+    tnl_ibuf u_ibuf (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .beat_valid     (beat_valid),
+        .beat_ready     (beat_ready),
+        .beat_data      (beat_data),
+        .beat_last      (beat_last),
+        .beat_draw_last (beat_draw_last),
+        .parser_empty   (parser_empty),
+        .vtx_valid      (vtx_valid),
+        .vtx_ready      (vtx_ready),
+        .vtx_data       (vtx_data),
+        .vtx_beat_last  (vtx_beat_last),
+        .vtx_draw_last  (vtx_draw_last),
+        .input_empty    (input_empty)
     );
 
     // Sequencer
