@@ -1,0 +1,1430 @@
+// Morwong-TNL testbench
+
+module tb_morwong_tnl;
+
+    `include "tb_case.sv"
+
+    // Register map
+    localparam logic [11:0] ADDR_CTRL       = 12'h000;
+    localparam logic [11:0] ADDR_STATUS     = 12'h004;
+    localparam logic [11:0] ADDR_UCODE_ADDR = 12'h008;
+    localparam logic [11:0] ADDR_UCODE_LO   = 12'h00C;
+    localparam logic [11:0] ADDR_UCODE_HI   = 12'h010;
+    localparam logic [11:0] ADDR_CONFIG     = 12'h014;
+
+    localparam logic [31:0] CTRL_RUN           = 32'h1;
+    localparam logic [31:0] CTRL_PARITY_INJECT = 32'h2;
+
+    // Status bits
+    localparam int STATUS_IDLE     = 0;
+    localparam int STATUS_PARITY   = 1;
+    localparam int STATUS_PROTOCOL = 2;
+    localparam int STATUS_COLOR    = 3;
+
+    // Limits
+    localparam int  LATENCY_LIMIT     = 26;
+    localparam int  BASE_CLEAR_CYCLES = 64;
+    localparam int  APB_TIMEOUT       = 200;
+    localparam int  BEAT_TIMEOUT      = 20000;
+    localparam int  MAX_LINES         = 16384;
+    localparam int  PRINTED_ERRORS    = 40;
+    localparam real PCLK_PERIOD       = 20.0;
+    localparam real PCLK_PHASE        = 7.3;
+    localparam real WATCHDOG_NS       = 1.0e6;
+
+    // Clocks and resets
+    logic clk = 1'b0;
+    logic pclk = 1'b0;
+    logic rst_n = 1'b1;
+    logic presetn = 1'b1;
+
+    // Command stream
+    logic        s_axis_tvalid = 1'b0;
+    logic        s_axis_tready;
+    logic [63:0] s_axis_tdata = '0;
+    logic        s_axis_tlast = 1'b0;
+
+    // Vertex stream
+    logic        m_axis_tvalid;
+    logic        m_axis_tready = 1'b1;
+    logic [63:0] m_axis_tdata;
+    logic        m_axis_tlast;
+
+    // APB
+    logic        psel = 1'b0;
+    logic        penable = 1'b0;
+    logic        pwrite = 1'b0;
+    logic [11:0] paddr = '0;
+    logic [31:0] pwdata = '0;
+    logic [31:0] prdata;
+    logic        pready;
+    logic        pslverr;
+
+    // Test port
+    logic [7:0] scan_out;
+
+    morwong_tnl dut (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .s_axis_tvalid (s_axis_tvalid),
+        .s_axis_tready (s_axis_tready),
+        .s_axis_tdata  (s_axis_tdata),
+        .s_axis_tlast  (s_axis_tlast),
+        .m_axis_tvalid (m_axis_tvalid),
+        .m_axis_tready (m_axis_tready),
+        .m_axis_tdata  (m_axis_tdata),
+        .m_axis_tlast  (m_axis_tlast),
+        .pclk          (pclk),
+        .presetn       (presetn),
+        .psel          (psel),
+        .penable       (penable),
+        .pwrite        (pwrite),
+        .paddr         (paddr),
+        .pwdata        (pwdata),
+        .prdata        (prdata),
+        .pready        (pready),
+        .pslverr       (pslverr),
+        .scan_en       (1'b0),
+        .test_mode     (1'b0),
+        .scan_in       (8'h00),
+        .scan_out      (scan_out)
+    );
+
+    // Run settings
+    string test_name = "";
+    string case_root = "tests/cases";
+    real   clk_period = 12.0;
+    int    seed = 1;
+    int    lanes = 0;
+
+    // Verdict
+    int errors = 0;
+    bit concluded = 0;
+
+    // Microcode image
+    logic [63:0] ucode [256];
+
+    // File loading buffers
+    logic [67:0] line_buffer [MAX_LINES];
+    logic [31:0] meta_buffer [8];
+
+    // Command driver state
+    bit command_starts_vertex = 0;
+    int source_gap_percent = 0;
+    int vertex_pace_cycles = 0;
+    bit abort_streams = 0;
+
+    // Vertex sink state
+    int sink_gap_percent = 0;
+    int sink_hold_cycles = 0;
+
+    // Monitor records
+    longint cycle = 0;
+    logic [64:0] expected_queue [$];
+    longint first_beat_cycles [$];
+    int latencies [$];
+    longint vertex_out_cycles [$];
+    int output_beats = 0;
+    int output_vertices = 0;
+    int vertices_since_reset = 0;
+    int accepted_vertices = 0;
+    int valid_cycles = 0;
+    bit output_presented = 0;
+    bit saturated_seen = 0;
+    int core_release_cycles = 0;
+    bit stalled_before = 0;
+    realtime rst_n_fell = 0.0;
+    realtime presetn_fell = 0.0;
+    logic [64:0] stalled_beat = '0;
+
+    // Status accumulation
+    bit parity_allowed = 0;
+    bit protocol_allowed = 0;
+    bit parity_seen = 0;
+    bit protocol_seen = 0;
+
+    // APB driver state
+    bit apb_reset_seen = 0;
+    realtime apb_setup_time = 0.0;
+
+    // Clock generation
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 12.0;
+        forever begin
+            #(clk_period / 2.0);
+            clk = ~clk;
+        end
+    end
+
+    // Start pclk at an odd phase to clk
+    initial begin
+        #(PCLK_PHASE);
+        forever begin
+            pclk = ~pclk;
+            #(PCLK_PERIOD / 2.0);
+        end
+    end
+
+    // Reporting tasks
+    function automatic void say(string message);
+        $display("%12.1f ns  %s", $realtime, message);
+    endfunction
+
+    function automatic void fail(string message);
+        errors++;
+        if (errors <= PRINTED_ERRORS) $display("%12.1f ns  ERROR %s", $realtime, message);
+        if (errors == PRINTED_ERRORS) $display("%12.1f ns  further errors are counted, not printed", $realtime);
+    endfunction
+
+    task automatic conclude();
+        if (concluded) return;
+        concluded = 1;
+        if (errors == 0) begin
+            say($sformatf("test %s: no errors", test_name));
+            $display("BENCH PASS");
+        end else begin
+            say($sformatf("test %s: %0d errors", test_name, errors));
+            $display("BENCH FAIL");
+        end
+        $finish;
+    endtask
+
+    // Stop the run, and the process that failed with it
+    task automatic fatal(string message);
+        fail(message);
+        conclude();
+        wait (1'b0);
+    endtask
+
+    // Stop a run that hangs
+    initial begin
+        #(WATCHDOG_NS);
+        fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, WATCHDOG_NS));
+        conclude();
+    end
+
+    // Command and vertex stream monitor
+    always @(posedge clk) begin
+        cycle <= cycle + 1;
+
+        // Record accepted command beats
+        if (s_axis_tvalid && s_axis_tready) begin
+            if (!rst_n || core_release_cycles < BASE_CLEAR_CYCLES) begin
+                fail($sformatf("command beat accepted %0d cycles after rst_n was released, inside the reset or base clear", core_release_cycles));
+            end
+            if (command_starts_vertex) begin
+                first_beat_cycles.push_back(cycle);
+                accepted_vertices++;
+            end
+        end
+
+        // Hold both ports closed in core reset, from the edge after rst_n falls
+        if (!rst_n) begin
+            if (s_axis_tready && $realtime > rst_n_fell) fail("s_axis_tready is high while rst_n is low");
+            if (m_axis_tvalid && $realtime > rst_n_fell) fail("m_axis_tvalid is high while rst_n is low");
+            core_release_cycles = 0;
+            output_presented = 0;
+        end else if (core_release_cycles < 1000000) begin
+            core_release_cycles++;
+        end
+
+        // Check the vertex stream against the expected beats
+        if (rst_n && m_axis_tvalid) begin
+            valid_cycles++;
+
+            // Take a vertex's latency when its last beat first shows, counting to the
+            // edge before this one, which loaded that beat into the output register
+            if (!output_presented && output_beats % 2 == 1 && first_beat_cycles.size() > 0) begin
+                latencies.push_back(int'(cycle - 1 - first_beat_cycles.pop_front()));
+            end
+            output_presented = 1;
+            if (m_axis_tready) begin
+                if (expected_queue.size() == 0) begin
+                    fail($sformatf("unexpected output beat %0d: tlast %0d data %016h", output_beats, m_axis_tlast, m_axis_tdata));
+                end else begin
+                    logic [64:0] wanted;
+                    wanted = expected_queue.pop_front();
+                    if ({m_axis_tlast, m_axis_tdata} !== wanted) begin
+                        fail($sformatf("output beat %0d: tlast %0d data %016h, expected tlast %0d data %016h",
+                                       output_beats, m_axis_tlast, m_axis_tdata, wanted[64], wanted[63:0]));
+                    end
+                end
+                if (output_beats % 2 == 1) begin
+                    output_vertices++;
+                    vertices_since_reset++;
+                    vertex_out_cycles.push_back(cycle);
+                    for (int i = 4; i < 8; i++) begin
+                        if (m_axis_tdata[8*i +: 8] == 8'hFF) saturated_seen = 1;
+                    end
+                end
+                output_beats++;
+                output_presented = 0;
+            end
+        end
+
+        // Keep a stalled beat stable until taken
+        if (rst_n && stalled_before) begin
+            if (!m_axis_tvalid) begin
+                fail("m_axis_tvalid fell before the beat was taken");
+            end else if ({m_axis_tlast, m_axis_tdata} !== stalled_beat) begin
+                fail($sformatf("m_axis beat changed while stalled: %016h became %016h", stalled_beat[63:0], m_axis_tdata));
+            end
+        end
+        stalled_before = rst_n && m_axis_tvalid && !m_axis_tready;
+        stalled_beat = {m_axis_tlast, m_axis_tdata};
+    end
+
+    // Hold the APB port closed in APB reset
+    always @(posedge pclk) begin
+        if (!presetn && $realtime > presetn_fell && psel && penable && pready) fail("APB transfer completed while presetn is low");
+    end
+
+    // Note when each reset falls
+    always @(negedge presetn) begin
+        apb_reset_seen = 1;
+        presetn_fell = $realtime;
+    end
+
+    always @(negedge rst_n) rst_n_fell = $realtime;
+
+    // Drive m_axis_tready on the falling edge
+    always @(negedge clk) begin
+        if (sink_hold_cycles > 0) begin
+            m_axis_tready = 1'b0;
+            sink_hold_cycles = sink_hold_cycles - 1;
+        end else if (sink_gap_percent > 0) begin
+            m_axis_tready = ($urandom_range(99) >= sink_gap_percent);
+        end else begin
+            m_axis_tready = 1'b1;
+        end
+    end
+
+    // APB requests, served one at a time
+    bit          apb_request_write = 0;
+    logic [11:0] apb_request_address = '0;
+    logic [31:0] apb_request_data = '0;
+    logic [31:0] apb_result_data = '0;
+    bit          apb_result_error = 0;
+    bit          apb_result_ended = 0;
+    int          apb_requests = 0;
+    int          apb_started = 0;
+    int          apb_served = 0;
+
+    // Perform each APB access, abandoned if presetn falls. Inputs change on
+    // the falling edge, so that no process order at the rising edge matters.
+    initial forever begin
+        int waited;
+        wait (apb_requests != apb_served);
+        apb_result_data = '0;
+        apb_result_error = 0;
+        apb_result_ended = 0;
+        waited = 0;
+        if (pclk) @(negedge pclk);
+        apb_reset_seen = 0;
+        apb_setup_time = $realtime;
+        psel = 1'b1;
+        penable = 1'b0;
+        pwrite = apb_request_write;
+        paddr = apb_request_address;
+        pwdata = apb_request_write ? apb_request_data : 32'h0;
+        apb_started++;
+        @(negedge pclk);
+        penable = 1'b1;
+        forever begin
+            @(posedge pclk);
+            if (apb_reset_seen) break;
+            if (pready) begin
+                apb_result_ended = 1;
+                apb_result_error = pslverr;
+                apb_result_data = prdata;
+                break;
+            end
+            waited++;
+            if (waited >= APB_TIMEOUT) break;
+        end
+        @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
+        apb_served++;
+    end
+
+    // Start an access without waiting for it
+    task automatic apb_post(bit write, logic [11:0] address, logic [31:0] data);
+        apb_request_write = write;
+        apb_request_address = address;
+        apb_request_data = data;
+        apb_requests++;
+    endtask
+
+    task automatic apb_collect(output logic [31:0] read_data, output bit error, output bit ended);
+        wait (apb_served == apb_requests);
+        read_data = apb_result_data;
+        error = apb_result_error;
+        ended = apb_result_ended;
+    endtask
+
+    task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output bit ended);
+        apb_post(write, address, data);
+        apb_collect(read_data, error, ended);
+    endtask
+
+    task automatic apb_write(logic [11:0] address, logic [31:0] data);
+        logic [31:0] unused;
+        bit error;
+        bit ended;
+        apb_access(1, address, data, unused, error, ended);
+        if (!ended) fatal($sformatf("APB write to %03h did not end", address));
+        if (error) fail($sformatf("APB write of %08h to %03h ended with pslverr", data, address));
+    endtask
+
+    task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+        bit error;
+        bit ended;
+        apb_access(0, address, 0, data, error, ended);
+        if (!ended) fatal($sformatf("APB read of %03h did not end", address));
+        if (error) fail($sformatf("APB read of %03h ended with pslverr", address));
+    endtask
+
+    task automatic apb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] wanted, string what);
+        logic [31:0] data;
+        apb_read(address, data);
+        if ((data & mask) !== (wanted & mask)) fail($sformatf("%s reads %08h, expected %08h", what, data & mask, wanted & mask));
+    endtask
+
+    task automatic apb_write_refused(logic [11:0] address, logic [31:0] data, string why);
+        logic [31:0] unused;
+        bit error;
+        bit ended;
+        apb_access(1, address, data, unused, error, ended);
+        if (!ended) fatal($sformatf("APB write to %03h did not end (%s)", address, why));
+        if (!error) fail($sformatf("APB write to %03h ended without pslverr (%s)", address, why));
+    endtask
+
+    task automatic apb_read_refused(logic [11:0] address, string why);
+        logic [31:0] data;
+        bit error;
+        bit ended;
+        apb_access(0, address, 0, data, error, ended);
+        if (!ended) fatal($sformatf("APB read of %03h did not end (%s)", address, why));
+        if (!error) fail($sformatf("APB read of %03h ended without pslverr (%s)", address, why));
+        if (data !== 32'h0) fail($sformatf("refused APB read of %03h returned %08h, not 0 (%s)", address, data, why));
+    endtask
+
+    // Check a STATUS word and keep its sticky bits
+    function automatic void note_status(logic [31:0] status);
+        if (status[STATUS_COLOR]) fail("STATUS bit 3 reads 1; it is reserved in this revision");
+        if (status[15:8] != 8'h00) fail($sformatf("STATUS bits 15:8 read %02h", status[15:8]));
+        if (status[STATUS_PARITY]) begin
+            parity_seen = 1;
+            if (!parity_allowed) fail("STATUS shows PARITY_ERROR where no parity error was injected");
+        end
+        if (status[STATUS_PROTOCOL]) begin
+            protocol_seen = 1;
+            if (!protocol_allowed) fail("STATUS shows PROTOCOL_ERROR where the stream has no protocol error");
+        end
+    endfunction
+
+    task automatic read_status(output logic [31:0] status);
+        apb_read(ADDR_STATUS, status);
+        note_status(status);
+    endtask
+
+    task automatic set_ctrl(logic [31:0] value);
+        apb_write(ADDR_CTRL, value);
+    endtask
+
+    // Poll STATUS until idle with a number of live versions
+    task automatic wait_status_idle(int live, string what);
+        logic [31:0] status;
+        for (int i = 0; i < 40; i++) begin
+            read_status(status);
+            if (status[STATUS_IDLE] && int'(status[7:4]) == live) return;
+        end
+        fail($sformatf("%s: STATUS %08h never showed IDLE with %0d live versions", what, status, live));
+    endtask
+
+    task automatic check_vertex_count(string what);
+        logic [31:0] status;
+        read_status(status);
+        if (status[31:16] != vertices_since_reset[15:0]) begin
+            fail($sformatf("%s: VERTEX_COUNT is %0d, %0d vertices were sent since rst_n", what, status[31:16], vertices_since_reset));
+        end
+    endtask
+
+    // Load files
+    function automatic void read_lines(string path, output int count);
+        foreach (line_buffer[i]) line_buffer[i] = {4'hF, 64'h0};
+        $readmemh(path, line_buffer);
+        count = 0;
+        while (count < MAX_LINES && line_buffer[count][67:64] != 4'hF) begin
+            if (line_buffer[count][67:65] != 3'b000) fail($sformatf("%s line %0d: first digit is not 0 or 1", path, count + 1));
+            count++;
+        end
+    endfunction
+
+    task automatic load_ucode();
+        string path;
+        int count;
+        path = {case_root, "/ucode.hex"};
+        read_lines(path, count);
+        if (count != 256) fatal($sformatf("%s: read %0d instructions, expected 256", path, count));
+        foreach (ucode[i]) ucode[i] = line_buffer[i][63:0];
+    endtask
+
+    task automatic load_case(string name, output tb_case loaded);
+        string folder;
+        int count;
+        loaded = new(name);
+        folder = {case_root, "/", name};
+
+        // Read the summary
+        foreach (meta_buffer[i]) meta_buffer[i] = 32'hFFFF_FFFF;
+        $readmemh({folder, "/meta.hex"}, meta_buffer);
+        for (int i = 0; i < 5; i++) begin
+            if (meta_buffer[i] === 32'hFFFF_FFFF) fatal($sformatf("%s/meta.hex: line %0d is missing", folder, i + 1));
+            loaded.meta[i] = meta_buffer[i];
+        end
+
+        // Read commands and expected beats
+        read_lines({folder, "/cmd.hex"}, count);
+        for (int i = 0; i < count; i++) loaded.commands.push_back(line_buffer[i][64:0]);
+        read_lines({folder, "/expect.hex"}, count);
+        for (int i = 0; i < count; i++) loaded.expected.push_back(line_buffer[i][64:0]);
+        loaded.parse();
+
+        // Check the case against its summary
+        if (loaded.commands.size() == 0) fatal($sformatf("%s/cmd.hex holds no beats", folder));
+        if (loaded.commands.size() != loaded.meta[0]) fail($sformatf("case %s: %0d command beats, meta.hex says %0d", name, loaded.commands.size(), loaded.meta[0]));
+        if (loaded.expected.size() != loaded.meta[1]) fail($sformatf("case %s: %0d expected beats, meta.hex says %0d", name, loaded.expected.size(), loaded.meta[1]));
+        if (loaded.vertex_first_beat.size() != loaded.meta[4]) fail($sformatf("case %s: the bench finds %0d vertices, meta.hex says %0d", name, loaded.vertex_first_beat.size(), loaded.meta[4]));
+        if (loaded.expected.size() != 2 * loaded.vertex_first_beat.size()) fail($sformatf("case %s: %0d expected beats for %0d vertices", name, loaded.expected.size(), loaded.vertex_first_beat.size()));
+        say($sformatf("case %s: %0d command beats, %0d packets, %0d draws, %0d vertices", name,
+                      loaded.commands.size(), loaded.packet_first.size(), loaded.draw_packet.size(), loaded.vertex_first_beat.size()));
+    endtask
+
+    // Forget what the engine was expected to send
+    function automatic void clear_records();
+        expected_queue.delete();
+        first_beat_cycles.delete();
+        latencies.delete();
+        vertex_out_cycles.delete();
+        output_beats = 0;
+        output_vertices = 0;
+        accepted_vertices = 0;
+        valid_cycles = 0;
+        output_presented = 0;
+        saturated_seen = 0;
+    endfunction
+
+    // Expect outputs
+    function automatic void expect_all(tb_case source);
+        foreach (source.expected[i]) expected_queue.push_back(source.expected[i]);
+    endfunction
+
+    function automatic void expect_vertex(tb_case source, int vertex, bit last);
+        expected_queue.push_back({1'b0, source.expected[2 * vertex][63:0]});
+        expected_queue.push_back({last, source.expected[2 * vertex + 1][63:0]});
+    endfunction
+
+    // Command beats waiting to be presented: starts_vertex, tlast, tdata
+    logic [65:0] command_queue [$];
+    bit command_busy = 0;
+    longint vertex_presented = 0;
+
+    // Present each queued beat until it is taken, changing inputs on the falling edge
+    initial forever begin
+        logic [65:0] entry;
+        int waited;
+        wait (command_queue.size() > 0);
+        command_busy = 1;
+        entry = command_queue.pop_front();
+        if (clk) @(negedge clk);
+        while (entry[65] && cycle < vertex_presented + vertex_pace_cycles) @(negedge clk);
+        while (source_gap_percent > 0 && $urandom_range(99) < source_gap_percent) begin
+            s_axis_tvalid = 1'b0;
+            @(negedge clk);
+        end
+        s_axis_tvalid = 1'b1;
+        s_axis_tdata = entry[63:0];
+        s_axis_tlast = entry[64];
+        command_starts_vertex = entry[65];
+        if (entry[65]) vertex_presented = cycle;
+        waited = 0;
+        forever begin
+            @(posedge clk);
+            if (abort_streams || s_axis_tready) break;
+            waited++;
+            if (waited >= BEAT_TIMEOUT) fatal($sformatf("command beat %016h not taken in %0d cycles", entry[63:0], BEAT_TIMEOUT));
+        end
+        @(negedge clk);
+        s_axis_tvalid = 1'b0;
+        command_starts_vertex = 1'b0;
+        command_busy = 0;
+    end
+
+    // Queue a beat for the player, which sends it while the test goes on
+    function automatic void present(logic [63:0] data, bit last, bit starts_vertex);
+        if (!abort_streams) command_queue.push_back({starts_vertex, last, data});
+    endfunction
+
+    task automatic wait_sent();
+        wait (command_queue.size() == 0 && !command_busy);
+    endtask
+
+    // Queue beats of a case
+    function automatic void send_beats(tb_case source, int first, int last);
+        for (int i = first; i <= last; i++) begin
+            present(source.commands[i][63:0], source.commands[i][64], source.beat_starts_vertex[i]);
+        end
+    endfunction
+
+    function automatic void send_all(tb_case source);
+        send_beats(source, 0, source.commands.size() - 1);
+    endfunction
+
+    function automatic void send_packet(tb_case source, int packet);
+        send_beats(source, source.packet_first[packet], source.packet_last[packet]);
+    endfunction
+
+    // Queue the STATE packets that lead up to a draw
+    function automatic void send_state_before(tb_case source, int draw);
+        for (int p = 0; p < source.draw_packet[draw]; p++) begin
+            if (source.packet_opcode[p] == 1) send_packet(source, p);
+        end
+    endfunction
+
+    // Queue part of a draw as a draw of its own, and expect its outputs
+    function automatic void send_draw(tb_case source, int draw, int first, int count);
+        int header;
+        header = source.packet_first[source.draw_packet[draw]];
+        for (int k = 0; k < count; k++) expect_vertex(source, source.draw_first_vertex[draw] + first + k, k == count - 1);
+        present(source.commands[header][63:0], 1'b0, 1'b0);
+        for (int k = 0; k < count; k++) begin
+            int vertex;
+            int beat;
+            vertex = source.draw_first_vertex[draw] + first + k;
+            beat = source.vertex_first_beat[vertex];
+            for (int b = 0; b < source.vertex_beats[vertex]; b++) begin
+                present(source.commands[beat + b][63:0], k == count - 1 && b == source.vertex_beats[vertex] - 1, b == 0);
+            end
+        end
+    endfunction
+
+    // Wait for the expected beats, then make sure no more come
+    task automatic wait_drained(int timeout, string what);
+        int waited;
+        waited = 0;
+        while (expected_queue.size() > 0) begin
+            @(posedge clk);
+            waited++;
+            if (waited >= timeout) begin
+                fail($sformatf("%s: %0d output beats still missing after %0d cycles", what, expected_queue.size(), timeout));
+                expected_queue.delete();
+                return;
+            end
+        end
+        repeat (40) @(posedge clk);
+    endtask
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(posedge clk);
+    endtask
+
+    task automatic wait_output_vertices(int count, int timeout, string what);
+        int waited;
+        waited = 0;
+        while (output_vertices < count) begin
+            @(posedge clk);
+            waited++;
+            if (waited >= timeout) fatal($sformatf("%s: only %0d of %0d vertices out after %0d cycles", what, output_vertices, count, timeout));
+        end
+    endtask
+
+    task automatic wait_accepted_vertices(int count, int timeout, string what);
+        int waited;
+        waited = 0;
+        while (accepted_vertices < count) begin
+            @(posedge clk);
+            waited++;
+            if (waited >= timeout) fatal($sformatf("%s: only %0d of %0d vertices accepted after %0d cycles", what, accepted_vertices, count, timeout));
+        end
+    endtask
+
+    task automatic wait_command_ready(string what);
+        int waited;
+        waited = 0;
+        while (!s_axis_tready) begin
+            @(posedge clk);
+            waited++;
+            if (waited >= 400) fatal($sformatf("%s: s_axis_tready still low %0d cycles after rst_n", what, waited));
+        end
+    endtask
+
+    // Resets
+    function automatic void forget_outputs();
+        clear_records();
+        vertices_since_reset = 0;
+        parity_seen = 0;
+        protocol_seen = 0;
+    endfunction
+
+    task automatic core_reset(int hold_cycles, real release_delay);
+        rst_n = 1'b0;
+        forget_outputs();
+        repeat (hold_cycles) @(posedge clk);
+        #(release_delay);
+        rst_n = 1'b1;
+        abort_streams = 1;
+        command_queue.delete();
+    endtask
+
+    task automatic apb_reset(int hold_cycles, real release_delay);
+        presetn = 1'b0;
+        repeat (hold_cycles) @(posedge pclk);
+        #(release_delay);
+        presetn = 1'b1;
+    endtask
+
+    // Start again from an empty state store
+    task automatic fresh_core(string what);
+        wait_cycles(2);
+        #(1.3);
+        core_reset(4, 2.9);
+        wait_command_ready(what);
+        wait_sent();
+        abort_streams = 0;
+    endtask
+
+    // Load the microcode over APB
+    task automatic load_microcode();
+        say("loading microcode");
+        apb_write(ADDR_UCODE_ADDR, 32'h0);
+        for (int i = 0; i < 256; i++) begin
+            apb_write(ADDR_UCODE_LO, ucode[i][31:0]);
+            apb_write(ADDR_UCODE_HI, ucode[i][63:32]);
+        end
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, 32'h0, "UCODE_ADDR after 256 instructions");
+    endtask
+
+    // Finish a case: outputs, idle, counters and sticky bits
+    task automatic finish_case(tb_case source, int timeout);
+        wait_drained(timeout, source.name);
+        wait_status_idle(source.ends_with_open_version() ? 1 : 0, source.name);
+        check_vertex_count(source.name);
+        if (output_vertices != source.meta[4]) fail($sformatf("case %s: %0d vertices out, expected %0d", source.name, output_vertices, source.meta[4]));
+        if (protocol_seen && source.meta[2] == 0) fail($sformatf("case %s: PROTOCOL_ERROR was seen, meta.hex expects none", source.name));
+        if (!protocol_seen && source.meta[2] != 0) fail($sformatf("case %s: PROTOCOL_ERROR was never seen, meta.hex expects it", source.name));
+        if (source.meta[3] != 0 && !saturated_seen) fail($sformatf("case %s: color saturation expected, no output channel reached 255", source.name));
+    endtask
+
+    // Stream a whole case with both streams free
+    task automatic run_case(string name, output tb_case source);
+        load_case(name, source);
+        protocol_allowed = source.meta[2] != 0;
+        protocol_seen = 0;
+        clear_records();
+        expect_all(source);
+        set_ctrl(CTRL_RUN);
+        say($sformatf("streaming case %s", name));
+        send_all(source);
+        wait_sent();
+        say($sformatf("case %s sent, waiting for %0d output beats", name, expected_queue.size()));
+        finish_case(source, 40000);
+        say($sformatf("case %s: %0d vertices checked", name, output_vertices));
+        protocol_allowed = 0;
+    endtask
+
+    // Sustained cycles per vertex: handshake cycle of the last beat of the draw's
+    // last vertex minus that of its first vertex, over the vertex count less one
+    function automatic real draw_cycles_per_vertex(tb_case source, int draw);
+        int first;
+        int last;
+        first = source.draw_first_vertex[draw];
+        last = first + source.draw_vertices[draw] - 1;
+        if (last <= first || last >= vertex_out_cycles.size()) return 0.0;
+        return real'(vertex_out_cycles[last] - vertex_out_cycles[first]) / real'(last - first);
+    endfunction
+
+    task automatic print_latencies(string what);
+        string line;
+        line = "";
+        foreach (latencies[i]) begin
+            line = {line, $sformatf(" %0d", latencies[i])};
+            if (i % 16 == 15 || i == latencies.size() - 1) begin
+                say($sformatf("%s latency, vertices %0d to %0d:%s", what, i - i % 16, i, line));
+                line = "";
+            end
+        end
+    endtask
+
+    // Workload: throughput of a position-only and a two-light draw
+    task automatic test_workload();
+        tb_case source;
+        int position;
+        int lit;
+        run_case("workload", source);
+        position = source.find_draw(0, 1'b0);
+        lit = source.find_draw(2, 1'b1);
+        if (position < 0) fail("workload: no position-only draw");
+        if (lit < 0) fail("workload: no two-light draw with normals");
+        if (position < 0 || lit < 0 || draw_cycles_per_vertex(source, position) == 0.0 || draw_cycles_per_vertex(source, lit) == 0.0) begin
+            fail("workload: throughput could not be measured, so no figures are printed");
+            return;
+        end
+        $display("FIGURE lanes %0d", lanes);
+        $display("FIGURE position_cycles_per_vertex %0.2f", draw_cycles_per_vertex(source, position));
+        $display("FIGURE lit2_cycles_per_vertex %0.2f", draw_cycles_per_vertex(source, lit));
+    endtask
+
+    // Latency: one vertex at a time into an idle engine
+    task automatic test_latency();
+        tb_case source;
+        int highest;
+        logic [31:0] status;
+        load_case("latency", source);
+        clear_records();
+        set_ctrl(CTRL_RUN);
+        foreach (source.packet_first[p]) begin
+            int draw;
+            draw = -1;
+            foreach (source.draw_packet[d]) if (source.draw_packet[d] == p) draw = d;
+            if (draw < 0) begin
+                send_packet(source, p);
+                wait_sent();
+                wait_cycles(30);
+                continue;
+            end
+            if (source.draw_normals[draw] || source.draw_lights[draw] != 0) fail("latency: the case holds a draw that is not position-only");
+            say($sformatf("draw %0d: header, then %0d vertices one at a time", draw, source.draw_vertices[draw]));
+            present(source.commands[source.packet_first[p]][63:0], 1'b0, 1'b0);
+            wait_sent();
+            wait_cycles(30);
+            for (int k = 0; k < source.draw_vertices[draw]; k++) begin
+                int vertex;
+                vertex = source.draw_first_vertex[draw] + k;
+                expected_queue.push_back(source.expected[2 * vertex]);
+                expected_queue.push_back(source.expected[2 * vertex + 1]);
+                send_beats(source, source.vertex_first_beat[vertex], source.vertex_first_beat[vertex] + source.vertex_beats[vertex] - 1);
+                wait_drained(400, $sformatf("latency vertex %0d", vertex));
+                read_status(status);
+                if (!status[STATUS_IDLE]) fail($sformatf("latency: STATUS %08h is not idle after vertex %0d", status, vertex));
+            end
+        end
+        finish_case(source, 400);
+        print_latencies("position");
+        highest = 0;
+        foreach (latencies[i]) if (latencies[i] > highest) highest = latencies[i];
+        if (latencies.size() != source.vertex_first_beat.size()) fail($sformatf("latency: measured %0d of %0d vertices", latencies.size(), source.vertex_first_beat.size()));
+        $display("FIGURE position_latency_cycles %0d", highest);
+        if (highest > LATENCY_LIMIT) fail($sformatf("position latency %0d cycles, above %0d", highest, LATENCY_LIMIT));
+    endtask
+
+    // Small draws: cycles per draw with one state change each
+    task automatic test_small_draws();
+        tb_case source;
+        real total;
+        int counted;
+        run_case("small_draws", source);
+        total = 0.0;
+        counted = 0;
+        for (int d = 1; d < source.draw_packet.size(); d++) begin
+            int previous;
+            int last;
+            previous = source.draw_first_vertex[d - 1] + source.draw_vertices[d - 1] - 1;
+            last = source.draw_first_vertex[d] + source.draw_vertices[d] - 1;
+            if (last < vertex_out_cycles.size()) begin
+                say($sformatf("draw %0d: %0d vertices in %0d cycles", d, source.draw_vertices[d], vertex_out_cycles[last] - vertex_out_cycles[previous]));
+                total += real'(vertex_out_cycles[last] - vertex_out_cycles[previous]);
+                counted++;
+            end
+        end
+        if (counted > 0) $display("FIGURE small_draw_cycles %0.2f", total / counted);
+    endtask
+
+    // Checks of one case
+    task automatic test_case(string name);
+        tb_case source;
+        run_case(name, source);
+    endtask
+
+    // Number limits, then colors at exactly 1.0, each from reset
+    task automatic test_arith();
+        tb_case source;
+        run_case("arith", source);
+        fresh_core("color_limit");
+        run_case("color_limit", source);
+    endtask
+
+    // Registers, unmapped addresses and the address bits that are ignored
+    task automatic check_registers();
+        logic [31:0] data;
+        logic [11:0] unmapped [4] = '{12'h018, 12'h01C, 12'h400, 12'hFFC};
+        say("registers: unmapped addresses, ignored address bits, read-back");
+        foreach (unmapped[i]) begin
+            apb_read_refused(unmapped[i], "unmapped address");
+            apb_write_refused(unmapped[i], 32'hFFFF_FFFF, "unmapped address");
+        end
+        apb_read(ADDR_CONFIG | 12'h3, data);
+        if (data[3:0] != lanes) fail($sformatf("CONFIG at byte address 017 reads %08h", data));
+        apb_write(ADDR_UCODE_ADDR | 12'h2, 32'h5A);
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, 32'h5A, "UCODE_ADDR written at byte address 00A");
+        apb_write(ADDR_UCODE_ADDR, 32'hA5);
+        apb_expect(ADDR_UCODE_ADDR | 12'h1, 32'hFF, 32'hA5, "UCODE_ADDR read at byte address 009");
+        apb_write(ADDR_UCODE_ADDR, 32'h0);
+        apb_write(ADDR_CTRL, CTRL_PARITY_INJECT);
+        apb_expect(ADDR_CTRL, 32'h3, CTRL_PARITY_INJECT, "CTRL");
+        apb_write(ADDR_CTRL, 32'h0);
+        apb_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL");
+    endtask
+
+    // Write a wrong instruction and expect it refused with nothing changed
+    task automatic refused_ucode_write(int address, string why);
+        apb_write(ADDR_UCODE_ADDR, address);
+        apb_write(ADDR_UCODE_LO, ~ucode[address][31:0]);
+        apb_write_refused(ADDR_UCODE_HI, ~ucode[address][63:32], why);
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, address, "UCODE_ADDR after a refused write");
+    endtask
+
+    // One parity error moved across the STATUS snapshot
+    task automatic parity_sweep(tb_case source, int position);
+        logic [63:0] low_words;
+        logic [63:0] high_words;
+        logic [31:0] first_status;
+        logic [31:0] second_status;
+        int first_count;
+        int second_count;
+        string line;
+        if (!source.state_row(position, 3, low_words, high_words)) begin
+            fail("parity: no STATE packet writes row 3 ahead of the position draw");
+            return;
+        end
+        say("parity: row 3 rewritten with words 2 and 3 corrupt, one vertex per draw, STATUS read around it");
+        fresh_core("parity");
+        send_state_before(source, position);
+        wait_sent();
+        wait_cycles(20);
+        first_count = 0;
+        second_count = 0;
+        line = "";
+        parity_allowed = 1;
+        for (int offset = -12; offset <= 16; offset++) begin
+            // Rewrite row 3 with the second beat's words corrupt
+            present({4'h1, 54'h0, 6'd3}, 1'b0, 1'b0);
+            present(low_words, 1'b0, 1'b0);
+            wait_sent();
+            wait_cycles(20);
+            set_ctrl(CTRL_RUN | CTRL_PARITY_INJECT);
+            wait_cycles(20);
+            present(high_words, 1'b1, 1'b0);
+            wait_sent();
+            wait_cycles(20);
+            set_ctrl(CTRL_RUN);
+            read_status(first_status);
+            if (first_status[STATUS_PARITY]) fail($sformatf("parity offset %0d: PARITY_ERROR set before the vertex was sent", offset));
+
+            // Send one vertex and read STATUS around it
+            if (offset <= 0) begin
+                send_draw(source, position, 0, 1);
+                wait_cycles(-offset);
+                read_status(first_status);
+            end else begin
+                bit error;
+                bit ended;
+                apb_post(0, ADDR_STATUS, 0);
+                wait_cycles(offset);
+                send_draw(source, position, 0, 1);
+                apb_collect(first_status, error, ended);
+                if (!ended || error) fail($sformatf("parity offset %0d: STATUS read failed", offset));
+                note_status(first_status);
+            end
+            wait_drained(400, "parity vertex");
+            read_status(second_status);
+            if (first_status[STATUS_PARITY] + second_status[STATUS_PARITY] != 1) begin
+                fail($sformatf("parity offset %0d: PARITY_ERROR in the first read %0d, in the second %0d; exactly one must show it",
+                               offset, first_status[STATUS_PARITY], second_status[STATUS_PARITY]));
+            end
+            first_count += first_status[STATUS_PARITY];
+            second_count += second_status[STATUS_PARITY];
+            line = {line, first_status[STATUS_PARITY] ? "1" : second_status[STATUS_PARITY] ? "2" : "-"};
+        end
+        parity_allowed = 0;
+        say($sformatf("parity: read that saw the error, vertex offsets -12 to 16 cycles: %s", line));
+        if (first_count == 0 || second_count == 0) fail("parity: the sweep did not straddle the STATUS snapshot");
+    endtask
+
+    // APB: refused microcode writes, RUN gating, unmapped addresses, parity
+    task automatic test_apb();
+        tb_case source;
+        int position;
+        int lit;
+        logic [31:0] status;
+        load_case("workload", source);
+        position = source.find_draw(0, 1'b0);
+        lit = source.find_draw(2, 1'b1);
+        if (position < 0 || lit < 0) fatal("apb: the workload case lacks a position-only or a two-light draw");
+        check_registers();
+
+        // A draw sent before RUN is set produces nothing
+        say("apb: draw of 8 vertices sent with RUN clear");
+        set_ctrl(32'h0);
+        clear_records();
+        send_state_before(source, position);
+        send_draw(source, position, 0, 8);
+        wait_sent();
+        wait_cycles(400);
+        if (valid_cycles != 0) fail($sformatf("apb: %0d cycles of m_axis_tvalid with RUN clear", valid_cycles));
+        read_status(status);
+        if (status[STATUS_IDLE]) fail($sformatf("apb: STATUS %08h shows IDLE with vertices waiting", status));
+
+        // Microcode is not written while vertices wait
+        refused_ucode_write(1, "vertices wait in the input buffer");
+        say("apb: RUN set, the waiting draw must come out");
+        set_ctrl(CTRL_RUN);
+        wait_drained(2000, "draw sent before RUN");
+        wait_status_idle(0, "draw sent before RUN");
+
+        // Microcode is not written while RUN is set and vertices run
+        say("apb: whole workload with refused microcode writes during both draws");
+        fresh_core("apb workload");
+        clear_records();
+        expect_all(source);
+        send_all(source);
+        wait_output_vertices(source.draw_first_vertex[position] + 10, 20000, "apb position draw");
+        refused_ucode_write(17, "RUN set during the position draw");
+        wait_output_vertices(source.draw_first_vertex[lit] + 10, 40000, "apb lit draw");
+        refused_ucode_write(1, "RUN set during the lit draw");
+        wait_sent();
+        finish_case(source, 40000);
+
+        // Clear RUN in mid-vertex: the vertex finishes, then microcode can be written
+        say("apb: RUN cleared inside a lit vertex");
+        fresh_core("apb run clear");
+        clear_records();
+        send_state_before(source, lit);
+        wait_sent();
+        wait_cycles(20);
+        send_draw(source, lit, 0, 1);
+        wait_accepted_vertices(1, 2000, "lit vertex");
+        wait_cycles(4);
+        set_ctrl(32'h0);
+        wait_sent();
+        wait_drained(1000, "lit vertex started before RUN was cleared");
+        wait_status_idle(0, "after RUN was cleared");
+        apb_write(ADDR_UCODE_ADDR, 17);
+        apb_write(ADDR_UCODE_LO, ucode[17][31:0]);
+        apb_write(ADDR_UCODE_HI, ucode[17][63:32]);
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, 18, "UCODE_ADDR after a microcode write");
+
+        // A vertex sent with RUN clear waits for RUN
+        say("apb: lit vertex sent with RUN clear");
+        send_draw(source, lit, 1, 1);
+        wait_sent();
+        wait_cycles(300);
+        if (output_vertices != 1) fail("apb: a vertex came out with RUN clear");
+        read_status(status);
+        if (status[STATUS_IDLE]) fail($sformatf("apb: STATUS %08h shows IDLE with a vertex waiting", status));
+        set_ctrl(CTRL_RUN);
+        wait_drained(1000, "lit vertex after RUN was set");
+
+        // Parity error against the snapshot
+        parity_sweep(source, position);
+
+        // The microcode is whole
+        say("apb: whole workload again");
+        fresh_core("apb final");
+        clear_records();
+        expect_all(source);
+        send_all(source);
+        wait_sent();
+        finish_case(source, 40000);
+    endtask
+
+    // Assert rst_n at a delay after an access starts
+    task automatic access_under_core_reset(bit write, logic [11:0] address, logic [31:0] data, real delay,
+                                           output logic [31:0] read_data, output bit error, output bit ended);
+        int access;
+        access = apb_requests + 1;
+        apb_post(write, address, data);
+        wait (apb_started == access);
+        #(delay);
+        rst_n = 1'b0;
+        forget_outputs();
+        repeat (3) @(posedge clk);
+        #(1.7);
+        rst_n = 1'b1;
+        apb_collect(read_data, error, ended);
+    endtask
+
+    // Check a STATUS read that may meet the core in reset
+    function automatic void check_status_outcome(logic [31:0] data, bit error, bit ended, string what);
+        if (!ended) begin
+            fail($sformatf("%s: STATUS read did not end", what));
+        end else if (error) begin
+            if (data !== 32'h0) fail($sformatf("%s: refused STATUS read returned %08h", what, data));
+        end else begin
+            note_status(data);
+            if (data[31:16] > 16'd400) fail($sformatf("%s: STATUS %08h has an unlikely VERTEX_COUNT", what, data));
+        end
+    endfunction
+
+    // Check a microcode write that may meet the core in reset
+    task automatic check_ucode_outcome(int address, bit error, bit ended, string what);
+        if (!ended) begin
+            fail($sformatf("%s: UCODE_HI write did not end", what));
+            return;
+        end
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, error ? address : (address + 1) % 256, {what, ": UCODE_ADDR"});
+    endtask
+
+    // Core reset: mid-traffic, inside accesses, refused accesses, recovery
+    task automatic test_reset_core();
+        tb_case source;
+        logic [31:0] data;
+        bit error;
+        bit ended;
+        realtime duration;
+        realtime released;
+        string line;
+        load_case("workload", source);
+        set_ctrl(CTRL_RUN);
+
+        // Reset in mid-traffic
+        say("reset_core: rst_n in the middle of the workload");
+        clear_records();
+        expect_all(source);
+        send_all(source);
+        wait_output_vertices(30, 20000, "reset_core traffic");
+        #(3.1);
+        core_reset(5, 4.3);
+        wait_command_ready("reset_core after mid-traffic reset");
+        wait_sent();
+        abort_streams = 0;
+        wait_status_idle(0, "after mid-traffic reset");
+        check_vertex_count("after mid-traffic reset");
+
+        // Accesses to the core are refused while it is in reset
+        say("reset_core: accesses while rst_n is low");
+        set_ctrl(32'h0);
+        rst_n = 1'b0;
+        forget_outputs();
+        wait_cycles(3);
+        apb_read_refused(ADDR_STATUS, "core in reset");
+        apb_write(ADDR_UCODE_ADDR, 5);
+        apb_write(ADDR_UCODE_LO, ucode[5][31:0]);
+        apb_write_refused(ADDR_UCODE_HI, ucode[5][63:32], "core in reset");
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, 5, "UCODE_ADDR after a write refused in core reset");
+        apb_expect(ADDR_CONFIG, 32'hF, lanes, "CONFIG in core reset");
+        apb_write(ADDR_CTRL, CTRL_RUN);
+        apb_expect(ADDR_CTRL, 32'h3, CTRL_RUN, "CTRL in core reset");
+        apb_write(ADDR_CTRL, 32'h0);
+        wait_cycles(2);
+        #(0.9);
+        rst_n = 1'b1;
+        released = $realtime;
+
+        // Measure how soon the core answers again
+        for (int i = 0; i < 20; i++) begin
+            apb_access(0, ADDR_STATUS, 0, data, error, ended);
+            check_status_outcome(data, error, ended, "STATUS read after rst_n");
+            if (!error) break;
+        end
+        say($sformatf("reset_core: the first STATUS read without pslverr started %0.1f ns after rst_n rose", apb_setup_time - released));
+        wait_command_ready("after accesses in reset");
+
+        // Measure an undisturbed STATUS read
+        apb_access(0, ADDR_STATUS, 0, data, error, ended);
+        duration = $realtime - apb_setup_time;
+        check_status_outcome(data, error, ended, "undisturbed STATUS read");
+        say($sformatf("reset_core: a STATUS read takes %0.1f ns; rst_n swept across it", duration));
+
+        // Reset at delays inside a STATUS read
+        line = "";
+        for (real delay = 0.0; delay < duration + 30.0; delay += 7.0) begin
+            access_under_core_reset(0, ADDR_STATUS, 0, delay, data, error, ended);
+            check_status_outcome(data, error, ended, $sformatf("STATUS read with rst_n at %0.1f ns", delay));
+            if (delay == 0.0 && !error) fail("STATUS read with rst_n at its setup edge ended without pslverr");
+            line = {line, error ? "E" : "."};
+            apb_access(0, ADDR_STATUS, 0, data, error, ended);
+            check_status_outcome(data, error, ended, "STATUS read in the first cycle after rst_n");
+            line = {line, error ? "e " : "o "};
+            wait_command_ready("after reset inside STATUS read");
+        end
+        say($sformatf("reset_core: STATUS reads (E refused, . ended, then e/o first read after): %s", line));
+
+        // Reset at delays inside a microcode write
+        apb_write(ADDR_UCODE_ADDR, 16);
+        apb_write(ADDR_UCODE_LO, ucode[16][31:0]);
+        apb_access(1, ADDR_UCODE_HI, ucode[16][63:32], data, error, ended);
+        duration = $realtime - apb_setup_time;
+        check_ucode_outcome(16, error, ended, "undisturbed microcode write");
+        if (error) fail("undisturbed microcode write ended with pslverr");
+        say($sformatf("reset_core: a microcode write takes %0.1f ns; rst_n swept across it", duration));
+        line = "";
+        for (int step = 0; 7.0 * step < duration + 30.0; step++) begin
+            int address;
+            address = 17 + step % 11;
+            apb_write(ADDR_UCODE_ADDR, address);
+            apb_write(ADDR_UCODE_LO, ucode[address][31:0]);
+            access_under_core_reset(1, ADDR_UCODE_HI, ucode[address][63:32], 7.0 * step, data, error, ended);
+            check_ucode_outcome(address, error, ended, $sformatf("microcode write with rst_n at %0.1f ns", 7.0 * step));
+            if (step == 0 && !error) fail("microcode write with rst_n at its setup edge ended without pslverr");
+            line = {line, error ? "E" : "."};
+            address = 1 + step % 3;
+            apb_write(ADDR_UCODE_ADDR, address);
+            apb_write(ADDR_UCODE_LO, ucode[address][31:0]);
+            core_reset(3, 5.3);
+            wait_sent();
+            abort_streams = 0;
+            apb_access(1, ADDR_UCODE_HI, ucode[address][63:32], data, error, ended);
+            check_ucode_outcome(address, error, ended, "microcode write in the first cycle after rst_n");
+            line = {line, error ? "e " : "o "};
+            wait_command_ready("after reset inside microcode write");
+        end
+        say($sformatf("reset_core: microcode writes (E refused, . ended, then e/o first write after): %s", line));
+
+        // Traffic after the resets, with the microcode and RUN kept
+        say("reset_core: whole workload after the resets");
+        apb_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL after core resets");
+        set_ctrl(CTRL_RUN);
+        fresh_core("reset_core final");
+        apb_expect(ADDR_CTRL, 32'h3, CTRL_RUN, "CTRL after rst_n");
+        clear_records();
+        expect_all(source);
+        send_all(source);
+        wait_sent();
+        finish_case(source, 40000);
+    endtask
+
+    // APB reset: RUN falls, started vertices finish, access right after
+    task automatic test_reset_apb();
+        tb_case source;
+        int position;
+        int lit;
+        logic [31:0] data;
+        logic [31:0] status;
+        bit error;
+        bit ended;
+        int settled;
+        int access;
+        string line;
+        load_case("workload", source);
+        position = source.find_draw(0, 1'b0);
+        lit = source.find_draw(2, 1'b1);
+        if (position < 0 || lit < 0) fatal("reset_apb: the workload case lacks a position-only or a two-light draw");
+
+        // A started vertex finishes
+        say("reset_apb: presetn inside a lit vertex");
+        set_ctrl(CTRL_RUN);
+        clear_records();
+        send_state_before(source, lit);
+        wait_sent();
+        wait_cycles(20);
+        send_draw(source, lit, 0, 1);
+        wait_accepted_vertices(1, 2000, "lit vertex");
+        wait_cycles(12);
+        #(2.3);
+        apb_reset(3, 6.1);
+        wait_sent();
+        apb_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL in the first cycle after presetn");
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, 32'h0, "UCODE_ADDR after presetn");
+        wait_drained(1000, "lit vertex started before presetn");
+
+        // No vertex starts until RUN is set again
+        say("reset_apb: lit vertex sent after presetn");
+        send_draw(source, lit, 1, 1);
+        wait_sent();
+        wait_cycles(300);
+        if (output_vertices != 1) fail("reset_apb: a vertex came out before RUN was set again");
+        read_status(status);
+        if (status[STATUS_IDLE]) fail($sformatf("reset_apb: STATUS %08h shows IDLE with a vertex waiting", status));
+        set_ctrl(CTRL_RUN);
+        wait_drained(1000, "lit vertex after RUN was set again");
+
+        // presetn in the middle of a position draw
+        say("reset_apb: presetn in the middle of the position draw");
+        fresh_core("reset_apb traffic");
+        clear_records();
+        send_state_before(source, position);
+        send_draw(source, position, 0, source.draw_vertices[position]);
+        wait_output_vertices(20, 20000, "reset_apb position draw");
+        #(4.7);
+        apb_reset(2, 3.3);
+        wait_cycles(100);
+        settled = output_vertices;
+        wait_cycles(300);
+        if (output_vertices != settled) fail("reset_apb: vertices still came out 100 cycles after presetn");
+        if (expected_queue.size() == 0) fail("reset_apb: the draw ended before presetn took effect");
+        say($sformatf("reset_apb: %0d vertices out with RUN cleared by presetn", output_vertices));
+        read_status(status);
+        if (status[STATUS_IDLE]) fail($sformatf("reset_apb: STATUS %08h shows IDLE with vertices waiting", status));
+        set_ctrl(CTRL_RUN);
+        wait_sent();
+        wait_drained(20000, "position draw resumed after presetn");
+        wait_status_idle(0, "position draw resumed after presetn");
+
+        // A transfer offered while presetn is low is not taken
+        say("reset_apb: write to CTRL offered while presetn is low");
+        presetn = 1'b0;
+        @(negedge pclk);
+        psel = 1'b1;
+        pwrite = 1'b1;
+        paddr = ADDR_CTRL;
+        pwdata = CTRL_RUN | CTRL_PARITY_INJECT;
+        @(negedge pclk);
+        penable = 1'b1;
+        repeat (3) @(negedge pclk);
+        psel = 1'b0;
+        penable = 1'b0;
+        pwrite = 1'b0;
+        @(posedge pclk);
+        #(4.1);
+        presetn = 1'b1;
+        apb_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL after a write offered in presetn");
+
+        // presetn at delays inside microcode writes and STATUS reads
+        for (int kind = 0; kind < 2; kind++) begin
+            logic [11:0] target;
+            realtime duration;
+            target = kind == 0 ? ADDR_UCODE_HI : ADDR_STATUS;
+            apb_write(ADDR_UCODE_ADDR, 16);
+            apb_write(ADDR_UCODE_LO, ucode[16][31:0]);
+            apb_access(kind == 0, target, ucode[16][63:32], data, error, ended);
+            duration = $realtime - apb_setup_time;
+            if (!ended || error) fail($sformatf("reset_apb: undisturbed access to %03h failed", target));
+            line = "";
+            for (real delay = 0.0; delay < duration + 20.0; delay += 6.1) begin
+                int address;
+                address = 17 + int'(delay / 6.1) % 11;
+                apb_write(ADDR_UCODE_ADDR, address);
+                apb_write(ADDR_UCODE_LO, ucode[address][31:0]);
+                access = apb_requests + 1;
+                apb_post(kind == 0, target, ucode[address][63:32]);
+                wait (apb_started == access);
+                #(delay);
+                apb_reset(2, 2.9);
+                apb_collect(data, error, ended);
+                line = {line, ended ? (error ? "E" : ".") : "x"};
+                if (kind == 0) begin
+                    apb_expect(ADDR_UCODE_ADDR, 32'hFF, 32'h0, "UCODE_ADDR in the first cycle after presetn");
+                end else begin
+                    check_vertex_count("STATUS in the first cycle after presetn");
+                end
+            end
+            say($sformatf("reset_apb: %0s accesses (%0.1f ns) cut by presetn every 6.1 ns (x abandoned, . ended, E refused): %s",
+                          kind == 0 ? "UCODE_HI" : "STATUS", duration, line));
+        end
+
+        // RUN again, with the microcode whole
+        say("reset_apb: whole workload after the resets");
+        apb_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL after presetn");
+        fresh_core("reset_apb final");
+        set_ctrl(CTRL_RUN);
+        clear_records();
+        expect_all(source);
+        send_all(source);
+        wait_sent();
+        finish_case(source, 40000);
+    endtask
+
+    // Backpressure: random gaps, then one 8-cycle stall
+    task automatic test_backpressure();
+        tb_case source;
+        int position;
+        load_case("workload", source);
+        position = source.find_draw(0, 1'b0);
+        if (position < 0) fatal("backpressure: the workload case lacks a position-only draw");
+        set_ctrl(CTRL_RUN);
+
+        // Random gaps on both streams
+        say("backpressure: workload with 25% gaps in s_axis_tvalid and 30% in m_axis_tready");
+        source_gap_percent = 25;
+        sink_gap_percent = 30;
+        clear_records();
+        expect_all(source);
+        send_all(source);
+        wait_sent();
+        finish_case(source, 80000);
+        source_gap_percent = 0;
+        sink_gap_percent = 0;
+
+        // One 8-cycle stall in a position draw fed at the engine's own rate, so
+        // that input queueing does not hide what the stall adds to latency
+        vertex_pace_cycles = 16 / lanes;
+        say($sformatf("backpressure: position draw, a vertex every %0d cycles, one 8-cycle gap in m_axis_tready", vertex_pace_cycles));
+        fresh_core("backpressure stall");
+        clear_records();
+        send_state_before(source, position);
+        wait_sent();
+        wait_cycles(20);
+        send_draw(source, position, 0, source.draw_vertices[position]);
+        wait_output_vertices(40, 20000, "backpressure stall");
+        sink_hold_cycles = 8;
+        wait_sent();
+        wait_drained(20000, "position draw with a stall");
+        vertex_pace_cycles = 0;
+        print_latencies("stalled position");
+        if (latencies.size() > 60) say($sformatf("backpressure: latency %0d before the stall, %0d after it, %0d at the end",
+                                                latencies[30], latencies[50], latencies[latencies.size() - 1]));
+    endtask
+
+    // Reset, configuration and microcode common to every run
+    task automatic start_up();
+        logic [31:0] data;
+        #1;
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        repeat (4) @(posedge clk);
+        #(3.3);
+        presetn = 1'b1;
+        #(5.9);
+        rst_n = 1'b1;
+        wait_command_ready("start-up");
+        apb_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL after reset");
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, 32'h0, "UCODE_ADDR after reset");
+        apb_read(ADDR_CONFIG, data);
+        lanes = int'(data[3:0]);
+        say($sformatf("CONFIG reads %08h: %0d lanes", data, lanes));
+        if (lanes != 2 && lanes != 4) fail($sformatf("CONFIG.LANES is %0d, not 2 or 4", lanes));
+        wait_status_idle(0, "start-up");
+        check_vertex_count("start-up");
+        load_ucode();
+        load_microcode();
+    endtask
+
+    // Test selected by name, started once the common start-up is done
+    localparam int TESTS = 12;
+    localparam string TEST_NAMES [TESTS] = '{"workload", "latency", "small_draws", "versions", "viewport", "lights",
+                                             "protocol", "arith", "apb", "reset_core", "reset_apb", "backpressure"};
+    int started_test = -1;
+
+    initial begin : main
+        int selected;
+        if (!$value$plusargs("test=%s", test_name)) test_name = "";
+        if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+        if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        void'($urandom(seed));
+        say($sformatf("test %s, clk %0.2f ns, pclk %0.2f ns, cases from %s", test_name, clk_period, PCLK_PERIOD, case_root));
+        selected = -1;
+        for (int i = 0; i < TESTS; i++) if (TEST_NAMES[i] == test_name) selected = i;
+        if (selected < 0) fatal($sformatf("no test named '%s'", test_name));
+        start_up();
+        started_test = selected;
+    end
+
+    // One process per test, which keeps each compiled function small
+    initial begin wait (started_test == 0);  test_workload();       conclude(); end
+    initial begin wait (started_test == 1);  test_latency();        conclude(); end
+    initial begin wait (started_test == 2);  test_small_draws();    conclude(); end
+    initial begin wait (started_test == 3);  test_case("versions"); conclude(); end
+    initial begin wait (started_test == 4);  test_case("viewport"); conclude(); end
+    initial begin wait (started_test == 5);  test_case("lights");   conclude(); end
+    initial begin wait (started_test == 6);  test_case("protocol"); conclude(); end
+    initial begin wait (started_test == 7);  test_arith();          conclude(); end
+    initial begin wait (started_test == 8);  test_apb();            conclude(); end
+    initial begin wait (started_test == 9);  test_reset_core();     conclude(); end
+    initial begin wait (started_test == 10); test_reset_apb();      conclude(); end
+    initial begin wait (started_test == 11); test_backpressure();   conclude(); end
+
+endmodule
