@@ -98,10 +98,11 @@ Stream backpressure against full buffers
   normals). When it is full, or when all seven delta slots are live and a
   state packet would open another version, ``s_axis_tready`` is low until
   room is made. The output buffer holds 512 words. When ``m_axis_tready`` is
-  low, vertices collect there and then stall the engine. A stall of ``n``
-  cycles adds up to ``n`` cycles to the latency of every later vertex until
-  the command stream pauses, because under sustained load at LANES 4 the
-  output buffer fills and drains at the same rate.
+  low, vertices collect there and then stall the engine. Under sustained
+  load at LANES 4 the output buffer fills and drains at the same rate, so
+  a stall of ``n`` cycles, for ``n`` of 3 or more, adds up to ``n + 1``
+  cycles to the latency of every later vertex until the command stream
+  pauses. Stalls of 1 or 2 cycles are absorbed by the holding register.
 
 Empty draws
   A DRAW header with ``s_axis_tlast`` set seals the open version, sends

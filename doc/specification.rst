@@ -141,7 +141,8 @@ Errors in packets set the sticky protocol error in the status word:
 
 * A STATE packet that ends inside a row. The missing words of that row are
   written as zero, and the row counts as written.
-* A STATE packet that runs past row 63. The words past row 63 are dropped.
+* A STATE packet that runs past row 63. The words past row 63 are dropped,
+  and the error is raised once, at the first dropped beat.
 * A DRAW with a light count above 8, empty or not. It runs with 8 lights.
 * A DRAW that ends inside a vertex. The missing words are zero, and the
   vertex is processed.
@@ -184,7 +185,10 @@ Word ``k`` of row ``r`` in slot ``s`` is stored in bank ``k`` at address
 ``{s[2:0], r[5:0]}``. Bits 23:0 hold the F24 value and bits 26:24 the even
 parity of bytes 0, 1 and 2 (bit ``24+i`` makes byte ``i`` and itself an even
 number of ones). Bits 31:27 are written as zero. Slot 0 is the base, slots
-1 to 7 are delta slots.
+1 to 7 are delta slots. PARITY_INJECT inverts byte 0's parity bit of every
+word written from a STATE packet, the zero words of a row cut short
+included. The base clear writes zero words with correct parity, and a merge
+copies each word with its parity bits as stored.
 
 Versions
 ~~~~~~~~
@@ -211,8 +215,9 @@ version number and a 64-bit written-row mask.
   packets.
 * Merge: when the base version is not in use and the version after it is
   sealed, that version's written rows are copied into the base over port 0
-  (read the delta row, then write it to the base, two cycles a row, in
-  cycles that the parser and constant reads leave free). At the edge after
+  in cycles that the parser and constant reads leave free. Each row is read
+  from the delta slot and written to the base two cycles later, so reads
+  and writes alternate in pairs and a row costs two port-0 cycles. At the edge after
   the last write the base version number becomes the merged version, and
   the slot's mask and live bit are cleared.
 * Version lookup for row ``r`` by a vertex of version ``v``: let
@@ -229,8 +234,9 @@ does not issue a read of the address that port 0 writes in that cycle.
 Per-draw constants
 ~~~~~~~~~~~~~~~~~~
 
-When the parser accepts the header of a DRAW that has vertices, the state
-store reads rows 7, 8 and 9 of the draw's version over port 0, with the
+The parser queues up to four draw descriptors, and a DRAW header with
+vertices waits while the queue is full. When the parser accepts the header
+of a DRAW that has vertices, the state store reads rows 7, 8 and 9 of the draw's version over port 0, with the
 version lookup above, and pushes them as one entry into the output unit's
 per-draw constant queue (four entries). The queue's head advances when the
 draw's last vertex leaves the output unit. The parser holds the draw's
@@ -277,7 +283,8 @@ light count is 0, and continues at the next address (modulo 256) if not.
 
 A program must write the eye-normal register, ``d`` and ``s`` in a vertex
 before an instruction reads them, and must write each of the four clip
-values exactly once. Otherwise the results are undefined. In a draw without
+values exactly once, and the instruction that ends it must be a DOT.
+Otherwise the results are undefined. In a draw without
 normals every normal word is zero, and an instruction that reads them does
 not wait for them.
 
@@ -335,19 +342,25 @@ Context 0 fetches on port 1 of both microcode macros and context 1 on port
 0, so each context can fetch every cycle. A fetched instruction is
 registered before the issue decision.
 
+A vertex starts when the sequencer takes its first beat. RUN and an output
+credit are checked there, and a started vertex runs to its end whatever
+RUN does afterwards. While a context still runs a vertex, the next vertex
+for that context can be taken into a third set of vertex registers.
+
 Each cycle the issue decision picks at most one context's instruction. A
 context can issue when:
 
-* RUN is set or the vertex has already started (RUN gates only the start of
-  a vertex, and a started vertex runs to its end),
+* its vertex has started,
 * its position words are all in its registers (and its normal words, for
   an instruction that reads them),
 * no result for a register that the instruction reads is in flight,
-* the context holds an output credit (at the vertex's first instruction),
 * port 0 does not write the bank address that the instruction reads in
   this cycle.
 
-With both ready, the context holding the older vertex issues. The issue
+With both ready, the context holding the older vertex issues. A result may
+be read by an instruction that issues in the cycle in which the result
+returns. An instruction with op 0 takes its context's issue cycle. At
+LANES 2 nothing issues in the cycle after a DOT. The issue
 decision also gives the next fetch address of each context and the bank
 address of the row (the version lookup).
 
@@ -368,7 +381,8 @@ operand registers at the end of cycle ``i + 1``. Two multiply stages and
 two adder levels of two stages each follow, so the result is registered at
 the end of cycle ``i + 7`` at LANES 4, and one cycle later at LANES 2.
 Parity of the A operand is checked after the operand register, and a
-mismatch sets the sticky parity error.
+mismatch sets the sticky parity error. At LANES 2 each pass is checked, so
+a row with bad words in both halves gives two pulses.
 
 The light accumulator holds three U4.12 channels for each context. It
 starts at zero with each vertex. When the result of a vertex's last
@@ -387,7 +401,7 @@ Reciprocal of ``w`` (four cycles):
 * ``e = w * y0``, ``t = 2.0 - e``, ``y1 = y0 * t``, with the F24 operations
   above. The result is ``y1``.
 
-Specular power ``s = x ^ n`` of ``x = N·H`` with exponent ``n`` (four
+Specular power ``s = x ^ n`` of ``x = N·H`` with exponent ``n`` (three
 cycles):
 
 The conditions below are applied in the order listed.
@@ -416,9 +430,9 @@ For each vertex, in order:
   the base alpha
 * RGBA8 from the vertex color
 
-The color-saturation condition is high in a cycle in which a vertex's color
-leaves the output unit and any of its four U4.12 channels is above
-``16'h1000`` (exactly 1.0 does not count).
+The color-saturation condition is high in the cycle in which beat 1 of a
+vertex is taken (``ob_valid`` and ``ob_ready``) when any of its four U4.12
+channels is above ``16'h1000`` (exactly 1.0 does not count).
 
 Vertex packets
 --------------
@@ -471,7 +485,13 @@ Bit     Name                Meaning
 A sticky bit is cleared at the snapshot edge only if the snapshot captured
 it set, so an event after the snapshot is kept for the next read.
 
-An access to an unmapped address ends with ``pslverr``; a read returns 0.
+The address decode is full, so no register appears twice. UCODE_ADDR
+wraps from 255 to 0. A write to STATUS or CONFIG is ignored and a read of
+UCODE_LO or UCODE_HI returns 0, and neither ends with ``pslverr``. An
+access to an unmapped address ends with ``pslverr``, and a read returns 0.
+A STATUS read or a UCODE_HI write holds ``pready`` low for about 110 to
+120 ns while its handshake runs. VERTEX_COUNT counts a vertex when it
+leaves the output unit. IDLE does not reflect the base clear.
 A write to UCODE_HI ends with ``pslverr`` and changes nothing when RUN is
 set, when the sequencer is not idle, or when the core is in reset. A read
 of STATUS ends with ``pslverr`` and returns 0 when the core is in reset.
@@ -485,12 +505,20 @@ Resets alone
   buffers, contexts, sticky bits, counters). Microcode and RUN are kept.
   ``s_axis_tready`` stays low until the base clear has finished, and
   ``m_axis_tvalid`` is low. The core end of both handshakes is reset, and
-  the APB end is reset by the synchronized core reset, so a pending access
-  ends with ``pslverr``.
+  the APB end is reset by the synchronized core reset. A UCODE_HI write cut
+  by ``rst_n`` ends with ``pslverr`` and leaves UCODE_ADDR unchanged, though
+  the core may already have written the instruction. A STATUS read cut by
+  ``rst_n`` may still end normally with the snapshot taken before the
+  reset. STATUS reads and UCODE_HI writes keep ending with ``pslverr`` for
+  up to five ``pclk`` cycles after ``rst_n`` is released, until the APB
+  unit has seen the release.
 * ``presetn`` alone: the APB registers return to reset (RUN is 0), so no
   new vertex starts; vertices already started finish. The APB end of both
   handshakes is reset and the core end is reset by the synchronized APB
-  reset. A microcode write that the core has not yet taken is dropped.
+  reset. A microcode write that the core has not yet taken is dropped. A
+  STATUS read cut by ``presetn`` after the core took its snapshot loses the
+  sticky bits that the snapshot cleared. A change of RUN reaches the core
+  within three ``clk`` cycles after the ``pclk`` edge that writes it.
 
 Unit interfaces
 ---------------
@@ -536,8 +564,9 @@ Constant queue
 
 ``const_push`` with ``const_index`` 0, 1, 2 delivers rows 7, 8, 9
 (``const_data`` holds words 0 to 3, word 0 in bits 23:0) of one draw, in
-that order. ``const_room`` is high while the output unit's queue can take a
-whole draw.
+that order. An entry counts from its first push until the draw's last
+vertex leaves, and ``const_room`` is high while fewer than four are
+counted.
 
 Sequencer to array
 ~~~~~~~~~~~~~~~~~~
@@ -555,8 +584,8 @@ Array results
 
 ``res_valid`` with ``res_ctx``, ``res_dest`` and ``res_value`` is the
 registered dot product, six cycles after the operand registers at
-LANES 4. ``res_aux`` is lane 3's A operand of that instruction (the
-specular exponent). Results leave in issue order. ``color_valid`` comes
+LANES 4. ``res_aux`` is word 3 of the row that the instruction read (the
+specular exponent), at either LANES value. Results leave in issue order. ``color_valid`` comes
 with the result of a vertex's last instruction, or later, and carries the
 context's three accumulator channels (``color_acc[15:0]`` red, ``[31:16]``
 green, ``[47:32]`` blue).
@@ -594,6 +623,9 @@ low and ``seq_idle`` is high. ``parity_error`` and ``protocol_error`` are
 single-cycle event pulses that set the sticky status bits.
 ``live_versions`` counts the live delta slots.
 ``diffuse_not_positive`` and ``color_over_one`` are the two respin points.
+``diffuse_not_positive`` is ``op_diffuse_off`` of a valid operation, high
+when lane 2's product enters the adder tree: three cycles after
+``op_valid`` at LANES 4, and four at LANES 2 (the second pass of lane 0).
 Both are kept through synthesis and drive nothing in the base design.
 
 Latency

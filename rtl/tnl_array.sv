@@ -319,6 +319,7 @@ module tnl_array
     logic [1:0][2:0][15:0] accumulator;
     logic [2:0][15:0]      accumulated;
     logic                  vertex_end;
+    logic                  light_dest;
     logic [1:0]            accumulator_load;
     logic [1:0]            accumulator_clk;
 
@@ -332,11 +333,12 @@ module tnl_array
     end
 
     assign vertex_end = res_valid && tag_end[DEPTH];
+    assign light_dest = (res_dest == DEST_RED) || (res_dest == DEST_GREEN) || (res_dest == DEST_BLUE);
 
     for (genvar c = 0; c < 2; c++) begin : g_context
         logic [2:0][15:0] channels;
 
-        assign accumulator_load[c] = res_valid && (res_ctx == 1'(c)) && (tag_end[DEPTH] || res_dest == DEST_RED || res_dest == DEST_GREEN || res_dest == DEST_BLUE);
+        assign accumulator_load[c] = res_valid && (res_ctx == 1'(c)) && (tag_end[DEPTH] || light_dest);
 
         tnl_clock_gate u_gate (
             .clk         (clk),

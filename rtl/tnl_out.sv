@@ -62,7 +62,7 @@ module tnl_out
     logic [1:0]           start_constant;
     logic [1:0]           start_index;
 
-    // Started vertex still awaiting its draw_last
+    // Last started vertex, while its draw_last is still unknown
     logic                 pending;
     logic                 pending_ctx;
     logic [1:0]           pending_entry;
@@ -80,6 +80,8 @@ module tnl_out
     logic                 ob_last_beat;
 
     assign start_index = start_entry[start_ctx];
+    assign pending_ctx = !start_ctx;
+    assign pending_entry = start_entry[pending_ctx] - 2'd1;
     assign leave_index = leave_entry[leave_ctx];
 
     // Decode the field writes
@@ -290,7 +292,8 @@ module tnl_out
     logic start_has_color;
     logic pending_resolves;
 
-    assign field_ready = has_coordinate[start_ctx][start_index][start_axis] && has_inverse[start_ctx][start_index] && (start_axis != 2'd0 || !pending);
+    assign field_ready = has_coordinate[start_ctx][start_index][start_axis] && has_inverse[start_ctx][start_index]
+                      && (start_axis != 2'd0 || !pending);
     assign issue = field_ready && !stall;
     assign last_axis = start_axis == 2'd2;
     assign start_has_color = has_color[start_ctx][start_index];
@@ -303,8 +306,6 @@ module tnl_out
             start_axis <= '0;
             start_constant <= '0;
             pending <= 1'b0;
-            pending_ctx <= 1'b0;
-            pending_entry <= '0;
         end else begin
             if (issue && !last_axis) begin
                 start_axis <= start_axis + 2'd1;
@@ -324,8 +325,6 @@ module tnl_out
 
             if (issue && last_axis && !start_has_color) begin
                 pending <= 1'b1;
-                pending_ctx <= start_ctx;
-                pending_entry <= start_index;
             end else if (pending_resolves) begin
                 pending <= 1'b0;
             end
@@ -546,12 +545,11 @@ module tnl_out
     logic output_free;
     logic load_beat_0;
     logic load_beat_1;
-    logic need_beat_1;
     logic output_clk;
 
     assign output_free = !ob_valid || ob_ready;
-    assign load_beat_0 = output_free && !need_beat_1 && valid_3 && (axis_3 == 2'd2);
-    assign load_beat_1 = output_free && need_beat_1 && color_ready;
+    assign load_beat_0 = output_free && ob_last_beat && valid_3 && (axis_3 == 2'd2);
+    assign load_beat_1 = output_free && !ob_last_beat && color_ready;
     assign stall = valid_3 && (axis_3 == 2'd2) && !load_beat_0;
     assign leave = ob_valid && ob_ready && ob_last_beat;
 
@@ -570,12 +568,12 @@ module tnl_out
         end
     end
 
+    // The beat flag starts high, so that a beat 0 loads first
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ob_valid <= 1'b0;
-            ob_last_beat <= 1'b0;
+            ob_last_beat <= 1'b1;
             ob_last <= 1'b0;
-            need_beat_1 <= 1'b0;
             color_ready <= 1'b0;
         end else begin
             if (load_beat_0 || load_beat_1) begin
@@ -584,12 +582,6 @@ module tnl_out
                 ob_last <= load_beat_1 && color_last;
             end else if (ob_ready) begin
                 ob_valid <= 1'b0;
-            end
-
-            if (load_beat_0) begin
-                need_beat_1 <= 1'b1;
-            end else if (load_beat_1) begin
-                need_beat_1 <= 1'b0;
             end
 
             if (color_compute) begin

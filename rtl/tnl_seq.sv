@@ -541,7 +541,7 @@ module tnl_seq
     assign vertex_done_valid   = done_valid_q;
     assign vertex_done_version = done_version_q;
 
-    // Idle with no vertex held and no beat waiting
-    assign seq_idle = !ctx_active[0] && !ctx_active[1] && !queue_valid_q && !vtx_valid;
+    // Idle also waits for every output credit, so no result is still on its way
+    assign seq_idle = !ctx_active[0] && !ctx_active[1] && !queue_valid_q && !vtx_valid && (credit_q[0] == 3'd4) && (credit_q[1] == 3'd4);
 
 endmodule

@@ -31,9 +31,15 @@ module tnl_sfu
     assign take_recip = res_valid && (res_dest == DEST_CLIP_W);
     assign take_spec = res_valid && (res_dest == DEST_SPECULAR);
 
+    // Carry the context of each result beside both pipelines
+    logic [4:1] stage_ctx;
+
+    always_ff @(posedge clk) begin
+        stage_ctx <= {stage_ctx[3:1], res_ctx};
+    end
+
     // Track the reciprocal stages
     logic [4:1] recip_stage;
-    logic [4:1] recip_stage_ctx;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -43,12 +49,8 @@ module tnl_sfu
         end
     end
 
-    always_ff @(posedge clk) begin
-        recip_stage_ctx <= {recip_stage_ctx[3:1], res_ctx};
-    end
-
     assign recip_valid = recip_stage[4];
-    assign recip_ctx = recip_stage_ctx[4];
+    assign recip_ctx = stage_ctx[4];
 
     // Look up the seed fraction
     logic [14:0] seed_fraction;
@@ -289,7 +291,6 @@ module tnl_sfu
 
     // Track the specular stages
     logic [3:1] spec_stage;
-    logic [3:1] spec_stage_ctx;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -299,12 +300,8 @@ module tnl_sfu
         end
     end
 
-    always_ff @(posedge clk) begin
-        spec_stage_ctx <= {spec_stage_ctx[2:1], res_ctx};
-    end
-
     assign spec_valid = spec_stage[3];
-    assign spec_ctx = spec_stage_ctx[3];
+    assign spec_ctx = stage_ctx[3];
 
     // Classify the input x
     logic x_not_positive;
