@@ -1,0 +1,104 @@
+# Tool commands and rules
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+PNR = $(LAYPNR) -exit
+EQCHECK ?= eqcheck
+POPPY ?= poppy
+SYNTH_THREADS ?= 8
+EQCHECK_THREADS ?= 8
+EQCHECK_WALL ?= 3600
+
+SC_LIB_SLOW := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+             $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+include tools/sim.mk
+
+# Synthesis
+
+# Synthesize the file list in folder $(1) into that folder, and stop at a
+# constraint that failed or named nothing
+define synthesize
+	@echo "synthesis: $(1)"
+	@rm -f $(1)/synth.v
+	SYNTH_THREADS=$(SYNTH_THREADS) $(GATESYN) tools/synth.tcl $(1) $(1)/files.f $(SDC_FUNC) > $(1)/synth.log 2>&1 \
+	    || { tail -30 $(1)/synth.log; exit 1; }
+	@if grep -n "SDC-002" $(1)/synth.log; then echo "synthesis: a constraint failed or named nothing"; exit 1; fi
+	@grep -h "FLOW-040" $(1)/synth.log
+endef
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha
+	@printf '%s\n' $(RTL_FILES) > $(@D)/files.f
+	$(call synthesize,$(@D))
+
+# The count runs take a copy of the package with LANES set
+$(BUILD)/synth_lanes%/synth.v: $(BUILD)/synth_lanes%/inputs.sha
+	@sed -E 's/(parameter[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*)[0-9]+/\1$*/' rtl/tnl_pkg.sv > $(@D)/tnl_pkg.sv
+	@grep -Eq 'parameter[[:space:]]+int[[:space:]]+LANES[[:space:]]*=[[:space:]]*$*;' $(@D)/tnl_pkg.sv \
+	    || { echo "synthesis: LANES not found in rtl/tnl_pkg.sv"; exit 1; }
+	@printf '%s\n' $(patsubst rtl/tnl_pkg.sv,$(@D)/tnl_pkg.sv,$(RTL_FILES)) > $(@D)/files.f
+	$(call synthesize,$(@D))
+
+# Print the cell counts of both LANES values
+cells: $(BUILD)/synth_lanes4/synth.v $(BUILD)/synth_lanes2/synth.v
+	@for lanes in 4 2; do \
+	    folder=$(BUILD)/synth_lanes$$lanes; \
+	    total=$$(awk '/ cells$$/ {print $$1; exit}' $$folder/cells.txt); \
+	    flops=$$(awk '$$3 ~ /__(dfrtp|dfstp|dfxtp)_/ {n += $$1} END {print n + 0}' $$folder/cells.txt); \
+	    buffers=$$(awk '$$3 ~ /__(buf|inv|conb)_/ {n += $$1} END {print n + 0}' $$folder/cells.txt); \
+	    macros=$$(awk '$$3 ~ /sky130_sram_/ {n += $$1} END {print n + 0}' $$folder/cells.txt); \
+	    echo "LANES $$lanes: $$total cells ($$flops flip-flops, $$buffers buffers, inverters and ties, $$macros macros)"; \
+	done
+
+# Equivalence of the last netlist of the flow with the RTL
+
+EQCHECK_NETLIST ?= $(PLACED_NETLIST)
+EQCHECK_DIR = $(abspath $(realpath $(BUILD)))/eqcheck
+
+equivalence: $(BUILD)/equivalence.pass
+
+$(BUILD)/stamps/equivalence.sha: FORCE $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
+	$(call stamp,$(EQCHECK_NETLIST),$(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.py tools/tools.mk)
+
+$(BUILD)/equivalence.pass: $(BUILD)/stamps/equivalence.sha
+	@rm -f $@
+	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
+	@rm -rf $(EQCHECK_DIR)
+	@mkdir -p $(EQCHECK_DIR)/ref
+	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SC_LIB_SLOW) $(SRAM_LIBS)) --remove-port scan_out \
+	    -o $(EQCHECK_DIR)/ref/ref.v --findings $(EQCHECK_DIR)/ref/findings.txt $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
+	python3 tools/eqcheck.py --work $(EQCHECK_DIR) --top $(DESIGN) --netlist $(EQCHECK_NETLIST) \
+	    --stages $(BUILD)/synth/stages $(addprefix --lib ,$(SC_LIB_SLOW) $(SRAM_LIBS)) \
+	    --clock clk --clock pclk --constant scan_en=0 --remove-port scan_out \
+	    --wall $(EQCHECK_WALL) --threads $(EQCHECK_THREADS)
+	status=0; cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	    grep -h "Verdict" run.log || tail -20 run.log; \
+	    if [ $$status -eq 0 ]; then echo "eqcheck: EQUIVALENT"; else echo "eqcheck: FAILED (exit $$status)"; exit 1; fi
+	@touch $@
+
+# Placed timing by mode at the slow corner
+
+PLACED_TIMING_DIR = $(BUILD)/timing_placed
+
+placed-timing: $(BUILD)/placed_timing.pass
+
+$(BUILD)/placed_timing.pass: $(BUILD)/stamps/placed_timing.sha
+	@rm -f $@
+	@mkdir -p $(PLACED_TIMING_DIR)
+	@for mode in $(MODES); do \
+	    echo "placed timing: $$mode"; \
+	    TIMING_DEF=$(PLACED_DEF) TIMING_SDC=constraints/$(DESIGN)_$$mode.sdc TIMING_MODE=$$mode \
+	    TIMING_REPORT=$(PLACED_TIMING_DIR)/$$mode.rpt TIMING_LIBS="$(SC_LIB_SLOW) $(SRAM_LIBS)" \
+	    $(LAYPNR) -exit scripts/report_placed_timing.tcl > $(PLACED_TIMING_DIR)/$$mode.log 2>&1 \
+	        || { tail -20 $(PLACED_TIMING_DIR)/$$mode.log; exit 1; }; \
+	    grep -h "^worst" $(PLACED_TIMING_DIR)/$$mode.rpt; \
+	done
+	@touch $@
+
+# Floorplan and scan targets on the placed design
+
+FLOORPLAN_CHECK ?= $(LAYPNR) -exit scripts/check_floorplan.tcl
+
+.PHONY: cells equivalence placed-timing
