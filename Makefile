@@ -1,0 +1,120 @@
+# Morwong-TNL
+
+DESIGN := morwong_tnl
+BUILD := build
+CONFIG := signoff/$(DESIGN).toml
+MODES := func capture shift
+SDC_FUNC := constraints/$(DESIGN)_func.sdc
+SDC_FILES := $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc)
+
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# Sources in the order of design.json, with the package first
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ifneq ($(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)),)
+$(warning design.json does not list $(filter-out $(RTL_FILES),$(wildcard rtl/*.sv)))
+endif
+BENCH_INPUTS := design.json $(CONFIG) signoff/pending $(shell find tb tests/cases -type f 2>/dev/null | sort)
+
+SYNTH_NETLIST := $(BUILD)/synth/synth.v
+
+.DEFAULT_GOAL := synth
+SHELL := bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+# Make the build folder, also where it is a link to a folder not made yet
+$(shell if [ -L $(BUILD) ]; then mkdir -p "$$(readlink $(BUILD))"; else mkdir -p $(BUILD); fi)
+
+include flow/flow.mk
+
+# What the flow writes at global placement, unless flow/flow.mk says otherwise
+PLACED_DEF ?= $(BUILD)/flow/3_place.def
+PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
+
+include tools/tools.mk
+
+# Stamps
+# Rewrite the stamp $@ only when the hash of its settings $(1) and files $(2)
+# changes, so that a stage reruns on new content and not on new dates. Files
+# that are built come in as prerequisites, so that they are made first.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; sha256sum $(2); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(BUILD)/synth/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
+
+.PRECIOUS: $(BUILD)/synth_lanes%/inputs.sha
+$(BUILD)/synth_lanes%/inputs.sha: FORCE
+	$(call stamp,$* $(RTL_FILES),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
+
+$(BUILD)/stamps/placed_timing.sha: FORCE $(PLACED_DEF)
+	$(call stamp,$(PLACED_DEF) $(MODES),$(PLACED_DEF) $(SDC_FILES) scripts/report_placed_timing.tcl tools/tools.mk)
+
+$(BUILD)/stamps/early.sha: FORCE $(PLACED_DEF)
+	$(call stamp,$(PLACED_DEF),$(PLACED_DEF) $(SDC_FILES) $(CONFIG) signoff/$(DESIGN).limits.toml signoff/pending design.json)
+
+$(BUILD)/stamps/bench.sha: FORCE
+	$(call stamp,$(BENCH_CHECKS),$(RTL_FILES) $(BENCH_INPUTS) signoff/$(DESIGN).limits.toml)
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+# Sign-off of the sources and the bench runs, in a folder of their own
+BENCH_CHECKS ?= lock,design,bench,mutants
+bench: $(BUILD)/bench.pass
+
+$(BUILD)/bench.pass: $(BUILD)/stamps/bench.sha
+	@rm -f $@
+	signoff run $(CONFIG) --only $(BENCH_CHECKS) --out $(BUILD)/signoff_bench
+	@touch $@
+
+# Sign-off's constraint and tap checks on the placed design
+early: $(BUILD)/early.pass
+
+$(BUILD)/early.pass: $(BUILD)/stamps/early.sha
+	@rm -f $@
+	signoff run $(CONFIG) --early $(PLACED_DEF)
+	@touch $@
+
+# Reference model on the project's test cases
+reference:
+	python3 model/tnl_model.py --check tests/cases
+
+# Continuous integration: each step in turn, and those that need the
+# placed design only once placement has passed
+CI_STEPS := reference bench place equivalence early floorplan floorplan-test
+ci:
+	@failed=""; placed=1; \
+	for step in $(CI_STEPS); do \
+	    echo "=== ci: $$step"; \
+	    case $$step in \
+	        place) target=$(PLACED_DEF) ;; \
+	        floorplan) target=floorplan-check ;; \
+	        floorplan-test) target=floorplan-check-test ;; \
+	        *) target=$$step ;; \
+	    esac; \
+	    if [ $$step != reference ] && [ $$step != bench ] && [ $$step != place ] && [ $$step != floorplan-test ] && [ $$placed = 0 ]; then \
+	        echo "=== ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue; \
+	    fi; \
+	    if $(MAKE) --no-print-directory $$target; then \
+	        echo "=== ci: $$step passed"; \
+	    else \
+	        echo "=== ci: $$step FAILED"; failed="$$failed $$step"; \
+	        if [ $$step = place ]; then placed=0; fi; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "=== ci: FAIL:$$failed"; exit 1; fi; \
+	echo "=== ci: PASS"
+
+# Floorplan and scan targets on the placed design
+floorplan-check: $(PLACED_DEF)
+	$(FLOORPLAN_CHECK)
+
+FORCE:
+
+.PHONY: synth bench early reference ci floorplan-check FORCE
