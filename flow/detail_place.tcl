@@ -1,0 +1,35 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+
+read_db $::env(LAYOUT_DIR)/5_scan_stitch.odb
+foreach lib $::env(LIBERTY_FILES) {
+    read_liberty $lib
+}
+read_constraints $::env(LAYOUT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
+
+# Check the stitched design
+check_macros
+check_supplies
+check_endpoints $::env(LAYOUT_DIR)/reports/detail_place_endpoints.txt
+
+# Release the gap blockages, which the legalizer would take as hard
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
+# Legalize
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+improve_placement
+check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/detail_place_check.txt
+
+write_db $::env(LAYOUT_DIR)/6_detail_place.odb
+write_def $::env(LAYOUT_DIR)/6_detail_place.def
+# Leave the taps, which have no logic, out of the netlist
+write_verilog -remove_cells [list $floorplan(tap_master)] $::env(LAYOUT_DIR)/6_detail_place.v

@@ -1,0 +1,110 @@
+# Layout flow
+
+LAYOUT := $(BUILD)/layout
+LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
+LAYOUT_SDC ?= $(SDC_FUNC)
+OPENROAD ?= openroad
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+LAYOUT_SRAM_LIBS := $(foreach macro,$(MACROS),$(LAYOUT)/lib/$(macro)_TT_1p8V_25C.lib)
+LAYOUT_LIBS = $(SC_LIB_SLOW) $(LAYOUT_SRAM_LIBS)
+
+PLACED_DEF := $(LAYOUT)/6_detail_place.def
+PLACED_NETLIST := $(LAYOUT)/6_detail_place.v
+
+# The command that runs a layout script comes from tools/tools.mk
+LAYOUT_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the command that runs a layout script))
+
+# Settings passed to every layout script
+LAYOUT_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
+    LAYOUT_SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
+    CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" LIBERTY_FILES="$(LAYOUT_LIBS)"
+LAYOUT_COMMON = flow/settings.tcl flow/macros.tcl flow/checks.tcl \
+    $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYOUT_LIBS) $(LAYOUT_SDC)
+
+# Drop the SRAMs' 0.04 ns limit on address and mask pins, which no cell
+# meets at the slow corner. The SDC's limit holds them instead.
+$(LAYOUT)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
+	@mkdir -p $(@D)
+	sed -E '/max_transition *: *0\.04 *;/d' $< > $@
+
+# Run layout script $(2) for stage $(1), writing outputs $(4), when the hash
+# of its script, the common settings or its inputs $(3) changes
+define layout_stage
+$(LAYOUT)/$(1).sha: $(3) $$(LAYOUT_SRAM_LIBS) FORCE
+	$$(call stamp,$$(LAYOUT_ENV),flow/$(2).tcl $$(LAYOUT_COMMON) $(3))
+
+$(4) &: $(LAYOUT)/$(1).sha
+	@echo "layout: $(2)"
+	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
+	@$$(LAYOUT_ENV) $$(LAYOUT_TOOL) flow/$(2).tcl > $(LAYOUT)/logs/$(1).log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/$(1).log; exit 1; }
+	@grep -h "^$(subst _, ,$(2)):" $(LAYOUT)/logs/$(1).log || true
+endef
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST),\
+    $(LAYOUT)/1_floorplan.odb $(LAYOUT)/1_floorplan.def $(LAYOUT)/reports/floorplan.txt))
+$(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT)/1_floorplan.odb,$(LAYOUT)/2_scan_swap.odb))
+$(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT)/2_scan_swap.odb,$(LAYOUT)/3_pdn.odb))
+$(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT)/3_pdn.odb,\
+    $(LAYOUT)/4_global_place.odb $(LAYOUT)/4_global_place.def))
+$(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT)/4_global_place.odb,$(LAYOUT)/5_scan_stitch.odb))
+$(eval $(call layout_stage,6_detail_place,detail_place,$(LAYOUT)/5_scan_stitch.odb,\
+    $(LAYOUT)/6_detail_place.odb $(PLACED_DEF) $(PLACED_NETLIST)))
+$(eval $(call layout_stage,bands,bands,$(LAYOUT)/4_global_place.odb,\
+    $(LAYOUT)/reports/bands.txt $(LAYOUT)/reports/congestion.txt))
+$(eval $(call layout_stage,trunk,trunk,$(LAYOUT)/1_floorplan.odb,$(LAYOUT)/reports/trunk.txt))
+
+# Pictures by the open tools, which read DEF
+$(LAYOUT)/reports/%.png: $(LAYOUT)/%.def flow/picture.tcl
+	@echo "layout: picture of $*"
+	@QT_QPA_PLATFORM=offscreen $(LAYOUT_ENV) PICTURE_DEF=$< PICTURE=$@ PICTURE_HEAT_MAP="$(HEAT_MAP)" \
+	    $(OPENROAD) -exit -no_splash flow/picture.tcl > $(LAYOUT)/logs/picture_$*.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/picture_$*.log; exit 1; }
+
+# Estimated congestion (RUDY) over the global placement
+$(LAYOUT)/reports/4_global_place.png: HEAT_MAP = Estimated Congestion (RUDY)
+
+floorplan: $(LAYOUT)/1_floorplan.odb
+pdn: $(LAYOUT)/3_pdn.odb
+global-place: $(LAYOUT)/4_global_place.odb
+layout: $(PLACED_DEF)
+layout-reports: $(LAYOUT)/reports/bands.txt $(LAYOUT)/reports/6_detail_place.png \
+    $(LAYOUT)/reports/4_global_place.png
+	@cat $(LAYOUT)/reports/bands.txt $(LAYOUT)/reports/congestion.txt
+trunk: $(LAYOUT)/reports/trunk.txt
+	@cat $<
+
+# The floorplan check on the placed design, and once on a bad input
+floorplan-check: $(LAYOUT)/reports/floorplan.txt
+floorplan-check: export CHECK_DEF := $(PLACED_DEF)
+floorplan-check: export CHECK_FLOORPLAN := $(LAYOUT)/reports/floorplan.txt
+floorplan-check: export TECH_LEF := $(TECH_LEF)
+floorplan-check: export CELL_LEF := $(CELL_LEF)
+floorplan-check: export MACRO_LEFS := $(MACRO_LEFS)
+
+floorplan-check-test: export TECH_LEF := $(TECH_LEF)
+floorplan-check-test: export CELL_LEF := $(CELL_LEF)
+floorplan-check-test: export MACRO_LEFS := $(MACRO_LEFS)
+floorplan-check-test: export CHECK_ITEMS := macros
+floorplan-check-test:
+	@mkdir -p $(LAYOUT)/logs
+	@echo "floorplan check: good macro rows must pass"
+	@CHECK_DEF=tests/cases/floorplan_rows.def $(FLOORPLAN_CHECK) > $(LAYOUT)/logs/check_rows.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/check_rows.log; exit 1; }
+	@grep "^check" $(LAYOUT)/logs/check_rows.log
+	@echo "floorplan check: a flipped macro must fail"
+	@CHECK_DEF=tests/cases/floorplan_flipped.def $(FLOORPLAN_CHECK) > $(LAYOUT)/logs/check_flipped.log 2>&1; \
+	status=$$?; grep "^check" $(LAYOUT)/logs/check_flipped.log; \
+	if [ $$status -ne 0 ] && grep -q "^check macros: FAIL bank1 is N, planned S" $(LAYOUT)/logs/check_flipped.log; then \
+	    echo "floorplan check: the flipped macro failed as it must"; \
+	else \
+	    echo "floorplan check: FAILED, the flipped macro was not caught"; exit 1; \
+	fi
+
+.PHONY: floorplan pdn global-place layout layout-reports trunk floorplan-check-test

@@ -1,0 +1,73 @@
+# Layout settings
+
+set_thread_count 8
+
+# floorplan
+set floorplan(utilization) 0.46
+set floorplan(aspect) 0.75
+set floorplan(site) unithd
+
+# Free height and width at plan size, shared out in these proportions
+# whatever the netlist's area makes of the outline.
+set floorplan(band_heights) {30 100 80 70}
+set floorplan(column_widths) {30 67 67 30}
+
+# Side margins hold a tapped row beside the halo, and gaps between SRAMs
+# narrower than 60 um overflowed.
+set floorplan(least_column_widths) {20 60 60 20}
+
+# The read data face of each SRAM covers only this much of its gcell of the
+# global router, because a face that cut deeper overflowed there.
+set floorplan(gcell_tracks) 15
+set floorplan(macro_edge_offset) 0.8
+
+# The wider side halo leaves room for the supply straps beside each SRAM.
+set floorplan(halo_x) 6.0
+set floorplan(halo_y) 2.0
+set floorplan(tap_distance) 14
+set floorplan(row_min_width) 14
+set floorplan(gap_density) 25
+set floorplan(gap_width) 120
+set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
+set floorplan(pin_layers) {met3 met2}
+set floorplan(clock_pin_offset) 20
+
+# scan
+set scan(chains) 8
+set scan(pclk_chain) 7
+set scan(enable_fanout) 24
+set scan(buffer) sky130_fd_sc_hd__buf_4
+set scan(out_buffer) sky130_fd_sc_hd__buf_2
+set scan(band_height) 20
+
+# Register stage1 of tnl_sync and tnl_reset_sync
+set scan(sync_first_stage) {(^|[./])stage1(\[[0-9]+\])?(\$|$)}
+
+# power grid
+set pdn(rail_width) 0.48
+set pdn(strap_width) 1.6
+set pdn(strap_spacing) 1.0
+set pdn(strap_pitch) 55.2
+set pdn(macro_clearance) 0.8
+
+# The met5 straps lie on the SoC's met5 grid, VGND centred at 20.4 um and
+# VPWR at 40.8 um from the block's origin, then every 40.8 um. The rings of
+# both SRAMs lie within 6.5 um of the macro edge.
+set pdn(macro_strap_width) 3.2
+set pdn(macro_strap_pitch) 40.8
+set pdn(macro_strap_offset) 20.4
+set pdn(ring_reach) 8.0
+
+# placement
+set place(density) 0.62
+set place(timing_driven) 1
+set place(signal_layers) met1-met4
+set place(clock_layers) met3-met4
+set place(layer_adjustment) {met1 0.45 met2 0.35 met3 0.2 met4 0.15}
+
+# clock trunk
+set trunk(buffer) sky130_fd_sc_hd__clkbuf_16
+set trunk(spacing) 1000
+set trunk(leaf_buffer) sky130_fd_sc_hd__clkbuf_8
+set trunk(register) sky130_fd_sc_hd__sdfrtp_1
+set trunk(leaf_registers) 16

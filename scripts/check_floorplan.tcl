@@ -1,0 +1,502 @@
+# Floorplan and scan check
+
+source flow/settings.tcl
+
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set width [expr {double([$die xMax] - [$die xMin]) / $dbu}]
+set height [expr {double([$die yMax] - [$die yMin]) / $dbu}]
+
+set items {outline utilization macros keepouts bands pins scan layers}
+if {[info exists ::env(CHECK_ITEMS)]} {
+    set items $::env(CHECK_ITEMS)
+}
+set failures 0
+
+proc result {item passed detail} {
+    global failures
+    if {$passed} {
+        puts "check $item: PASS $detail"
+    } else {
+        puts "check $item: FAIL $detail"
+        incr failures
+    }
+}
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc box_um {box} {
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# Planned macros by name pattern, row, column and orientation
+set plan {
+    bank0    u_bank0    north west   FS
+    ucode_hi u_ucode_hi north centre FS
+    bank1    u_bank1    north east   S
+    bank2    u_bank2    middle west  N
+    bank3    u_bank3    middle east  FN
+    ibuf     u_ibuf     south west   N
+    ucode_lo u_ucode_lo south centre N
+    obuf     u_obuf     south east   FS
+}
+set def_orientation {R0 N R180 S MY FN MX FS}
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "(^|\[./\])$pattern\[./\]" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+set macro_boxes {}
+foreach {role pattern row column orient} $plan {
+    set found [find_macro $pattern]
+    if {[llength $found] == 1} {
+        dict set macro_boxes $role [box_um [[lindex $found 0] getBBox]]
+        set orient [[lindex $found 0] getOrient]
+        if {[dict exists $def_orientation $orient]} {
+            set orient [dict get $def_orientation $orient]
+        }
+        dict set macro_orients $role $orient
+    }
+}
+
+# Outline
+if {"outline" in $items} {
+    set ratio [expr {$width / $height}]
+    result outline [expr {abs($ratio - 4.0 / 3) < 0.01}] [format "%.1f by %.1f um, ratio %.3f" $width $height $ratio]
+}
+
+# Utilization at the floorplan
+if {"utilization" in $items} {
+    set target 0.46
+    set figures {}
+    if {[info exists ::env(CHECK_FLOORPLAN)] && [file readable $::env(CHECK_FLOORPLAN)]} {
+        set file [open $::env(CHECK_FLOORPLAN)]
+        foreach line [split [read $file] \n] {
+            if {[llength $line] >= 2} {
+                dict set figures [lindex $line 0] [lrange $line 1 end]
+            }
+        }
+        close $file
+    }
+    if {![dict exists $figures utilization] || ![dict exists $figures outline_um]} {
+        result utilization 0 "no floorplan figures to read"
+    } else {
+        set utilization [dict get $figures utilization]
+        lassign [dict get $figures outline_um] planned_width planned_height
+        set passed [expr {abs($utilization - $target) <= 0.01 && $floorplan(utilization) == $target &&
+            abs($planned_width - $width) < 0.01 && abs($planned_height - $height) < 0.01}]
+        result utilization $passed [format "%.3f at the floorplan against %.2f, setting %.2f" \
+            $utilization $target $floorplan(utilization)]
+    }
+}
+
+# Macro orientations and rows
+if {"macros" in $items} {
+    set passed 1
+    set details {}
+    foreach {role pattern row column orient} $plan {
+        set found [find_macro $pattern]
+        if {[llength $found] != 1} {
+            set passed 0
+            lappend details "$role matches [llength $found] macros"
+            continue
+        }
+        set actual [dict get $macro_orients $role]
+        if {$actual ne $orient} {
+            set passed 0
+            lappend details "$role is $actual, planned $orient"
+        }
+    }
+    if {[dict size $macro_boxes] == 8} {
+        set rows {north {bank0 ucode_hi bank1} middle {bank2 bank3} south {ibuf ucode_lo obuf}}
+        foreach {upper lower} {north middle middle south} {
+            foreach high [dict get $rows $upper] {
+                foreach low [dict get $rows $lower] {
+                    if {[lindex [dict get $macro_boxes $high] 1] <= [lindex [dict get $macro_boxes $low] 3]} {
+                        set passed 0
+                        lappend details "$high is not above $low"
+                    }
+                }
+            }
+        }
+        foreach {row members} $rows {
+            foreach left [lrange $members 0 end-1] right [lrange $members 1 end] {
+                if {[lindex [dict get $macro_boxes $left] 2] >= [lindex [dict get $macro_boxes $right] 0]} {
+                    set passed 0
+                    lappend details "$left is not west of $right"
+                }
+            }
+        }
+    }
+    result macros $passed [expr {$passed ? "8 SRAMs in their planned rows and orientations" : [join $details "; "]}]
+}
+
+# Keep-outs around the macros
+if {"keepouts" in $items} {
+    set halos {}
+    dict for {role box} $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        lappend halos $role [list [expr {$x0 - $floorplan(halo_x) + 0.001}] [expr {$y0 - $floorplan(halo_y) + 0.001}] \
+            [expr {$x1 + $floorplan(halo_x) - 0.001}] [expr {$y1 + $floorplan(halo_y) - 0.001}]]
+    }
+    set intruders {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        foreach {role halo} $halos {
+            lassign $halo h0 k0 h1 k1
+            if {$x0 < $h1 && $h0 < $x1 && $y0 < $k1 && $k0 < $y1} {
+                lappend intruders "[$inst getName] in $role"
+            }
+        }
+    }
+    foreach row [$block getRows] {
+        lassign [box_um [$row getBBox]] x0 y0 x1 y1
+        foreach {role halo} $halos {
+            lassign $halo h0 k0 h1 k1
+            if {$x0 < $h1 && $h0 < $x1 && $y0 < $k1 && $k0 < $y1} {
+                lappend intruders "row [$row getName] in $role"
+            }
+        }
+    }
+    result keepouts [expr {[llength $intruders] == 0}] \
+        [expr {[llength $intruders] ? "[llength $intruders] intrusions, first [lindex $intruders 0]" : "halos of $floorplan(halo_x) by $floorplan(halo_y) um clear"}]
+}
+
+# Density of each band
+if {"bands" in $items} {
+    set limit 0.65
+    lassign [dict get $macro_boxes bank0] - bank0_bottom - bank0_top
+    lassign [dict get $macro_boxes bank1] - bank1_bottom - bank1_top
+    lassign [dict get $macro_boxes bank2] - bank2_bottom slot_left bank2_top
+    lassign [dict get $macro_boxes bank3] slot_right bank3_bottom - bank3_top
+    set north_top [expr {max($bank0_top, $bank1_top)}]
+    set north_bottom [expr {min($bank0_bottom, $bank1_bottom, [lindex [dict get $macro_boxes ucode_hi] 1])}]
+    set middle_top [expr {max($bank2_top, $bank3_top)}]
+    set middle_bottom [expr {min($bank2_bottom, $bank3_bottom)}]
+    set south_top [expr {max([lindex [dict get $macro_boxes ibuf] 3], [lindex [dict get $macro_boxes obuf] 3],
+        [lindex [dict get $macro_boxes ucode_lo] 3])}]
+    set south_bottom [expr {min([lindex [dict get $macro_boxes ibuf] 1], [lindex [dict get $macro_boxes obuf] 1])}]
+    set bands [list \
+        north_margin [list 0 $north_top $width $height] \
+        channel_a    [list 0 $middle_top $width $north_bottom] \
+        middle_slot  [list $slot_left $middle_bottom $slot_right $middle_top] \
+        channel_b    [list 0 $south_top $width $middle_bottom] \
+        south_margin [list 0 0 $width $south_bottom]]
+    foreach {name band} $bands {
+        set cells($name) 0.0
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        foreach {name band} $bands {
+            lassign $band b0 c0 b1 c1
+            if {$x >= $b0 && $x < $b1 && $y >= $c0 && $y < $c1} {
+                set cells($name) [expr {$cells($name) + ($x1 - $x0) * ($y1 - $y0)}]
+                break
+            }
+        }
+    }
+    set passed 1
+    set detail ""
+    foreach {name band} $bands {
+        lassign $band b0 c0 b1 c1
+        set free [expr {($b1 - $b0) * ($c1 - $c0)}]
+        dict for {role box} $macro_boxes {
+            lassign $box x0 y0 x1 y1
+            set w [expr {min($x1, $b1) - max($x0, $b0)}]
+            set h [expr {min($y1, $c1) - max($y0, $c0)}]
+            if {$w > 0 && $h > 0} {
+                set free [expr {$free - $w * $h}]
+            }
+        }
+        set density [expr {$cells($name) / $free}]
+        if {$density > $limit} {
+            set passed 0
+        }
+        append detail [format "%s %.0f%% " $name [expr {100 * $density}]]
+    }
+    result bands $passed "${detail}against [expr {round(100 * $limit)}]%"
+}
+
+# Pin sides
+if {"pins" in $items} {
+    set sides {}
+    foreach pattern {s_axis_*} { dict set sides $pattern west }
+    foreach pattern {m_axis_*} { dict set sides $pattern east }
+    foreach pattern {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr} {
+        dict set sides $pattern south
+    }
+    foreach pattern {clk rst_n scan_* test_mode} { dict set sides $pattern north }
+    set wrong {}
+    set count 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {[$port getSigType] in {POWER GROUND}} {
+            continue
+        }
+        incr count
+        set planned ""
+        dict for {pattern side} $sides {
+            if {[string match $pattern $name]} {
+                set planned $side
+                break
+            }
+        }
+        set pins [$port getBPins]
+        if {$planned eq "" || [llength $pins] == 0} {
+            lappend wrong "$name unplanned or unplaced"
+            continue
+        }
+        foreach pin $pins {
+            foreach shape [$pin getBoxes] {
+                lassign [box_um $shape] x0 y0 x1 y1
+                set layer [[$shape getTechLayer] getName]
+                set gaps [list west $x0 east [expr {$width - $x1}] south $y0 north [expr {$height - $y1}]]
+                set side [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
+                if {$side ne $planned} {
+                    lappend wrong "$name on $side, planned $planned"
+                } elseif {$name in {clk rst_n} && $x1 > 100.0} {
+                    lappend wrong "$name at x $x0, not at the northwest corner"
+                } elseif {[string match scan_* $name] || $name eq "test_mode"} {
+                    if {$x1 > $width / 2} {
+                        lappend wrong "$name in the east half"
+                    }
+                }
+                if {$layer ni {met2 met3}} {
+                    lappend wrong "$name on $layer"
+                }
+            }
+        }
+    }
+    result pins [expr {[llength $wrong] == 0}] \
+        [expr {[llength $wrong] ? "[llength $wrong] misplaced, first [lindex $wrong 0]" : "$count ports on their planned sides"}]
+}
+
+# Scan chains
+proc driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc clock_port {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set iterm [driver $net]
+        if {$iterm eq "NULL"} {
+            set ports [$net getBTerms]
+            return [expr {[llength $ports] ? [[lindex $ports 0] getName] : "none"}]
+        }
+        set inst [$iterm getInst]
+        set input [$inst findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return "none"
+        }
+        set net [$input getNet]
+    }
+    return "none"
+}
+
+# The driven output of a buffer or inverter whose input is this pin
+proc repeater_output {iterm} {
+    if {[[$iterm getMTerm] getName] ne "A"} {
+        return NULL
+    }
+    foreach pin {X Y} {
+        set output [[$iterm getInst] findITerm $pin]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            return $output
+        }
+    }
+    return NULL
+}
+
+# Whether a net reaches a port directly or through one buffer
+proc reaches_port {net name} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $name} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set output [repeater_output $iterm]
+        if {$output ne "NULL"} {
+            foreach bterm [[$output getNet] getBTerms] {
+                if {[$bterm getName] eq $name} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
+# Largest number of loads on any net of a buffer tree
+proc widest_fanout {net} {
+    set widest 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        incr loads
+        set output [repeater_output $iterm]
+        if {$output ne "NULL"} {
+            set widest [expr {max($widest, [widest_fanout [$output getNet]])}]
+        }
+    }
+    return [expr {max($widest, $loads)}]
+}
+
+if {"scan" in $items} {
+    set problems {}
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+            dict set flops [$inst getName] 0
+        }
+    }
+    set chained 0
+    for {set k 0} {$k < $scan(chains)} {incr k} {
+        set port [$block findBTerm "scan_in\[$k\]"]
+        if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+            lappend problems "scan_in\[$k\] missing or open"
+            continue
+        }
+        set net [$port getNet]
+        set length 0
+        set clocks {}
+        set last ""
+        while 1 {
+            set next {}
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "SCD"} {
+                    lappend next [$iterm getInst]
+                }
+            }
+            if {[llength $next] != 1} {
+                break
+            }
+            set flop [lindex $next 0]
+            if {[dict get $flops [$flop getName]]} {
+                lappend problems "[$flop getName] reached twice"
+                break
+            }
+            dict set flops [$flop getName] 1
+            incr length
+            dict set clocks [clock_port [[$flop findITerm CLK] getNet]] 1
+            set last [$flop getName]
+            set net [[$flop findITerm Q] getNet]
+            if {$net eq "NULL"} {
+                break
+            }
+        }
+        set ends_at_port [expr {$net ne "NULL" && [reaches_port $net "scan_out\[$k\]"]}]
+        incr chained $length
+        set expected [expr {$k == $scan(pclk_chain) ? "pclk" : "clk"}]
+        if {!$ends_at_port} {
+            lappend problems "chain $k does not reach scan_out\[$k\]"
+        }
+        if {$length == 0 || [dict keys $clocks] ne [list $expected]} {
+            lappend problems "chain $k has $length flops on [join [dict keys $clocks] ,], expected $expected"
+        }
+        if {[regexp $scan(sync_first_stage) $last]} {
+            lappend problems "chain $k ends on synchronizer stage $last"
+        }
+        puts [format "check scan: chain %d, %d flops on %s" $k $length [join [dict keys $clocks] ,]]
+    }
+    set loose [expr {[dict size $flops] - $chained}]
+    if {$loose} {
+        lappend problems "$loose scan flops on no chain"
+    }
+    set enable [[$block findBTerm scan_en] getNet]
+    set widest [expr {$enable eq "NULL" ? 0 : [widest_fanout $enable]}]
+    if {$widest > $scan(enable_fanout)} {
+        lappend problems "a scan_en net drives $widest pins"
+    }
+    result scan [expr {[llength $problems] == 0}] [expr {[llength $problems] ?
+        "[llength $problems] problems, first [lindex $problems 0]" :
+        "$scan(chains) chains hold all [dict size $flops] scan flops, scan_en fanout at most $widest"}]
+}
+
+# Routing layers
+if {"layers" in $items} {
+    set problems {}
+    if {$place(signal_layers) ne "met1-met4"} {
+        lappend problems "signal layers set to $place(signal_layers)"
+    }
+    lassign [split $place(clock_layers) -] low high
+    if {$high ni {met1 met2 met3 met4}} {
+        lappend problems "clock layers set to $place(clock_layers)"
+    }
+    foreach net [$block getNets] {
+        foreach wire [$net getSWires] {
+            foreach shape [$wire getWires] {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ne "met5"} {
+                    continue
+                }
+                if {[$net getSigType] ni {POWER GROUND}} {
+                    lappend problems "signal net [$net getName] on met5"
+                    continue
+                }
+                lassign [box_um $shape] x0 y0 x1 y1
+                set over 0
+                dict for {role box} $macro_boxes {
+                    lassign $box m0 n0 m1 n1
+                    set reach [expr {$floorplan(halo_x)}]
+                    if {$x0 >= $m0 - $reach && $x1 <= $m1 + $reach && $y0 >= $n0 && $y1 <= $n1} {
+                        set over 1
+                    }
+                }
+                if {!$over} {
+                    lappend problems "[$net getName] on met5 away from the SRAMs at $x0 $y0"
+                }
+            }
+        }
+    }
+    foreach port [$block getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach shape [$pin getBoxes] {
+                if {[[$shape getTechLayer] getName] eq "met5" && [$port getSigType] ni {POWER GROUND}} {
+                    lappend problems "port [$port getName] on met5"
+                }
+            }
+        }
+    }
+    result layers [expr {[llength $problems] == 0}] [expr {[llength $problems] ?
+        "[llength $problems] problems, first [lindex $problems 0]" : "signals on met1 to met4, met5 only for supply over the SRAMs"}]
+}
+
+if {$failures} {
+    puts "check floorplan: FAIL ($failures of [llength $items] items)"
+    exit 1
+}
+puts "check floorplan: PASS ([llength $items] items)"
