@@ -297,6 +297,43 @@ def versions():
     return stream
 
 
+def ring():
+    rng = random.Random(110)
+    stream = CommandStream()
+
+    # Bring the slot ring to slot 4, the earlier versions merged after one vertex each
+    for draw in range(3):
+        stream.state_rows(scene_rows(model_view(25.0 * draw, 10.0), (0.2 * draw, 0.3, 0.4, 1.0)))
+        stream.draw(random_positions(rng, 1))
+
+    # Hold the base in use with a long eight-light draw on the version in slot 4
+    rows = scene_rows(model_view(40.0, -15.0), (0.9, 0.8, 0.7, 1.0))
+    for light in range(8):
+        rows.update(light_rows(light, normalize((0.1 * light - 0.4, 0.3, 0.8)), 2.0 + light,
+                               (0.01, 0.03, 0.02), (0.02, 0.02, 0.02), (0.03, 0.01, 0.02)))
+    stream.state_rows(rows)
+    stream.lit_draw(random_lit_vertices(rng, 24), 8)
+
+    # Open all seven delta slots, 5 to 7 and then 1 to 4, so that slot 5 holds
+    # an older version than slot 4; every version writes the draw color
+    changes = [
+        (viewport_rows((300.0, -220.0, 0.4), (310.0, 230.0, 0.45), (0.5, 0.1, 0.1, 1.0)), 0),
+        ({9: [0.1, 0.5, 0.1, 1.0]}, 2),
+        ({8: [330.0, 250.0, 0.55, 0.0], 9: [0.1, 0.1, 0.5, 1.0]}, 0),
+        ({9: [0.4, 0.4, 0.1, 1.0]}, 0),
+        ({7: [280.0, -260.0, 0.35, 0.0], 9: [0.1, 0.4, 0.4, 1.0]}, 2),
+        ({9: [0.4, 0.1, 0.4, 1.0]}, 0),
+        ({9: [0.6, 0.6, 0.6, 1.0]}, 2),
+    ]
+    for change, count in changes:
+        stream.state_rows(change)
+        if count:
+            stream.draw(random_positions(rng, count))
+        else:
+            stream.empty_draw()
+    return stream
+
+
 def viewport():
     rng = random.Random(105)
     stream = CommandStream()
@@ -354,6 +391,34 @@ def lights():
                                (0.1, 0.2, 0.3), (0.2, 0.1, 0.3), (0.3, 0.2, 0.1)))
     stream.state_rows(rows)
     stream.lit_draw(vertices[:4], 3)
+
+    # Cancel each diffuse term down to the last fraction bit of the eye normal.
+    # Light 0 gives d = ez - ex and light 1 gives d = ez - ey; a diffuse weight
+    # of 4096 lifts one unit in the last place to 0.125 of a color channel.
+    unit = 2.0 ** -15
+    rows = {9: [0.1, 0.1, 0.1, 1.0]}
+    rows.update(light_rows(0, (-1.0, 0.0, 1.0), 8.0, (0.0, 4096.0, 0.0),
+                           (0.0, 0.0, 0.0), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0)))
+    rows.update(light_rows(1, (0.0, -1.0, 1.0), 8.0, (0.0, 0.0, 0.0),
+                           (0.0, 4096.0, 0.0), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0)))
+    stream.state_rows(rows)
+    normals = [(1.0 + unit, 1.0 + unit, 1.0 + 3 * unit), (1.0, 1.0 + 2 * unit, 1.0 + unit),
+               (1.0 + 2 * unit, 1.0, 1.0 + 3 * unit), (1.0 + unit, 1.0 + 3 * unit, 1.0 + 3 * unit)]
+    stream.lit_draw([([0.1 * index, 0.05 * index, 0.2, 1.0], list(normal) + [0.0])
+                     for index, normal in enumerate(normals + normals)], 2)
+    return stream
+
+
+def schedule():
+    rng = random.Random(111)
+    stream = CommandStream()
+    stream.state_rows({**scene_rows(model_view(35.0, 15.0), (0.2, 0.25, 0.3, 1.0)), **two_lights()})
+
+    # Follow each lit draw at once with a position-only draw
+    for lights in (1, 2, 0):
+        for count in (1, 2, 3):
+            stream.lit_draw(random_lit_vertices(rng, count), lights)
+            stream.draw(random_positions(rng, 2))
     return stream
 
 
@@ -498,8 +563,10 @@ CASES = {
     "latency": latency,
     "small_draws": small_draws,
     "versions": versions,
+    "ring": ring,
     "viewport": viewport,
     "lights": lights,
+    "schedule": schedule,
     "protocol": protocol,
     "arith": arith,
     "color_limit": color_limit,

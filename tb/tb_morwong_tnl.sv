@@ -61,6 +61,7 @@ module tb_morwong_tnl;
     logic        pslverr;
 
     // Test port
+    logic       test_mode = 1'b0;
     logic [7:0] scan_out;
 
     morwong_tnl dut (
@@ -85,7 +86,7 @@ module tb_morwong_tnl;
         .pready        (pready),
         .pslverr       (pslverr),
         .scan_en       (1'b0),
-        .test_mode     (1'b0),
+        .test_mode     (test_mode),
         .scan_in       (8'h00),
         .scan_out      (scan_out)
     );
@@ -147,12 +148,22 @@ module tb_morwong_tnl;
     bit apb_reset_seen = 0;
     realtime apb_setup_time = 0.0;
 
+    // Clock control: a stopped clock rests low and gives only the pulses asked for
+    bit clk_free = 1;
+    bit pclk_free = 1;
+    int clk_pulses = 0;
+
     // Clock generation
     initial begin
         if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 12.0;
         forever begin
             #(clk_period / 2.0);
-            clk = ~clk;
+            if (clk) begin
+                clk = 1'b0;
+            end else if (clk_free || clk_pulses > 0) begin
+                clk = 1'b1;
+                if (!clk_free) clk_pulses--;
+            end
         end
     end
 
@@ -160,7 +171,7 @@ module tb_morwong_tnl;
     initial begin
         #(PCLK_PHASE);
         forever begin
-            pclk = ~pclk;
+            if (pclk || pclk_free) pclk = ~pclk;
             #(PCLK_PERIOD / 2.0);
         end
     end
@@ -849,6 +860,48 @@ module tb_morwong_tnl;
         run_case(name, source);
     endtask
 
+    // Move clip w of the lit program behind clip z, where it ends an unlit
+    // vertex and issues just before the first light waits for the eye normal.
+    // The results do not change, so the cases expect the same beats.
+    task automatic load_late_w_program();
+        logic [63:0] moved [4];
+        if (ucode[19][43:40] != 4'd4 || ucode[20][43:40] != 4'd1 || ucode[22][43:40] != 4'd3 || !ucode[22][58]) begin
+            fatal("microcode 19 to 22 is not clip w, x, y, z with end_unlit on z");
+        end
+        moved[0] = ucode[20];
+        moved[1] = ucode[21];
+        moved[2] = ucode[22] & ~(64'h1 << 58);
+        moved[3] = ucode[19] | (64'h1 << 58);
+        say("loading the lit program with clip w after clip z");
+        set_ctrl(32'h0);
+        apb_write(ADDR_UCODE_ADDR, 19);
+        foreach (moved[i]) begin
+            apb_write(ADDR_UCODE_LO, moved[i][31:0]);
+            apb_write(ADDR_UCODE_HI, moved[i][63:32]);
+        end
+        apb_expect(ADDR_UCODE_ADDR, 32'hFF, 23, "UCODE_ADDR after the moved instructions");
+    endtask
+
+    // Lights, then lit draws followed at once by position-only draws, with the
+    // reference lit program and with clip w moved, each from reset
+    task automatic test_lights();
+        tb_case source;
+        run_case("lights", source);
+        fresh_core("schedule");
+        run_case("schedule", source);
+        load_late_w_program();
+        fresh_core("schedule with clip w moved");
+        run_case("schedule", source);
+    endtask
+
+    // Version reuse, then every delta slot live after the slot ring wraps, each from reset
+    task automatic test_versions();
+        tb_case source;
+        run_case("versions", source);
+        fresh_core("ring");
+        run_case("ring", source);
+    endtask
+
     // Number limits, then colors at exactly 1.0, each from reset
     task automatic test_arith();
         tb_case source;
@@ -1316,6 +1369,52 @@ module tb_morwong_tnl;
                           kind == 0 ? "UCODE_HI" : "STATUS", duration, line));
         end
 
+        // In test mode both reset pins reach every register directly, so after a
+        // reset with the clocks stopped the core is not in reset for the APB unit,
+        // and a STATUS read needs only the handshake's own three clk edges
+        say("reset_apb: test mode, both resets with the clocks stopped, then a STATUS read given three clk edges");
+        clk_free = 0;
+        pclk_free = 0;
+        wait (!clk && !pclk);
+        #(31.0);
+
+        // Pulse both resets in test mode
+        test_mode = 1'b1;
+        #(7.0);
+        rst_n = 1'b0;
+        presetn = 1'b0;
+        forget_outputs();
+        #(7.0);
+        presetn = 1'b1;
+        rst_n = 1'b1;
+        #(7.0);
+
+        // Start the read on pclk alone, then give clk three edges
+        pclk_free = 1;
+        repeat (4) @(posedge pclk);
+        access = apb_requests + 1;
+        apb_post(0, ADDR_STATUS, 0);
+        repeat (8) @(posedge pclk);
+        if (apb_served == access) begin
+            apb_collect(data, error, ended);
+            fail($sformatf("reset_apb: STATUS read in test mode ended with clk stopped (pslverr %0d)", error));
+        end else begin
+            clk_pulses = 3;
+            wait (clk_pulses == 0 && !clk);
+            repeat (8) @(posedge pclk);
+            if (apb_served != access) fail("reset_apb: STATUS read in test mode did not end after three clk edges");
+            apb_collect(data, error, ended);
+            if (!ended || error) fail("reset_apb: STATUS read in test mode failed");
+            else note_status(data);
+        end
+
+        // Leave test mode once both synchronizers have seen the releases
+        clk_free = 1;
+        wait_cycles(4);
+        @(negedge clk);
+        test_mode = 1'b0;
+        wait_command_ready("after test mode");
+
         // RUN again, with the microcode whole
         say("reset_apb: whole workload after the resets");
         apb_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL after presetn");
@@ -1332,6 +1431,7 @@ module tb_morwong_tnl;
     task automatic test_backpressure();
         tb_case source;
         int position;
+        int settled;
         load_case("workload", source);
         position = source.find_draw(0, 1'b0);
         if (position < 0) fatal("backpressure: the workload case lacks a position-only draw");
@@ -1367,6 +1467,37 @@ module tb_morwong_tnl;
         print_latencies("stalled position");
         if (latencies.size() > 60) say($sformatf("backpressure: latency %0d before the stall, %0d after it, %0d at the end",
                                                 latencies[30], latencies[50], latencies[latencies.size() - 1]));
+
+        // Hold m_axis_tready low until the output buffer, the output unit and the
+        // input buffer are full, so that the engine restarts with every stage
+        // queued. The workload goes twice, since once fits in the buffers.
+        say("backpressure: workload twice, m_axis_tready low until the command stream stops");
+        fresh_core("backpressure full");
+        clear_records();
+        expect_all(source);
+        expect_all(source);
+        sink_hold_cycles = 1000000;
+        send_all(source);
+        send_all(source);
+        wait_accepted_vertices(1, 2000, "backpressure full");
+        settled = 0;
+        while (settled < 200) begin
+            int earlier;
+            earlier = accepted_vertices;
+            wait_cycles(20);
+            settled = (accepted_vertices == earlier) ? settled + 20 : 0;
+        end
+        if (valid_cycles == 0) fail("backpressure: m_axis_tvalid never rose while m_axis_tready was held low");
+        if (output_beats != 0) fail($sformatf("backpressure: %0d beats taken while m_axis_tready was low", output_beats));
+        say($sformatf("backpressure: the command stream stopped after %0d of %0d vertices, m_axis_tready released",
+                      accepted_vertices, 2 * source.vertex_first_beat.size()));
+        if (accepted_vertices >= 2 * source.vertex_first_beat.size()) fail("backpressure: the whole stream was taken, so no buffer was full");
+        sink_hold_cycles = 0;
+        wait_sent();
+        wait_drained(80000, "workload twice after a full stop");
+        wait_status_idle(0, "workload twice after a full stop");
+        check_vertex_count("workload twice after a full stop");
+        if (output_vertices != 2 * source.meta[4]) fail($sformatf("backpressure: %0d vertices out, expected %0d", output_vertices, 2 * source.meta[4]));
     endtask
 
     // Reset, configuration and microcode common to every run
@@ -1417,9 +1548,9 @@ module tb_morwong_tnl;
     initial begin wait (started_test == 0);  test_workload();       conclude(); end
     initial begin wait (started_test == 1);  test_latency();        conclude(); end
     initial begin wait (started_test == 2);  test_small_draws();    conclude(); end
-    initial begin wait (started_test == 3);  test_case("versions"); conclude(); end
+    initial begin wait (started_test == 3);  test_versions();       conclude(); end
     initial begin wait (started_test == 4);  test_case("viewport"); conclude(); end
-    initial begin wait (started_test == 5);  test_case("lights");   conclude(); end
+    initial begin wait (started_test == 5);  test_lights();         conclude(); end
     initial begin wait (started_test == 6);  test_case("protocol"); conclude(); end
     initial begin wait (started_test == 7);  test_arith();          conclude(); end
     initial begin wait (started_test == 8);  test_apb();            conclude(); end
