@@ -641,3 +641,97 @@ most 26 cycles at either LANES value.
 The sequencer may issue the vertex's first instruction in the cycle in
 which its last position beat arrives from the input buffer, because the B
 operand is needed only at the end of the next cycle.
+
+Size and LANES
+--------------
+
+The first synthesis of the full RTL at the slow corner gave these counts
+(standard cells, macros excluded):
+
+===== ======= ==============================================
+LANES Cells   Note
+===== ======= ==============================================
+4     28,880  chosen: nearer the planned 38,000
+2     26,424
+===== ======= ==============================================
+
+LANES is 4. The design is smaller than the plan's estimate of 38,000
+cells, mainly because the sequencer and the lanes came out smaller than
+estimated. No logic is added to reach a size.
+
+Test
+----
+
+Every flip-flop is a scan flop. The layout flow swaps them after the
+floorplan and stitches eight chains by location after global placement.
+Chains 0 to 6 hold the ``clk`` flops and the spare flops, and chain 7 the
+``pclk`` flops, so no chain mixes clocks. No chain ends on the first stage
+of a synchronizer. ``scan_en`` drives the clock gates' test enables and the
+scan flops through a buffer tree. In test mode both clocks run at 40.0 ns
+and the reset synchronizers pass ``rst_n`` and ``presetn`` straight
+through.
+
+Spare cells and the respin
+--------------------------
+
+Spare groups hold 3% of the standard-cell area on a grid over every
+placeable region, with extra groups beside the adder tree and beside the
+status snapshot register, so that every cell lies within 100 um of a
+group. A group holds two scan flops, two mux2, and nand2, nor2, and2, or2,
+xor2, inverter and a21oi cells. Spare flops are clocked by ``clk``, reset
+by the core reset (``sdfrtp``), chained, and have D tied low.
+
+The base design keeps three points for the respin:
+
+* ``u_array.diffuse_not_positive``, the light's "diffuse not positive"
+  condition timed with its specular product (see Control and status).
+* ``u_out.color_over_one``, the color-saturation condition.
+* ``u_apb.status_core[3]``, the snapshot flop of STATUS bit 3, whose D pin
+  is tied low in the base. The respin connects it to a spare flop that is
+  set by ``color_over_one``, cleared by ``u_apb.status_take`` under the
+  captured-bit rule, and reset by the core reset.
+
+The first respin point zeroes a light's specular term when its diffuse dot
+product is not positive (about 20 gates and two spare flops beside the
+adder tree). The second adds the sticky color-saturation flag to STATUS
+bit 3 (one flop and under ten gates). Only mcon and met1 to met4 and their
+vias change; no cell is added or moved.
+
+Verification
+------------
+
+The reference model (``model/tnl_model.py``) follows this specification bit
+for bit and writes the expected output of every case in ``tests/cases``.
+The top-level testbench ``tb_morwong_tnl`` plays those cases into the RTL
+and compares every output beat. Its twelve runs are:
+
+================ ================================================================
+Run              What it shows
+================ ================================================================
+workload         Sustained position-only and two-light draws; throughput figures
+latency          Position-only vertices one at a time; the latency figure
+small_draws      Draws of six vertices with a matrix change before each
+versions         Slot reuse, shared versions, empty draws, unwritten rows, merges
+viewport         Two draws that differ only in viewport and color
+lights           Eight lights, saturation, perpendicular and back-facing lights
+protocol         Every packet error, followed by normal traffic
+arith            Number-format corners, then colors exactly at 1.0
+apb              Registers, refused microcode writes, RUN, parity and snapshot
+reset_core       ``rst_n`` alone in traffic and in each handshake phase
+reset_apb        ``presetn`` alone in traffic and in each handshake phase
+backpressure     Random gaps on both streams and long output stalls
+================ ================================================================
+
+With LANES 4 the runs measure a position-only latency of 24 cycles, 4.00
+cycles per position-only vertex and 24.37 cycles per two-light vertex.
+Line and branch coverage of the RTL over all runs are 99.5% and 99.2%. The
+sign-off mutant draw catches 29 of 30 mutants over all modules and 20 of 20
+in control logic. The one survivor holds an input bit of an exponent
+compare in the output unit whose result depends only on two other bits, so
+no input can show it.
+
+The color-saturation tap drives nothing in the base design, so the
+top-level testbench cannot see it, and no kept test checks its threshold
+(exactly 1.0 not counted) in the base design. The cases ``arith`` and
+``color_limit`` drive vertices exactly at and just above 1.0 through it,
+and the respin's testbench sees it through STATUS bit 3.
