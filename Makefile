@@ -34,6 +34,7 @@ PLACED_DEF ?= $(BUILD)/flow/3_place.def
 PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
 
 include tools/tools.mk
+include scripts/checks.mk
 
 # Stamps
 # Rewrite the stamp $@ only when the hash of its settings $(1) and files $(2)
@@ -87,7 +88,7 @@ reference:
 
 # Continuous integration: each step in turn, and those that need the
 # placed design only once placement has passed
-CI_STEPS := reference bench place equivalence early floorplan floorplan-test
+CI_STEPS := reference bench reset-known reset-known-test place equivalence early floorplan floorplan-test scan scan-test
 ci:
 	@failed=""; placed=1; \
 	for step in $(CI_STEPS); do \
@@ -96,9 +97,11 @@ ci:
 	        place) target=$(PLACED_DEF) ;; \
 	        floorplan) target=floorplan-check ;; \
 	        floorplan-test) target=floorplan-check-test ;; \
+	        scan) target=scan-check ;; \
+	        scan-test) target=scan-check-test ;; \
 	        *) target=$$step ;; \
 	    esac; \
-	    if [ $$step != reference ] && [ $$step != bench ] && [ $$step != place ] && [ $$step != floorplan-test ] && [ $$placed = 0 ]; then \
+	    if [ $$step != reference ] && [ $$step != bench ] && [ $$step != place ] && [ $$step != floorplan-test ] && [ $$step != reset-known ] && [ $$step != reset-known-test ] && [ $$placed = 0 ]; then \
 	        echo "=== ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$target; then \

@@ -1,0 +1,61 @@
+# Project checks
+
+VERILATOR ?= verilator
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_DIR = $(BUILD)/scan
+SCAN_CELL_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SCAN_CELLS = $(SCAN_CELL_DIR)/primitives.v $(SCAN_CELL_DIR)/sky130_fd_sc_hd.v
+SCAN_MODELS := $(wildcard tb/models/*.sv)
+SCAN_SOURCES := scripts/scan_shift.py tests/scan/tb_scan_shift.sv scripts/checks.mk
+SCAN_SHIFT = python3 scripts/scan_shift.py --verilator $(VERILATOR) --models $(SCAN_MODELS) --cells $(SCAN_CELLS)
+
+# Scan shift through every chain of a stitched netlist
+
+scan-check: $(BUILD)/scan_check.pass
+	@tail -1 $(SCAN_DIR)/check.log
+
+$(BUILD)/stamps/scan_check.sha: FORCE $(SCAN_NETLIST)
+	$(call stamp,$(SCAN_NETLIST),$(SCAN_NETLIST) $(SCAN_MODELS) $(SCAN_SOURCES))
+
+$(BUILD)/scan_check.pass: $(BUILD)/stamps/scan_check.sha
+	@rm -f $@
+	@mkdir -p $(SCAN_DIR)
+	$(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_DIR) | tee $(SCAN_DIR)/check.log
+	@touch $@
+
+# The scan check on two broken copies of the netlist, each of which must fail
+
+SCAN_TEST_DIR = $(BUILD)/scan_test
+
+# Take the first flop of chain 2 out of shift by tying its SCE low
+SCAN_DISABLE_FLOP = perl -0777 -pe 's{([^;]*\.SCD\(scan_in\[2\]\)[^;]*;)}{(my $$cell = $$1) =~ s/\.SCE\([^)]*\)/.SCE(1\x27b0)/; $$cell}e'
+
+scan-check-test: $(SCAN_NETLIST)
+	@mkdir -p $(SCAN_TEST_DIR)
+	@echo "scan check test: chain 5 cut at scan_in[5] must fail"
+	@sed 's/\.SCD(scan_in\[5\])/.SCD(1'\''b0)/' $(SCAN_NETLIST) > $(SCAN_TEST_DIR)/open.v
+	@if cmp -s $(SCAN_NETLIST) $(SCAN_TEST_DIR)/open.v; then \
+	    echo "scan check test: FAILED, scan_in[5] drives no SCD pin"; exit 1; fi
+	@status=0; $(SCAN_SHIFT) --netlist $(SCAN_TEST_DIR)/open.v --work $(SCAN_TEST_DIR)/open \
+	    > $(SCAN_TEST_DIR)/open.log 2>&1 || status=$$?; \
+	tail -1 $(SCAN_TEST_DIR)/open.log; \
+	if [ $$status -ne 0 ] && grep -q "^scan shift: FAIL chain 5 is open after 0 flops" $(SCAN_TEST_DIR)/open.log; then \
+	    echo "scan check test: the open chain failed as it must"; \
+	else \
+	    echo "scan check test: FAILED, the open chain was not caught"; exit 1; \
+	fi
+	@echo "scan check test: chain 2 with its first flop out of shift must fail"
+	@$(SCAN_DISABLE_FLOP) $(SCAN_NETLIST) > $(SCAN_TEST_DIR)/disabled.v
+	@if [ "$$(grep -c "\.SCE(1'b0)" $(SCAN_TEST_DIR)/disabled.v)" != 1 ]; then \
+	    echo "scan check test: FAILED, the SCE pin of the first flop of chain 2 was not tied"; exit 1; fi
+	@status=0; $(SCAN_SHIFT) --netlist $(SCAN_TEST_DIR)/disabled.v --work $(SCAN_TEST_DIR)/disabled \
+	    > $(SCAN_TEST_DIR)/disabled.log 2>&1 || status=$$?; \
+	grep -h "^scan shift: chain [0-9] length" $(SCAN_TEST_DIR)/disabled.log; \
+	if [ $$status -ne 0 ] && grep -q "^scan shift: chain 2 .*: FAIL$$" $(SCAN_TEST_DIR)/disabled.log \
+	    && [ "$$(grep -c '^scan shift: chain [0-9] .*: pass$$' $(SCAN_TEST_DIR)/disabled.log)" = 7 ]; then \
+	    echo "scan check test: the disabled flop failed chain 2 alone, as it must"; \
+	else \
+	    echo "scan check test: FAILED, the disabled flop was not caught on chain 2 alone"; exit 1; \
+	fi
+
+.PHONY: scan-check scan-check-test
