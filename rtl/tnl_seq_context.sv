@@ -67,7 +67,6 @@ module tnl_seq_context
     logic              instr_end;
     logic              instr_end_unlit;
     logic              instr_loop;
-    logic              instr_light_rel;
     logic [5:0]        instr_row;
     logic [1:0]        instr_src;
     logic [3:0]        instr_dest;
@@ -93,9 +92,11 @@ module tnl_seq_context
     logic [3:0]        light_count_q;
     logic [3:0]        light_index_q;
     logic [5:0]        light_offset_q;
+    logic [5:0]        light_offset_next;
     logic              more_lights_q;
     logic              unlit_q;
     logic [5:0]        row;
+    logic [5:0]        row_q;
 
     // Scoreboard
     logic [3:0]        eye_pending_q;
@@ -132,7 +133,7 @@ module tnl_seq_context
     assign ends   = (instr_end_unlit && unlit_q) || (instr_end && !taken);
     assign src    = instr_src;
     assign dest   = instr_dest;
-    assign row    = instr_row + (instr_light_rel ? light_offset_q : 6'd0);
+    assign row    = row_q;
 
     // Find the delta slots that a version can see. No live slot holds the
     // base version, so a distance of zero needs no check.
@@ -252,11 +253,32 @@ module tnl_seq_context
             instr_end       <= fetch_data[59];
             instr_end_unlit <= fetch_data[58];
             instr_loop      <= fetch_data[57];
-            instr_light_rel <= fetch_data[56];
             instr_row       <= fetch_data[53:48];
             instr_src       <= fetch_data[45:44];
             instr_dest      <= fetch_data[43:40];
             instr_target    <= fetch_data[7:0];
+        end
+    end
+
+    // Add the light offset to the row as the instruction is taken, so that
+    // the issue decision starts from a register. The instruction sees the
+    // offset as it stands after that edge, and a vertex that starts under a
+    // waiting instruction sees offset zero.
+    always_comb begin
+        if (pickup) begin
+            light_offset_next = 6'd0;
+        end else if (grant && instr_loop) begin
+            light_offset_next = light_offset_q + 6'd5;
+        end else begin
+            light_offset_next = light_offset_q;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            row_q <= fetch_data[53:48] + (fetch_data[56] ? light_offset_next : 6'd0);
+        end else if (pickup) begin
+            row_q <= instr_row;
         end
     end
 
