@@ -51,6 +51,11 @@ set_output_delay {*}$core_clock -min 0.0 $vertex_outputs
 # clk: scan chains 0 to 6
 set_input_delay {*}$core_clock -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# scan_in reaches only the scan data pins of the chains' first flops, which
+# take it only while scan_en is high, and scan_en is held low in mission
+# mode, so setup from scan_in is false here. Hold stays checked, so that
+# the flow's hold repair also covers the shift paths.
+set_false_path -setup -from [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_output_delay {*}$core_clock -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core_clock -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 # The SoC reads scan_out only in the test modes, which time it, so mission
@@ -74,6 +79,10 @@ set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 # pclk: scan chain 7
 set_input_delay {*}$apb_clock -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$apb_clock -min 0.0 [get_ports {scan_in[7]}]
+# scan_in[7] reaches only the scan data pin of chain 7's first flop, which
+# takes it only while scan_en is high, so setup from it is false in mission
+# mode.
+set_false_path -setup -from [get_ports {scan_in[7]}]
 set_output_delay {*}$apb_clock -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[7]}]
 # The SoC reads scan_out only in the test modes, which time it, so mission

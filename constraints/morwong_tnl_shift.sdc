@@ -43,9 +43,12 @@ set_input_delay {*}$core_clock -min 0.0 $core_inputs
 set_output_delay {*}$core_clock -max 10.0 $core_outputs
 set_output_delay {*}$core_clock -min 0.0 $core_outputs
 
-# clk: reset, driven by the tester
-set_input_delay {*}$core_clock -max 10.0 [get_ports rst_n]
-set_input_delay {*}$core_clock -min 0.0 [get_ports rst_n]
+# clk: reset
+# The tester changes rst_n only while both clocks are stopped, and in test
+# mode it reaches the registers of both clocks directly, so it is bounded
+# by one core period and has no hold check, as in mission mode.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 
 # clk: scan chains 0 to 6 and scan controls
 set core_scan_inputs [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
@@ -63,9 +66,11 @@ set_input_delay {*}$apb_clock -min 0.0 $apb_inputs
 set_output_delay {*}$apb_clock -max 10.0 $apb_outputs
 set_output_delay {*}$apb_clock -min 0.0 $apb_outputs
 
-# pclk: reset, driven by the tester
-set_input_delay {*}$apb_clock -max 10.0 [get_ports presetn]
-set_input_delay {*}$apb_clock -min 0.0 [get_ports presetn]
+# pclk: reset
+# The tester changes presetn only while both clocks are stopped, so it is
+# bounded by one core period and has no hold check, as in mission mode.
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
 
 # pclk: scan chain 7
 set_input_delay {*}$apb_clock -max 10.0 [get_ports {scan_in[7]}]
