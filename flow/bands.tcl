@@ -1,9 +1,9 @@
-# Band density and congestion at global placement
+# Band density and congestion of the placed design
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] macros.tcl]
 
-read_db $::env(LAYOUT_DIR)/4_global_place.odb
+read_db $::env(LAYOUT_DIR)/6_detail_place.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]

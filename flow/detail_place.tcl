@@ -27,6 +27,16 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 improve_placement
+
+# Repair setup on the legal places, then legalize the new cells
+# The scan enable tree stays as the scan stitch built it, since repair
+# otherwise removes its buffers as if they were its own.
+set scan_enable_nets [get_nets scan_en*]
+set_dont_touch $scan_enable_nets
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place(setup_margin)
+unset_dont_touch $scan_enable_nets
+detailed_placement
 check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/detail_place_check.txt
 
 write_db $::env(LAYOUT_DIR)/6_detail_place.odb

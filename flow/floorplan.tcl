@@ -16,11 +16,18 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sum cell and macro area
+# Sum cell and macro area, each flop counted as the scan twin that replaces it
 set cell_area 0.0
 set macro_area 0.0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(.*__)(e?df.*)$} [$master getName] -> prefix base]} {
+        set twin [$db findMaster ${prefix}s$base]
+        if {$twin ne "NULL"} {
+            set master $twin
+        }
+    }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
@@ -28,33 +35,33 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-puts [format "floorplan: cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: cells after the scan swap %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
 # Size the outline
 set site [[lindex [[ord::get_db] getLibs] 0] findSite $floorplan(site)]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set gcell [expr {$floorplan(gcell_tracks) * [[$tech findLayer met2] getPitch] / double($dbu)}]
 set core_area [expr {$cell_area / $floorplan(utilization) + $macro_area}]
-set width [expr {round(sqrt($core_area / $floorplan(aspect)) / $gcell) * $gcell}]
 
-# Widen it where the macro rows would not fit with their least gaps
-# The utilization then falls short of its target, which the floorplan
-# check reports.
+# Take the whole number of gcells across that comes nearest the utilization
+set steps [expr {sqrt($core_area / $floorplan(aspect)) / $gcell}]
+set best_error 1.0
+foreach count [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
+    set trial_width [expr {$count * $gcell}]
+    set trial_height [expr {round($trial_width * $floorplan(aspect) / $row_height) * $row_height}]
+    set error [expr {abs($cell_area / ($trial_width * $trial_height - $macro_area) - $floorplan(utilization))}]
+    if {$error < $best_error} {
+        set best_error $error
+        set width $trial_width
+    }
+}
+
 set bank_master [[macro_instance bank0] getMaster]
 set ucode_master [[macro_instance ucode_hi] getMaster]
 set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
 set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
 set ucode_width [expr {double([$ucode_master getWidth]) / $dbu}]
 set ucode_height [expr {double([$ucode_master getHeight]) / $dbu}]
-set columns $floorplan(column_widths)
-set least_width [expr {2 * $bank_width + $ucode_width + [tcl::mathop::+ {*}$floorplan(least_column_widths)]}]
-if {$width < $least_width} {
-    set columns $floorplan(least_column_widths)
-    set width [expr {ceil($least_width / $gcell) * $gcell}]
-    set utilization [expr {$cell_area / ($width * $width * $floorplan(aspect) - $macro_area)}]
-    puts [format "floorplan: the macro rows need %.0f um of width, so utilization falls to %.3f" \
-        $least_width $utilization]
-}
 set height [expr {round($width * $floorplan(aspect) / $row_height) * $row_height}]
 puts [format "floorplan: outline %.2f by %.2f um" $width $height]
 
@@ -63,11 +70,17 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # Share out the free width and height
+# The side margins take a set width for the routes round the outer faces,
+# and the two gaps share the rest.
 set free_width [expr {$width - 2 * $bank_width - $ucode_width}]
 set free_height [expr {$height - 3 * $bank_height}]
-lassign [share $free_width $columns] west_margin - - east_margin
+set west_margin $floorplan(side_margin)
+set east_margin $floorplan(side_margin)
+set gap [expr {($free_width - $west_margin - $east_margin) / 2}]
 lassign [share $free_height $floorplan(band_heights)] north_margin channel_a channel_b south_margin
-if {$west_margin < $floorplan(row_min_width) || $channel_b < 3 * $row_height} {
+puts [format "floorplan: side margins %.1f um, gaps %.1f um, bands %.1f %.1f %.1f %.1f um" \
+    $west_margin $gap $north_margin $channel_a $channel_b $south_margin]
+if {$gap < $floorplan(least_gap) || $channel_b < 3 * $row_height} {
     error "floorplan: outline too small for the macro rows"
 }
 
@@ -180,14 +193,45 @@ foreach region $regions {
     }
 }
 
-# Check for driver rows on every face with pins
-foreach role [dict keys $macro_roles] {
-    set inst [macro_instance $role]
-    foreach face [pin_faces $inst] {
-        if {![row_beside $inst $face]} {
-            error "floorplan: no row beside the $face face of $role"
+# Thin out the cells where a gap or a side margin opens into a channel
+# Routes turn there from the gap into the channel, and the placer crowds the
+# corners, where most macro pins lie. The middle slot's corners count too.
+set band_edges [list 0 [dict get $row_bottom south] [dict get $row_top south] [dict get $row_bottom middle] \
+    [dict get $row_top middle] [dict get $row_bottom north] [dict get $row_top north] $height]
+set reach [expr {round($floorplan(mouth_reach) * $dbu)}]
+set step [expr {round(($bank_height - $ucode_height + 1.0) * $dbu)}]
+set mouths {}
+foreach region $regions {
+    lassign $region x0 y0 x1 y1
+    set edges [expr {$x1 - $x0 < round($floorplan(gap_width) * $dbu) ? [list [list $x0 $x1]] :
+        [list [list $x0 $x0] [list $x1 $x1]]}]
+    foreach {bottom top} [lmap edge $band_edges {expr {round($edge * $dbu)}}] {
+        # Take the bands that end at the row, give or take the microcode
+        # macros' shorter height
+        set next_to_row [expr {abs($top - $y0) <= $step || abs($bottom - $y1) <= $step}]
+        if {$top <= $bottom || !$next_to_row} {
+            continue
+        }
+        foreach edge $edges {
+            lassign $edge u0 u1
+            lappend mouths [list [expr {max(0, $u0 - $reach)}] $bottom [expr {min($die_width, $u1 + $reach)}] $top]
         }
     }
+}
+foreach mouth [lsort -unique $mouths] {
+    create_blockage -region [lmap value $mouth {expr {double($value) / $dbu}}] -max_density $floorplan(mouth_density)
+}
+puts "floorplan: [llength [lsort -unique $mouths]] channel mouths held to $floorplan(mouth_density)% density"
+
+# Check that every macro pin has a row for its driver within reach
+# A face beside a margin narrower than a tapped row has no row of its own,
+# and its drivers then stand in the band next to the corner of its pins.
+foreach role [dict keys $macro_roles] {
+    lassign [farthest_pin [macro_instance $role]] distance pin
+    if {$distance > $floorplan(driver_reach)} {
+        error [format "floorplan: %s pin %s lies %.0f um from the nearest row" $role $pin $distance]
+    }
+    puts [format "floorplan: %-8s pins at most %.0f um from a row (%s)" $role $distance $pin]
 }
 
 # Place the pins by side
@@ -195,10 +239,14 @@ lassign $floorplan(pin_layers) horizontal_layer vertical_layer
 set channel_b_bottom [expr {double([[[macro_instance ibuf] getBBox] yMax]) / $dbu}]
 set channel_b_top [expr {double([[[macro_instance bank2] getBBox] yMin]) / $dbu}]
 set apb_ports [get_ports {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
+# The command pins cover channel B and the foot of the ibuf margin, since
+# bank2's port 0 pins come down the margin above channel B. The vertex pins
+# cover the south margin and the foot of the obuf margin.
+set south_margin_top [expr {double([[[macro_instance obuf] getBBox] yMin]) / $dbu}]
 set_io_pin_constraint -pin_names [get_ports s_axis_*] \
-    -region [format "left:%.0f-%.0f" [expr {$channel_b_bottom - 60}] [expr {$channel_b_top + 60}]]
+    -region [format "left:%.0f-%.0f" [expr {$channel_b_bottom - 40}] $channel_b_top]
 set_io_pin_constraint -pin_names [get_ports m_axis_*] \
-    -region [format "right:%.0f-%.0f" $row_height [expr {$channel_b_bottom - $bank_height / 2}]]
+    -region [format "right:%.0f-%.0f" $row_height [expr {$south_margin_top + 60}]]
 set_io_pin_constraint -pin_names $apb_ports \
     -region [format "bottom:%.0f-%.0f" [expr {$width / 3}] [expr {2 * $width / 3}]]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \

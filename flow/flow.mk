@@ -56,7 +56,7 @@ $(eval $(call layout_stage,4_global_place,global_place,$(LAYOUT)/3_pdn.odb,\
 $(eval $(call layout_stage,5_scan_stitch,scan_stitch,$(LAYOUT)/4_global_place.odb,$(LAYOUT)/5_scan_stitch.odb))
 $(eval $(call layout_stage,6_detail_place,detail_place,$(LAYOUT)/5_scan_stitch.odb,\
     $(LAYOUT)/6_detail_place.odb $(PLACED_DEF) $(PLACED_NETLIST)))
-$(eval $(call layout_stage,bands,bands,$(LAYOUT)/4_global_place.odb,\
+$(eval $(call layout_stage,bands,bands,$(LAYOUT)/6_detail_place.odb,\
     $(LAYOUT)/reports/bands.txt $(LAYOUT)/reports/congestion.txt))
 $(eval $(call layout_stage,trunk,trunk,$(LAYOUT)/1_floorplan.odb,$(LAYOUT)/reports/trunk.txt))
 

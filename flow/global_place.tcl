@@ -16,10 +16,10 @@ check_supplies
 # Scan data pins stay open until the chains are stitched.
 check_endpoints $::env(LAYOUT_DIR)/reports/global_place_endpoints.txt {/SCD$}
 
+# Leave the routing layers at full capacity while placing. The placer reads
+# the adjustments too and swells cells by them, which left about 30% more
+# tracks over capacity at the global route of a 35% floorplan.
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
-foreach {layer adjustment} $place(layer_adjustment) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Leave scan_en unbuffered for the scan stitch, which builds its tree by
 # location once the chains are known
@@ -29,11 +29,21 @@ $scan_enable setDoNotTouch 1
 # Keep tie cells off their neighbours' diffusion
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Place by timing, but leave the netlist alone while cells still move. The
+# placer's own repair buffered nets at their early, stretched lengths and
+# added a quarter of the cell area.
+set options [list -density $place(density)]
 if {$place(timing_driven)} {
-    global_placement -timing_driven -density $place(density)
-} else {
-    global_placement -density $place(density)
+    lappend options -timing_driven -keep_resize_below_overflow 0
 }
+if {!$place(routability_driven)} {
+    lappend options -skip_routability
+}
+global_placement {*}$options
+
+# Repair slew, capacitance and fanout on the final places
+estimate_parasitics -placement
+repair_design
 
 write_db $::env(LAYOUT_DIR)/4_global_place.odb
 write_def $::env(LAYOUT_DIR)/4_global_place.def

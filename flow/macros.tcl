@@ -39,10 +39,17 @@ proc share {length weights} {
     return $parts
 }
 
-# Faces of a placed macro that carry signal pins
-proc pin_faces {inst} {
-    set box [$inst getBBox]
-    set faces {}
+# Distance from the signal pin of a macro that lies farthest from any
+# placement row to its nearest row, with that pin's name
+proc farthest_pin {inst} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        lappend boxes [list [$r xMin] [$r yMin] [$r xMax] [$r yMax]]
+    }
+    set farthest 0
+    set name ""
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} {
             continue
@@ -50,42 +57,18 @@ proc pin_faces {inst} {
         set pin [$iterm getBBox]
         set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
         set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-        set gaps [list \
-            west  [expr {$x - [$box xMin]}] \
-            east  [expr {[$box xMax] - $x}] \
-            south [expr {$y - [$box yMin]}] \
-            north [expr {[$box yMax] - $y}]]
-        set face [lindex [lsort -stride 2 -index 1 -real $gaps] 0]
-        if {$face ni $faces} {
-            lappend faces $face
+        set nearest -1
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+            if {$nearest < 0 || $distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set name [[$iterm getMTerm] getName]
         }
     }
-    return $faces
-}
-
-# Whether a placement row lies within a halo and one row of a face
-proc row_beside {inst face} {
-    global floorplan
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set box [$inst getBBox]
-    set reach [expr {round((max($floorplan(halo_x), $floorplan(halo_y)) + 3.0) * $dbu)}]
-    foreach row [$block getRows] {
-        set r [$row getBBox]
-        switch $face {
-            north {set hit [expr {[$r yMin] >= [$box yMax] && [$r yMin] <= [$box yMax] + $reach}]}
-            south {set hit [expr {[$r yMax] <= [$box yMin] && [$r yMax] >= [$box yMin] - $reach}]}
-            east  {set hit [expr {[$r xMin] >= [$box xMax] && [$r xMin] <= [$box xMax] + $reach}]}
-            west  {set hit [expr {[$r xMax] <= [$box xMin] && [$r xMax] >= [$box xMin] - $reach}]}
-        }
-        if {$face in {north south}} {
-            set overlap [expr {[$r xMax] > [$box xMin] && [$r xMin] < [$box xMax]}]
-        } else {
-            set overlap [expr {[$r yMax] > [$box yMin] && [$r yMin] < [$box yMax]}]
-        }
-        if {$hit && $overlap} {
-            return 1
-        }
-    }
-    return 0
+    return [list [expr {double($farthest) / [$block getDbUnitsPerMicron]}] $name]
 }

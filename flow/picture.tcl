@@ -9,9 +9,15 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show the estimated congestion where a heat map is asked for
-set options {}
+# Leave out the supply grid, which covers the cells, and show the estimated
+# congestion where a heat map is asked for
+set options [list -display_option {Nets/Power false} -display_option {Nets/Ground false}]
 if {[info exists ::env(PICTURE_HEAT_MAP)] && $::env(PICTURE_HEAT_MAP) ne ""} {
-    set options [list -display_option [list "Heat Maps/$::env(PICTURE_HEAT_MAP)" true]]
+    lappend options -display_option [list "Heat Maps/$::env(PICTURE_HEAT_MAP)" true]
 }
-save_image -resolution 2 {*}$options $::env(PICTURE)
+# Draw 2 um to a pixel unless a coarser picture is asked for
+set resolution 2
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE)

@@ -339,24 +339,45 @@ proc repeater_output {iterm} {
     return NULL
 }
 
-# Whether a net reaches a port directly or through one buffer
-proc reaches_port {net name} {
+# Whether a cell only repeats its input, as the buffers and inverters that
+# repair puts into scan paths do
+proc is_repeater {inst} {
+    return [regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
+}
+
+# Whether a net reaches a port directly or through repeaters
+proc reaches_port {net name {depth 0}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $name} {
             return 1
         }
     }
     foreach iterm [$net getITerms] {
+        if {$depth >= 8 || ![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} {
+            continue
+        }
         set output [repeater_output $iterm]
-        if {$output ne "NULL"} {
-            foreach bterm [[$output getNet] getBTerms] {
-                if {[$bterm getName] eq $name} {
-                    return 1
-                }
-            }
+        if {$output ne "NULL" && [reaches_port [$output getNet] $name [expr {$depth + 1}]]} {
+            return 1
         }
     }
     return 0
+}
+
+# Scan flops whose SCD a net drives, directly or through repeaters
+proc scan_loads {net {depth 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+            lappend found [$iterm getInst]
+        } elseif {$depth < 8 && [$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+            set output [repeater_output $iterm]
+            if {$output ne "NULL"} {
+                lappend found {*}[scan_loads [$output getNet] [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
 }
 
 # Largest number of loads on any net of a buffer tree
@@ -396,12 +417,7 @@ if {"scan" in $items} {
         set clocks {}
         set last ""
         while 1 {
-            set next {}
-            foreach iterm [$net getITerms] {
-                if {[[$iterm getMTerm] getName] eq "SCD"} {
-                    lappend next [$iterm getInst]
-                }
-            }
+            set next [scan_loads $net]
             if {[llength $next] != 1} {
                 break
             }

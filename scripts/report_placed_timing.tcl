@@ -20,13 +20,18 @@ estimate_parasitics -placement
 
 # Path kinds
 # A kind names the macro pins that its paths pass or end at, or the units
-# whose registers they end at. Cell names keep their unit's path.
+# whose registers' data pins they end at. Cell names keep their unit's path.
 set kinds {
+    "bank read address"  {-to pins {*u_bank*/addr1* *u_bank*/csb1*}}
     "bank read to lane"  {-through pins {*u_bank*/dout1*}}
-    "issue decision"     {-to pins {*u_bank*/addr1* *u_bank*/csb1* *u_ucode*/addr1* *u_ucode*/csb1*}}
+    "issue decision"     {-to registers {u_seq.*}}
+    "microcode fetch"    {-to pins {*u_ucode*/addr* *u_ucode*/csb*}}
     "multiplier"         {-to registers {u_array.g_multiplier*}}
     "adder"              {-to registers {u_array.*u_pair_* u_array.*u_total*}}
     "reciprocal"         {-to registers {u_sfu.u_estimate* u_sfu.u_correction* u_sfu.u_refined*}}
+    "special function"   {-to registers {u_sfu.*}}
+    "output unit"        {-to registers {u_out.*}}
+    "state store"        {-to registers {u_state.*}}
 }
 
 # Return what a report command prints
@@ -35,14 +40,19 @@ proc captured {args} {
     return $text
 }
 
-# Return the registers whose names match one of the patterns
+# Return the data pins of the registers whose names match one of the
+# patterns, so that reset and scan paths stay out of a kind
 proc registers_named {patterns} {
     set found {}
     foreach cell [all_registers -cells] {
         set name [get_full_name $cell]
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
-                lappend found $cell
+                foreach pin [get_pins -of_objects $cell] {
+                    if {[get_property $pin lib_pin_name] eq "D"} {
+                        lappend found $pin
+                    }
+                }
                 break
             }
         }
@@ -83,4 +93,6 @@ puts $report [captured report_checks -path_delay max -group_path_count 3 -format
 puts $report [captured report_checks -path_delay min -group_path_count 3 -format end -digits 3]
 puts $report [captured report_tns -digits 3]
 puts $report [captured report_wns -digits 3]
+puts $report [captured report_worst_slack -max -digits 3]
+puts $report [captured report_worst_slack -min -digits 3]
 close $report
