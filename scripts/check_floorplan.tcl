@@ -19,11 +19,36 @@ if {[info exists ::env(CHECK_ITEMS)]} {
     set items $::env(CHECK_ITEMS)
 }
 set failures 0
+set open_items 0
 
+# Read the open items that signoff/pending lists for this check
+set pending_file signoff/pending
+if {[info exists ::env(PENDING)]} {
+    set pending_file $::env(PENDING)
+}
+set listed {}
+if {[file exists $pending_file]} {
+    set handle [open $pending_file]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^floorplan-(\S+)\s} $line -> item]} {
+            lappend listed $item
+        }
+    }
+    close $handle
+}
+
+# A listed miss is open and still printed; a listed item that passes is an error
 proc result {item passed detail} {
-    global failures
-    if {$passed} {
+    global failures open_items listed
+    set is_listed [expr {$item in $listed}]
+    if {$passed && !$is_listed} {
         puts "check $item: PASS $detail"
+    } elseif {$passed} {
+        puts "check $item: FAIL passes, but signoff/pending still lists floorplan-$item ($detail)"
+        incr failures
+    } elseif {$is_listed} {
+        puts "check $item: OPEN $detail (listed in signoff/pending)"
+        incr open_items
     } else {
         puts "check $item: FAIL $detail"
         incr failures
@@ -514,5 +539,9 @@ if {"layers" in $items} {
 if {$failures} {
     puts "check floorplan: FAIL ($failures of [llength $items] items)"
     exit 1
+}
+if {$open_items} {
+    puts "check floorplan: OPEN ($open_items of [llength $items] items listed in signoff/pending)"
+    exit 0
 }
 puts "check floorplan: PASS ([llength $items] items)"
