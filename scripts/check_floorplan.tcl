@@ -261,7 +261,7 @@ if {"bands" in $items} {
         if {$density > $limit} {
             set passed 0
         }
-        append detail [format "%s %.0f%% " $name [expr {100 * $density}]]
+        append detail [format "%s %.1f%% " $name [expr {100 * $density}]]
     }
     result bands $passed "${detail}against [expr {round(100 * $limit)}]%"
 }
@@ -367,7 +367,7 @@ proc repeater_output {iterm} {
 # Whether a cell only repeats its input, as the buffers and inverters that
 # repair puts into scan paths do
 proc is_repeater {inst} {
-    return [regexp {__(buf|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
 }
 
 # Whether a net reaches a port directly or through repeaters
@@ -378,7 +378,7 @@ proc reaches_port {net name {depth 0}} {
         }
     }
     foreach iterm [$net getITerms] {
-        if {$depth >= 8 || ![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} {
+        if {$depth >= 64 || ![$iterm isInputSignal] || ![is_repeater [$iterm getInst]]} {
             continue
         }
         set output [repeater_output $iterm]

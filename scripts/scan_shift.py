@@ -14,8 +14,8 @@ HARNESS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"
 CELL_PREFIX = "sky130_fd_sc_hd__"
 SCAN_FLOP = re.compile(r"__s(e)?df")
 PLAIN_FLOP = re.compile(r"__e?df")
-BUFFER = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
+INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 IDENTIFIER = re.compile(r"\\\S+|[A-Za-z_][\w$]*(\[\d+\])?")
 
 
