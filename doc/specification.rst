@@ -642,6 +642,74 @@ The sequencer may issue the vertex's first instruction in the cycle in
 which its last position beat arrives from the input buffer, because the B
 operand is needed only at the end of the next cycle.
 
+Floorplan
+---------
+
+The block is a 4:3 rectangle. The eight SRAMs sit in three rows, with port 1
+of each bank toward the lanes that read it and port 0 toward the logic that
+writes it. Orientations are N, FS, FN and S only, because the macros' pins
+are on met3 and met4::
+
+    north  [bank0 FS]     [ucode_hi FS]     [bank1 S ]
+           channel A: lanes, operand registers, first adder level
+           [bank2 N ]  [sequencer, tree, SFU, output] [bank3 FN]
+           channel B: parser, input buffer control, state store
+    south  [ibuf N  ]     [ucode_lo N ]     [obuf FS]
+
+The command pins lie on the west edge beside channel B, the vertex pins on
+the east edge beside the south margin, the APB pins on the middle third of
+the south edge, ``clk`` and ``rst_n`` at the northwest corner and the test
+pins on the west half of the north edge.
+
+The requirement sizes the outline for 46% starting utilization, counted as
+standard-cell area after the scan swap over the core less the macro
+footprints. With the measured 333,256 um2 that is 1,932.0 by 1,449.8 um,
+which leaves 86 um of width beside the widest macro row. Every SRAM has pins
+on all four faces, so the two gaps of 33 um must carry the port 0 nets of
+the north and south rows, and global routing overflowed there by at least
+19,500 gcell edges. The layout therefore uses 20.1% (2,235.6 by 1,675.5 um,
+side margins of 30 um, gaps of 164.8 um), the smallest outline found that
+comes near routing. This is an open item against the requirement.
+
+============== ================== =========== ============ =======
+Band           Size (um)          Free (um2)  Cells (um2)  Density
+============== ================== =========== ============ =======
+North margin   2,236 x 73         163,154     6,227        3.8%
+Channel A      2,236 x 157        351,213     77,358       22.0%
+Middle slot    807 x 417          336,273     217,242      64.6%
+Channel B      2,236 x 114        254,456     88,646       34.8%
+South margin   2,236 x 81         181,218     12,800       7.1%
+Gaps, margins                     370,823     28,077       7.6%
+============== ================== =========== ============ =======
+
+The densities are those of the placed design of run r9_final. Rows narrower
+than 14 um beside a macro are not used, because they would get no tap
+cells.
+
+Clock tree
+----------
+
+``clk`` enters at the northwest corner. A placed trunk runs along the north
+margin and down the central column into the middle slot, and the tree
+builder makes the leaves below it with a bound on skew. The SRAM clock pins
+hang on the register tree. The limits are 3.5 ns of insertion delay and
+0.7 ns of skew over all sinks, SRAM pins included, at every corner. With
+repeaters about 1 mm apart the trunk alone reaches the far corner's leaf
+driver in 1.72 ns at the slow corner (run r9_final, estimated wires).
+``pclk`` has a local tree in the APB area.
+
+Power grid
+----------
+
+The supplies are ``VPWR`` and ``VGND``. Standard-cell rows have met1 rails,
+joined by via stacks to vertical met4 strap pairs of 1.6 um at a pitch of
+about 55 um, with a pair against each vertical SRAM edge. The met4 straps
+are the block's supply pins. The SRAM rings can be reached only from met5,
+so short horizontal met5 straps of 3.2 um cross each SRAM's ring sides and
+join the met4 straps beside it. They lie on the tracks of the SoC's met5
+grid (see the integration notes), so they become part of it. No signal uses
+met5.
+
 Size and LANES
 --------------
 
