@@ -90,7 +90,7 @@ reference:
 # placed design only once placement has passed
 CI_STEPS := reference bench reset-known reset-known-test place equivalence early floorplan floorplan-test scan scan-test
 ci:
-	@failed=""; placed=1; \
+	@failed=""; passed=0; placed=1; \
 	for step in $(CI_STEPS); do \
 	    echo "=== ci: $$step"; \
 	    case $$step in \
@@ -105,14 +105,16 @@ ci:
 	        echo "=== ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$target; then \
-	        echo "=== ci: $$step passed"; \
+	        echo "=== ci: $$step passed"; passed=$$((passed + 1)); \
 	    else \
 	        echo "=== ci: $$step FAILED"; failed="$$failed $$step"; \
 	        if [ $$step = place ]; then placed=0; fi; \
 	    fi; \
 	done; \
-	if [ -n "$$failed" ]; then echo "=== ci: FAIL:$$failed"; exit 1; fi; \
-	echo "=== ci: PASS"
+	count=$$(echo $$failed | wc -w); \
+	if [ -n "$$failed" ]; then echo "=== ci: FAIL:$$failed"; echo "$$passed passed, $$count failed"; exit 1; fi; \
+	echo "=== ci: PASS"; \
+	echo "$$passed passed, 0 failed"
 
 # Floorplan and scan targets on the placed design
 floorplan-check: $(PLACED_DEF)
