@@ -34,6 +34,7 @@ PLACED_DEF ?= $(BUILD)/flow/3_place.def
 PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
 
 include tools/tools.mk
+include flow/backend.mk
 include scripts/checks.mk
 
 # Stamps

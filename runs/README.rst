@@ -31,6 +31,14 @@ Util.        Standard-cell area after the scan swap over the core less the
              macro footprints, at the floorplan
 ============ =================================================================
 
+The rows from b1_first_route on run the stages after detailed placement.
+Their stage ``route`` stops at global routing, ``trial`` goes on past its
+overflow, and ``routed`` ends with the GDS. Their WNS and hold are those of
+the built clock tree: at global route for b1, and from sign-off's own
+extraction, hold over all corners, for b2 and b3. Their area is the
+standard-cell area of the routed design, or after the clock tree for b1.
+DRC counts the router's violations.
+
 Runs up to s2_u35 used the first synthesis of the RTL (28,880 cells), the
 runs from s4_u35_m30_nohold to r6_u46 a later synthesis of the same RTL
 (28,551 cells), and r7_u20, r8_u46 and r9_final the RTL with the registered
@@ -39,85 +47,93 @@ and setting trials, and ``uNN`` in a name gives the utilization in percent.
 Held registers, channel mouths and band shares are described in
 ``s2_u35.rst`` and ``s31_u20_mouth30.rst``.
 
-==========================  ==========  =========  =======  =========  ====  ================  =======  ======  =====  ===========================================================================
-Run                         Date        Stage      WNS      TNS        Hold  Overflow          DRC      Area    Util.  What changed
-==========================  ==========  =========  =======  =========  ====  ================  =======  ======  =====  ===========================================================================
-r0_wide                     2026-12-21  placed     -3.19    -369.5     0.23  >= 19526 / 58058  not run  429559  0.311  Flow as found: outline widened for 67 um gaps, placer's own repair
-r1_46                       2026-12-21  placed     -15.18   -2911.7    0.17  >= 19738 / 69101  not run  434378  0.466  46% outline, 10 um side margins, placer's own repair kept
-e1_plain                    2026-12-21  trial      -4.72    -2018.3    0.27  >= 19772 / 78031  not run  377695  0.466  r1 floorplan, placement without timing, repair afterwards
-e2_td_nokeep                2026-12-21  trial      -2.62    -410.6     0.20  >= 19497 / 79924  not run  376848  0.466  r1 floorplan, timing-driven placement without its repair, repair afterwards
-e3_td_norepair              2026-12-21  trial      -108.81  -133934.6  0.20  >= 16528 / 63553  not run  331698  0.466  e2 without the repair afterwards
-e4_u25                      2026-12-21  trial      -0.77    -4.7       0.25  3797 / 13656      not run  367507  0.251  e2 on a 25% outline
-s_u35                       2026-12-21  placed     -1.15    -37.4      0.24  6803 / 20461      not run  370046  0.346  35%, repair after placement
-r2_u46                      2026-12-21  placed     -2.87    -348.6     0.20  >= 19640 / 75941  not run  380957  0.466  46%, repair after placement, bands judged on the legal placement
-s2_u35                      2026-12-21  placed     -1.33    -69.5      0.27  9604 / 32051      not run  374643  0.346  35%, registers held at macro pins
-s4_u35_m30_nohold           2026-12-21  placed     -1.52    -37.4      0.27  5546 / 21505      not run  370343  0.346  35%, 30 um side margins
-s3_u35_m30                  2026-12-21  placed     -2.14    -79.2      0.29  12189 / 36039     not run  370909  0.346  s4 with held registers
-s5_u35                      2026-12-21  placed     -0.97    -11.9      0.22  11407 / 33059     not run  369200  0.346  s4 with band shares 26, 72, 72, 32
-s6_u35                      2026-12-21  placed     -2.75    -149.1     0.27  7010 / 26294      not run  371962  0.346  s5 with held registers
-s8_u35_mouth_notd           2026-12-21  placed     -4.33    -1021.1    0.25  7090 / 30336      not run  370265  0.346  s7 without timing-driven placement
-s7_u35_mouth                2026-12-21  placed     -4.38    -561.7     0.26  12484 / 40605     not run  371855  0.346  s4 with channel mouths at 35%
-s9_u30                      2026-12-21  placed     -1.10    -18.1      0.27  11630 / 32593     not run  369197  0.300  30%, s4 settings
-s10_u25                     2026-12-21  placed     -3.87    -1342.3    0.27  6273 / 26204      not run  381542  0.251  25%, s4 settings
-e6_region_u35               2026-12-21  trial      -5.75    -202.2     0.25  12200 / 47873     not run  371704  0.346  s4 floorplan, state tables and sequencer fenced in the middle slot
-e5_region_u25               2026-12-21  trial      -5.28    -128.5     0.29  5050 / 20675      not run  370120  0.251  s10 floorplan, the same fence
-e8_d45_u25                  2026-12-21  trial      -3.65    -764.0     0.28  3854 / 12112      not run  370951  0.251  s10 floorplan, placement density 0.45
-e7_d45_u35                  2026-12-21  trial      -2.81    -679.1     0.19  >= 18274 / 70629  not run  380653  0.346  s4 floorplan, placement density 0.45
-s12_u15                     2026-12-21  placed     -1.44    -6.4       0.30  1116 / 2126       not run  370552  0.150  15%, density 0.45
-s11_u20                     2026-12-21  placed     -1.16    -32.5      0.28  1933 / 7402       not run  371793  0.200  20%, density 0.45
-e9_rd_u35                   2026-12-21  trial      -1.88    -13.1      0.25  5414 / 19224      not run  366234  0.346  s4 floorplan, routability-driven placement
-e10_rd_u25                  2026-12-21  trial      -4.71    -1671.4    0.28  5906 / 21253      not run  377433  0.251  s10 floorplan, routability-driven placement
-e12_noadjgp_adj10_u35       2026-12-21  trial      -1.55    -6.7       0.29  4134 / 12462      not run  365034  0.346  s4 floorplan, layer adjustments out of placement, met3 and met4 at 0.1
-e11_noadjgp_u35             2026-12-21  trial      -1.55    -6.7       0.29  4964 / 16520      not run  365034  0.346  e12 with met3 and met4 at 0.2 and 0.15
-r3b_u46_nohold              2026-12-21  placed     -3.56    -888.0     0.20  >= 19863 / 74241  not run  387439  0.466  46%, adjustments out of placement
-r3_u46                      2026-12-21  placed     -3.21    -573.4     0.29  >= 19784 / 72164  not run  385647  0.466  r3b with held registers
-s14_u30                     2026-12-21  placed     -2.78    -41.3      0.30  6242 / 18364      not run  373890  0.300  30%, held registers and mouths, 10 um margins
-s13_u35                     2026-12-21  placed     -2.13    -53.4      0.30  8880 / 25111      not run  371892  0.346  35%, as s14
-s16_u35_m30_nohold          2026-12-21  placed     -4.33    -538.8     0.26  11937 / 35510     not run  371763  0.346  35%, 30 um margins, mouths
-s15_u35_m30_nohold_nomouth  2026-12-21  placed     -1.14    -22.1      0.27  4904 / 16016      not run  369143  0.346  35%, 30 um margins
-s18_u35_m10_nohold_nomouth  2026-12-21  placed     -1.96    -64.3      0.23  4468 / 15760      not run  370234  0.346  35%, 10 um margins
-s17_u35_m30_hold_nomouth    2026-12-21  placed     -2.69    -135.6     0.29  11931 / 34235     not run  373073  0.346  35%, 30 um margins, held registers
-s20_u35_bands_m16           2026-12-21  placed     -1.27    -28.5      0.25  4364 / 16011      not run  368086  0.346  35%, band shares 26, 72, 72, 32, 16 um margins
-s19_u35_bands               2026-12-21  placed     -2.92    -139.0     0.21  >= 14473 / 38382  not run  379132  0.346  35%, band shares 26, 72, 72, 32
-s22_u25                     2026-12-21  placed     -1.17    -38.3      0.24  2693 / 7920       not run  372142  0.251  25%, 16 um margins
-s21_u30                     2026-12-21  placed     -1.52    -10.8      0.26  1875 / 4201       not run  368047  0.300  30%, 16 um margins
-s23_u20                     2026-12-21  placed     -1.22    -11.5      0.32  668 / 1239        not run  368014  0.200  20%, 16 um margins
-s24_u35                     2026-12-21  placed     -3.61    -58.1      0.26  5585 / 19354      not run  369015  0.346  35%, 16 um margins
-s26_u20_m30_mouth40         2026-12-21  placed     -1.13    -9.1       0.27  193 / 234         not run  367043  0.200  20%, 30 um margins, mouths at 40%
-s25_u20_m30                 2026-12-21  placed     -1.27    -13.2      0.29  1077 / 2199       not run  367025  0.200  20%, 30 um margins
-s28_u30_mouth40             2026-12-21  placed     -1.99    -29.8      0.26  4214 / 14305      not run  374325  0.300  30%, as s26
-s27_u25_mouth40             2026-12-21  placed     -5.56    -2113.0    0.25  13921 / 45695     not run  394176  0.251  25%, as s26
-s30_u30_norout              2026-12-21  placed     -1.13    -18.9      0.25  10219 / 28121     not run  369603  0.300  30%, as s26 without routability swelling
-s29_u25_norout              2026-12-21  placed     -1.66    -36.5      0.26  6101 / 15739      not run  367982  0.251  25%, as s26 without routability swelling
-s31_u20_mouth30             2026-12-21  placed     -1.17    -9.2       0.27  184 / 334         not run  368855  0.200  20%, 30 um margins, mouths at 30%
-s32_u22_mouth40             2026-12-21  placed     -1.29    -17.6      0.29  1308 / 2793       not run  368342  0.221  22%, as s26
-s34_u22                     2026-12-21  placed     -1.48    -23.1      0.27  703 / 1221        not run  369164  0.221  22%, as s31
-s33_u20                     2026-12-21  placed     -1.22    -5.4       0.27  1860 / 5358       not run  370155  0.200  s31 with the vertex pins over 150 um more edge
-s36_u20_seed3               2026-12-21  placed     -1.15    -6.0       0.33  282 / 745         not run  368327  0.200  s31, placement seed 3
-s35_u20_seed2               2026-12-21  placed     -1.10    -4.4       0.27  586 / 947         not run  368924  0.200  s31, placement seed 2
-r4_u20                      2026-12-21  placed     -1.17    -9.2       0.27  184 / 334         not run  368855  0.200  Final settings, no setup repair
-r5_u20_rt                   2026-12-21  placed     0.04     0.0        0.25  111 / 211         not run  410273  0.200  r4 with setup repair after detailed placement
-r6_u46                      2026-12-21  placed     0.34     0.0        0.19  >= 19541 / 74791  not run  441485  0.466  46% with the r5 flow
-r8_u46                      2026-12-21  placed     0.31     0.0        0.21  >= 19723 / 76914  not run  437077  0.455  46% with the final flow and RTL
-r7_u20                      2026-12-21  placed     0.21     0.0        0.26  125 / 164         not run  403797  0.201  Final flow with the registered instruction row
-r9_final                    2026-12-21  placed     0.21     0.0        0.26  125 / 164         not run  403797  0.201  r7 again from an empty folder with the final scripts
-u25                         2026-12-21  grid                                                   not run          0.251  Floorplan and grid for e4
-t_mouth                     2026-12-21  floorplan                                              not run          0.466  First mouth blockages, floorplan only
-t_mouth2                    2026-12-21  floorplan                                              not run          0.201  Mouth code tidied, same blockages as r7
-==========================  ==========  =========  =======  =========  ====  ================  =======  ======  =====  ===========================================================================
+==========================  ==========  =========  =======  =========  =====  ================  =======  ======  =====  ===========================================================================
+Run                         Date        Stage      WNS      TNS        Hold   Overflow          DRC      Area    Util.  What changed
+==========================  ==========  =========  =======  =========  =====  ================  =======  ======  =====  ===========================================================================
+r0_wide                     2026-12-21  placed     -3.19    -369.5     0.23   >= 19526 / 58058  not run  429559  0.311  Flow as found: outline widened for 67 um gaps, placer's own repair
+r1_46                       2026-12-21  placed     -15.18   -2911.7    0.17   >= 19738 / 69101  not run  434378  0.466  46% outline, 10 um side margins, placer's own repair kept
+e1_plain                    2026-12-21  trial      -4.72    -2018.3    0.27   >= 19772 / 78031  not run  377695  0.466  r1 floorplan, placement without timing, repair afterwards
+e2_td_nokeep                2026-12-21  trial      -2.62    -410.6     0.20   >= 19497 / 79924  not run  376848  0.466  r1 floorplan, timing-driven placement without its repair, repair afterwards
+e3_td_norepair              2026-12-21  trial      -108.81  -133934.6  0.20   >= 16528 / 63553  not run  331698  0.466  e2 without the repair afterwards
+e4_u25                      2026-12-21  trial      -0.77    -4.7       0.25   3797 / 13656      not run  367507  0.251  e2 on a 25% outline
+s_u35                       2026-12-21  placed     -1.15    -37.4      0.24   6803 / 20461      not run  370046  0.346  35%, repair after placement
+r2_u46                      2026-12-21  placed     -2.87    -348.6     0.20   >= 19640 / 75941  not run  380957  0.466  46%, repair after placement, bands judged on the legal placement
+s2_u35                      2026-12-21  placed     -1.33    -69.5      0.27   9604 / 32051      not run  374643  0.346  35%, registers held at macro pins
+s4_u35_m30_nohold           2026-12-21  placed     -1.52    -37.4      0.27   5546 / 21505      not run  370343  0.346  35%, 30 um side margins
+s3_u35_m30                  2026-12-21  placed     -2.14    -79.2      0.29   12189 / 36039     not run  370909  0.346  s4 with held registers
+s5_u35                      2026-12-21  placed     -0.97    -11.9      0.22   11407 / 33059     not run  369200  0.346  s4 with band shares 26, 72, 72, 32
+s6_u35                      2026-12-21  placed     -2.75    -149.1     0.27   7010 / 26294      not run  371962  0.346  s5 with held registers
+s8_u35_mouth_notd           2026-12-21  placed     -4.33    -1021.1    0.25   7090 / 30336      not run  370265  0.346  s7 without timing-driven placement
+s7_u35_mouth                2026-12-21  placed     -4.38    -561.7     0.26   12484 / 40605     not run  371855  0.346  s4 with channel mouths at 35%
+s9_u30                      2026-12-21  placed     -1.10    -18.1      0.27   11630 / 32593     not run  369197  0.300  30%, s4 settings
+s10_u25                     2026-12-21  placed     -3.87    -1342.3    0.27   6273 / 26204      not run  381542  0.251  25%, s4 settings
+e6_region_u35               2026-12-21  trial      -5.75    -202.2     0.25   12200 / 47873     not run  371704  0.346  s4 floorplan, state tables and sequencer fenced in the middle slot
+e5_region_u25               2026-12-21  trial      -5.28    -128.5     0.29   5050 / 20675      not run  370120  0.251  s10 floorplan, the same fence
+e8_d45_u25                  2026-12-21  trial      -3.65    -764.0     0.28   3854 / 12112      not run  370951  0.251  s10 floorplan, placement density 0.45
+e7_d45_u35                  2026-12-21  trial      -2.81    -679.1     0.19   >= 18274 / 70629  not run  380653  0.346  s4 floorplan, placement density 0.45
+s12_u15                     2026-12-21  placed     -1.44    -6.4       0.30   1116 / 2126       not run  370552  0.150  15%, density 0.45
+s11_u20                     2026-12-21  placed     -1.16    -32.5      0.28   1933 / 7402       not run  371793  0.200  20%, density 0.45
+e9_rd_u35                   2026-12-21  trial      -1.88    -13.1      0.25   5414 / 19224      not run  366234  0.346  s4 floorplan, routability-driven placement
+e10_rd_u25                  2026-12-21  trial      -4.71    -1671.4    0.28   5906 / 21253      not run  377433  0.251  s10 floorplan, routability-driven placement
+e12_noadjgp_adj10_u35       2026-12-21  trial      -1.55    -6.7       0.29   4134 / 12462      not run  365034  0.346  s4 floorplan, layer adjustments out of placement, met3 and met4 at 0.1
+e11_noadjgp_u35             2026-12-21  trial      -1.55    -6.7       0.29   4964 / 16520      not run  365034  0.346  e12 with met3 and met4 at 0.2 and 0.15
+r3b_u46_nohold              2026-12-21  placed     -3.56    -888.0     0.20   >= 19863 / 74241  not run  387439  0.466  46%, adjustments out of placement
+r3_u46                      2026-12-21  placed     -3.21    -573.4     0.29   >= 19784 / 72164  not run  385647  0.466  r3b with held registers
+s14_u30                     2026-12-21  placed     -2.78    -41.3      0.30   6242 / 18364      not run  373890  0.300  30%, held registers and mouths, 10 um margins
+s13_u35                     2026-12-21  placed     -2.13    -53.4      0.30   8880 / 25111      not run  371892  0.346  35%, as s14
+s16_u35_m30_nohold          2026-12-21  placed     -4.33    -538.8     0.26   11937 / 35510     not run  371763  0.346  35%, 30 um margins, mouths
+s15_u35_m30_nohold_nomouth  2026-12-21  placed     -1.14    -22.1      0.27   4904 / 16016      not run  369143  0.346  35%, 30 um margins
+s18_u35_m10_nohold_nomouth  2026-12-21  placed     -1.96    -64.3      0.23   4468 / 15760      not run  370234  0.346  35%, 10 um margins
+s17_u35_m30_hold_nomouth    2026-12-21  placed     -2.69    -135.6     0.29   11931 / 34235     not run  373073  0.346  35%, 30 um margins, held registers
+s20_u35_bands_m16           2026-12-21  placed     -1.27    -28.5      0.25   4364 / 16011      not run  368086  0.346  35%, band shares 26, 72, 72, 32, 16 um margins
+s19_u35_bands               2026-12-21  placed     -2.92    -139.0     0.21   >= 14473 / 38382  not run  379132  0.346  35%, band shares 26, 72, 72, 32
+s22_u25                     2026-12-21  placed     -1.17    -38.3      0.24   2693 / 7920       not run  372142  0.251  25%, 16 um margins
+s21_u30                     2026-12-21  placed     -1.52    -10.8      0.26   1875 / 4201       not run  368047  0.300  30%, 16 um margins
+s23_u20                     2026-12-21  placed     -1.22    -11.5      0.32   668 / 1239        not run  368014  0.200  20%, 16 um margins
+s24_u35                     2026-12-21  placed     -3.61    -58.1      0.26   5585 / 19354      not run  369015  0.346  35%, 16 um margins
+s26_u20_m30_mouth40         2026-12-21  placed     -1.13    -9.1       0.27   193 / 234         not run  367043  0.200  20%, 30 um margins, mouths at 40%
+s25_u20_m30                 2026-12-21  placed     -1.27    -13.2      0.29   1077 / 2199       not run  367025  0.200  20%, 30 um margins
+s28_u30_mouth40             2026-12-21  placed     -1.99    -29.8      0.26   4214 / 14305      not run  374325  0.300  30%, as s26
+s27_u25_mouth40             2026-12-21  placed     -5.56    -2113.0    0.25   13921 / 45695     not run  394176  0.251  25%, as s26
+s30_u30_norout              2026-12-21  placed     -1.13    -18.9      0.25   10219 / 28121     not run  369603  0.300  30%, as s26 without routability swelling
+s29_u25_norout              2026-12-21  placed     -1.66    -36.5      0.26   6101 / 15739      not run  367982  0.251  25%, as s26 without routability swelling
+s31_u20_mouth30             2026-12-21  placed     -1.17    -9.2       0.27   184 / 334         not run  368855  0.200  20%, 30 um margins, mouths at 30%
+s32_u22_mouth40             2026-12-21  placed     -1.29    -17.6      0.29   1308 / 2793       not run  368342  0.221  22%, as s26
+s34_u22                     2026-12-21  placed     -1.48    -23.1      0.27   703 / 1221        not run  369164  0.221  22%, as s31
+s33_u20                     2026-12-21  placed     -1.22    -5.4       0.27   1860 / 5358       not run  370155  0.200  s31 with the vertex pins over 150 um more edge
+s36_u20_seed3               2026-12-21  placed     -1.15    -6.0       0.33   282 / 745         not run  368327  0.200  s31, placement seed 3
+s35_u20_seed2               2026-12-21  placed     -1.10    -4.4       0.27   586 / 947         not run  368924  0.200  s31, placement seed 2
+r4_u20                      2026-12-21  placed     -1.17    -9.2       0.27   184 / 334         not run  368855  0.200  Final settings, no setup repair
+r5_u20_rt                   2026-12-21  placed     0.04     0.0        0.25   111 / 211         not run  410273  0.200  r4 with setup repair after detailed placement
+r6_u46                      2026-12-21  placed     0.34     0.0        0.19   >= 19541 / 74791  not run  441485  0.466  46% with the r5 flow
+r8_u46                      2026-12-21  placed     0.31     0.0        0.21   >= 19723 / 76914  not run  437077  0.455  46% with the final flow and RTL
+r7_u20                      2026-12-21  placed     0.21     0.0        0.26   125 / 164         not run  403797  0.201  Final flow with the registered instruction row
+r9_final                    2026-12-21  placed     0.21     0.0        0.26   125 / 164         not run  403797  0.201  r7 again from an empty folder with the final scripts
+u25                         2026-12-21  grid                                                    not run          0.251  Floorplan and grid for e4
+t_mouth                     2026-12-21  floorplan                                               not run          0.466  First mouth blockages, floorplan only
+t_mouth2                    2026-12-21  floorplan                                               not run          0.201  Mouth code tidied, same blockages as r7
+b1_first_route              2026-12-21  route      -2.19    -147.8     -0.13  n/a / 55684       not run  474583  0.311  r0 placement with spares and the designed clock tree; global route stops on overflow
+b2_first_trial              2026-12-21  trial      -1.43    -37.4      -0.14  n/a / 55684       12921    490484  0.311  b1 routed past the overflow for a trial of the later stages
+b3_final                    2026-12-21  routed     0.99     0.0        0.10   0 / 0             16       471981  0.201  Final placement, spares for reach, designed tree, routed, filled and streamed
+==========================  ==========  =========  =======  =========  =====  ================  =======  ======  =====  ===========================================================================
 
 Records
 -------
 
-============================ ==================================================
-Record                       Decided
-============================ ==================================================
-``r0_wide.rst``              Starting point and the placer's own repair
-``r1_46.rst``                The 46% outline overflows global routing by far
-``r2_u46.rst``               Repair after placement, bands on the legal design
-``s2_u35.rst``               Registers held at macro pins make routing worse
-``e11_noadjgp_u35.rst``      Layer adjustments only at global routing
-``s31_u20_mouth30.rst``      Outline sweep, channel mouths, the open outline
-``r5_u20_rt.rst``            Setup repair after detailed placement
-``r9_final.rst``             Final floorplan, registered row, trunk, pictures
-============================ ==================================================
+============================== ==================================================
+Record                         Decided
+============================== ==================================================
+``r0_wide.rst``                Starting point and the placer's own repair
+``r1_46.rst``                  The 46% outline overflows global routing by far
+``r2_u46.rst``                 Repair after placement, bands on the legal design
+``s2_u35.rst``                 Registers held at macro pins make routing worse
+``e11_noadjgp_u35.rst``        Layer adjustments only at global routing
+``s31_u20_mouth30.rst``        Outline sweep, channel mouths, the open outline
+``r5_u20_rt.rst``              Setup repair after detailed placement
+``r9_final.rst``               Final floorplan, registered row, trunk, pictures
+``spare_groups.rst``           Spare grid held to the reach over every row
+``clock_tree.rst``             A designed tree in place of the tree builder's
+``global_route_overflow.rst``  The first placement overflows global routing
+``routing_trial.rst``          What routing past the overflow costs
+``final_routing.rst``          Routing the final placement, and sign-off
+============================== ==================================================

@@ -1,0 +1,146 @@
+# Layout flow after detailed placement
+
+ifndef LAYOUT
+$(error flow/backend.mk needs flow/flow.mk first)
+endif
+
+BACKEND_SDC := constraints/$(DESIGN)_flow.sdc
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SLOW_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+TYPICAL_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+FAST_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+KLAYOUT ?= klayout
+
+FINAL_DB := $(LAYOUT)/10_detail_route.odb
+FINAL_DEF := $(LAYOUT)/final.def
+FINAL_NETLIST := $(LAYOUT)/final.v
+FINAL_GDS := $(LAYOUT)/final.gds
+
+# A trial of the routing stages may go on past global-route overflow, and
+# may bound the iterations of the detailed route
+ROUTE_ALLOW_CONGESTION ?= 0
+ROUTE_ITERATIONS ?=
+
+# The SRAMs have a typical view only, which serves both corners
+BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(BACKEND_SDC) \
+    SLOW_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(LAYOUT_SRAM_LIBS)"
+BACKEND_COMMON = flow/settings.tcl flow/backend_settings.tcl flow/macros.tcl flow/checks.tcl flow/timing.tcl flow/ports.tcl \
+    $(SLOW_CELL_LIB) $(FAST_CELL_LIB) $(BACKEND_SDC) $(SDC_FUNC)
+BACKEND_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the command that runs a layout script))
+
+# Run layout script $(2) for stage $(1), writing outputs $(4) and printing
+# the log lines that start with $(5), when the hash of its script, the
+# common settings, its own settings $(6) or its inputs $(3) changes
+define backend_stage
+$(LAYOUT)/$(1).sha: $(3) $$(LAYOUT_SRAM_LIBS) FORCE
+	$$(call stamp,$$(BACKEND_ENV) $(6),flow/$(2).tcl $$(BACKEND_COMMON) $(3))
+
+$(4) &: $(LAYOUT)/$(1).sha
+	@echo "layout: $(2)"
+	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
+	@$$(BACKEND_ENV) $(6) /usr/bin/time -f "layout: $(2) took %e s, %M kB at most" -o $(LAYOUT)/logs/$(1).time \
+	    $$(BACKEND_TOOL) flow/$(2).tcl > $(LAYOUT)/logs/$(1).log 2>&1 \
+	    || { tail -30 $(LAYOUT)/logs/$(1).log; exit 1; }
+	@grep -h "^$(5):" $(LAYOUT)/logs/$(1).log || true
+	@cat $(LAYOUT)/logs/$(1).time
+endef
+
+$(eval $(call backend_stage,7_spares,spares,$(LAYOUT)/6_detail_place.odb,\
+    $(LAYOUT)/7_spares.odb $(LAYOUT)/reports/spares.txt,spares))
+$(eval $(call backend_stage,8_cts,cts,$(LAYOUT)/7_spares.odb,$(LAYOUT)/8_cts.odb,clock tree))
+$(eval $(call backend_stage,9_global_route,global_route,$(LAYOUT)/8_cts.odb,$(LAYOUT)/9_global_route.odb,\
+    global route,ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)))
+$(eval $(call backend_stage,10_detail_route,detail_route,$(LAYOUT)/9_global_route.odb,\
+    $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),detail route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+
+# Stream the GDS with the kit's cells and SRAMs from where they lie
+GDS_ENV = DESIGN=$(DESIGN) KLAYOUT_TECH=$(PLATFORM_DIR)/sky130hd.lyt TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    MACRO_LEFS="$(MACRO_LEFS)" CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)" GDS_DEF=$(FINAL_DEF) GDS_OUT=$(FINAL_GDS)
+
+$(LAYOUT)/gds.sha: $(FINAL_DEF) FORCE
+	$(call stamp,$(GDS_ENV),flow/gds.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS))
+
+$(FINAL_GDS): $(LAYOUT)/gds.sha
+	@echo "layout: gds"
+	@$(GDS_ENV) $(KLAYOUT) -zz -r flow/gds.py > $(LAYOUT)/logs/gds.log 2>&1 || { tail -20 $(LAYOUT)/logs/gds.log; exit 1; }
+	@grep -h "^gds:" $(LAYOUT)/logs/gds.log
+
+spares: $(LAYOUT)/7_spares.odb
+cts: $(LAYOUT)/8_cts.odb
+global-route: $(LAYOUT)/9_global_route.odb
+detail-route: $(FINAL_DEF)
+gds: $(FINAL_GDS)
+backend: $(FINAL_GDS)
+
+# The specification's limits for spare groups and the clock tree
+SPARE_SHARE := 0.03
+SPARE_REACH := 100
+CLOCK_INSERTION := 3.5
+CLOCK_SKEW := 0.7
+
+# Spare groups on the routed design, or on SPARE_CHECK_DB
+SPARE_CHECK_DB ?= $(FINAL_DB)
+SPARE_CHECK = $(BACKEND_TOOL) scripts/spare_report.tcl
+
+spare-check: $(SPARE_CHECK_DB)
+	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
+	@SPARE_DB=$(SPARE_CHECK_DB) SPARE_SHARE=$(SPARE_SHARE) SPARE_REACH=$(SPARE_REACH) \
+	    SPARE_REPORT=$(LAYOUT)/reports/spare_check.txt $(SPARE_CHECK) > $(LAYOUT)/logs/spare_check.log 2>&1; \
+	status=$$?; grep -h "^spare check:" $(LAYOUT)/logs/spare_check.log; exit $$status
+
+# A reach of 1 um must fail
+spare-check-test: $(SPARE_CHECK_DB)
+	@mkdir -p $(LAYOUT)/logs
+	@echo "spare check: a reach of 1 um must fail"
+	@SPARE_DB=$(SPARE_CHECK_DB) SPARE_SHARE=$(SPARE_SHARE) SPARE_REACH=1 \
+	    SPARE_REPORT=$(LAYOUT)/reports/spare_check_test.txt $(SPARE_CHECK) > $(LAYOUT)/logs/spare_check_test.log 2>&1; \
+	status=$$?; grep -h "^spare check:" $(LAYOUT)/logs/spare_check_test.log; \
+	if [ $$status -ne 0 ] && grep -q "^spare check: FAIL, .* beyond 1.0 um" $(LAYOUT)/logs/spare_check_test.log; then \
+	    echo "spare check: the short reach failed as it must"; \
+	else \
+	    echo "spare check: FAILED, the short reach was not caught"; exit 1; \
+	fi
+
+# Clock insertion and skew at every corner, on extracted wires of the
+# routed design, or on CLOCK_CHECK_DB with CLOCK_PARASITICS
+CLOCK_CHECK_DB ?= $(FINAL_DB)
+CLOCK_PARASITICS ?= extraction
+CLOCK_CHECK = $(BACKEND_TOOL) scripts/clock_report.tcl
+
+# Run the clock check at every corner, with limits $(1) and $(2) and report
+# name $(3), as one command that fails if a corner fails
+define clock_loop
+( mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports; failed=0; \
+  for corner in ss tt ff; do \
+      case $$corner in ss) lib=$(SLOW_CELL_LIB) ;; tt) lib=$(TYPICAL_CELL_LIB) ;; ff) lib=$(FAST_CELL_LIB) ;; esac; \
+      CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=$$corner CLOCK_LIBS="$$lib $(LAYOUT_SRAM_LIBS)" CLOCK_SDC=$(BACKEND_SDC) \
+      CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_INSERTION=$(1) CLOCK_SKEW=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+      CLOCK_REPORT=$(LAYOUT)/reports/$(3)_$$corner.txt $(CLOCK_CHECK) > $(LAYOUT)/logs/$(3)_$$corner.log 2>&1 \
+          || failed=1; \
+      grep -h "^clock check:" $(LAYOUT)/logs/$(3)_$$corner.log | grep -v reading \
+          || { echo "clock check: $$corner did not run"; tail -3 $(LAYOUT)/logs/$(3)_$$corner.log; }; \
+  done; exit $$failed )
+endef
+
+clock-check: $(CLOCK_CHECK_DB) $(LAYOUT_SRAM_LIBS)
+	@$(call clock_loop,$(CLOCK_INSERTION),$(CLOCK_SKEW),clock_check)
+
+# An insertion limit of 1 ns must fail
+clock-check-test: $(CLOCK_CHECK_DB) $(LAYOUT_SRAM_LIBS)
+	@echo "clock check: an insertion limit of 1 ns must fail"
+	@if $(call clock_loop,1.0,$(CLOCK_SKEW),clock_check_test); then \
+	    echo "clock check: FAILED, the short limit was not caught"; exit 1; \
+	fi
+	@grep -q "^clock check: ss FAIL, clk insertion" $(LAYOUT)/logs/clock_check_test_ss.log
+	@echo "clock check: the short limit failed as it must"
+
+# Sign-off's timing, clock and layout checks on the routed DEF
+LAYOUT_SIGNOFF_CHECKS ?= slack,clocks,electrical,placement,routing,antenna,grid
+
+layout-signoff: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run $(CONFIG) --only $(LAYOUT_SIGNOFF_CHECKS) --out $(BUILD)/signoff_backend
+
+.PHONY: spares cts global-route detail-route gds backend spare-check spare-check-test \
+    clock-check clock-check-test layout-signoff

@@ -1,0 +1,112 @@
+# Settings after detailed placement
+
+set_thread_count 8
+
+# spares
+set spares(group) {
+    flop0     sky130_fd_sc_hd__sdfrtp_1
+    flop1     sky130_fd_sc_hd__sdfrtp_1
+    mux0      sky130_fd_sc_hd__mux2_1
+    mux1      sky130_fd_sc_hd__mux2_1
+    nand      sky130_fd_sc_hd__nand2_1
+    nor       sky130_fd_sc_hd__nor2_1
+    and       sky130_fd_sc_hd__and2_1
+    or        sky130_fd_sc_hd__or2_1
+    xor       sky130_fd_sc_hd__xor2_1
+    inverter0 sky130_fd_sc_hd__inv_2
+    inverter1 sky130_fd_sc_hd__inv_2
+    aoi       sky130_fd_sc_hd__a21oi_1
+    tie       sky130_fd_sc_hd__conb_1
+}
+set spares(flop_roles) {flop0 flop1}
+set spares(tie_role) tie
+set spares(reach) 100.0
+
+# Aim above the specification's 3%, because the clock tree and timing repair
+# add about a tenth to the cell area after this stage.
+set spares(share) 0.033
+
+# Plan groups this far inside the reach, since legalizing moves them and a
+# cell can lie between the points of the lattice.
+set spares(plan_margin) 9.0
+
+set spares(lattice) 15.0
+set spares(shelf_width) 24.0
+set spares(least_region) 15.0
+set spares(adder_groups) 3
+set spares(extra_spacing) 30.0
+set spares(status_groups) 2
+set spares(adder_cells) {u_array.*u_pair_* u_array.*u_total*}
+set spares(status_cells) {u_apb.status_core*}
+set spares(core_reset) u_core_reset
+set spares(chains) 7
+
+# clock tree
+set clock(buffer) sky130_fd_sc_hd__clkbuf_16
+set clock(leaf_buffer) sky130_fd_sc_hd__clkbuf_8
+set clock(gate) sky130_fd_sc_hd__sdlclkp_4
+set clock(trunk_spacing) 1000.0
+set clock(ndr_layers) met3:met4
+set clock(leaf_sinks) 8
+set clock(leaf_span) 80.0
+set clock(gate_sinks) 8
+set clock(gate_span) 80.0
+set clock(branch_loads) 16
+set clock(branch_span) 300.0
+set clock(hub_branches) 3
+set clock(hub_span) 400.0
+set clock(hub_fanout) 6
+set clock(hub_share) 0.4
+
+# Inverter pairs drive the trunk and the long wires from the hub to the
+# branches, because a clock buffer takes 0.1 to 0.2 ns more a stage at the
+# slow corner. Those wires reach no register, so they are routed on met3 and
+# met4.
+set clock(trunk_cell) sky130_fd_sc_hd__clkinv_16
+set clock(root_cell) sky130_fd_sc_hd__clkbuf_16
+set clock(hub_cell) sky130_fd_sc_hd__clkinv_16
+set clock(branch_cell) sky130_fd_sc_hd__clkinv_16
+
+# Hub inverters that are early are slowed by delay cells in front, the
+# slower kind first, then by steps down these sizes. Early branch inverters
+# and leaves step down too.
+set clock(slower_hubs) {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1
+}
+set clock(slower_branches) {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+}
+set clock(slower_leaves) {
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+}
+
+# Edges at clock pins stay within 0.2 ns at the slow corner, which keeps
+# them under the 150 ps that sign-off allows at the typical one.
+set clock(max_slew) 0.2
+set clock(max_wire_slew) 0.45
+set clock(delay_cells) {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_16}
+set clock(balance_step) 0.04
+set clock(balance_rounds) 20
+set clock(port_buffer) sky130_fd_sc_hd__buf_2
+
+# timing repair, after the tree and on the global routes
+set repair(setup_margin) 0.0
+set repair(hold_margin) 0.1
+
+# Keep a tenth of the slew and load limits in hand on the global routes,
+# since the routed wires were a few percent over where none was kept.
+set repair(slew_margin) 10
+set repair(cap_margin) 10
+
+# routing
+set route(signal_layers) met1-met4
+set route(clock_layers) met3-met4
+set route(layer_adjustment) {met1 0.15 met2 0.15 met3 0 met4 0}
+set route(congestion_iterations) 100
+set route(diode) sky130_fd_sc_hd__diode_2
+set route(antenna_margin) 30
+set route(antenna_rounds) 3
+set route(sram_gate_area) 0.06
+set route(fill) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set route(threads) 8

@@ -1,0 +1,79 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $::env(LAYOUT_DIR)/9_global_route.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $route(threads)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+
+# Route in detail on met1 to met4
+lassign [split $route(signal_layers) -] bottom top
+set drc_report $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt
+file delete $drc_report
+set limit {}
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+    set limit [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+}
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top \
+    -verbose 1 {*}$limit
+
+# Repair the antennas that the detailed wires break, and route again
+for {set round 1} {$round <= $route(antenna_rounds)} {incr round} {
+    set violations [check_antennas]
+    puts "detail route: $violations antenna violations before repair round $round"
+    if {!$violations} {
+        break
+    }
+    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top \
+        -verbose 1 {*}$limit
+}
+
+# Count the violations left
+set markers 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+}
+puts "detail route: $markers violations left"
+
+# Fill the rows and join every cell to the supplies
+filler_placement $route(fill)
+global_connect
+
+# Check
+check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/detail_route_check.txt
+check_supplies
+foreach net {VPWR VGND} {
+    check_power_grid -net $net
+}
+set violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/detail_route_antennas.txt]
+puts "detail route: $violations antenna violations"
+
+# Write the routed design before extraction, which drops the router's patches
+write_db $::env(LAYOUT_DIR)/10_detail_route.odb
+write_def $::env(LAYOUT_DIR)/final.def
+# Leave out the taps and fill, which have no logic
+write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] $::env(LAYOUT_DIR)/final.v
+
+# Time on extracted wires
+# Extraction refuses a layout with shorts, which then is timed on its
+# global routes instead.
+if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+    puts "detail route: extraction refused the layout, so timing comes from the global routes"
+    estimate_parasitics -global_routing
+}
+report_corners "detail route"

@@ -1,0 +1,112 @@
+# Global routing
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] ports.tcl]
+
+read_db $::env(LAYOUT_DIR)/8_cts.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+# Give the SRAM inputs a gate area
+# The kit's SRAM views state none, so antenna repair would leave the nets
+# into them unprotected while the check passes.
+set protected 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || [info exists seen([$master getName])]} {
+        continue
+    }
+    set seen([$master getName]) 1
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && ![$mterm hasDefaultAntennaModel]} {
+            [$mterm createDefaultAntennaModel] addGateAreaEntry $route(sram_gate_area)
+            incr protected
+        }
+    }
+}
+puts "global route: gate area on $protected SRAM input pins"
+
+# Route signals on met1 to met4, and leave met5 to the supplies
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+foreach {layer adjustment} $route(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Stop on overflow
+# Without -allow_congestion the router fails where demand exceeds capacity,
+# and the congestion report then shows where. A run that is only to try the
+# later stages may go on past it.
+set congestion {}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
+    set congestion -allow_congestion
+    puts "global route: going on past overflow, for a trial of the later stages"
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set congestion_report $::env(LAYOUT_DIR)/reports/global_route_congestion.rpt
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -congestion_iterations $route(congestion_iterations) -verbose {*}$congestion
+
+# Repair slew, capacitance and timing on the global routes, and route again
+# An incremental route left a few gcell edges over capacity where a full one
+# left none, and a full one takes a few seconds here.
+estimate_parasitics -global_routing
+repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
+buffer_logic_ports "global route"
+detailed_placement
+global_connect
+file delete $congestion_report
+global_route -congestion_report_file $congestion_report -congestion_iterations $route(congestion_iterations) -verbose {*}$congestion
+
+# Count the gcell edges whose usage exceeds their capacity, which the
+# router may let pass when few, and stop on any
+# The report also lists edges that are just full, which are counted apart.
+set edges 0
+set tracks 0
+set full 0
+if {[file exists $congestion_report]} {
+    set file [open $congestion_report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+            if {$usage > $capacity} {
+                incr edges
+                incr tracks [expr {$usage - $capacity}]
+            } else {
+                incr full
+            }
+        }
+    }
+    close $file
+}
+puts "global route: $edges gcell edges over capacity by $tracks tracks, $full more just full"
+if {$edges && $congestion eq ""} {
+    error "global route: overflow, see $congestion_report"
+}
+
+# Repair antennas with a margin below the ratios
+repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $route(diode)} {
+        incr diodes
+    }
+}
+puts "global route: $diodes antenna diodes in the design"
+global_connect
+check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/global_route_check.txt
+set violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/global_route_antennas.txt]
+puts "global route: $violations antenna violations left"
+
+# Time at global route
+estimate_parasitics -global_routing
+report_corners "global route"
+
+write_db $::env(LAYOUT_DIR)/9_global_route.odb

@@ -1,0 +1,48 @@
+# Port buffers
+
+# Put a buffer between each port and the gates or flops that it meets
+# directly, and hold it against later repair
+# Sign-off wants a buffer at each port that switches. The clock ports have
+# their trunk and root buffers.
+proc buffer_logic_ports {stage} {
+    global clock
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $clock(port_buffer)]
+    set count 0
+    foreach port [$block getBTerms] {
+        set net [$port getNet]
+        if {$net eq "NULL" || [$port getSigType] in {POWER GROUND} || [$port getName] in {clk pclk}} {
+            continue
+        }
+        set input [expr {[$port getIoType] eq "INPUT"}]
+        set logic 0
+        foreach iterm [$net getITerms] {
+            if {$input == [$iterm isInputSignal] && ![regexp {__(clk)?(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+                set logic 1
+            }
+        }
+        if {!$logic} {
+            continue
+        }
+        set name "port_buffer_[string map {[ _ ] {}} [$port getName]]"
+        set buffer [odb::dbInst_create $block $master $name]
+        set box [[lindex [$port getBPins] 0] getBBox]
+        $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
+            [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+        $buffer setPlacementStatus PLACED
+        set outer [odb::dbNet_create $block "${name}_net"]
+        $port disconnect
+        $port connect $outer
+        if {$input} {
+            [$buffer findITerm A] connect $outer
+            [$buffer findITerm X] connect $net
+        } else {
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm X] connect $outer
+        }
+        $buffer setDoNotTouch 1
+        incr count
+    }
+    puts "$stage: $count ports buffered"
+}

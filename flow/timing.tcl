@@ -1,0 +1,38 @@
+# Timing by corner
+
+# Read the Liberty of each corner, the SRAMs' typical view in both
+proc read_corners {} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIBS) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIBS) {
+        read_liberty -corner fast $lib
+    }
+}
+
+# Print and return setup and hold WNS, TNS and failing endpoints by corner
+proc report_corners {stage} {
+    set figures {}
+    foreach corner {slow fast} {
+        foreach {side delay} {setup max hold min} {
+            set ends [find_timing_paths -scenes $corner -path_delay $delay -slack_max 0 \
+                -group_path_count 100000 -endpoint_path_count 1]
+            set worst 0.0
+            set total 0.0
+            foreach end $ends {
+                set slack [get_property $end slack]
+                set worst [expr {min($worst, $slack)}]
+                set total [expr {$total + $slack}]
+            }
+            if {![llength $ends]} {
+                set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]
+                set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+            }
+            puts [format "%s: %-4s %-5s WNS %7.3f ns, TNS %9.3f ns, %5d failing endpoints" \
+                $stage $corner $side $worst $total [llength $ends]]
+            dict set figures $corner $side [list $worst $total [llength $ends]]
+        }
+    }
+    return $figures
+}
