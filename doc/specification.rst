@@ -689,14 +689,33 @@ cells.
 Clock tree
 ----------
 
-``clk`` enters at the northwest corner. A placed trunk runs along the north
-margin and down the central column into the middle slot, and the tree
-builder makes the leaves below it with a bound on skew. The SRAM clock pins
-hang on the register tree. The limits are 3.5 ns of insertion delay and
-0.7 ns of skew over all sinks, SRAM pins included, at every corner. With
-repeaters about 1 mm apart the trunk alone reaches the far corner's leaf
-driver in 1.72 ns at the slow corner (run r9_final, estimated wires).
-``pclk`` has a local tree in the APB area.
+``clk`` enters at the northwest corner. The tree is built by script, and
+every sink sits the same number of stages from the pin:
+
+* a trunk of two ``clkinv_16``, at the pin and about 860 um along the north
+  margin and down the gap beside ``ucode_hi``, ending at a hub in the
+  middle slot;
+* root buffers (``clkbuf_16``) at the hub, each driving up to six hub
+  inverters placed part of the way toward their branches;
+* branch inverters (``clkinv_16``), each at the middle of up to 16 loads
+  within 300 um;
+* one leaf stage: a clock gate, or a copy of it, beside each cluster of up
+  to 8 of its flops, or a ``clkbuf_8`` over up to 8 free sinks. The SRAM
+  clock pins sit on these leaves with the flops.
+
+The trunk uses inverters where the plan named ``clkbuf_16``, because an
+inverter stage is 0.1 to 0.2 ns faster at the slow corner. A clock gate
+whose flops spread wider than a cluster gets a copy beside each further
+cluster, each copy driven from the original's enable and test-enable nets,
+so the 127 gates of the RTL become several hundred in the layout. The
+wires above the leaves reach no register and are routed on met3 and met4
+at twice the width and spacing. ``pclk`` gets the same kind of tree from
+its pin in the APB area.
+
+The limits are 3.5 ns of insertion delay and 0.7 ns of skew over all sinks,
+SRAM pins included, at every corner. The tree builder of the layout tool,
+run from the pin with a skew bound, reached 4.25 ns at the slow corner,
+and with the trunk and the gated nets listed 6.5 ns, so it is not used.
 
 Power grid
 ----------
@@ -742,11 +761,15 @@ through.
 Spare cells and the respin
 --------------------------
 
-Spare groups hold 3% of the standard-cell area on a grid over every
-placeable region, with extra groups beside the adder tree and beside the
-status snapshot register, so that every cell lies within 100 um of a
-group. A group holds two scan flops, two mux2, and nand2, nor2, and2, or2,
-xor2, inverter and a21oi cells. Spare flops are clocked by ``clk``, reset
+Spare groups lie on a grid over every placeable region, with extra groups
+beside the adder tree and beside the status snapshot register, so that
+every cell lies within 100 um of a group. The requirement asks for groups
+at 3% of the standard-cell area. On the sparse outline that the layout
+uses, the 100 um reach needs more groups than 3% gives, so the reach
+binds and 3% is taken as the least share. The routed design holds 5.1%.
+
+A group holds two scan flops, two mux2, and nand2, nor2, and2, or2, xor2,
+inverter and a21oi cells. Spare flops are clocked by ``clk``, reset
 by the core reset (``sdfrtp``), chained, and have D tied low.
 
 The base design keeps three points for the respin:

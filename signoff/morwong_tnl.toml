@@ -1,4 +1,4 @@
-include = "signoff/morwong_tnl.limits.toml"
+include = ["signoff/morwong_tnl.limits.toml", "signoff/morwong_tnl_power.toml"]
 design = "design.json"
 
 [files]
