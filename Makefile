@@ -124,3 +124,28 @@ floorplan-check: $(PLACED_DEF)
 FORCE:
 
 .PHONY: synth bench early reference ci floorplan-check FORCE
+
+# Feed points of the IR-drop check, from the routed DEF
+power-sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/$(DESIGN)_power.toml
+
+# Every level from the sources to GDS, the sign-off command and the own checks
+signoff: $(FINAL_DEF) $(FINAL_GDS) power-sources
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log
+	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(LAYOUT)/final.v
+	$(MAKE) --no-print-directory reset-known spare-check clock-check
+	$(MAKE) --no-print-directory floorplan-check-final
+
+# Floorplan, pin and scan items on the routed design; the band densities
+# are judged at placement, before fill
+floorplan-check-final: $(FINAL_DEF) $(LAYOUT)/reports/floorplan.txt
+floorplan-check-final: export CHECK_DEF := $(FINAL_DEF)
+floorplan-check-final: export CHECK_FLOORPLAN := $(LAYOUT)/reports/floorplan.txt
+floorplan-check-final: export CHECK_ITEMS := outline utilization macros keepouts pins scan layers
+floorplan-check-final: export TECH_LEF := $(TECH_LEF)
+floorplan-check-final: export CELL_LEF := $(CELL_LEF)
+floorplan-check-final: export MACRO_LEFS := $(MACRO_LEFS)
+floorplan-check-final:
+	$(FLOORPLAN_CHECK)
+
+.PHONY: power-sources signoff floorplan-check-final

@@ -102,11 +102,12 @@ set repair(cap_margin) 10
 # routing
 set route(signal_layers) met1-met4
 set route(clock_layers) met3-met4
-set route(layer_adjustment) {met1 0.15 met2 0.15 met3 0 met4 0}
+# At 0.15 on met2, two gcell edges at the corners of u_obuf came out one
+# track over capacity.
+set route(layer_adjustment) {met1 0.15 met2 0.1 met3 0 met4 0}
 set route(congestion_iterations) 100
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(antenna_rounds) 3
-set route(sram_gate_area) 0.06
 set route(fill) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set route(threads) 8

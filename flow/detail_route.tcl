@@ -26,13 +26,17 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routin
     -verbose 1 {*}$limit
 
 # Repair the antennas that the detailed wires break, and route again
+# After the first round only diodes are added, since the repair otherwise
+# puts new bridges on the nets that its bridges did not mend, and the
+# same nets stay over the ratio round after round.
 for {set round 1} {$round <= $route(antenna_rounds)} {incr round} {
     set violations [check_antennas]
     puts "detail route: $violations antenna violations before repair round $round"
     if {!$violations} {
         break
     }
-    repair_antennas $route(diode) -ratio_margin $route(antenna_margin)
+    set kind [expr {$round > 1 ? "-diode_only" : ""}]
+    repair_antennas $route(diode) -ratio_margin $route(antenna_margin) {*}$kind
     detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top \
         -verbose 1 {*}$limit
 }

@@ -65,8 +65,9 @@ set ucode_height [expr {double([$ucode_master getHeight]) / $dbu}]
 set height [expr {round($width * $floorplan(aspect) / $row_height) * $row_height}]
 puts [format "floorplan: outline %.2f by %.2f um" $width $height]
 
+set edge [expr {$floorplan(edge_rows) * $row_height}]
 initialize_floorplan -die_area [list 0 0 $width $height] \
-    -core_area [list 0 0 $width $height] -site $floorplan(site)
+    -core_area [list 0 $edge $width [expr {$height - $edge}]] -site $floorplan(site)
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
 # Share out the free width and height
@@ -253,7 +254,23 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
     -region [format "top:%.0f-%.0f" $floorplan(clock_pin_offset) [expr {$floorplan(clock_pin_offset) + 10}]]
 set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
     -region [format "top:%.0f-%.0f" [expr {$floorplan(clock_pin_offset) + 20}] [expr {$width / 2}]]
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer
+
+# Keep the north and south pins out of the power grid's strap columns
+set boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
+    }
+}
+set pair_width [expr {2 * $pdn(strap_width) + $pdn(strap_spacing)}]
+set excluded {}
+foreach left [lindex [strap_pairs $width $height $boxes] 0] {
+    set span [format "%.2f-%.2f" [expr {$left - $floorplan(strap_pin_clearance)}] \
+        [expr {$left + $pair_width + $floorplan(strap_pin_clearance)}]]
+    lappend excluded -exclude bottom:$span -exclude top:$span
+}
+place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer {*}$excluded
 
 # Record the sizes for the floorplan check
 set outline_area [expr {$width * $height}]

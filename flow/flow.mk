@@ -10,7 +10,7 @@ SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
-MACRO_LEFS := $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(LAYOUT)/lef/$(macro).lef)
 LAYOUT_SRAM_LIBS := $(foreach macro,$(MACROS),$(LAYOUT)/lib/$(macro)_TT_1p8V_25C.lib)
 LAYOUT_LIBS = $(SC_LIB_SLOW) $(LAYOUT_SRAM_LIBS)
 
@@ -27,6 +27,14 @@ LAYOUT_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLI
 LAYOUT_COMMON = flow/settings.tcl flow/macros.tcl flow/checks.tcl \
     $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYOUT_LIBS) $(LAYOUT_SDC)
 
+# Give each SRAM input the antenna gate area that the kit's LEF leaves out,
+# so that antenna repair and sign-off both see the nets into the SRAMs
+SRAM_GATE_AREA := 0.06
+
+$(LAYOUT)/lef/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_lef.py
+	@mkdir -p $(@D)
+	@python3 flow/sram_lef.py $< $@ $(SRAM_GATE_AREA)
+
 # Drop the SRAMs' 0.04 ns limit on address and mask pins, which no cell
 # meets at the slow corner. The SDC's limit holds them instead.
 $(LAYOUT)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
@@ -36,7 +44,7 @@ $(LAYOUT)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 # Run layout script $(2) for stage $(1), writing outputs $(4), when the hash
 # of its script, the common settings or its inputs $(3) changes
 define layout_stage
-$(LAYOUT)/$(1).sha: $(3) $$(LAYOUT_SRAM_LIBS) FORCE
+$(LAYOUT)/$(1).sha: $(3) $$(LAYOUT_SRAM_LIBS) $$(MACRO_LEFS) FORCE
 	$$(call stamp,$$(LAYOUT_ENV),flow/$(2).tcl $$(LAYOUT_COMMON) $(3))
 
 $(4) &: $(LAYOUT)/$(1).sha
@@ -92,7 +100,7 @@ floorplan-check-test: export TECH_LEF := $(TECH_LEF)
 floorplan-check-test: export CELL_LEF := $(CELL_LEF)
 floorplan-check-test: export MACRO_LEFS := $(MACRO_LEFS)
 floorplan-check-test: export CHECK_ITEMS := macros
-floorplan-check-test:
+floorplan-check-test: $(MACRO_LEFS)
 	@mkdir -p $(LAYOUT)/logs
 	@echo "floorplan check: good macro rows must pass"
 	@CHECK_DEF=tests/cases/floorplan_rows.def $(FLOORPLAN_CHECK) > $(LAYOUT)/logs/check_rows.log 2>&1 \

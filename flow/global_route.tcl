@@ -14,25 +14,6 @@ set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# Give the SRAM inputs a gate area
-# The kit's SRAM views state none, so antenna repair would leave the nets
-# into them unprotected while the check passes.
-set protected 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock] || [info exists seen([$master getName])]} {
-        continue
-    }
-    set seen([$master getName]) 1
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && ![$mterm hasDefaultAntennaModel]} {
-            [$mterm createDefaultAntennaModel] addGateAreaEntry $route(sram_gate_area)
-            incr protected
-        }
-    }
-}
-puts "global route: gate area on $protected SRAM input pins"
-
 # Route signals on met1 to met4, and leave met5 to the supplies
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach {layer adjustment} $route(layer_adjustment) {

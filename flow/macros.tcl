@@ -72,3 +72,50 @@ proc farthest_pin {inst} {
     }
     return [list [expr {double($farthest) / [$block getDbUnitsPerMicron]}] $name]
 }
+
+# Left edges of the met4 strap pairs in um, and how many of them lie beside
+# macros: a pair hard against each vertical macro edge, and the free
+# columns between them filled at the strap pitch. Each box is a macro
+# outline in um.
+proc strap_pairs {width height boxes} {
+    global pdn
+    set pair_width [expr {2 * $pdn(strap_width) + $pdn(strap_spacing)}]
+    set pairs {}
+    foreach box $boxes {
+        lassign $box left bottom right top
+        lappend pairs [format %.2f [expr {$left - $pdn(macro_clearance) - $pair_width}]]
+        lappend pairs [format %.2f [expr {$right + $pdn(macro_clearance)}]]
+    }
+    set pairs [lsort -real -unique $pairs]
+    set edge_count [llength $pairs]
+
+    set bounds [concat [list [expr {-$pair_width}]] $pairs [list $width]]
+    for {set i 0} {$i < [llength $bounds] - 1} {incr i} {
+        set start [expr {[lindex $bounds $i] + $pair_width}]
+        set end [lindex $bounds $i+1]
+        set free [expr {$end - $start}]
+        if {$free < $pair_width + 2 * $pdn(strap_spacing)} {
+            continue
+        }
+
+        # Skip a column that macros cover for most of the height
+        set middle [expr {($start + $end) / 2}]
+        set covered 0.0
+        foreach box $boxes {
+            lassign $box left bottom right top
+            if {$middle > $left && $middle < $right} {
+                set covered [expr {$covered + $top - $bottom}]
+            }
+        }
+        if {$covered > 0.75 * $height} {
+            continue
+        }
+
+        set count [expr {max(1, int(ceil($free / $pdn(strap_pitch))))}]
+        set step [expr {$free / $count}]
+        for {set k 0} {$k < $count} {incr k} {
+            lappend pairs [format %.2f [expr {$start + ($k + 0.5) * $step - $pair_width / 2}]]
+        }
+    }
+    return [list [lsort -real $pairs] $edge_count]
+}

@@ -1,6 +1,7 @@
 # Power grid
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] macros.tcl]
 
 read_db $::env(LAYOUT_DIR)/2_scan_swap.odb
 set block [ord::get_db_block]
@@ -26,49 +27,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Place a strap pair hard against each vertical macro edge
+# Place the met4 strap pairs
 set strap $pdn(strap_width)
 set pair_width [expr {2 * $strap + $pdn(strap_spacing)}]
-set pairs {}
-foreach macro $macros {
-    lassign $macro inst left bottom right top
-    lappend pairs [format %.2f [expr {$left - $pdn(macro_clearance) - $pair_width}]]
-    lappend pairs [format %.2f [expr {$right + $pdn(macro_clearance)}]]
-}
-set pairs [lsort -real -unique $pairs]
-set edge_pairs $pairs
-
-# Fill the free columns between them at the strap pitch
-proc covered_height {x} {
-    global macros
-    set covered 0.0
-    foreach macro $macros {
-        lassign $macro inst left bottom right top
-        if {$x > $left && $x < $right} {
-            set covered [expr {$covered + $top - $bottom}]
-        }
-    }
-    return $covered
-}
-set bounds [concat [list [expr {-$pair_width}]] $edge_pairs [list $width]]
-for {set i 0} {$i < [llength $bounds] - 1} {incr i} {
-    set start [expr {[lindex $bounds $i] + $pair_width}]
-    set end [lindex $bounds $i+1]
-    set free [expr {$end - $start}]
-    if {$free < $pair_width + 2 * $pdn(strap_spacing)} {
-        continue
-    }
-    if {[covered_height [expr {($start + $end) / 2}]] > 0.75 * $height} {
-        continue
-    }
-    set count [expr {max(1, int(ceil($free / $pdn(strap_pitch))))}]
-    set step [expr {$free / $count}]
-    for {set k 0} {$k < $count} {incr k} {
-        lappend pairs [format %.2f [expr {$start + ($k + 0.5) * $step - $pair_width / 2}]]
-    }
-}
-set pairs [lsort -real $pairs]
-puts "pdn: [llength $pairs] met4 strap pairs, [llength $edge_pairs] of them beside macros"
+lassign [strap_pairs $width $height [lmap macro $macros {lrange $macro 1 4}]] pairs edge_count
+puts "pdn: [llength $pairs] met4 strap pairs, $edge_count of them beside macros"
 
 # Draw short met5 straps across each SRAM's ring sides
 # A macro grid would end its straps at the macro outline, short of the met4
@@ -106,7 +69,8 @@ define_pdn_grid -existing
 add_pdn_connect -grid existing_grid -layers {met4 met5}
 
 set masters [lsort -unique [lmap macro $macros {[[lindex $macro 0] getMaster] getName}]]
-define_pdn_grid -macro -name sram -cells $masters -halo 0
+set face $pdn(face_clearance)
+define_pdn_grid -macro -name sram -cells $masters -halo [list 0 $face 0 $face]
 add_pdn_connect -grid sram -layers {met4 met5}
 
 pdngen

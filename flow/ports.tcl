@@ -31,15 +31,20 @@ proc buffer_logic_ports {stage} {
         $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \
             [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
         $buffer setPlacementStatus PLACED
-        set outer [odb::dbNet_create $block "${name}_net"]
-        $port disconnect
-        $port connect $outer
+        # Move the logic to a new inner net, so that the port keeps the net
+        # of its own name. Moving the port instead leaves that name on the
+        # logic side, and the written netlist then joins the two in a loop.
+        set inner [odb::dbNet_create $block "${name}_net"]
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $inner
+        }
         if {$input} {
-            [$buffer findITerm A] connect $outer
-            [$buffer findITerm X] connect $net
-        } else {
             [$buffer findITerm A] connect $net
-            [$buffer findITerm X] connect $outer
+            [$buffer findITerm X] connect $inner
+        } else {
+            [$buffer findITerm A] connect $inner
+            [$buffer findITerm X] connect $net
         }
         $buffer setDoNotTouch 1
         incr count

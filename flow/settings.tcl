@@ -38,6 +38,14 @@ set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
 set floorplan(pin_layers) {met3 met2}
 set floorplan(clock_pin_offset) 20
 
+# The rows stop two rows short of the north and south die edges, so that
+# the rails there and the strap vias on them lie inside the die and clear
+# of the met2 pins. An even count keeps each row's orientation.
+set floorplan(edge_rows) 2
+
+# Pins on the north and south edges keep this far from the strap columns
+set floorplan(strap_pin_clearance) 1.0
+
 # scan
 set scan(chains) 8
 set scan(pclk_chain) 7
@@ -55,6 +63,12 @@ set pdn(strap_width) 1.6
 set pdn(strap_spacing) 1.0
 set pdn(strap_pitch) 55.2
 set pdn(macro_clearance) 0.8
+
+# Straps that meet an SRAM's north or south face stop this far short of it.
+# The face carries met4 pins, and a strap ending at the outline leaves the
+# router no room to reach a pin in line with it. Rows end 2 um from the
+# faces, so their rails stay whole.
+set pdn(face_clearance) 1.5
 
 # The met5 straps lie on the SoC's met5 grid, VGND centred at 20.4 um and
 # VPWR at 40.8 um from the block's origin, then every 40.8 um. The rings of

@@ -35,7 +35,7 @@ The rows from b1_first_route on run the stages after detailed placement.
 Their stage ``route`` stops at global routing, ``trial`` goes on past its
 overflow, and ``routed`` ends with the GDS. Their WNS and hold are those of
 the built clock tree: at global route for b1, and from sign-off's own
-extraction, hold over all corners, for b2 and b3. Their area is the
+extraction, hold over all corners, for b2 to b4. Their area is the
 standard-cell area of the routed design, or after the clock tree for b1.
 DRC counts the router's violations.
 
@@ -115,6 +115,7 @@ t_mouth2                    2026-12-21  floorplan                               
 b1_first_route              2026-12-21  route      -2.19    -147.8     -0.13  n/a / 55684       not run  474583  0.311  r0 placement with spares and the designed clock tree; global route stops on overflow
 b2_first_trial              2026-12-21  trial      -1.43    -37.4      -0.14  n/a / 55684       12921    490484  0.311  b1 routed past the overflow for a trial of the later stages
 b3_final                    2026-12-21  routed     0.99     0.0        0.10   0 / 0             16       471981  0.201  Final placement, spares for reach, designed tree, routed, filled and streamed
+b4_clean_route              2026-12-21  routed     1.05     0.0        0.08   0 / 0             0        478463  0.201  Rows off the die edges, pins off the straps, straps off SRAM faces
 ==========================  ==========  =========  =======  =========  =====  ================  =======  ======  =====  ===========================================================================
 
 Records
@@ -136,4 +137,5 @@ Record                         Decided
 ``global_route_overflow.rst``  The first placement overflows global routing
 ``routing_trial.rst``          What routing past the overflow costs
 ``final_routing.rst``          Routing the final placement, and sign-off
+``clean_routing.rst``          Shorts, spacing and antennas cleared for sign-off
 ============================== ==================================================
