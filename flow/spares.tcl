@@ -360,10 +360,22 @@ foreach inst [$block getInsts] {
 }
 set enable_leaves [lsort -unique $enable_leaves]
 
-# Find the net of a list whose driver lies nearest a point
-proc nearest_net {nets x y} {
+# Find the net of a list whose driver lies nearest a point, skipping nets
+# that already drive the given number of inputs
+proc nearest_net {nets x y {load_limit 0}} {
     set best {}
     foreach net $nets {
+        if {$load_limit > 0} {
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads >= $load_limit} {
+                continue
+            }
+        }
         set source [driver $net]
         if {$source eq "NULL"} {
             set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
@@ -442,7 +454,7 @@ foreach point $points {
             [$inst findITerm D] connect $low
             [$inst findITerm CLK] connect $clock_net
             [$inst findITerm RESET_B] connect [nearest_net $reset_leaves $fx $fy]
-            [$inst findITerm SCE] connect [nearest_net $enable_leaves $fx $fy]
+            [$inst findITerm SCE] connect [nearest_net $enable_leaves $fx $fy $scan(enable_fanout)]
             lappend spare_flops [list $inst $fx $fy]
             continue
         }
