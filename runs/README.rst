@@ -39,6 +39,13 @@ extraction, hold over all corners, for b2 to b4. Their area is the
 standard-cell area of the routed design, or after the clock tree for b1.
 DRC counts the router's violations.
 
+The rows starting with ``cong_`` trace the global-route overflow to its
+nets, as the record "cong_head_h3: channel B made taller for its traffic"
+describes. Up to cong_h3p_s5 they ran on the flow before b4's changes,
+cong_head, cong_head_h3 and cong_final on b4's. cong_final is a ``route``
+row whose WNS and hold are taken at global route, and whose DRC is that of
+its detailed route, which went no further.
+
 Runs up to s2_u35 used the first synthesis of the RTL (28,880 cells), the
 runs from s4_u35_m30_nohold to r6_u46 a later synthesis of the same RTL
 (28,551 cells), and r7_u20, r8_u46 and r9_final the RTL with the registered
@@ -116,6 +123,18 @@ b1_first_route              2026-12-21  route      -2.19    -147.8     -0.13  n/
 b2_first_trial              2026-12-21  trial      -1.43    -37.4      -0.14  n/a / 55684       12921    490484  0.311  b1 routed past the overflow for a trial of the later stages
 b3_final                    2026-12-21  routed     0.99     0.0        0.10   0 / 0             16       471981  0.201  Final placement, spares for reach, designed tree, routed, filled and streamed
 b4_clean_route              2026-12-21  routed     1.05     0.0        0.08   0 / 0             0        478463  0.201  Rows off the die edges, pins off the straps, straps off SRAM faces
+cong_b76                    2026-12-21  placed     1.21     0.0        0.26   63 / 80           not run  408450  0.201  Band shares 20, 72, 76, 34: channel B 160 um, north margin 42 um
+cong_p0                     2026-12-21  placed     1.25     0.0        0.31   66 / 68           not run  407433  0.201  cong_b76 with the north banks' port 0 registers held at their pins
+cong_tab                    2026-12-21  placed     1.14     0.0        0.26   133 / 139         not run  408365  0.201  cong_b76 with the masks held in an array under ucode_hi
+cong_fence                  2026-12-21  placed     1.05     0.0        0.26   675 / 974         not run  417048  0.201  cong_b76 with the masks fenced under ucode_hi
+cong_ca40                   2026-12-21  placed     0.89     0.0        0.25   740 / 1407        not run  411703  0.201  cong_b76 with channel A under ucode_hi held to 40% density
+cong_pad                    2026-12-21  placed     1.05     0.0        0.28   73 / 67           not run  408899  0.201  cong_b76 with three sites of padding on each side of the masks
+cong_d55                    2026-12-21  placed     1.29     0.0        0.26   99 / 97           not run  410284  0.201  cong_b76 at placement density 0.55
+cong_m40                    2026-12-21  placed     1.30     0.0        0.26   90 / 96           not run  408307  0.201  cong_b76 with side margins of 40 um
+cong_h3p_s5                 2026-12-21  placed     1.13     0.0        0.24   96 / 115          not run  408247  0.201  Band shares 30, 66, 71, 34, vertex pins up to 20 um above u_obuf, seed 5
+cong_head                   2026-12-21  placed     1.05     0.0        0.26   123 / 167         not run  407502  0.201  b4 flow from an empty folder, the reference for the band shares
+cong_head_h3                2026-12-21  placed     1.37     0.0        0.29   73 / 88           not run  406538  0.201  b4 flow with band shares 30, 66, 71, 34: channel B 150 um, north margin 64 um
+cong_final                  2026-12-21  route      0.59     0.0        0.16   0 / 0             0        469886  0.201  cong_head_h3 by make from an empty folder, routed in detail, no fill or sign-off
 ==========================  ==========  =========  =======  =========  =====  ================  =======  ======  =====  ===========================================================================
 
 Records
@@ -138,4 +157,7 @@ Record                         Decided
 ``routing_trial.rst``          What routing past the overflow costs
 ``final_routing.rst``          Routing the final placement, and sign-off
 ``clean_routing.rst``          Shorts, spacing and antennas cleared for sign-off
+``cong_head_h3.rst``           Cause of the overflow; channel B made taller
+``cong_p0.rst``                North banks' port 0 registers at their faces
+``cong_tables.rst``            Placing the version tables
 ============================== ==================================================
