@@ -43,7 +43,7 @@ proc logic_cell {master} {
 }
 
 proc inverting {master} {
-    return [regexp {__(clk)?inv_|__mux2i_} [$master getName]]
+    return [regexp {__(clk)?inv_|__bufinv_|__mux2i_} [$master getName]]
 }
 
 proc distance {x0 y0 x1 y1} {
