@@ -788,6 +788,16 @@ adder tree). The second adds the sticky color-saturation flag to STATUS
 bit 3 (one flop and under ten gates). Only mcon and met1 to met4 and their
 vias change; no cell is added or moved.
 
+RTL freeze
+----------
+
+The RTL was frozen at commit e5f2ff2, after the first pass of the full
+design through layout and sign-off. The runs of that pass called for one
+RTL change, the registered light-relative row of the sequencer, which that
+commit holds. A later change to the RTL needs a reason from a report, a
+review or a failing test, and goes through the bench, equivalence and
+sign-off runs again.
+
 Verification
 ------------
 

@@ -8,20 +8,45 @@ four multiplier lanes, and sends two 64-bit beats per vertex to rasterizer
 setup. It is one flat block in sky130hd with eight SRAM macros from the kit,
 closed at 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C.
 
-![Placement](doc/images/placement.png)
+![Routed layout](doc/images/b4_clean_route_layout.png)
 
-FIGURE_CAPTION
+The routed layout of run b4_clean_route: three rows of SRAMs, the
+sequencer, adder tree, special-function unit and output unit in the middle
+slot, the lanes in the channel above it and the parser and state store in
+the channel below.
 
 ## Targets
 
-Figures come from commit FIGURE_COMMIT. SRAM timing rests on the kit's
-typical-only views, so every figure that involves the macros is an
-estimate.
+Figures come from commit 6981eb0, rebuilt from an empty build folder and
+signed off in run b5_signoff (`runs/b5_signoff.rst`), with the RTL frozen at
+commit e5f2ff2. SRAM timing rests on the kit's typical-only views, so every
+figure that involves the macros is an estimate.
 
-TARGETS_TABLE
+| Target | Requirement | Measured | Source |
+|---|---|---|---|
+| Core clock, ss 1.60 V 100 C | 12.0 ns, setup slack >= 0 | +0.774 ns (func), +1.946 ns (capture, shift) | sign-off |
+| Hold, every corner | slack >= 0 | +0.093 ns at ff | sign-off |
+| Position-only latency | <= 26 cycles | 24 cycles | bench `latency` |
+| Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | bench `workload` |
+| Two-light throughput | <= 100.8 lane cycles | 97.5 (24.37 cycles at LANES 4) | bench `workload` |
+| Clock insertion | <= 3.5 ns | 2.17 ns at ss (own check), 2.71 ns mean arrival (sign-off) | clock check |
+| Clock skew | <= 0.7 ns | 0.707 ns at ss (own check, missed), 0.398 ns (sign-off) | clock check |
+| Cells | about 38,000 | 28,783 at LANES 4 (26,424 at LANES 2) | synthesis |
+| Outline | 4:3 | 2,235.6 x 1,675.5 um (1.334) | floorplan check |
+| Starting utilization | 46% | 20.1% (missed, see `signoff/pending`) | floorplan check |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | floorplan check, sign-off |
+| Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.07% | sign-off |
+| Spare cells | 3% of cell area, 100 um reach | 5.09%, farthest cell 86.3 um | spare check |
+| Scan | full scan, 8 chains | 8 chains shift correctly | scan check |
+| DRC, LVS, antennas | clean | LVS and antennas clean, 1 npc.2 DRC marker | sign-off |
 
-The block is not signed off. Every open item stands in `signoff/pending`
-with its figure and cause.
+The block is not signed off: the last full run ends SIGNOFF OPEN on one DRC
+marker, and the utilization, middle-slot density and clock skew targets are
+missed. Every open item stands in `signoff/pending` with its figure and
+cause. The metal-only respin has not been made yet.
+
+The RTL is frozen at commit e5f2ff2. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Using the repository
 
@@ -56,6 +81,8 @@ sign-off on the placed design and the floorplan checks. Other targets:
 | `make placed-timing` | Slow-corner timing of the placed design in every mode |
 | `make equivalence` | Equivalence of the last netlist of the flow with the RTL |
 | `make bench` | Sign-off's bench checks in `build/signoff_bench` |
+| `make backend` | Spares, clock tree, routing, fill and GDS into `build/layout/` |
+| `make signoff` | The whole design to GDS, the full sign-off and the own checks |
 | `make reference` | The reference model against every test case |
 | `tb/run.sh` | Every bench run in Verilator, outside the sign-off command |
 
