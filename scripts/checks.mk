@@ -24,18 +24,21 @@ $(BUILD)/scan_check.pass: $(BUILD)/stamps/scan_check.sha
 	@touch $@
 
 # The scan check on two broken copies of the netlist, each of which must fail
+# The open chain cuts scan_in[5] at whatever pin it drives, a scan data pin
+# or the repair buffer that placement may put in front of one.
 
 SCAN_TEST_DIR = $(BUILD)/scan_test
 
 # Take the first flop of chain 2 out of shift by tying its SCE low
-SCAN_DISABLE_FLOP = perl -0777 -pe 's{([^;]*\.SCD\(scan_in\[2\]\)[^;]*;)}{(my $$cell = $$1) =~ s/\.SCE\([^)]*\)/.SCE(1\x27b0)/; $$cell}e'
+SCAN_DISABLE_FLOP = FLOP="$$($(SCAN_SHIFT) --netlist $(SCAN_NETLIST) --work $(SCAN_TEST_DIR) --first-flop 2 | tail -1)" \
+    perl -0777 -pe 's{(\s\Q$$ENV{FLOP}\E\s*\([^;]*;)}{(my $$cell = $$1) =~ s/\.SCE\([^)]*\)/.SCE(1\x27b0)/; $$cell}e'
 
 scan-check-test: $(SCAN_NETLIST)
 	@mkdir -p $(SCAN_TEST_DIR)
 	@echo "scan check test: chain 5 cut at scan_in[5] must fail"
-	@sed 's/\.SCD(scan_in\[5\])/.SCD(1'\''b0)/' $(SCAN_NETLIST) > $(SCAN_TEST_DIR)/open.v
+	@sed 's/(scan_in\[5\])/(1'\''b0)/' $(SCAN_NETLIST) > $(SCAN_TEST_DIR)/open.v
 	@if cmp -s $(SCAN_NETLIST) $(SCAN_TEST_DIR)/open.v; then \
-	    echo "scan check test: FAILED, scan_in[5] drives no SCD pin"; exit 1; fi
+	    echo "scan check test: FAILED, scan_in[5] drives no pin"; exit 1; fi
 	@status=0; $(SCAN_SHIFT) --netlist $(SCAN_TEST_DIR)/open.v --work $(SCAN_TEST_DIR)/open \
 	    > $(SCAN_TEST_DIR)/open.log 2>&1 || status=$$?; \
 	tail -1 $(SCAN_TEST_DIR)/open.log; \

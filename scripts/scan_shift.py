@@ -191,6 +191,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=os.cpu_count())
     parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--first-flop", type=int, metavar="CHAIN",
+                        help="print the first flop of a chain and stop, for the check's own test")
     arguments = parser.parse_args()
 
     # Trace the chains in the netlist
@@ -202,6 +204,10 @@ def main():
     print(f"scan shift: {len(instances)} instances, {len(scan_flops)} scan flops")
     if plain_flops:
         fail(f"{len(plain_flops)} flops are not scan flops, such as {plain_flops[0]}")
+    if arguments.first_flop is not None:
+        order, _ = trace(arguments.first_flop, scan_sinks, buffer_edges, outputs)
+        print(order[0])
+        return
     lengths = []
     inversions = []
     chained = set()
