@@ -13,7 +13,7 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 KLAYOUT ?= klayout
 
-FINAL_DB := $(LAYOUT)/10_detail_route.odb
+FINAL_DB := $(LAYOUT)/11_eco.odb
 FINAL_DEF := $(LAYOUT)/final.def
 FINAL_NETLIST := $(LAYOUT)/final.v
 FINAL_GDS := $(LAYOUT)/final.gds
@@ -53,7 +53,8 @@ $(eval $(call backend_stage,8_cts,cts,$(LAYOUT)/7_spares.odb,$(LAYOUT)/8_cts.odb
 $(eval $(call backend_stage,9_global_route,global_route,$(LAYOUT)/8_cts.odb,$(LAYOUT)/9_global_route.odb,\
     global route,ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)))
 $(eval $(call backend_stage,10_detail_route,detail_route,$(LAYOUT)/9_global_route.odb,\
-    $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),detail route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+    $(LAYOUT)/10_detail_route.odb,detail route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
+$(eval $(call backend_stage,11_eco,eco,$(LAYOUT)/10_detail_route.odb,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),eco))
 
 # Stream the GDS with the kit's cells and SRAMs from where they lie
 GDS_ENV = DESIGN=$(DESIGN) KLAYOUT_TECH=$(PLATFORM_DIR)/sky130hd.lyt TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \

@@ -111,3 +111,10 @@ set route(antenna_margin) 30
 set route(antenna_rounds) 3
 set route(fill) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set route(threads) 8
+
+# eco
+# Cells swapped on the routed design, each as instance, master and new
+# master. The o21ai_0 _36430_ abuts the and2_0 _36387_ at (1110.98, 507.54),
+# where their npc shapes break npc.2 (run b5_signoff); o21ai_1 has the same
+# footprint without that shape at its edge.
+set eco(swaps) {_36430_ sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__o21ai_1}

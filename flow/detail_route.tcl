@@ -69,9 +69,6 @@ puts "detail route: $violations antenna violations"
 
 # Write the routed design before extraction, which drops the router's patches
 write_db $::env(LAYOUT_DIR)/10_detail_route.odb
-write_def $::env(LAYOUT_DIR)/final.def
-# Leave out the taps and fill, which have no logic
-write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] $::env(LAYOUT_DIR)/final.v
 
 # Time on extracted wires
 # Extraction refuses a layout with shorts, which then is timed on its

@@ -1,0 +1,87 @@
+# Routed-design ECO
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+read_db $::env(LAYOUT_DIR)/10_detail_route.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $route(threads)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+foreach {layer adjustment} $route(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+
+# Swap the listed cells for a drive of the same footprint
+# Each swap answers a DRC marker of the kit's deck on the routed design, so
+# no cell moves and only the swapped cells' nets are routed again.
+global_route -start_incremental
+set nets {}
+foreach {name from to} $eco(swaps) {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco: no instance $name"
+    }
+    set master [$inst getMaster]
+    if {[$master getName] ne $from} {
+        error "eco: $name is [$master getName], not $from"
+    }
+    set replacement [[ord::get_db] findMaster $to]
+    if {[$replacement getWidth] != [$master getWidth] || [$replacement getHeight] != [$master getHeight]} {
+        error "eco: $to does not have the footprint of $from"
+    }
+    $inst swapMaster $replacement
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    puts "eco: $name from $from to $to"
+}
+foreach net [lsort -unique $nets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [llength [lsort -unique $nets]] nets to route again"
+global_route -end_incremental
+
+# Route the touched nets in detail
+lassign [split $route(signal_layers) -] bottom top
+set drc_report $::env(LAYOUT_DIR)/reports/eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+set markers 0
+if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} {
+            incr markers
+        }
+    }
+    close $file
+}
+puts "eco: $markers violations left"
+global_connect
+
+# Check
+check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/eco_check.txt
+set violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/eco_antennas.txt]
+puts "eco: $violations antenna violations"
+
+# Write the final design before extraction, which drops the router's patches
+write_db $::env(LAYOUT_DIR)/11_eco.odb
+write_def $::env(LAYOUT_DIR)/final.def
+write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] $::env(LAYOUT_DIR)/final.v
+
+# Time on extracted wires
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners "eco"
