@@ -131,7 +131,8 @@ Serious
        read path, which the respin needs.
      - The reserved bit's snapshot flop is fed from a kept net tied low, so
        it and its read path survive synthesis. Spare flops have a reset.
-     - Synthesized netlist inspection in the first synthesis run.
+     - The synthesis script, which stops when a respin point is missing
+       from the netlist, and sign-off's equivalence of the routed netlist.
    * - D6
      - A DRAW without vertices never retired, so later versions were never
        merged and the stream stopped once all delta slots were live.

@@ -81,7 +81,7 @@ sign-off on the placed design and the floorplan checks. Other targets:
 | `make placed-timing` | Slow-corner timing of the placed design in every mode |
 | `make equivalence` | Equivalence of the last netlist of the flow with the RTL |
 | `make bench` | Sign-off's bench checks in `build/signoff_bench` |
-| `make backend` | Spares, clock tree, routing, fill and GDS into `build/layout/` |
+| `make backend` | Spares, clock tree, routing, fill, the routed-design ECO and GDS into `build/layout/` |
 | `make signoff` | The whole design to GDS, the full sign-off and the own checks |
 | `make reference` | The reference model against every test case |
 | `tb/run.sh` | Every bench run in Verilator, outside the sign-off command |
