@@ -114,7 +114,8 @@ set route(threads) 8
 
 # eco
 # Cells swapped on the routed design, each as instance, master and new
-# master. The o21ai_0 _36430_ abuts the and2_0 _36387_ at (1110.98, 507.54),
-# where their npc shapes break npc.2 (run b5_signoff); o21ai_1 has the same
-# footprint without that shape at its edge.
-set eco(swaps) {_36430_ sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__o21ai_1}
+# master. The and2_0 _36387_ abuts the o21ai_0 _36430_ at (1110.98, 507.54),
+# where their npc shapes break npc.2 (run b5_signoff). On a two-cell layout
+# the kit's deck marks and2_0 beside o21ai_0 or o21ai_1, and neither beside
+# and2_1, which has the same footprint.
+set eco(swaps) {_36387_ sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
