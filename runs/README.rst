@@ -136,6 +136,8 @@ cong_head                   2026-12-21  placed     1.05     0.0        0.26   12
 cong_head_h3                2026-12-21  placed     1.37     0.0        0.29   73 / 88           not run  406538  0.201  b4 flow with band shares 30, 66, 71, 34: channel B 150 um, north margin 64 um
 cong_final                  2026-12-21  route      0.59     0.0        0.16   0 / 0             0        469886  0.201  cong_head_h3 by make from an empty folder, routed in detail, no fill or sign-off
 b5_signoff                  2026-12-21  signoff    0.77     0.0        0.09   0 / 0             1        471712  0.201  Full sign-off of the committed flow from an empty folder: OPEN, one npc.2 marker
+b6_eco_o21ai                2026-12-21  signoff    0.77     0.0        0.09   0 / 0             1        471712  0.201  ECO: o21ai_0 to o21ai_1 beside the marker; npc.2 stays
+b6_eco                      2026-12-21  signoff    0.77     0.0        0.09   0 / 0             0        471712  0.201  ECO: and2_0 to and2_1 beside the marker; SIGNOFF PASS
 ==========================  ==========  =========  =======  =========  =====  ================  =======  ======  =====  ===========================================================================
 
 Records
@@ -162,4 +164,5 @@ Record                         Decided
 ``cong_p0.rst``                North banks' port 0 registers at their faces
 ``cong_tables.rst``            Placing the version tables
 ``b5_signoff.rst``             Full sign-off of the routed design and own checks
+``b6_eco.rst``                 ECO on the routed design for the npc.2 marker
 ============================== ==================================================

@@ -17,9 +17,9 @@ the channel below.
 
 ## Targets
 
-Figures come from commit 6981eb0, rebuilt from an empty build folder and
-signed off in run b5_signoff (`runs/b5_signoff.rst`), with the RTL frozen at
-commit e5f2ff2. SRAM timing rests on the kit's typical-only views, so every
+Figures come from commit ff9f308, rebuilt from an empty build folder and run
+through the full sign-off and the project's own checks in run b6_eco
+(`runs/b6_eco.rst`), with the RTL frozen at commit e5f2ff2. SRAM timing rests on the kit's typical-only views, so every
 figure that involves the macros is an estimate.
 
 | Target | Requirement | Measured | Source |
@@ -38,11 +38,11 @@ figure that involves the macros is an estimate.
 | Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.07% | sign-off |
 | Spare cells | 3% of cell area, 100 um reach | 5.09%, farthest cell 86.3 um | spare check |
 | Scan | full scan, 8 chains | 8 chains shift correctly | scan check |
-| DRC, LVS, antennas | clean | LVS and antennas clean, 1 npc.2 DRC marker | sign-off |
+| DRC, LVS, antennas | clean | clean (one npc.2 marker cleared by ECO) | sign-off |
 
-The block is not signed off: the last full run ends SIGNOFF OPEN on one DRC
-marker, and the utilization, middle-slot density and clock skew targets are
-missed. Every open item stands in `signoff/pending` with its figure and
+The sign-off command ends SIGNOFF PASS on the routed design, but the block is
+not signed off, because three of the project's own targets are missed: the
+starting utilization, the middle slot's density and the clock skew at ss. Every open item stands in `signoff/pending` with its figure and
 cause. The metal-only respin has not been made yet.
 
 The RTL is frozen at commit e5f2ff2. A later RTL change needs a reason from a
