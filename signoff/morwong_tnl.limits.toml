@@ -90,3 +90,11 @@ max = 16.8
 figure = "lit2_lane_cycles"
 value = "bench_lit2_cycles_per_vertex * bench_lanes"
 max = 100.8
+
+# outline at RTL freeze: 46% starting utilization of the frozen netlist
+# (333,256 um2 of cells after the scan swap over the core less the
+# 2,088,656 um2 of macros) gives a 2,813,126 um2 core; the die adds the
+# edge rows and the rounding of a 4:3 outline to the routing grid
+[[goal]]
+figure = "die_area_um2"
+max = 2850000
