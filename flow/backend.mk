@@ -24,10 +24,10 @@ ROUTE_ALLOW_CONGESTION ?= 0
 ROUTE_ITERATIONS ?=
 
 # The SRAMs have a typical view only, which serves both corners
-BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(BACKEND_SDC) \
+BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(BACKEND_SDC) LAYOUT_TRIAL=$(LAYOUT_TRIAL) \
     SLOW_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(LAYOUT_SRAM_LIBS)"
 BACKEND_COMMON = flow/settings.tcl flow/backend_settings.tcl flow/macros.tcl flow/checks.tcl flow/timing.tcl flow/ports.tcl \
-    $(SLOW_CELL_LIB) $(FAST_CELL_LIB) $(BACKEND_SDC) $(SDC_FUNC)
+    $(SLOW_CELL_LIB) $(FAST_CELL_LIB) $(BACKEND_SDC) $(SDC_FUNC) $(LAYOUT_TRIAL)
 BACKEND_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the command that runs a layout script))
 
 # Run layout script $(2) for stage $(1), writing outputs $(4) and printing

@@ -29,19 +29,22 @@ proc inside {box x y} {
     return [expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}]
 }
 
-# Draw the bands from the macro rows
-set north_top [expr {max([lindex [box bank0] 3], [lindex [box bank1] 3])}]
-set north_bottom [expr {min([lindex [box bank0] 1], [lindex [box bank1] 1], [lindex [box ucode_hi] 1])}]
-set middle_top [expr {max([lindex [box bank2] 3], [lindex [box bank3] 3])}]
-set middle_bottom [expr {min([lindex [box bank2] 1], [lindex [box bank3] 1])}]
-set south_top [expr {max([lindex [box ibuf] 3], [lindex [box obuf] 3], [lindex [box ucode_lo] 3])}]
-set south_bottom [expr {min([lindex [box ibuf] 1], [lindex [box obuf] 1])}]
-set bands [list \
-    "north margin" [list 0 $north_top $width $height] \
-    "channel A"    [list 0 $middle_top $width $north_bottom] \
-    "middle slot"  [list [lindex [box bank2] 2] $middle_bottom [lindex [box bank3] 0] $middle_top] \
-    "channel B"    [list 0 $south_top $width $middle_bottom] \
-    "south margin" [list 0 0 $width $south_bottom]]
+# Read the bands that the floorplan drew
+set labels {north_margin "north margin" channel_a "channel A" slot "slot" channel_b "channel B" south_margin "south margin"}
+set drawn {}
+set file [open $::env(LAYOUT_DIR)/reports/floorplan.txt]
+foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "band"} {
+        dict set drawn [lindex $line 1] [lrange $line 2 5]
+    }
+}
+close $file
+set bands {}
+foreach {key label} $labels {
+    if {[dict exists $drawn $key]} {
+        lappend bands $label [dict get $drawn $key]
+    }
+}
 
 # Sum the free area and the cell area in each band
 set macros [lmap role [dict keys $macro_roles] {box $role}]

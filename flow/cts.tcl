@@ -250,20 +250,37 @@ proc build_tree {root hub_xy prefix} {
     return [list $hub_units $branches $elements]
 }
 
-# Lay the trunk from the clk pin along the north margin and down the gap
-# beside ucode_hi to the middle of the middle slot
+# Lay the trunk from the clk pin along the north margin and down the north
+# tier's free column nearest the slot to the middle of the slot
 set die [$block getDieArea]
 set height [microns [$die yMax]]
-lassign [box bank0] - - bank0_right north_top
-lassign [box ucode_hi] ucode_left
-lassign [box bank2] - slot_bottom slot_left slot_top
-lassign [box bank3] slot_right
+set bands {}
+set columns {}
+set file [open $::env(LAYOUT_DIR)/reports/floorplan.txt]
+foreach line [split [read $file] \n] {
+    switch [lindex $line 0] {
+        band {dict set bands [lindex $line 1] [lrange $line 2 5]}
+        column {if {[lindex $line 1] eq "north"} {lappend columns [lrange $line 2 5]}}
+    }
+}
+close $file
+lassign [dict get $bands slot] slot_left slot_bottom slot_right slot_top
+lassign [dict get $bands north_margin] - north_top
 set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
 set north_y [expr {($north_top + $height) / 2}]
-set column_x [expr {($bank0_right + $ucode_left) / 2}]
 set hub_x [expr {($slot_left + $slot_right) / 2}]
 set hub_y [expr {($slot_bottom + $slot_top) / 2}]
+set column_x $hub_x
+set nearest -1
+foreach column $columns {
+    lassign $column left - right
+    set x [expr {($left + $right) / 2}]
+    if {$nearest < 0 || abs($x - $hub_x) < $nearest} {
+        set nearest [expr {abs($x - $hub_x)}]
+        set column_x $x
+    }
+}
 set path [list $pin_x $height $pin_x $north_y $column_x $north_y $column_x $hub_y $hub_x $hub_y]
 set length 0.0
 foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {

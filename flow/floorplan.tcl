@@ -56,12 +56,6 @@ foreach count [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
     }
 }
 
-set bank_master [[macro_instance bank0] getMaster]
-set ucode_master [[macro_instance ucode_hi] getMaster]
-set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
-set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set ucode_width [expr {double([$ucode_master getWidth]) / $dbu}]
-set ucode_height [expr {double([$ucode_master getHeight]) / $dbu}]
 set height [expr {round($width * $floorplan(aspect) / $row_height) * $row_height}]
 puts [format "floorplan: outline %.2f by %.2f um" $width $height]
 
@@ -70,28 +64,11 @@ initialize_floorplan -die_area [list 0 0 $width $height] \
     -core_area [list 0 $edge $width [expr {$height - $edge}]] -site $floorplan(site)
 source $::env(PLATFORM_DIR)/make_tracks.tcl
 
-# Share out the free width and height
-# The side margins take a set width for the routes round the outer faces,
-# and the two gaps share the rest.
-set free_width [expr {$width - 2 * $bank_width - $ucode_width}]
-set free_height [expr {$height - 3 * $bank_height}]
-set west_margin $floorplan(side_margin)
-set east_margin $floorplan(side_margin)
-set gap [expr {($free_width - $west_margin - $east_margin) / 2}]
-lassign [share $free_height $floorplan(band_heights)] north_margin channel_a channel_b south_margin
-puts [format "floorplan: side margins %.1f um, gaps %.1f um, bands %.1f %.1f %.1f %.1f um" \
-    $west_margin $gap $north_margin $channel_a $channel_b $south_margin]
-if {$gap < $floorplan(least_gap) || $channel_b < 3 * $row_height} {
-    error "floorplan: outline too small for the macro rows"
+proc macro_size {role} {
+    global dbu
+    set master [[macro_instance $role] getMaster]
+    return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
-
-# Nominal row edges from the band shares
-set south_top [expr {$south_margin + $bank_height}]
-set middle_top [expr {$south_top + $channel_b + $bank_height}]
-set north_bottom [expr {$height - $north_margin - $bank_height}]
-set west_edge $west_margin
-set east_edge [expr {$width - $east_margin}]
-set centre_edge [expr {($west_edge + $bank_width + $east_edge - $bank_width - $ucode_width) / 2}]
 
 # Snap an edge so that the macro covers the given depth of its gcell, moving
 # it inwards (ceil from the west, floor from the east) or to the nearest
@@ -104,49 +81,132 @@ proc snap {edge depth side {rounding round}} {
     return [expr {$steps * $gcell + $depth}]
 }
 
-# Place the macros
-# Port 1 faces the logic that reads it, port 0 the logic that writes it. The
-# read data face covers only the set depth of its gcell, the opposite face
-# takes the rest of the height's remainder, and the sides share the width's.
-set placement {
-    bank0    west   north FS
-    ucode_hi centre north FS
-    bank1    east   north S
-    bank2    west   middle N
-    bank3    east   middle FN
-    ibuf     west   south N
-    ucode_lo centre south N
-    obuf     east   south FS
+# Share out the free height
+# Each tier is as tall as its tallest macro. The margins and the two
+# channels share the rest in the set proportions.
+set tier_height {}
+foreach tier {north middle south} {
+    set tallest 0.0
+    foreach {role orient} $floorplan(${tier}_tier) {
+        if {$role ne "slot"} {
+            set tallest [expr {max($tallest, [lindex [macro_size $role] 1])}]
+        }
+    }
+    dict set tier_height $tier $tallest
 }
-set row_bottom [dict create north $north_bottom middle [expr {$middle_top - $bank_height}] \
-    south [expr {$south_top - $bank_height}]]
-set row_top [dict create north [expr {$north_bottom + $bank_height}] middle $middle_top south $south_top]
-foreach {role column row orient} $placement {
-    set inst [macro_instance $role]
-    set master [$inst getMaster]
-    set macro_width [expr {double([$master getWidth]) / $dbu}]
-    set macro_height [expr {double([$master getHeight]) / $dbu}]
-    set remainder [expr {$macro_width - floor($macro_width / $gcell + 1e-6) * $gcell}]
-    if {$remainder < 2 * $floorplan(macro_edge_offset)} {
-        set remainder [expr {$remainder + $gcell}]
+set free_height [expr {$height - [tcl::mathop::+ {*}[dict values $tier_height]]}]
+lassign [share $free_height $floorplan(band_heights)] north_margin channel_a channel_b south_margin
+puts [format "floorplan: bands %.1f %.1f %.1f %.1f um from north to south" \
+    $north_margin $channel_a $channel_b $south_margin]
+if {min($channel_a, $channel_b) < 3 * $row_height} {
+    error "floorplan: outline too small for the channels"
+}
+set tier_bottom [dict create south $south_margin]
+dict set tier_bottom middle [expr {$south_margin + [dict get $tier_height south] + $channel_b}]
+dict set tier_bottom north [expr {$height - $north_margin - [dict get $tier_height north]}]
+
+# Place the macros tier by tier
+# A tier's spaces run from the west edge to the east edge, one more than its
+# macros and slot. A space of '*' takes an equal part of what the others
+# leave, and the slot takes all that is left.
+set slot_box {}
+foreach tier {north middle south} {
+    set items $floorplan(${tier}_tier)
+    set spaces $floorplan(${tier}_spaces)
+    if {[llength $spaces] != [llength $items] / 2 + 1} {
+        error "floorplan: the $tier tier needs [expr {[llength $items] / 2 + 1}] spaces"
     }
-    set side_depth [expr {$remainder / 2}]
-    switch $column {
-        west   {set x [snap $west_edge $side_depth low ceil]}
-        centre {set x [snap $centre_edge $side_depth low]}
-        east   {set x [expr {[snap $east_edge $side_depth high floor] - $macro_width}]}
+    set taken 0.0
+    set shared 0
+    foreach {role orient} $items {
+        if {$role ne "slot"} {
+            set taken [expr {$taken + [lindex [macro_size $role] 0]}]
+        }
     }
-    if {$orient in {N FN}} {
-        set y [expr {[snap [dict get $row_top $row] $floorplan(macro_edge_offset) high] - $macro_height}]
-    } else {
-        set y [snap [dict get $row_bottom $row] $floorplan(macro_edge_offset) low]
+    foreach space $spaces {
+        if {$space eq "*"} {
+            incr shared
+        } else {
+            set taken [expr {$taken + $space}]
+        }
     }
-    set x [expr {round($x * $dbu / 5.0) * 5.0 / $dbu}]
-    set y [expr {round($y * $dbu / 5.0) * 5.0 / $dbu}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] \
-        -orientation [dict get $orientation $orient] -exact
-    $inst setPlacementStatus FIRM
-    puts [format "floorplan: %-8s %-40s %8.2f %8.2f %s" $role [$inst getName] $x $y $orient]
+    set rest [expr {$width - $taken}]
+    if {$rest < 0} {
+        error [format "floorplan: the %s tier is %.1f um too wide" $tier [expr {-$rest}]]
+    }
+    set share_width [expr {$shared > 0 ? $rest / $shared : 0.0}]
+    set slot_width [expr {$shared > 0 ? 0.0 : $rest}]
+
+    set bottom [dict get $tier_bottom $tier]
+    set top [expr {$bottom + [dict get $tier_height $tier]}]
+    set x 0.0
+    set index 0
+    foreach {role orient} $items {
+        set space [lindex $spaces $index]
+        set x [expr {$x + ($space eq "*" ? $share_width : $space)}]
+        incr index
+        if {$role eq "slot"} {
+            set slot_box [list $x $bottom [expr {$x + $slot_width}] $top]
+            set x [expr {$x + $slot_width}]
+            continue
+        }
+        lassign [macro_size $role] macro_width macro_height
+        set inst [macro_instance $role]
+
+        # Keep the west edge on the site grid, and the face toward the tier's
+        # channel side on the gcell edge offset
+        set site_width [expr {double([$site getWidth]) / $dbu}]
+        set place_x [expr {ceil($x / $site_width - 1e-6) * $site_width}]
+        if {$index == [llength $spaces] - 1} {
+            set place_x [expr {floor(($width - [lindex $spaces end] - $macro_width) / $site_width + 1e-6) * $site_width}]
+        }
+        if {$tier eq "north" || ($tier eq "middle" && $floorplan(middle_align) eq "top")} {
+            set place_y [expr {[snap $top $floorplan(macro_edge_offset) high floor] - $macro_height}]
+        } else {
+            set place_y [snap $bottom $floorplan(macro_edge_offset) low ceil]
+        }
+        set place_x [expr {round($place_x * $dbu / 5.0) * 5.0 / $dbu}]
+        set place_y [expr {round($place_y * $dbu / 5.0) * 5.0 / $dbu}]
+        place_macro -macro_name [$inst getName] -location [list $place_x $place_y] \
+            -orientation [dict get $orientation $orient] -exact
+        $inst setPlacementStatus FIRM
+        puts [format "floorplan: %-8s %-40s %8.2f %8.2f %s" $role [$inst getName] $place_x $place_y $orient]
+        set x [expr {$place_x + $macro_width}]
+    }
+}
+
+# Band boxes for the later stages and reports
+set south_top [expr {$south_margin + [dict get $tier_height south]}]
+set middle_bottom [dict get $tier_bottom middle]
+set middle_top [expr {$middle_bottom + [dict get $tier_height middle]}]
+set north_bottom [dict get $tier_bottom north]
+set north_top [expr {$north_bottom + [dict get $tier_height north]}]
+set band_boxes [list \
+    north_margin [list 0 $north_top $width $height] \
+    channel_a    [list 0 $middle_top $width $north_bottom] \
+    channel_b    [list 0 $south_top $width $middle_bottom] \
+    south_margin [list 0 0 $width $south_margin]]
+if {[llength $slot_box] == 4} {
+    lappend band_boxes slot $slot_box
+}
+
+# Free columns of each tier, between and beside its macros
+set columns {}
+foreach tier {north middle south} {
+    set bottom [dict get $tier_bottom $tier]
+    set top [expr {$bottom + [dict get $tier_height $tier]}]
+    set edges [list 0.0 $width]
+    foreach {role orient} $floorplan(${tier}_tier) {
+        if {$role ne "slot"} {
+            set box [[macro_instance $role] getBBox]
+            lappend edges [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]
+        }
+    }
+    foreach {left right} [lsort -real $edges] {
+        if {$right - $left > 0.5} {
+            lappend columns [list $tier $left $bottom $right $top]
+        }
+    }
 }
 
 # Cut rows around the macros and add taps
@@ -197,10 +257,9 @@ foreach region $regions {
 # Thin out the cells where a gap or a side margin opens into a channel
 # Routes turn there from the gap into the channel, and the placer crowds the
 # corners, where most macro pins lie. The middle slot's corners count too.
-set band_edges [list 0 [dict get $row_bottom south] [dict get $row_top south] [dict get $row_bottom middle] \
-    [dict get $row_top middle] [dict get $row_bottom north] [dict get $row_top north] $height]
+set band_edges [list 0 $south_margin $south_top $middle_bottom $middle_top $north_bottom $north_top $height]
 set reach [expr {round($floorplan(mouth_reach) * $dbu)}]
-set step [expr {round(($bank_height - $ucode_height + 1.0) * $dbu)}]
+set step [expr {round(([lindex [macro_size bank0] 1] - [lindex [macro_size ucode_hi] 1] + 1.0) * $dbu)}]
 set mouths {}
 foreach region $regions {
     lassign $region x0 y0 x1 y1
@@ -236,18 +295,19 @@ foreach role [dict keys $macro_roles] {
 }
 
 # Place the pins by side
+# The command pins cover their band on the west edge and the vertex pins
+# theirs on the east edge, each widened by the set reach.
 lassign $floorplan(pin_layers) horizontal_layer vertical_layer
-set channel_b_bottom [expr {double([[[macro_instance ibuf] getBBox] yMax]) / $dbu}]
-set channel_b_top [expr {double([[[macro_instance bank2] getBBox] yMin]) / $dbu}]
+proc band_span {name reach} {
+    global band_boxes height
+    lassign [dict get $band_boxes $name] x0 y0 x1 y1
+    return [format "%.0f-%.0f" [expr {max(2.0, $y0 - $reach)}] [expr {min($height - 2.0, $y1 + $reach)}]]
+}
 set apb_ports [get_ports {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
-# The command pins cover channel B and the foot of the ibuf margin, since
-# bank2's port 0 pins come down the margin above channel B. The vertex pins
-# cover the south margin and the foot of the obuf margin.
-set south_margin_top [expr {double([[[macro_instance obuf] getBBox] yMin]) / $dbu}]
 set_io_pin_constraint -pin_names [get_ports s_axis_*] \
-    -region [format "left:%.0f-%.0f" [expr {$channel_b_bottom - 40}] $channel_b_top]
+    -region left:[band_span {*}$floorplan(command_pins)]
 set_io_pin_constraint -pin_names [get_ports m_axis_*] \
-    -region [format "right:%.0f-%.0f" $row_height [expr {$south_margin_top + 60}]]
+    -region right:[band_span {*}$floorplan(vertex_pins)]
 set_io_pin_constraint -pin_names $apb_ports \
     -region [format "bottom:%.0f-%.0f" [expr {$width / 3}] [expr {2 * $width / 3}]]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
@@ -279,6 +339,12 @@ puts $report [format "outline_um %.2f %.2f" $width $height]
 puts $report [format "cell_area_um2 %.0f" $cell_area]
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "utilization %.4f" [expr {$cell_area / ($outline_area - $macro_area)}]]
+foreach {name box} $band_boxes {
+    puts $report [format "band %s %.2f %.2f %.2f %.2f" $name {*}$box]
+}
+foreach column $columns {
+    puts $report [format "column %s %.2f %.2f %.2f %.2f" {*}$column]
+}
 close $report
 
 write_db $::env(LAYOUT_DIR)/1_floorplan.odb

@@ -17,15 +17,18 @@ LAYOUT_LIBS = $(SC_LIB_SLOW) $(LAYOUT_SRAM_LIBS)
 PLACED_DEF := $(LAYOUT)/6_detail_place.def
 PLACED_NETLIST := $(LAYOUT)/6_detail_place.v
 
+# A trial's settings file, read after flow/settings.tcl
+LAYOUT_TRIAL ?=
+
 # The command that runs a layout script comes from tools/tools.mk
 LAYOUT_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the command that runs a layout script))
 
 # Settings passed to every layout script
 LAYOUT_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
     LAYOUT_SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
-    CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" LIBERTY_FILES="$(LAYOUT_LIBS)"
+    CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" LIBERTY_FILES="$(LAYOUT_LIBS)" LAYOUT_TRIAL=$(LAYOUT_TRIAL)
 LAYOUT_COMMON = flow/settings.tcl flow/macros.tcl flow/checks.tcl \
-    $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYOUT_LIBS) $(LAYOUT_SDC)
+    $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYOUT_LIBS) $(LAYOUT_SDC) $(LAYOUT_TRIAL)
 
 # Give each SRAM input the antenna gate area that the kit's LEF leaves out,
 # so that antenna repair and sign-off both see the nets into the SRAMs
@@ -116,3 +119,16 @@ floorplan-check-test: $(MACRO_LEFS)
 	fi
 
 .PHONY: floorplan pdn global-place layout layout-reports trunk floorplan-check-test
+
+# Channel traffic of the placed design: pins on each macro face, and the
+# nets that must cross each macro tier against its tracks
+$(LAYOUT)/reports/traffic.txt: $(LAYOUT)/6_detail_place.odb scripts/channel_traffic.tcl
+	@echo "layout: channel traffic"
+	@$(LAYOUT_ENV) TRAFFIC_DB=$< TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt TRAFFIC_REPORT=$@ \
+	    $(LAYOUT_TOOL) scripts/channel_traffic.tcl > $(LAYOUT)/logs/traffic.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/traffic.log; exit 1; }
+	@cat $@
+
+traffic: $(LAYOUT)/reports/traffic.txt
+
+.PHONY: traffic

@@ -10,15 +10,28 @@ set floorplan(utilization) 0.20
 set floorplan(aspect) 0.75
 set floorplan(site) unithd
 
+# Macro tiers from west to east, with the slot for logic where it lies.
+# Orientations are N, S, FN and FS only, since the pins are on met3 and met4.
+set floorplan(north_tier)  {bank0 FS ucode_hi FS bank1 S}
+set floorplan(middle_tier) {bank2 N slot - bank3 FN}
+set floorplan(south_tier)  {ibuf N ucode_lo N obuf FS}
+set floorplan(middle_align) bottom
+
+# Spaces beside and between the macros of each tier, west to east, in um.
+# The side margins carry the routes round the outer macro faces, which came
+# out too narrow at 10 and 16 um, and the gaps share the rest ('*').
+set floorplan(north_spaces)  {30 * * 30}
+set floorplan(middle_spaces) {30 0 0 30}
+set floorplan(south_spaces)  {30 * * 30}
+
 # Free height shared out in these proportions, from the north margin down to
 # the south margin, whatever the netlist's area makes of the outline
 set floorplan(band_heights) {36 72 56 38}
-
-# The side margins carry the routes round the outer macro faces, which came
-# out too narrow at 10 and 16 um. The two gaps share the rest of the width.
-set floorplan(side_margin) 30
-set floorplan(least_gap) 30
 set floorplan(driver_reach) 200
+
+# Pins by band and reach in um
+set floorplan(command_pins) {channel_b 40}
+set floorplan(vertex_pins) {south_margin 60}
 
 # The read data face of each SRAM covers only this much of its gcell of the
 # global router, because a face that cut deeper overflowed there.
@@ -93,3 +106,8 @@ set trunk(spacing) 1000
 set trunk(leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set trunk(register) sky130_fd_sc_hd__sdfrtp_1
 set trunk(leaf_registers) 16
+
+# Trial settings, read last so that a layout run can change any of the above
+if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {
+    source $::env(LAYOUT_TRIAL)
+}

@@ -27,34 +27,46 @@ foreach inst [$block getInsts] {
 }
 set clock_net [[$block findBTerm clk] getNet]
 
-proc box {role} {
-    global dbu
-    set box [[macro_instance $role] getBBox]
-    return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-}
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
-lassign [box bank0] - north_bottom bank0_right north_top
-lassign [box ucode_hi] ucode_left
-lassign [box bank2] - middle_bottom slot_left middle_top
-lassign [box bank3] slot_right
-lassign [box ucode_lo] - - ucode_lo_right
-lassign [box obuf] obuf_left south_bottom
 
-# Lay the trunk along the north margin, down the gap beside ucode_hi to the
-# middle slot, and from there down the east gap and along the south margin
+# Read the bands and the north tier's free columns
+set bands {}
+set columns {}
+set file [open $::env(LAYOUT_DIR)/reports/floorplan.txt]
+foreach line [split [read $file] \n] {
+    switch [lindex $line 0] {
+        band {dict set bands [lindex $line 1] [lrange $line 2 5]}
+        column {if {[lindex $line 1] eq "north"} {lappend columns [lrange $line 2 5]}}
+    }
+}
+close $file
+lassign [dict get $bands slot] slot_left slot_bottom slot_right slot_top
+lassign [dict get $bands north_margin] - north_top
+lassign [dict get $bands south_margin] - - - south_top
+
+# Lay the trunk along the north margin, down the north tier's free column
+# nearest the slot to the slot's middle, and on to the southeast corner
 set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
 set north_y [expr {($north_top + $height) / 2}]
-set west_gap [expr {($bank0_right + $ucode_left) / 2}]
-set east_gap [expr {($ucode_lo_right + $obuf_left) / 2}]
 set slot_x [expr {($slot_left + $slot_right) / 2}]
-set slot_y [expr {($middle_bottom + $middle_top) / 2}]
-set south_y [expr {$south_bottom / 2}]
+set slot_y [expr {($slot_bottom + $slot_top) / 2}]
+set column_x $slot_x
+set nearest -1
+foreach column $columns {
+    lassign $column left - right
+    set x [expr {($left + $right) / 2}]
+    if {$nearest < 0 || abs($x - $slot_x) < $nearest} {
+        set nearest [expr {abs($x - $slot_x)}]
+        set column_x $x
+    }
+}
+set south_y [expr {$south_top / 2}]
 set corner_x [expr {$width - $south_y}]
-set path [list $pin_x $height $pin_x $north_y $west_gap $north_y $west_gap $slot_y \
-    $slot_x $slot_y $east_gap $slot_y $east_gap $south_y $corner_x $south_y]
+set path [list $pin_x $height $pin_x $north_y $column_x $north_y $column_x $slot_y \
+    $slot_x $slot_y $slot_x $south_y $corner_x $south_y]
 
 # Find the point a given distance along the path
 proc along {path distance} {
