@@ -18,7 +18,7 @@ proc buffer_logic_ports {stage} {
         set input [expr {[$port getIoType] eq "INPUT"}]
         set logic 0
         foreach iterm [$net getITerms] {
-            if {$input == [$iterm isInputSignal] && ![regexp {__(clk)?(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+            if {$input == [$iterm isInputSignal] && ![regexp {__((clk)?(buf|inv)|dlygate|clkdlybuf|dlymetal)} [[[$iterm getInst] getMaster] getName]]} {
                 set logic 1
             }
         }
@@ -26,6 +26,9 @@ proc buffer_logic_ports {stage} {
             continue
         }
         set name "port_buffer_[string map {[ _ ] {}} [$port getName]]"
+        for {set k 1} {[$block findInst $name] ne "NULL"} {incr k} {
+            set name "port_buffer_[string map {[ _ ] {}} [$port getName]]_$k"
+        }
         set buffer [odb::dbInst_create $block $master $name]
         set box [[lindex [$port getBPins] 0] getBBox]
         $buffer setLocation [expr {([$box xMin] + [$box xMax] - [$master getWidth]) / 2}] \

@@ -316,7 +316,7 @@ foreach inst [$block getInsts] {
     }
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
         set load [$iterm getInst]
-        if {![$iterm isOutputSignal] && [$load findITerm CLK] eq "NULL" && [$load findITerm GCLK] eq "NULL"} {
+        if {![$iterm isOutputSignal] && [regexp {__mux2i?_} [[$load getMaster] getName]]} {
             set bypass $load
         }
     }
@@ -338,7 +338,7 @@ while {[llength $queue]} {
         if {[[$iterm getMTerm] getName] eq "RESET_B" && !$inverted} {
             lappend reset_leaves $net
         }
-        if {[regexp {__(clk)?(buf|inv)_} [$master getName]]} {
+        if {[regexp {__((clk)?(buf|inv)|bufinv|bufbuf)_} [$master getName]]} {
             set output [output_of $load]
             lappend queue [list [$output getNet] [expr {$inverted ^ [inverting $master]}]]
         }
