@@ -1,0 +1,77 @@
+# Hand-off views and their checks
+
+ifndef FINAL_DEF
+$(error scripts/views.mk needs flow/backend.mk first)
+endif
+
+# A revision's views come from its layout folder: the base's from
+# build/layout, and another's from build/REVISION/layout, for example
+# make views REVISION=respin
+REVISION ?= base
+VIEWS_LAYOUT ?= $(if $(filter base,$(REVISION)),$(LAYOUT),$(BUILD)/$(REVISION)/layout)
+VIEWS_DEF ?= $(VIEWS_LAYOUT)/final.def
+VIEWS_NETLIST ?= $(VIEWS_LAYOUT)/final.v
+VIEWS_GDS ?= $(VIEWS_LAYOUT)/final.gds
+VIEWS_DIR = $(BUILD)/views/$(REVISION)
+VIEWS_WORK = $(BUILD)/views_work/$(REVISION)
+
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_SLOW := ss_100C_1v60
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v \
+    $(VIEW_LIBS) $(VIEW_SPEFS) $(VIEW_SDCS)
+
+VIEWS_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
+    MACRO_LEFS="$(MACRO_LEFS)" VIEWS_DEF=$(VIEWS_DEF)
+VIEWS_COMMON = flow/views_read.tcl scripts/views.mk $(VIEWS_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+
+# Run layout script $(1) with settings $(2), logging to $(3)
+define views_session
+	@mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	@$(VIEWS_ENV) $(2) /usr/bin/time -f "views: $(notdir $(3)) took %e s, %M kB at most" -o $(3).time \
+	    $(LAYOUT_TOOL) $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@grep -h "^views:" $(3)
+	@cat $(3).time
+endef
+
+# The timing views take the mission-mode SDC without its port drivers,
+# since a driver on a clock port would be counted into every arc
+$(VIEWS_WORK)/$(DESIGN)_func_views.sdc: $(SDC_FUNC) scripts/views.mk
+	@mkdir -p $(@D)
+	@sed -E '/^[[:space:]]*set_driving_cell[[:space:]]/d' $< > $@
+	@if grep -n "set_driving_cell" $@; then echo "views: set_driving_cell left in $@"; exit 1; fi
+
+# Parasitics and timing view of each corner, in a session of its own with
+# that corner's cells alone. The SRAMs have a typical view only.
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(CELL_LIB_DIR)/sky130_fd_sc_hd__%.lib \
+    $(VIEWS_WORK)/$(DESIGN)_func_views.sdc flow/views_timing.tcl $(VIEWS_COMMON) $(LAYOUT_SRAM_LIBS)
+	@echo "views: $(REVISION) timing at $*"
+	$(call views_session,flow/views_timing.tcl,VIEWS_CORNER=$* VIEWS_LIBS="$< $(LAYOUT_SRAM_LIBS)" \
+	    VIEWS_SDC=$(VIEWS_WORK)/$(DESIGN)_func_views.sdc VIEWS_LIBRARY=$(DESIGN)_$* \
+	    VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN)_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef,$(VIEWS_WORK)/timing_$*.log)
+
+# Each mode's SDC as the layout tool writes it, on the slow corner's wires
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/$(DESIGN)_%.sdc $(VIEWS_DIR)/$(DESIGN)_$(VIEW_SLOW).spef \
+    flow/views_mode.tcl $(VIEWS_COMMON) $(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)
+	@echo "views: $(REVISION) constraints of $*"
+	$(call views_session,flow/views_mode.tcl,VIEWS_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" \
+	    VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$(VIEW_SLOW).spef VIEWS_MODE_SDC=$< VIEWS_OUT_SDC=$@,$(VIEWS_WORK)/mode_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).lef: flow/views_abstract.tcl $(VIEWS_COMMON)
+	@echo "views: $(REVISION) abstract"
+	$(call views_session,flow/views_abstract.tcl,VIEWS_LEF=$@,$(VIEWS_WORK)/abstract.log)
+
+$(VIEWS_DIR)/$(DESIGN).v: $(VIEWS_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+views: $(VIEW_FILES)
+	@ls -l $(VIEW_FILES)
+
+.PHONY: views
