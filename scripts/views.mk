@@ -75,3 +75,42 @@ views: $(VIEW_FILES)
 	@ls -l $(VIEW_FILES)
 
 .PHONY: views
+
+# Own reading of the views: ports, arcs of both clocks, the corners' order
+# and the abstract's pins against the DEF
+VIEWS_CHECK = python3 scripts/check_views.py --design $(DESIGN) --clock clk --clock pclk
+
+views-check: $(VIEW_FILES)
+	$(VIEWS_CHECK) --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+# The check on two broken copies, each of which must fail: the slow view
+# given as the fast one, and an abstract without the pin clk
+VIEWS_TEST = $(BUILD)/views_test
+
+views-check-test: $(VIEW_FILES)
+	@mkdir -p $(VIEWS_TEST)
+	@echo "views check test: the slow view as the fast one must fail"
+	@status=0; $(VIEWS_CHECK) --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	    --lib ss_100C_1v60=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.lib --lib tt_025C_1v80=$(VIEWS_DIR)/$(DESIGN)_tt_025C_1v80.lib \
+	    --lib ff_n40C_1v95=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.lib > $(VIEWS_TEST)/slow_as_fast.log 2>&1 || status=$$?; \
+	grep "FAIL" $(VIEWS_TEST)/slow_as_fast.log | head -5; \
+	if [ $$status -eq 1 ] && grep -q "^views check: FAIL ff_n40C_1v95 clock-to-output .* not below ss_100C_1v60" $(VIEWS_TEST)/slow_as_fast.log; then \
+	    echo "views check test: the slow view as the fast one failed as it must"; \
+	else \
+	    echo "views check test: FAILED, the slow view as the fast one was not caught"; exit 1; \
+	fi
+	@echo "views check test: an abstract without clk must fail"
+	@awk '/^  PIN clk$$/ {skip = 1} !skip {print} /^  END clk$$/ {skip = 0}' $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_TEST)/no_clk.lef
+	@if grep -q "PIN clk$$" $(VIEWS_TEST)/no_clk.lef; then echo "views check test: FAILED, clk is still in the copy"; exit 1; fi
+	@status=0; $(VIEWS_CHECK) --def $(VIEWS_DEF) --lef $(VIEWS_TEST)/no_clk.lef \
+	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	    > $(VIEWS_TEST)/no_clk.log 2>&1 || status=$$?; \
+	grep "FAIL" $(VIEWS_TEST)/no_clk.log | head -5; \
+	if [ $$status -eq 1 ] && grep -q "^views check: FAIL the abstract lacks pin clk" $(VIEWS_TEST)/no_clk.log; then \
+	    echo "views check test: the abstract without clk failed as it must"; \
+	else \
+	    echo "views check test: FAILED, the abstract without clk was not caught"; exit 1; \
+	fi
+
+.PHONY: views-check views-check-test
