@@ -114,3 +114,63 @@ views-check-test: $(VIEW_FILES)
 	fi
 
 .PHONY: views-check views-check-test
+
+# Layer-by-layer comparison of the base's GDS with another revision's
+GDS_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set: it names the Python that has the klayout module))
+GDS_BEFORE ?= $(FINAL_GDS)
+GDS_AFTER ?= $(BUILD)/respin/layout/final.gds
+GDS_COMPARE_DIR = $(BUILD)/gds_compare
+GDS_COMPARE = $(GDS_PYTHON) scripts/compare_gds.py --threads 4
+
+gds-compare: $(GDS_BEFORE)
+	@mkdir -p $(GDS_COMPARE_DIR)
+	$(GDS_COMPARE) $(GDS_BEFORE) $(GDS_AFTER) --report $(GDS_COMPARE_DIR)/report.txt
+
+# The comparison on copies of the base's GDS: itself and one with an added
+# met2 shape must pass, one with a cell moved by 3 um and one with a shape
+# on a layer that sky130 does not have must fail
+GDS_TEST_DIR = $(BUILD)/gds_compare_test
+GDS_VARIANT = $(GDS_PYTHON) scripts/gds_variant.py
+
+gds-compare-test: $(FINAL_GDS)
+	@mkdir -p $(GDS_TEST_DIR)
+	@echo "gds compare test: the base against itself must pass"
+	@status=0; $(GDS_COMPARE) $(FINAL_GDS) $(FINAL_GDS) --report $(GDS_TEST_DIR)/self.txt \
+	    > $(GDS_TEST_DIR)/self.log 2>&1 || status=$$?; \
+	tail -1 $(GDS_TEST_DIR)/self.log; \
+	if [ $$status -eq 0 ] && grep -q "^gds compare: PASS, no layer changed" $(GDS_TEST_DIR)/self.log; then \
+	    echo "gds compare test: the base against itself passed as it must"; \
+	else \
+	    echo "gds compare test: FAILED, the base differs from itself"; exit 1; \
+	fi
+	@echo "gds compare test: an added met2 shape must pass"
+	@$(GDS_VARIANT) $(FINAL_GDS) $(GDS_TEST_DIR)/met2.gds --add met2 100 100 104 103
+	@status=0; $(GDS_COMPARE) $(FINAL_GDS) $(GDS_TEST_DIR)/met2.gds --report $(GDS_TEST_DIR)/met2.txt \
+	    > $(GDS_TEST_DIR)/met2.log 2>&1 || status=$$?; \
+	grep -h "changed" $(GDS_TEST_DIR)/met2.txt | grep -v "^Layer"; tail -1 $(GDS_TEST_DIR)/met2.log; \
+	if [ $$status -eq 0 ] && grep -q "^gds compare: PASS, nothing below mcon changed; changed: met2 " $(GDS_TEST_DIR)/met2.log; then \
+	    echo "gds compare test: the added met2 shape passed as it must"; \
+	else \
+	    echo "gds compare test: FAILED, the added met2 shape was not passed as the only change"; exit 1; \
+	fi
+	@echo "gds compare test: a standard cell moved by 3 um must fail"
+	@$(GDS_VARIANT) $(FINAL_GDS) $(GDS_TEST_DIR)/moved.gds --move 3 0
+	@status=0; $(GDS_COMPARE) $(FINAL_GDS) $(GDS_TEST_DIR)/moved.gds --report $(GDS_TEST_DIR)/moved.txt \
+	    > $(GDS_TEST_DIR)/moved.log 2>&1 || status=$$?; \
+	grep -h "changed" $(GDS_TEST_DIR)/moved.txt | grep -v "^Layer"; tail -1 $(GDS_TEST_DIR)/moved.log; \
+	if [ $$status -eq 1 ] && grep -q "^gds compare: FAIL, below mcon changed: .*diff " $(GDS_TEST_DIR)/moved.log; then \
+	    echo "gds compare test: the moved cell failed as it must"; \
+	else \
+	    echo "gds compare test: FAILED, the moved cell was not caught"; exit 1; \
+	fi
+	@echo "gds compare test: a shape on layer 99/0 must fail"
+	@$(GDS_VARIANT) $(FINAL_GDS) $(GDS_TEST_DIR)/unknown.gds --add 99/0 100 100 104 103
+	@status=0; $(GDS_COMPARE) $(FINAL_GDS) $(GDS_TEST_DIR)/unknown.gds > $(GDS_TEST_DIR)/unknown.log 2>&1 || status=$$?; \
+	tail -1 $(GDS_TEST_DIR)/unknown.log; \
+	if [ $$status -eq 1 ] && grep -q "^gds compare: FAIL, layers that this comparison cannot classify: 99/0$$" $(GDS_TEST_DIR)/unknown.log; then \
+	    echo "gds compare test: the unknown layer failed as it must"; \
+	else \
+	    echo "gds compare test: FAILED, the unknown layer was not caught"; exit 1; \
+	fi
+
+.PHONY: gds-compare gds-compare-test
