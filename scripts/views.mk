@@ -174,3 +174,11 @@ gds-compare-test: $(FINAL_GDS)
 	fi
 
 .PHONY: gds-compare gds-compare-test
+
+# Pin table of the base's routed DEF for the integration notes
+PIN_TABLE := doc/pin_table.rst
+
+pin-table: $(FINAL_DEF)
+	python3 scripts/pin_table.py $(FINAL_DEF) --out $(PIN_TABLE)
+
+.PHONY: pin-table
