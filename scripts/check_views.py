@@ -419,7 +419,7 @@ def main():
     except (CheckError, DefError, OSError, ValueError, KeyError, IndexError, StopIteration) as error:
         fail(f"cannot read the views: {error}")
     if failures:
-        print(f"views check: FAIL, {len(failures)} faults")
+        print(f"views check: FAIL, {len(failures)} fault{'' if len(failures) == 1 else 's'}")
         sys.exit(1)
     print("views check: PASS")
 
