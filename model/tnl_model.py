@@ -34,6 +34,11 @@ SOURCE_LIGHT_TERMS = 3
 META_FIELDS = ("command beats", "vertex beats", "protocol error",
                "color saturation", "vertices")
 
+# Revision 1 zeroes a light's specular term when its diffuse result is not
+# positive, and adds the sticky COLOR_SATURATION flag, which the bench checks
+REVISIONS = (0, 1)
+EXPECTED_FILES = ("expect", "meta", "color")
+
 
 class ModelError(Exception):
     pass
@@ -66,8 +71,11 @@ def word(data, half):
 
 
 class Engine:
-    def __init__(self, image):
+    def __init__(self, image, revision=0):
+        if revision not in REVISIONS:
+            raise ModelError(f"revision {revision} is not modelled")
         self.image = image
+        self.revision = revision
         self.rows = [[fp.ZERO] * 4 for _ in range(ROW_COUNT)]
         self.protocol_error = False
         self.vertices = []
@@ -155,6 +163,7 @@ class Engine:
         clip = [None] * 4
         eye = [None] * 3
         terms = [fp.ONE, None, None, fp.ZERO]
+        diffuse_off = False
         accumulator = [0, 0, 0]
         pc = draw.entry
         light = 0
@@ -168,7 +177,8 @@ class Engine:
                 if instruction["light_rel"]:
                     row = (row + 5 * light) % ROW_COUNT
                 a = draw.rows[row]
-                b = self.operand(instruction["source"], position, normal, eye, terms)
+                b = self.operand(instruction["source"], position, normal, eye, terms,
+                                 self.revision >= 1 and diffuse_off)
                 result = fp.dot(a, b)
 
                 # Write the result to its destination
@@ -178,7 +188,8 @@ class Engine:
                 elif destination in DEST_EYE:
                     eye[destination - DEST_EYE.start] = result
                 elif destination == DEST_DIFFUSE:
-                    terms[1] = result if fp.is_positive(result) else fp.ZERO
+                    diffuse_off = not fp.is_positive(result)
+                    terms[1] = fp.ZERO if diffuse_off else result
                 elif destination == DEST_SPECULAR:
                     terms[2] = fp.specular_power(result, a[3])
                 elif destination in DEST_COLOR:
@@ -202,7 +213,7 @@ class Engine:
         return clip, accumulator
 
     @staticmethod
-    def operand(source, position, normal, eye, terms):
+    def operand(source, position, normal, eye, terms, specular_off):
         if source == SOURCE_POSITION:
             return position
         if source == SOURCE_NORMAL:
@@ -214,6 +225,10 @@ class Engine:
         if source == SOURCE_LIGHT_TERMS:
             if None in terms:
                 raise ModelError("program reads the light terms before writing them")
+
+            # Drop the specular term of a light whose diffuse result is not positive
+            if specular_off:
+                return [terms[0], terms[1], fp.ZERO, terms[3]]
             return terms
 
         # Read reserved sources 4 to 7 as zero
@@ -245,6 +260,9 @@ class Engine:
     def output_beats(self):
         return [beat for vertex in self.vertices for beat in vertex.beats]
 
+    def colors(self):
+        return [vertex.color for vertex in self.vertices]
+
     def meta(self, command_beats):
         return [command_beats, 2 * len(self.vertices), int(self.protocol_error),
                 int(any(vertex.saturated for vertex in self.vertices)),
@@ -263,18 +281,38 @@ def format_meta(values):
     return "".join(f"{value:08x}\n" for value in values)
 
 
+def format_colors(colors):
+    return "".join(f"{alpha:04x}{blue:04x}{green:04x}{red:04x}\n" for red, green, blue, alpha in colors)
+
+
+def expected_text(engine, meta):
+    return {"expect": format_beats(engine.output_beats()),
+            "meta": format_meta(meta),
+            "color": format_colors(engine.colors())}
+
+
+def case_file(case, name, revision):
+    # Take the revision's own file where the case has one
+    if revision:
+        own = case / f"{name}.r{revision}.hex"
+        if own.is_file():
+            return own
+    return case / f"{name}.hex"
+
+
 def parse_beats(text, name):
     beats = []
-    for number, line in enumerate(text.split(), 1):
+    for number, line in enumerate(ucode.data_lines(text), 1):
+        line = line.strip()
         if len(line) != 17 or line[0] not in "01":
             raise ModelError(f"{name} line {number}: malformed beat {line!r}")
         beats.append((line[0] == "1", int(line[1:], 16)))
     return beats
 
 
-def run_case(case, image):
+def run_case(case, image, revision):
     commands = parse_beats((case / "cmd.hex").read_text(), "cmd.hex")
-    engine = Engine(image).run(commands)
+    engine = Engine(image, revision).run(commands)
     return engine, engine.meta(len(commands))
 
 
@@ -285,30 +323,34 @@ def first_difference(expected_lines, model_lines):
     return f"file has {len(expected_lines)} lines, model {len(model_lines)}"
 
 
-def check_case(case, image):
-    missing = [name for name in ("cmd.hex", "expect.hex", "meta.hex")
-               if not (case / name).is_file()]
+def check_case(case, image, revision):
+    files = [case / "cmd.hex"] + [case_file(case, name, revision) for name in EXPECTED_FILES]
+    missing = [path.name for path in files if not path.is_file()]
     if missing:
         return f"MISSING {' '.join(missing)}"
     try:
-        engine, meta = run_case(case, image)
+        engine, meta = run_case(case, image, revision)
     except (ModelError, ValueError) as error:
         return f"ERROR {error}"
 
-    # Compare vertex beats and metadata with the committed files
-    for name, text in (("expect.hex", format_beats(engine.output_beats())),
-                       ("meta.hex", format_meta(meta))):
-        committed = (case / name).read_text().split()
+    # Compare vertex beats, metadata and colors with the files the bench loads
+    own = []
+    for path, text in zip(files[1:], expected_text(engine, meta).values()):
+        committed = [line.strip() for line in ucode.data_lines(path.read_text())]
         model = text.split()
         if committed != model:
-            return f"MISMATCH {name} {first_difference(committed, model)}"
+            return f"MISMATCH {path.name} {first_difference(committed, model)}"
+        if path.name.endswith(f".r{revision}.hex"):
+            own.append(path.name)
 
     return (f"OK ({meta[0]} command beats, {meta[1]} vertex beats, "
-            f"protocol error {meta[2]}, color saturation {meta[3]})")
+            f"protocol error {meta[2]}, color saturation {meta[3]}"
+            f"{', own files ' + ' '.join(own) if own else ''})")
 
 
-def check(directory):
+def check(directory, revision):
     directory = Path(directory)
+    print(f"checking {directory} at revision {revision}")
     image_path = directory / "ucode.hex"
     if not image_path.is_file():
         print(f"ucode.hex: MISSING in {directory}")
@@ -332,7 +374,7 @@ def check(directory):
         print(f"no cases in {directory}")
         return 1
     for case in cases:
-        verdict = check_case(case, image)
+        verdict = check_case(case, image, revision)
         print(f"{case.name}: {verdict}", flush=True)
         if not verdict.startswith("OK"):
             failures += 1
@@ -341,10 +383,10 @@ def check(directory):
     return 1 if failures else 0
 
 
-def print_case(case, image_path):
+def print_case(case, image_path, revision):
     case = Path(case)
     image = ucode.read_image(image_path or case.parent / "ucode.hex")
-    engine, meta = run_case(case, image)
+    engine, meta = run_case(case, image, revision)
 
     for number, vertex in enumerate(engine.vertices):
         flags = (" saturated" if vertex.saturated else "") + (" last" if vertex.last else "")
@@ -368,10 +410,11 @@ def main(arguments):
     action.add_argument("--check", metavar="CASES_DIR")
     action.add_argument("--run", metavar="CASE_DIR")
     parser.add_argument("--ucode", metavar="HEX_FILE")
+    parser.add_argument("--revision", type=int, choices=REVISIONS, default=0)
     options = parser.parse_args(arguments)
     if options.check:
-        return check(options.check)
-    return print_case(options.run, options.ucode)
+        return check(options.check, options.revision)
+    return print_case(options.run, options.ucode, options.revision)
 
 
 if __name__ == "__main__":
