@@ -5,6 +5,7 @@ class tb_case;
     string name;
     logic [64:0] commands [$];
     logic [64:0] expected [$];
+    logic [63:0] colors [$];
     int unsigned meta [5];
 
     // Packets
@@ -90,6 +91,44 @@ class tb_case;
             if (draw_lights[d] == lights && draw_normals[d] == normals) return d;
         end
         return -1;
+    endfunction
+
+    // Tell whether a vertex has a U4.12 channel above 1.0
+    function bit vertex_saturated(int vertex);
+        for (int c = 0; c < 4; c++) begin
+            if (colors[vertex][16 * c +: 16] > 16'h1000) return 1;
+        end
+        return 0;
+    endfunction
+
+    function bit draw_saturated(int draw);
+        for (int k = 0; k < draw_vertices[draw]; k++) begin
+            if (vertex_saturated(draw_first_vertex[draw] + k)) return 1;
+        end
+        return 0;
+    endfunction
+
+    // Find the draw of a packet, or -1
+    function int packet_draw(int packet);
+        foreach (draw_packet[d]) begin
+            if (draw_packet[d] == packet) return d;
+        end
+        return -1;
+    endfunction
+
+    // Find the longest position-only draw whose every vertex is above 1.0
+    function int find_saturated_draw();
+        int found;
+        found = -1;
+        foreach (draw_packet[d]) begin
+            bit every;
+            every = !draw_normals[d] && draw_lights[d] == 0;
+            for (int k = 0; k < draw_vertices[d]; k++) begin
+                if (!vertex_saturated(draw_first_vertex[d] + k)) every = 0;
+            end
+            if (every && (found < 0 || draw_vertices[d] > draw_vertices[found])) found = d;
+        end
+        return found;
     endfunction
 
     // Tell whether a STATE packet follows the last DRAW

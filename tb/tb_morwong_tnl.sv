@@ -97,6 +97,7 @@ module tb_morwong_tnl;
     real   clk_period = 12.0;
     int    seed = 1;
     int    lanes = 0;
+    int    revision = 0;
 
     // Verdict
     int errors = 0;
@@ -143,6 +144,8 @@ module tb_morwong_tnl;
     bit protocol_allowed = 0;
     bit parity_seen = 0;
     bit protocol_seen = 0;
+    bit color_allowed = 0;
+    bit color_seen = 0;
 
     // APB driver state
     bit apb_reset_seen = 0;
@@ -425,7 +428,11 @@ module tb_morwong_tnl;
 
     // Check a STATUS word and keep its sticky bits
     function automatic void note_status(logic [31:0] status);
-        if (status[STATUS_COLOR]) fail("STATUS bit 3 reads 1; it is reserved in this revision");
+        if (status[STATUS_COLOR]) begin
+            color_seen = 1;
+            if (revision == 0) fail("STATUS bit 3 reads 1; it is reserved in revision 0");
+            else if (!color_allowed) fail("STATUS shows COLOR_SATURATION where no vertex sent had a channel above 1.0");
+        end
         if (status[15:8] != 8'h00) fail($sformatf("STATUS bits 15:8 read %02h", status[15:8]));
         if (status[STATUS_PARITY]) begin
             parity_seen = 1;
@@ -465,6 +472,22 @@ module tb_morwong_tnl;
     endtask
 
     // Load files
+    function automatic bit file_exists(string path);
+        int handle;
+        handle = $fopen(path, "r");
+        if (handle == 0) return 0;
+        $fclose(handle);
+        return 1;
+    endfunction
+
+    // Take the revision's own copy of a case file where the case has one
+    function automatic string case_file(string folder, string name);
+        string own;
+        own = $sformatf("%s/%s.r%0d.hex", folder, name, revision);
+        if (revision > 0 && file_exists(own)) return own;
+        return {folder, "/", name, ".hex"};
+    endfunction
+
     function automatic void read_lines(string path, output int count);
         foreach (line_buffer[i]) line_buffer[i] = {4'hF, 64'h0};
         $readmemh(path, line_buffer);
@@ -486,24 +509,37 @@ module tb_morwong_tnl;
 
     task automatic load_case(string name, output tb_case loaded);
         string folder;
+        string path;
+        string own;
         int count;
         loaded = new(name);
         folder = {case_root, "/", name};
+        own = "";
 
         // Read the summary
+        path = case_file(folder, "meta");
+        if (path != {folder, "/meta.hex"}) own = {own, " meta"};
         foreach (meta_buffer[i]) meta_buffer[i] = 32'hFFFF_FFFF;
-        $readmemh({folder, "/meta.hex"}, meta_buffer);
+        $readmemh(path, meta_buffer);
         for (int i = 0; i < 5; i++) begin
-            if (meta_buffer[i] === 32'hFFFF_FFFF) fatal($sformatf("%s/meta.hex: line %0d is missing", folder, i + 1));
+            if (meta_buffer[i] === 32'hFFFF_FFFF) fatal($sformatf("%s: line %0d is missing", path, i + 1));
             loaded.meta[i] = meta_buffer[i];
         end
 
-        // Read commands and expected beats
+        // Read commands, expected beats and colors
         read_lines({folder, "/cmd.hex"}, count);
         for (int i = 0; i < count; i++) loaded.commands.push_back(line_buffer[i][64:0]);
-        read_lines({folder, "/expect.hex"}, count);
+        path = case_file(folder, "expect");
+        if (path != {folder, "/expect.hex"}) own = {own, " expect"};
+        read_lines(path, count);
         for (int i = 0; i < count; i++) loaded.expected.push_back(line_buffer[i][64:0]);
+        path = case_file(folder, "color");
+        if (path != {folder, "/color.hex"}) own = {own, " color"};
+        read_lines(path, count);
+        if (count != loaded.meta[4]) fatal($sformatf("%s: %0d colors, meta says %0d vertices", path, count, loaded.meta[4]));
+        for (int i = 0; i < count; i++) loaded.colors.push_back(line_buffer[i][63:0]);
         loaded.parse();
+        color_allowed = revision > 0 && loaded.meta[3] != 0;
 
         // Check the case against its summary
         if (loaded.commands.size() == 0) fatal($sformatf("%s/cmd.hex holds no beats", folder));
@@ -511,8 +547,9 @@ module tb_morwong_tnl;
         if (loaded.expected.size() != loaded.meta[1]) fail($sformatf("case %s: %0d expected beats, meta.hex says %0d", name, loaded.expected.size(), loaded.meta[1]));
         if (loaded.vertex_first_beat.size() != loaded.meta[4]) fail($sformatf("case %s: the bench finds %0d vertices, meta.hex says %0d", name, loaded.vertex_first_beat.size(), loaded.meta[4]));
         if (loaded.expected.size() != 2 * loaded.vertex_first_beat.size()) fail($sformatf("case %s: %0d expected beats for %0d vertices", name, loaded.expected.size(), loaded.vertex_first_beat.size()));
-        say($sformatf("case %s: %0d command beats, %0d packets, %0d draws, %0d vertices", name,
-                      loaded.commands.size(), loaded.packet_first.size(), loaded.draw_packet.size(), loaded.vertex_first_beat.size()));
+        say($sformatf("case %s: %0d command beats, %0d packets, %0d draws, %0d vertices, revision %0d%s", name,
+                      loaded.commands.size(), loaded.packet_first.size(), loaded.draw_packet.size(), loaded.vertex_first_beat.size(),
+                      revision, own == "" ? "" : {", own files:", own}));
     endtask
 
     // Forget what the engine was expected to send
@@ -679,6 +716,7 @@ module tb_morwong_tnl;
         vertices_since_reset = 0;
         parity_seen = 0;
         protocol_seen = 0;
+        color_seen = 0;
     endfunction
 
     task automatic core_reset(int hold_cycles, real release_delay);
@@ -728,6 +766,7 @@ module tb_morwong_tnl;
         if (protocol_seen && source.meta[2] == 0) fail($sformatf("case %s: PROTOCOL_ERROR was seen, meta.hex expects none", source.name));
         if (!protocol_seen && source.meta[2] != 0) fail($sformatf("case %s: PROTOCOL_ERROR was never seen, meta.hex expects it", source.name));
         if (source.meta[3] != 0 && !saturated_seen) fail($sformatf("case %s: color saturation expected, no output channel reached 255", source.name));
+        if (revision > 0 && source.meta[3] != 0 && !color_seen) fail($sformatf("case %s: a vertex had a channel above 1.0, COLOR_SATURATION never read 1", source.name));
     endtask
 
     // Stream a whole case with both streams free
@@ -735,6 +774,7 @@ module tb_morwong_tnl;
         load_case(name, source);
         protocol_allowed = source.meta[2] != 0;
         protocol_seen = 0;
+        color_seen = 0;
         clear_records();
         expect_all(source);
         set_ctrl(CTRL_RUN);
@@ -892,6 +932,9 @@ module tb_morwong_tnl;
         load_late_w_program();
         fresh_core("schedule with clip w moved");
         run_case("schedule", source);
+        set_ctrl(32'h0);
+        load_microcode();
+        test_diffuse_sign();
     endtask
 
     // Version reuse, then every delta slot live after the slot ring wraps, each from reset
@@ -908,6 +951,230 @@ module tb_morwong_tnl;
         run_case("arith", source);
         fresh_core("color_limit");
         run_case("color_limit", source);
+        fresh_core("color_flag");
+        run_case("color_flag", source);
+        color_flag_sequence();
+    endtask
+
+    // Specular terms of lights whose diffuse result is not positive: revision 1
+    // drops them, so the case must hold outputs of its own for revision 1
+    task automatic test_diffuse_sign();
+        tb_case source;
+        if (!file_exists({case_root, "/diffuse_sign/expect.r1.hex"})) begin
+            fail("diffuse_sign: the case has no expect.r1.hex, so it cannot tell the revisions apart");
+        end
+        fresh_core("diffuse_sign");
+        run_case("diffuse_sign", source);
+
+        // Send each vertex alone, so that no other context overlaps it
+        say("diffuse_sign: every vertex as a draw of its own");
+        fresh_core("diffuse_sign one at a time");
+        clear_records();
+        foreach (source.draw_packet[d]) begin
+            send_state_before(source, d);
+            for (int k = 0; k < source.draw_vertices[d]; k++) begin
+                send_draw(source, d, k, 1);
+                wait_sent();
+                wait_drained(400, $sformatf("diffuse_sign draw %0d vertex %0d", d, k));
+            end
+        end
+        wait_status_idle(0, "diffuse_sign one at a time");
+        check_vertex_count("diffuse_sign one at a time");
+    endtask
+
+    // Read STATUS and compare COLOR_SATURATION with what the vertices since the last read give
+    task automatic expect_color_flag(bit saturated, string what);
+        logic [31:0] status;
+        bit wanted;
+        wanted = revision > 0 && saturated;
+        read_status(status);
+        if (status[STATUS_COLOR] !== wanted) begin
+            fail($sformatf("%s: COLOR_SATURATION reads %0d, expected %0d", what, status[STATUS_COLOR], wanted));
+        end
+    endtask
+
+    // Load color_flag for a flag test, which reads the flag where it is allowed
+    task automatic load_color_flag(output tb_case source, output int saturated);
+        load_case("color_flag", source);
+        saturated = source.find_saturated_draw();
+        if (saturated < 0) fatal("color_flag: the case has no position-only draw above 1.0 on every vertex");
+        if (source.draw_vertices[saturated] < 8) fatal("color_flag: the draw above 1.0 is too short to reset in its middle");
+        color_allowed = revision > 0;
+    endtask
+
+    // COLOR_SATURATION after each draw of color_flag alone, then after every
+    // second draw, read twice each time: set, cleared by the read, set again
+    task automatic color_flag_sequence();
+        tb_case source;
+        int saturated;
+        bit allowed;
+        allowed = color_allowed;
+        load_color_flag(source, saturated);
+        for (int pass = 0; pass < 2; pass++) begin
+            bit pending;
+            string line;
+            say($sformatf("color_flag: draws one at a time, STATUS read after %0s", pass == 0 ? "each" : "every second"));
+            fresh_core("color_flag draws");
+            clear_records();
+            pending = 0;
+            line = "";
+            foreach (source.packet_first[p]) begin
+                int draw;
+                draw = source.packet_draw(p);
+                if (draw < 0) begin
+                    send_packet(source, p);
+                    continue;
+                end
+                send_draw(source, draw, 0, source.draw_vertices[draw]);
+                wait_sent();
+                wait_drained(4000, $sformatf("color_flag draw %0d", draw));
+                pending |= source.draw_saturated(draw);
+                if (pass == 0 || draw % 2 == 0 || draw == source.draw_packet.size() - 1) begin
+                    expect_color_flag(pending, $sformatf("color_flag pass %0d, first read after draw %0d", pass, draw));
+                    expect_color_flag(0, $sformatf("color_flag pass %0d, second read after draw %0d", pass, draw));
+                    line = {line, pending ? "1" : "0"};
+                    pending = 0;
+                end else begin
+                    line = {line, pending ? "s" : "-"};
+                end
+            end
+            say($sformatf("color_flag: above 1.0 by draw (1/0 read, s/- not read): %s", line));
+        end
+        wait_status_idle(0, "color_flag draws");
+        check_vertex_count("color_flag draws");
+        color_allowed = allowed;
+    endtask
+
+    // One vertex above 1.0 moved across the STATUS snapshot
+    task automatic color_flag_sweep();
+        tb_case source;
+        int saturated;
+        logic [31:0] first_status;
+        logic [31:0] second_status;
+        int first_count;
+        int second_count;
+        string line;
+        bit allowed;
+        allowed = color_allowed;
+        load_color_flag(source, saturated);
+        say("color_flag: one vertex above 1.0, STATUS read 0 to 40 cycles after it");
+        fresh_core("color_flag sweep");
+        clear_records();
+        send_state_before(source, saturated);
+        wait_sent();
+        wait_cycles(20);
+        expect_color_flag(0, "color_flag sweep, before the first vertex");
+        first_count = 0;
+        second_count = 0;
+        line = "";
+        for (int offset = 0; offset <= 40; offset++) begin
+            send_draw(source, saturated, 0, 1);
+            wait_cycles(offset);
+            read_status(first_status);
+            wait_drained(400, "color_flag sweep vertex");
+            read_status(second_status);
+            if (revision > 0 && first_status[STATUS_COLOR] + second_status[STATUS_COLOR] != 1) begin
+                fail($sformatf("color_flag offset %0d: COLOR_SATURATION in the first read %0d, in the second %0d; exactly one must show it",
+                               offset, first_status[STATUS_COLOR], second_status[STATUS_COLOR]));
+            end
+            first_count += first_status[STATUS_COLOR];
+            second_count += second_status[STATUS_COLOR];
+            line = {line, first_status[STATUS_COLOR] ? "1" : second_status[STATUS_COLOR] ? "2" : "-"};
+        end
+        say($sformatf("color_flag: read that saw the flag, offsets 0 to 40 cycles: %s", line));
+        if (revision > 0 && (first_count == 0 || second_count == 0)) fail("color_flag: the sweep did not straddle the STATUS snapshot");
+        color_allowed = allowed;
+    endtask
+
+    // rst_n alone clears COLOR_SATURATION, set and unread or in the middle of a draw above 1.0
+    task automatic color_flag_core_reset();
+        tb_case source;
+        int saturated;
+        bit allowed;
+        allowed = color_allowed;
+        load_color_flag(source, saturated);
+        say("color_flag: rst_n alone with the flag set and unread");
+        fresh_core("color_flag rst_n");
+        clear_records();
+        send_state_before(source, saturated);
+        send_draw(source, saturated, 0, 1);
+        wait_sent();
+        wait_drained(400, "color_flag vertex before rst_n");
+        #(1.3);
+        core_reset(4, 2.9);
+        wait_command_ready("color_flag after rst_n");
+        wait_sent();
+        abort_streams = 0;
+        expect_color_flag(0, "color_flag, first read after rst_n");
+
+        // Set again after the reset
+        send_state_before(source, saturated);
+        send_draw(source, saturated, 0, 1);
+        wait_sent();
+        wait_drained(400, "color_flag vertex after rst_n");
+        expect_color_flag(1, "color_flag, set again after rst_n");
+        expect_color_flag(0, "color_flag, second read after rst_n");
+
+        say("color_flag: rst_n alone in the middle of a draw above 1.0");
+        send_draw(source, saturated, 0, source.draw_vertices[saturated]);
+        wait_output_vertices(4, 2000, "color_flag draw before rst_n");
+        #(2.1);
+        core_reset(3, 4.3);
+        wait_command_ready("color_flag after rst_n in a draw");
+        wait_sent();
+        abort_streams = 0;
+        wait_cycles(100);
+        if (output_vertices != 0) fail($sformatf("color_flag: %0d vertices came out after rst_n", output_vertices));
+        expect_color_flag(0, "color_flag, first read after rst_n in a draw");
+        color_allowed = allowed;
+    endtask
+
+    // presetn alone keeps COLOR_SATURATION, set and unread or in the middle of a draw above 1.0
+    task automatic color_flag_apb_reset();
+        tb_case source;
+        int saturated;
+        bit allowed;
+        allowed = color_allowed;
+        load_color_flag(source, saturated);
+        say("color_flag: presetn alone with the flag set and unread");
+        fresh_core("color_flag presetn");
+        set_ctrl(CTRL_RUN);
+        clear_records();
+        send_state_before(source, saturated);
+        send_draw(source, saturated, 0, 1);
+        wait_sent();
+        wait_drained(400, "color_flag vertex before presetn");
+        apb_reset(3, 6.1);
+        expect_color_flag(1, "color_flag, first read after presetn");
+        expect_color_flag(0, "color_flag, second read after presetn");
+
+        say("color_flag: presetn alone in the middle of a draw above 1.0, RUN set again after it");
+        set_ctrl(CTRL_RUN);
+        send_draw(source, saturated, 0, source.draw_vertices[saturated]);
+        wait_output_vertices(5, 2000, "color_flag draw before presetn");
+        #(3.7);
+        apb_reset(2, 3.3);
+        wait_cycles(200);
+        if (expected_queue.size() == 0) fail("color_flag: the draw ended before presetn took effect");
+        set_ctrl(CTRL_RUN);
+        wait_sent();
+        wait_drained(4000, "color_flag draw resumed after presetn");
+        expect_color_flag(1, "color_flag, first read after presetn in a draw");
+        expect_color_flag(0, "color_flag, second read after presetn in a draw");
+        check_vertex_count("color_flag after presetn");
+        color_allowed = allowed;
+    endtask
+
+    // Both respin points, and COLOR_SATURATION against the snapshot and each reset
+    task automatic test_respin();
+        tb_case source;
+        test_diffuse_sign();
+        fresh_core("color_flag");
+        run_case("color_flag", source);
+        color_flag_sequence();
+        color_flag_sweep();
+        color_flag_core_reset();
+        color_flag_apb_reset();
     endtask
 
     // Registers, unmapped addresses and the address bits that are ignored
@@ -1081,8 +1348,9 @@ module tb_morwong_tnl;
         set_ctrl(CTRL_RUN);
         wait_drained(1000, "lit vertex after RUN was set");
 
-        // Parity error against the snapshot
+        // Parity error and color saturation against the snapshot
         parity_sweep(source, position);
+        color_flag_sweep();
 
         // The microcode is whole
         say("apb: whole workload again");
@@ -1248,6 +1516,7 @@ module tb_morwong_tnl;
         send_all(source);
         wait_sent();
         finish_case(source, 40000);
+        color_flag_core_reset();
     endtask
 
     // APB reset: RUN falls, started vertices finish, access right after
@@ -1425,6 +1694,7 @@ module tb_morwong_tnl;
         send_all(source);
         wait_sent();
         finish_case(source, 40000);
+        color_flag_apb_reset();
     endtask
 
     // Backpressure: random gaps, then one 8-cycle stall
@@ -1525,9 +1795,10 @@ module tb_morwong_tnl;
     endtask
 
     // Test selected by name, started once the common start-up is done
-    localparam int TESTS = 12;
+    localparam int TESTS = 13;
     localparam string TEST_NAMES [TESTS] = '{"workload", "latency", "small_draws", "versions", "viewport", "lights",
-                                             "protocol", "arith", "apb", "reset_core", "reset_apb", "backpressure"};
+                                             "protocol", "arith", "apb", "reset_core", "reset_apb", "backpressure",
+                                             "respin"};
     int started_test = -1;
 
     initial begin : main
@@ -1535,8 +1806,10 @@ module tb_morwong_tnl;
         if (!$value$plusargs("test=%s", test_name)) test_name = "";
         if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
+        if (!$value$plusargs("revision=%d", revision)) revision = 0;
         void'($urandom(seed));
-        say($sformatf("test %s, clk %0.2f ns, pclk %0.2f ns, cases from %s", test_name, clk_period, PCLK_PERIOD, case_root));
+        say($sformatf("test %s, revision %0d, clk %0.2f ns, pclk %0.2f ns, cases from %s", test_name, revision, clk_period, PCLK_PERIOD, case_root));
+        if (revision != 0 && revision != 1) fatal($sformatf("revision %0d is not 0 or 1", revision));
         selected = -1;
         for (int i = 0; i < TESTS; i++) if (TEST_NAMES[i] == test_name) selected = i;
         if (selected < 0) fatal($sformatf("no test named '%s'", test_name));
@@ -1557,5 +1830,6 @@ module tb_morwong_tnl;
     initial begin wait (started_test == 9);  test_reset_core();     conclude(); end
     initial begin wait (started_test == 10); test_reset_apb();      conclude(); end
     initial begin wait (started_test == 11); test_backpressure();   conclude(); end
+    initial begin wait (started_test == 12); test_respin();         conclude(); end
 
 endmodule
