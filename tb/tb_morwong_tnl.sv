@@ -98,6 +98,7 @@ module tb_morwong_tnl;
     int    seed = 1;
     int    lanes = 0;
     int    revision = 0;
+    int    printed_errors = PRINTED_ERRORS;
 
     // Verdict
     int errors = 0;
@@ -186,8 +187,8 @@ module tb_morwong_tnl;
 
     function automatic void fail(string message);
         errors++;
-        if (errors <= PRINTED_ERRORS) $display("%12.1f ns  ERROR %s", $realtime, message);
-        if (errors == PRINTED_ERRORS) $display("%12.1f ns  further errors are counted, not printed", $realtime);
+        if (errors <= printed_errors) $display("%12.1f ns  ERROR %s", $realtime, message);
+        if (errors == printed_errors) $display("%12.1f ns  further errors are counted, not printed", $realtime);
     endfunction
 
     task automatic conclude();
@@ -1807,6 +1808,7 @@ module tb_morwong_tnl;
         if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
         if (!$value$plusargs("seed=%d", seed)) seed = 1;
         if (!$value$plusargs("revision=%d", revision)) revision = 0;
+        if (!$value$plusargs("print_errors=%d", printed_errors)) printed_errors = PRINTED_ERRORS;
         void'($urandom(seed));
         say($sformatf("test %s, revision %0d, clk %0.2f ns, pclk %0.2f ns, cases from %s", test_name, revision, clk_period, PCLK_PERIOD, case_root));
         if (revision != 0 && revision != 1) fatal($sformatf("revision %0d is not 0 or 1", revision));
