@@ -302,6 +302,18 @@ module tb_morwong_tnl;
 
     always @(negedge rst_n) rst_n_fell = $realtime;
 
+    // Note the time before a reset falls, so that a monitor that runs after
+    // it at the same edge does not judge that edge
+    function automatic void drop_rst_n();
+        rst_n_fell = $realtime;
+        rst_n = 1'b0;
+    endfunction
+
+    function automatic void drop_presetn();
+        presetn_fell = $realtime;
+        presetn = 1'b0;
+    endfunction
+
     // Drive m_axis_tready on the falling edge
     always @(negedge clk) begin
         if (sink_hold_cycles > 0) begin
@@ -721,7 +733,7 @@ module tb_morwong_tnl;
     endfunction
 
     task automatic core_reset(int hold_cycles, real release_delay);
-        rst_n = 1'b0;
+        drop_rst_n();
         forget_outputs();
         repeat (hold_cycles) @(posedge clk);
         #(release_delay);
@@ -731,7 +743,7 @@ module tb_morwong_tnl;
     endtask
 
     task automatic apb_reset(int hold_cycles, real release_delay);
-        presetn = 1'b0;
+        drop_presetn();
         repeat (hold_cycles) @(posedge pclk);
         #(release_delay);
         presetn = 1'b1;
@@ -1371,7 +1383,7 @@ module tb_morwong_tnl;
         apb_post(write, address, data);
         wait (apb_started == access);
         #(delay);
-        rst_n = 1'b0;
+        drop_rst_n();
         forget_outputs();
         repeat (3) @(posedge clk);
         #(1.7);
@@ -1429,7 +1441,7 @@ module tb_morwong_tnl;
         // Accesses to the core are refused while it is in reset
         say("reset_core: accesses while rst_n is low");
         set_ctrl(32'h0);
-        rst_n = 1'b0;
+        drop_rst_n();
         forget_outputs();
         wait_cycles(3);
         apb_read_refused(ADDR_STATUS, "core in reset");
@@ -1589,7 +1601,7 @@ module tb_morwong_tnl;
 
         // A transfer offered while presetn is low is not taken
         say("reset_apb: write to CTRL offered while presetn is low");
-        presetn = 1'b0;
+        drop_presetn();
         @(negedge pclk);
         psel = 1'b1;
         pwrite = 1'b1;
@@ -1651,8 +1663,8 @@ module tb_morwong_tnl;
         // Pulse both resets in test mode
         test_mode = 1'b1;
         #(7.0);
-        rst_n = 1'b0;
-        presetn = 1'b0;
+        drop_rst_n();
+        drop_presetn();
         forget_outputs();
         #(7.0);
         presetn = 1'b1;
@@ -1775,8 +1787,8 @@ module tb_morwong_tnl;
     task automatic start_up();
         logic [31:0] data;
         #1;
-        rst_n = 1'b0;
-        presetn = 1'b0;
+        drop_rst_n();
+        drop_presetn();
         repeat (4) @(posedge clk);
         #(3.3);
         presetn = 1'b1;
