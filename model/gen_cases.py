@@ -596,12 +596,13 @@ def diffuse_sign():
         stream.state_rows(rows)
         stream.lit_draw(vertices, 2)
 
-    # Run the probe alone, with the vertices in reverse order
-    rows = {}
-    direction, half, exponent, red, green, blue = probe
-    rows.update(light_rows(0, direction, exponent, red, green, blue, half))
-    stream.state_rows(rows)
-    stream.lit_draw(vertices[::-1], 1)
+    # Run the probe alone, with the vertices in reverse order, then with
+    # specular products from 1.0 to above 4.0, whose exponents set every bit
+    direction, half, exponent = probe[:3]
+    for colors, order in ((probe[3:], vertices[::-1]),
+                          (((0.05, 0.5, 2.0), (0.0, 0.25, 3.0), (0.0, 0.125, 7.5)), vertices)):
+        stream.state_rows(light_rows(0, direction, exponent, *colors, half))
+        stream.lit_draw(order, 1)
     return stream
 
 

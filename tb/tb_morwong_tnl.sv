@@ -28,6 +28,7 @@ module tb_morwong_tnl;
     localparam int  BEAT_TIMEOUT      = 20000;
     localparam int  MAX_LINES         = 16384;
     localparam int  PRINTED_ERRORS    = 40;
+    localparam int  SWEEP_READ_PCLKS  = 24;
     localparam real PCLK_PERIOD       = 20.0;
     localparam real PCLK_PHASE        = 7.3;
     localparam real WATCHDOG_NS       = 1.0e6;
@@ -313,6 +314,12 @@ module tb_morwong_tnl;
         presetn_fell = $realtime;
         presetn = 1'b0;
     endfunction
+
+    // Note when clk last rose, for the phase of pclk to it
+    realtime clk_rose = 0.0;
+    realtime pclk_phase = -1.0;
+
+    always @(posedge clk) clk_rose = $realtime;
 
     // Drive m_axis_tready on the falling edge
     always @(negedge clk) begin
@@ -1058,7 +1065,23 @@ module tb_morwong_tnl;
         color_allowed = allowed;
     endtask
 
-    // One vertex above 1.0 moved across the STATUS snapshot
+    // Wait for a falling edge of pclk at the phase to clk of the first one
+    // taken, so that a STATUS read started there always takes its snapshot
+    // in the same clk cycle
+    task automatic align_to_pclk();
+        for (int i = 0; i < 20; i++) begin
+            realtime phase;
+            @(negedge pclk);
+            phase = $realtime - clk_rose;
+            if (pclk_phase < 0.0) pclk_phase = phase;
+            if (phase > pclk_phase - 0.001 && phase < pclk_phase + 0.001) return;
+        end
+        fatal($sformatf("no falling edge of pclk %0.3f ns after a rising edge of clk in 20 tries", pclk_phase));
+    endtask
+
+    // One vertex above 1.0 moved across the STATUS snapshot a clk cycle at a
+    // time. The read starts a fixed time after an aligned pclk edge, so that
+    // the sweep passes through the cycle of the snapshot itself.
     task automatic color_flag_sweep();
         tb_case source;
         int saturated;
@@ -1070,7 +1093,7 @@ module tb_morwong_tnl;
         bit allowed;
         allowed = color_allowed;
         load_color_flag(source, saturated);
-        say("color_flag: one vertex above 1.0, STATUS read 0 to 40 cycles after it");
+        say($sformatf("color_flag: one vertex sent 0 to 40 clk cycles after an aligned pclk edge, STATUS read %0d pclk cycles after it", SWEEP_READ_PCLKS));
         fresh_core("color_flag sweep");
         clear_records();
         send_state_before(source, saturated);
@@ -1081,9 +1104,22 @@ module tb_morwong_tnl;
         second_count = 0;
         line = "";
         for (int offset = 0; offset <= 40; offset++) begin
-            send_draw(source, saturated, 0, 1);
-            wait_cycles(offset);
-            read_status(first_status);
+            bit error;
+            bit ended;
+            align_to_pclk();
+            fork
+                begin
+                    wait_cycles(offset);
+                    send_draw(source, saturated, 0, 1);
+                end
+                begin
+                    repeat (SWEEP_READ_PCLKS) @(negedge pclk);
+                    apb_post(0, ADDR_STATUS, 0);
+                end
+            join
+            apb_collect(first_status, error, ended);
+            if (!ended || error) fail($sformatf("color_flag offset %0d: STATUS read failed", offset));
+            note_status(first_status);
             wait_drained(400, "color_flag sweep vertex");
             read_status(second_status);
             if (revision > 0 && first_status[STATUS_COLOR] + second_status[STATUS_COLOR] != 1) begin
@@ -1094,7 +1130,7 @@ module tb_morwong_tnl;
             second_count += second_status[STATUS_COLOR];
             line = {line, first_status[STATUS_COLOR] ? "1" : second_status[STATUS_COLOR] ? "2" : "-"};
         end
-        say($sformatf("color_flag: read that saw the flag, offsets 0 to 40 cycles: %s", line));
+        say($sformatf("color_flag: read that saw the flag, vertex offsets 0 to 40 cycles: %s", line));
         if (revision > 0 && (first_count == 0 || second_count == 0)) fail("color_flag: the sweep did not straddle the STATUS snapshot");
         color_allowed = allowed;
     endtask
