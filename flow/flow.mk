@@ -120,13 +120,19 @@ floorplan-check-test: $(MACRO_LEFS)
 
 .PHONY: floorplan pdn global-place layout layout-reports trunk floorplan-check-test
 
-# Channel traffic of the placed design: pins on each macro face, and the
-# nets that must cross each macro tier against its tracks
-$(LAYOUT)/reports/traffic.txt: $(LAYOUT)/6_detail_place.odb scripts/channel_traffic.tcl
+# Channel traffic: pins on each macro face and the units behind them, read
+# from the floorplan's netlist, and the nets of the placed design that must
+# cross each macro tier against its tracks
+$(LAYOUT)/reports/traffic.txt: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/6_detail_place.odb scripts/channel_traffic.tcl
 	@echo "layout: channel traffic"
-	@$(LAYOUT_ENV) TRAFFIC_DB=$< TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt TRAFFIC_REPORT=$@ \
-	    $(LAYOUT_TOOL) scripts/channel_traffic.tcl > $(LAYOUT)/logs/traffic.log 2>&1 \
+	@$(LAYOUT_ENV) TRAFFIC_DB=$(LAYOUT)/1_floorplan.odb TRAFFIC_ITEMS=faces TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt \
+	    TRAFFIC_REPORT=$@.faces $(LAYOUT_TOOL) scripts/channel_traffic.tcl > $(LAYOUT)/logs/traffic.log 2>&1 \
 	    || { tail -20 $(LAYOUT)/logs/traffic.log; exit 1; }
+	@$(LAYOUT_ENV) TRAFFIC_DB=$(LAYOUT)/6_detail_place.odb TRAFFIC_ITEMS=tiers TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt \
+	    TRAFFIC_REPORT=$@.tiers $(LAYOUT_TOOL) scripts/channel_traffic.tcl >> $(LAYOUT)/logs/traffic.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/traffic.log; exit 1; }
+	@cat $@.faces $@.tiers > $@
+	@rm -f $@.faces $@.tiers
 	@cat $@
 
 traffic: $(LAYOUT)/reports/traffic.txt

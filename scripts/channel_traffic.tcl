@@ -12,6 +12,7 @@ set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set report [open $::env(TRAFFIC_REPORT) w]
+set items $::env(TRAFFIC_ITEMS)
 
 proc um {value} {
     global dbu
@@ -81,7 +82,9 @@ foreach line [split [read $file] \n] {
 close $file
 
 # Used pins on each face of each macro, and the units behind them
-say "face table: used signal pins on each macro face, and the units that the nets reach"
+if {"faces" in $items} {
+    say "face table: used signal pins on each macro face, and the units that the nets reach"
+}
 set macros {}
 foreach role [dict keys $macro_roles] {
     set inst [macro_instance $role]
@@ -106,7 +109,7 @@ foreach role [dict keys $macro_roles] {
     }
     foreach face {north south west east} {
         set pins [dict get $faces $face]
-        if {[llength $pins] == 0} {
+        if {[llength $pins] == 0 || "faces" ni $items} {
             continue
         }
         set units {}
@@ -114,6 +117,11 @@ foreach role [dict keys $macro_roles] {
         foreach pin $pins {
             lassign $pin name net
             lappend names [regsub {\[[0-9]+\]} $name {}]
+            # Count clock, tie and reset nets as shared, without tracing them
+            if {[llength [$net getITerms]] > 40} {
+                dict incr units shared
+                continue
+            }
             dict for {unit count} [units_of_net $net 3] {
                 dict incr units $unit
             }
@@ -161,7 +169,12 @@ foreach tier {north middle south} {
     dict set tiers $tier [list $bottom $top $free]
 }
 
-# Count the nets that must cross each tier and each of its columns
+if {"tiers" ni $items} {
+    close $report
+    exit
+}
+
+# Count the nets that must cross each tier
 set crossing [dict create north 0 middle 0 south 0]
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
@@ -200,7 +213,6 @@ foreach net [$block getNets] {
     }
 }
 
-say ""
 say "tier table: nets that must cross each tier against its vertical tracks"
 say [format "  %-7s %9s %9s %9s %8s %7s  %s" tier bottom top crossing tracks usage columns]
 dict for {tier figures} $tiers {

@@ -1,0 +1,13 @@
+# thin north and south margins
+set_thread_count 4
+set floorplan(utilization) 0.46
+set floorplan(north_tier)  {bank0 FS bank1 FS ucode_hi S}
+set floorplan(middle_tier) {bank2 N bank3 N slot -}
+set floorplan(south_tier)  {ibuf FS obuf N ucode_lo FN}
+set floorplan(north_spaces)  {14 * 14 14}
+set floorplan(middle_spaces) {14 30 0 0}
+set floorplan(south_spaces)  {14 * 14 14}
+set floorplan(command_pins) {channel_b 40}
+set floorplan(vertex_pins) {south_margin 60}
+set floorplan(band_heights) {24 88 67 24}
+set floorplan(vertex_pins) {south_margin 150}
