@@ -645,46 +645,86 @@ operand is needed only at the end of the next cycle.
 Floorplan
 ---------
 
-The block is a 4:3 rectangle. The eight SRAMs sit in three rows, with port 1
-of each bank toward the lanes that read it and port 0 toward the logic that
-writes it. Orientations are N, FS, FN and S only, because the macros' pins
+The block is a 4:3 rectangle. The eight SRAMs stand in three tiers. The
+two microcode macros form a centre column over the logic slot, and the
+banks, the input buffer and the output buffer stand in the west and east
+columns. Orientations are N, FS, FN and S only, because the macros' pins
 are on met3 and met4::
 
-    north  [bank0 FS]     [ucode_hi FS]     [bank1 S ]
-           channel A: lanes, operand registers, first adder level
-           [bank2 N ]  [sequencer, tree, SFU, output] [bank3 FN]
-           channel B: parser, input buffer control, state store
-    south  [ibuf N  ]     [ucode_lo N ]     [obuf FS]
+    north margin: bank0 and bank1 port 0, ucode_hi port 0
+           [bank0 FS]     [ucode_hi FS]     [bank1 S ]
+    channel A: lanes at the four banks' read faces, context 0 fetch
+           [bank2 N ]     [ucode_lo N ]     [bank3 FN]
+    channel B: bank2 and bank3 port 0, parser, input and output buffer writes
+           [ibuf FS ]  [slot: sequencer, tree, SFU, output] [obuf FS]
+    south margin: input and output buffer reads
 
 The command pins lie on the west edge beside channel B, the vertex pins on
 the east edge beside the south margin, the APB pins on the middle third of
 the south edge, ``clk`` and ``rst_n`` at the northwest corner and the test
 pins on the west half of the north edge.
 
+Sizes
+~~~~~
+
+The sizes come from the traffic at each macro face and at the pin edges.
+Every 2 KB SRAM has 72 used pins on its port 0 face, 35 on its port 1 face,
+10 on its port 0 side and 6 on its port 1 side. The 1 KB SRAMs have 74, 34,
+9 and 4. Note that most of each read port's address sits at the port 0 end
+of the macro, so the read addresses of bank0, bank1 and ``ucode_hi`` reach
+the north margin. The faces that meet each band in this arrangement are:
+
+============== ===================================================== =====
+Band           Faces                                                 Pins
+============== ===================================================== =====
+North margin   bank0, bank1 and ``ucode_hi`` port 0                  218
+Channel A      port 1 of all four banks and both microcode macros     208
+Channel B      port 0 of bank2, bank3, ``ucode_lo``, ``ibuf``,        362
+               ``obuf``
+South margin   port 1 of ``ibuf`` and ``obuf``                          70
+============== ===================================================== =====
+
+The free height is shared in the proportions 60, 105, 115 and 60 from the
+north margin down (56.0, 97.9, 107.3 and 56.0 um). The channels follow their
+face pins, channel A with room for the lanes' multipliers beside the read
+faces. The south margin must also take the 67 vertex pins, which need 46 um
+of met3 tracks at the east edge, and the north margin the port 0 logic of
+three macros. The side margins are 30 um, enough for the drivers of the
+port 0 side faces and the routes round the outer macros. The east margin
+beside ``obuf`` is 50 um, because the vertex pins' registers and routes
+crowd the southeast corner. The two gaps of each full tier share the rest
+of the width (92.4 um each).
+
+A net whose pins lie on both sides of a full tier must cross it in its free
+columns. Their met2 and met4 tracks, less the route stage's layer
+adjustments and the strap pairs, give each tier about 800 tracks. In the
+placed design 78 nets cross the north tier and 47 the middle tier. The
+south tier is crossed in the slot.
+
 The requirement sizes the outline for 46% starting utilization, counted as
 standard-cell area after the scan swap over the core less the macro
-footprints. With the measured 333,256 um2 that is 1,932.0 by 1,449.8 um,
-which leaves 86 um of width beside the widest macro row. Every SRAM has pins
-on all four faces, so the two gaps of 33 um must carry the port 0 nets of
-the north and south rows, and global routing overflowed there by at least
-19,500 gcell edges. The layout therefore uses 20.1% (2,235.6 by 1,675.5 um,
-side margins of 30 um, gaps of 164.8 um), the smallest outline found that
-comes near routing. This is an open item against the requirement.
+footprints. With the measured 333,256 um2 that is a core of 2.813 mm2
+(1,936.7 by 1,452.5 um, or 1,939 by 1,455 um on the routing grid with the
+edge rows), which leaves 91 um of width beside each full tier. Three
+arrangements were tried there (the first pass's grid, a slot at the east
+end of the middle tier, and this one), and each overflowed global routing
+by at least 16,000 gcell edges, most of them over the SRAMs: the nets that
+must cross a full tier exceeded the 255 tracks of its free columns. This
+arrangement was then taken up from 20%. Its routing closes at 28% and
+fails at 30%, where the overflow gathers round the input buffer and the
+command pins. The layout therefore uses 28.1% (2,090.7 by 1,566.7 um,
+3.276 mm2, against 2.85 mm2 at 46%). This is an open item against the
+requirement.
 
-============== ================== =========== ============ =======
-Band           Size (um)          Free (um2)  Cells (um2)  Density
-============== ================== =========== ============ =======
-North margin   2,236 x 73         163,154     6,227        3.8%
-Channel A      2,236 x 157        351,213     77,358       22.0%
-Middle slot    807 x 417          336,273     217,242      64.6%
-Channel B      2,236 x 114        254,456     88,646       34.8%
-South margin   2,236 x 81         181,218     12,800       7.1%
-Gaps, margins                     370,823     28,077       7.6%
-============== ================== =========== ============ =======
+REGION_TABLE
 
-The densities are those of the placed design of run r9_final. Rows narrower
-than 14 um beside a macro are not used, because they would get no tap
-cells.
+The densities are those of the routed design without fill and taps, in
+run c3_final. Each limit follows the region's traffic. The slot holds logic
+with few macro pins at its edge, and about 70% is the routed density at
+which such logic still routes on met1 to met4. The channels also carry the
+faces' nets along them, and the margins and the gaps between the macros
+mainly carry routes round and past them. Rows narrower than 14 um beside a
+macro are not used, because they would get no tap cells.
 
 Clock tree
 ----------
@@ -692,9 +732,9 @@ Clock tree
 ``clk`` enters at the northwest corner. The tree is built by script, and
 every sink sits the same number of stages from the pin:
 
-* a trunk of two ``clkinv_16``, at the pin and about 860 um along the north
-  margin and down the gap beside ``ucode_hi``, ending at a hub in the
-  middle slot;
+* a trunk of two ``clkinv_16``, at the pin and about 1,460 um along it,
+  running along the north margin, down the north and middle tiers' east
+  gap and west to a hub in the middle of the slot, 2,920 um in all;
 * root buffers (``clkbuf_16``) at the hub, each driving up to six hub
   inverters placed part of the way toward their branches;
 * branch inverters (``clkinv_16``), each at the middle of up to 16 loads

@@ -18,9 +18,11 @@ FINAL_DEF := $(LAYOUT)/final.def
 FINAL_NETLIST := $(LAYOUT)/final.v
 FINAL_GDS := $(LAYOUT)/final.gds
 
-# A trial of the routing stages may go on past global-route overflow, and
-# may bound the iterations of the detailed route
-ROUTE_ALLOW_CONGESTION ?= 0
+# Global routing goes on past gcell edges over the capacity that its layer
+# adjustments leave, since the detailed route closes with every such edge
+# still short of its full track count. The detailed route stops on any
+# violation. A trial may bound the iterations of the detailed route.
+ROUTE_ALLOW_CONGESTION ?= 1
 ROUTE_ITERATIONS ?=
 
 # The SRAMs have a typical view only, which serves both corners
@@ -77,6 +79,7 @@ backend: $(FINAL_GDS)
 
 # The specification's limits for spare groups and the clock tree
 SPARE_SHARE := 0.03
+SPARE_SHARE_MAX := 0.035
 SPARE_REACH := 100
 CLOCK_INSERTION := 3.5
 CLOCK_SKEW := 0.7
@@ -87,21 +90,30 @@ SPARE_CHECK = $(BACKEND_TOOL) scripts/spare_report.tcl
 
 spare-check: $(SPARE_CHECK_DB)
 	@mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports
-	@SPARE_DB=$(SPARE_CHECK_DB) SPARE_SHARE=$(SPARE_SHARE) SPARE_REACH=$(SPARE_REACH) \
+	@SPARE_DB=$(SPARE_CHECK_DB) SPARE_SHARE=$(SPARE_SHARE) SPARE_SHARE_MAX=$(SPARE_SHARE_MAX) SPARE_REACH=$(SPARE_REACH) \
 	    SPARE_REPORT=$(LAYOUT)/reports/spare_check.txt $(SPARE_CHECK) > $(LAYOUT)/logs/spare_check.log 2>&1; \
 	status=$$?; grep -h "^spare check:" $(LAYOUT)/logs/spare_check.log; exit $$status
 
-# A reach of 1 um must fail
+# A reach of 1 um must fail, and so must a share bound below the built share
 spare-check-test: $(SPARE_CHECK_DB)
 	@mkdir -p $(LAYOUT)/logs
 	@echo "spare check: a reach of 1 um must fail"
-	@SPARE_DB=$(SPARE_CHECK_DB) SPARE_SHARE=$(SPARE_SHARE) SPARE_REACH=1 \
+	@SPARE_DB=$(SPARE_CHECK_DB) SPARE_SHARE=$(SPARE_SHARE) SPARE_SHARE_MAX=$(SPARE_SHARE_MAX) SPARE_REACH=1 \
 	    SPARE_REPORT=$(LAYOUT)/reports/spare_check_test.txt $(SPARE_CHECK) > $(LAYOUT)/logs/spare_check_test.log 2>&1; \
 	status=$$?; grep -h "^spare check:" $(LAYOUT)/logs/spare_check_test.log; \
 	if [ $$status -ne 0 ] && grep -q "^spare check: FAIL, .* beyond 1.0 um" $(LAYOUT)/logs/spare_check_test.log; then \
 	    echo "spare check: the short reach failed as it must"; \
 	else \
 	    echo "spare check: FAILED, the short reach was not caught"; exit 1; \
+	fi
+	@echo "spare check: a share of at most 1% must fail"
+	@SPARE_DB=$(SPARE_CHECK_DB) SPARE_SHARE=0.005 SPARE_SHARE_MAX=0.01 SPARE_REACH=$(SPARE_REACH) \
+	    SPARE_REPORT=$(LAYOUT)/reports/spare_check_test.txt $(SPARE_CHECK) > $(LAYOUT)/logs/spare_check_test.log 2>&1; \
+	status=$$?; grep -h "^spare check:" $(LAYOUT)/logs/spare_check_test.log; \
+	if [ $$status -ne 0 ] && grep -q "^spare check: FAIL, share .* over 1.00%" $(LAYOUT)/logs/spare_check_test.log; then \
+	    echo "spare check: the low bound failed as it must"; \
+	else \
+	    echo "spare check: FAILED, the low bound was not caught"; exit 1; \
 	fi
 
 # Clock insertion and skew at every corner, on extracted wires of the

@@ -20,14 +20,14 @@ foreach {layer adjustment} $route(layer_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Stop on overflow
-# Without -allow_congestion the router fails where demand exceeds capacity,
-# and the congestion report then shows where. A run that is only to try the
-# later stages may go on past it.
+# Go on past overflow of the adjusted capacity
+# Without -allow_congestion the router fails where demand exceeds the
+# capacity that the layer adjustments leave. The flow goes on past it and
+# leaves the verdict to the detailed route, which stops on any violation.
 set congestion {}
 if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION)} {
     set congestion -allow_congestion
-    puts "global route: going on past overflow, for a trial of the later stages"
+    puts "global route: going on past edges over the adjusted capacity, which the detailed route must close"
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set congestion_report $::env(LAYOUT_DIR)/reports/global_route_congestion.rpt

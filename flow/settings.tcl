@@ -3,35 +3,44 @@
 set_thread_count 8
 
 # floorplan
-# The specification's 46% overflows global routing by far in the gaps and
-# channels that carry the traffic between the macro rows. 20% is the
-# smallest outline tried whose global route came near closing.
-set floorplan(utilization) 0.20
+# The specification's 46% overflows global routing by far in every
+# arrangement tried. 28% is the highest utilization of this arrangement
+# whose routing closed.
+set floorplan(utilization) 0.28
 set floorplan(aspect) 0.75
 set floorplan(site) unithd
 
 # Macro tiers from west to east, with the slot for logic where it lies.
-# Orientations are N, S, FN and FS only, since the pins are on met3 and met4.
+# The microcode macros stand in a column over the slot, so that both
+# contexts fetch toward the sequencer, and the banks stand in the west and
+# east columns with their read ports toward channel A. Orientations are N,
+# S, FN and FS only, since the pins are on met3 and met4.
 set floorplan(north_tier)  {bank0 FS ucode_hi FS bank1 S}
-set floorplan(middle_tier) {bank2 N slot - bank3 FN}
-set floorplan(south_tier)  {ibuf N ucode_lo N obuf FS}
+set floorplan(middle_tier) {bank2 N ucode_lo N bank3 FN}
+set floorplan(south_tier)  {ibuf FS slot - obuf FS}
 set floorplan(middle_align) bottom
 
 # Spaces beside and between the macros of each tier, west to east, in um.
-# The side margins carry the routes round the outer macro faces, which came
-# out too narrow at 10 and 16 um, and the gaps share the rest ('*').
+# The side margins carry the routes round the outer macro faces, and the
+# gaps share the rest ('*'). The east margin beside obuf is wider, because
+# the vertex pins and their registers crowd the southeast corner, where the
+# detailed route did not close with 30 um.
 set floorplan(north_spaces)  {30 * * 30}
-set floorplan(middle_spaces) {30 0 0 30}
-set floorplan(south_spaces)  {30 * * 30}
+set floorplan(middle_spaces) {30 * * 30}
+set floorplan(south_spaces)  {30 0 0 50}
 
 # Free height shared out in these proportions, from the north margin down to
-# the south margin, whatever the netlist's area makes of the outline
-set floorplan(band_heights) {36 72 56 38}
+# the south margin, whatever the netlist's area makes of the outline. The
+# channels' shares follow the macro pins that face them (208 with the lanes'
+# logic on channel A, 362 on channel B). The south margin must also take the
+# 67 vertex pins on met3 at the east edge, 46 um of tracks, beside the
+# buffers' 70 read pins.
+set floorplan(band_heights) {60 105 115 60}
 set floorplan(driver_reach) 200
 
 # Pins by band and reach in um
 set floorplan(command_pins) {channel_b 40}
-set floorplan(vertex_pins) {south_margin 60}
+set floorplan(vertex_pins) {south_margin 100}
 
 # The read data face of each SRAM covers only this much of its gcell of the
 # global router, because a face that cut deeper overflowed there.

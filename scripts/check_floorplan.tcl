@@ -70,9 +70,9 @@ set plan {
     ucode_hi u_ucode_hi north centre FS
     bank1    u_bank1    north east   S
     bank2    u_bank2    middle west  N
+    ucode_lo u_ucode_lo middle centre N
     bank3    u_bank3    middle east  FN
-    ibuf     u_ibuf     south west   N
-    ucode_lo u_ucode_lo south centre N
+    ibuf     u_ibuf     south west   FS
     obuf     u_obuf     south east   FS
 }
 set def_orientation {R0 N R180 S MY FN MX FS}
@@ -149,7 +149,7 @@ if {"macros" in $items} {
         }
     }
     if {[dict size $macro_boxes] == 8} {
-        set rows {north {bank0 ucode_hi bank1} middle {bank2 bank3} south {ibuf ucode_lo obuf}}
+        set rows {north {bank0 ucode_hi bank1} middle {bank2 ucode_lo bank3} south {ibuf obuf}}
         foreach {upper lower} {north middle middle south} {
             foreach high [dict get $rows $upper] {
                 foreach low [dict get $rows $lower] {
@@ -206,64 +206,74 @@ if {"keepouts" in $items} {
         [expr {[llength $intruders] ? "[llength $intruders] intrusions, first [lindex $intruders 0]" : "halos of $floorplan(halo_x) by $floorplan(halo_y) um clear"}]
 }
 
-# Density of each band
+# Density of each band against its own limit, fill and taps left out
+# The slot holds logic with few macro pins at its edge, and 70% is about the
+# routed density at which such logic still routes on met1 to met4. The
+# channels also carry the SRAM faces' nets along them, and the margins and
+# the gaps between the macros mainly carry routes round and past them.
 if {"bands" in $items} {
-    set limit 0.65
-    lassign [dict get $macro_boxes bank0] - bank0_bottom - bank0_top
-    lassign [dict get $macro_boxes bank1] - bank1_bottom - bank1_top
-    lassign [dict get $macro_boxes bank2] - bank2_bottom slot_left bank2_top
-    lassign [dict get $macro_boxes bank3] slot_right bank3_bottom - bank3_top
-    set north_top [expr {max($bank0_top, $bank1_top)}]
-    set north_bottom [expr {min($bank0_bottom, $bank1_bottom, [lindex [dict get $macro_boxes ucode_hi] 1])}]
-    set middle_top [expr {max($bank2_top, $bank3_top)}]
-    set middle_bottom [expr {min($bank2_bottom, $bank3_bottom)}]
-    set south_top [expr {max([lindex [dict get $macro_boxes ibuf] 3], [lindex [dict get $macro_boxes obuf] 3],
-        [lindex [dict get $macro_boxes ucode_lo] 3])}]
-    set south_bottom [expr {min([lindex [dict get $macro_boxes ibuf] 1], [lindex [dict get $macro_boxes obuf] 1])}]
-    set bands [list \
-        north_margin [list 0 $north_top $width $height] \
-        channel_a    [list 0 $middle_top $width $north_bottom] \
-        middle_slot  [list $slot_left $middle_bottom $slot_right $middle_top] \
-        channel_b    [list 0 $south_top $width $middle_bottom] \
-        south_margin [list 0 0 $width $south_bottom]]
-    foreach {name band} $bands {
-        set cells($name) 0.0
-    }
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-            continue
+    set limits {slot 0.70 channel_a 0.65 channel_b 0.65 north_margin 0.40 south_margin 0.40 columns 0.25}
+    set bands {}
+    if {[info exists ::env(CHECK_FLOORPLAN)] && [file readable $::env(CHECK_FLOORPLAN)]} {
+        set file [open $::env(CHECK_FLOORPLAN)]
+        foreach line [split [read $file] \n] {
+            if {[lindex $line 0] eq "band"} {
+                lappend bands [lindex $line 1] [lrange $line 2 5]
+            } elseif {[lindex $line 0] eq "column" && [lindex $line 4] - [lindex $line 2] < 200} {
+                lappend bands columns [lrange $line 2 5]
+            }
         }
-        lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-        set x [expr {($x0 + $x1) / 2}]
-        set y [expr {($y0 + $y1) / 2}]
+        close $file
+    }
+    set names [lsort -unique [lmap {name band} $bands {set name}]]
+    if {[llength $names] != [dict size $limits]} {
+        result bands 0 "the floorplan report gives [llength $names] of the [dict size $limits] regions"
+    } else {
+        foreach name $names {
+            set cells($name) 0.0
+            set free($name) 0.0
+        }
         foreach {name band} $bands {
             lassign $band b0 c0 b1 c1
-            if {$x >= $b0 && $x < $b1 && $y >= $c0 && $y < $c1} {
-                set cells($name) [expr {$cells($name) + ($x1 - $x0) * ($y1 - $y0)}]
-                break
+            set area [expr {($b1 - $b0) * ($c1 - $c0)}]
+            dict for {role box} $macro_boxes {
+                lassign $box x0 y0 x1 y1
+                set w [expr {min($x1, $b1) - max($x0, $b0)}]
+                set h [expr {min($y1, $c1) - max($y0, $c0)}]
+                if {$w > 0 && $h > 0} {
+                    set area [expr {$area - $w * $h}]
+                }
+            }
+            set free($name) [expr {$free($name) + $area}]
+        }
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![$inst isPlaced] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+                continue
+            }
+            lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+            set x [expr {($x0 + $x1) / 2}]
+            set y [expr {($y0 + $y1) / 2}]
+            foreach {name band} $bands {
+                lassign $band b0 c0 b1 c1
+                if {$x >= $b0 && $x < $b1 && $y >= $c0 && $y < $c1} {
+                    set cells($name) [expr {$cells($name) + ($x1 - $x0) * ($y1 - $y0)}]
+                    break
+                }
             }
         }
-    }
-    set passed 1
-    set detail ""
-    foreach {name band} $bands {
-        lassign $band b0 c0 b1 c1
-        set free [expr {($b1 - $b0) * ($c1 - $c0)}]
-        dict for {role box} $macro_boxes {
-            lassign $box x0 y0 x1 y1
-            set w [expr {min($x1, $b1) - max($x0, $b0)}]
-            set h [expr {min($y1, $c1) - max($y0, $c0)}]
-            if {$w > 0 && $h > 0} {
-                set free [expr {$free - $w * $h}]
+        set passed 1
+        set detail {}
+        foreach name $names {
+            set density [expr {$cells($name) / max($free($name), 1.0)}]
+            set limit [dict get $limits $name]
+            if {$density > $limit} {
+                set passed 0
             }
+            lappend detail [format "%s %.1f%% of %.0f%%" $name [expr {100 * $density}] [expr {100 * $limit}]]
         }
-        set density [expr {$cells($name) / $free}]
-        if {$density > $limit} {
-            set passed 0
-        }
-        append detail [format "%s %.1f%% " $name [expr {100 * $density}]]
+        result bands $passed [join $detail ", "]
     }
-    result bands $passed "${detail}against [expr {round(100 * $limit)}]%"
 }
 
 # Pin sides
