@@ -68,7 +68,7 @@ $(BUILD)/stamps/bench.sha: FORCE
 synth: $(SYNTH_NETLIST)
 
 # Sign-off of the sources and the bench runs, in a folder of their own
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench: $(BUILD)/bench.pass
 
 $(BUILD)/bench.pass: $(BUILD)/stamps/bench.sha
@@ -137,12 +137,12 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) power-sources
 	$(MAKE) --no-print-directory reset-known spare-check clock-check
 	$(MAKE) --no-print-directory floorplan-check-final
 
-# Floorplan, pin and scan items on the routed design; the band densities
-# are judged at placement, before fill
+# Floorplan, pin, scan and band items on the routed design, fill and taps
+# left out of the band densities
 floorplan-check-final: $(FINAL_DEF) $(LAYOUT)/reports/floorplan.txt
 floorplan-check-final: export CHECK_DEF := $(FINAL_DEF)
 floorplan-check-final: export CHECK_FLOORPLAN := $(LAYOUT)/reports/floorplan.txt
-floorplan-check-final: export CHECK_ITEMS := outline utilization macros keepouts pins scan layers
+floorplan-check-final: export CHECK_ITEMS := outline utilization macros keepouts bands pins scan layers
 floorplan-check-final: export TECH_LEF := $(TECH_LEF)
 floorplan-check-final: export CELL_LEF := $(CELL_LEF)
 floorplan-check-final: export MACRO_LEFS := $(MACRO_LEFS)

@@ -18,6 +18,20 @@ set spares(group) {
     aoi       sky130_fd_sc_hd__a21oi_1
     tie       sky130_fd_sc_hd__conb_1
 }
+# Gaps and side margins narrower than this get the small group, one cell of
+# each kind, because only the reach asks for groups there. The full groups
+# alone would hold 3.7% of the cell area.
+set spares(small_region) 100.0
+set spares(small_group) {
+    flop0     sky130_fd_sc_hd__sdfrtp_1
+    mux0      sky130_fd_sc_hd__mux2_1
+    nand      sky130_fd_sc_hd__nand2_1
+    nor       sky130_fd_sc_hd__nor2_1
+    and       sky130_fd_sc_hd__and2_1
+    inverter0 sky130_fd_sc_hd__inv_2
+    aoi       sky130_fd_sc_hd__a21oi_1
+    tie       sky130_fd_sc_hd__conb_1
+}
 set spares(flop_roles) {flop0 flop1}
 set spares(tie_role) tie
 set spares(reach) 100.0
@@ -67,9 +81,10 @@ set clock(root_cell) sky130_fd_sc_hd__clkbuf_16
 set clock(hub_cell) sky130_fd_sc_hd__clkinv_16
 set clock(branch_cell) sky130_fd_sc_hd__clkinv_16
 
-# Hub inverters that are early are slowed by delay cells in front, the
-# slower kind first, then by steps down these sizes. Early branch inverters
-# and leaves step down too.
+# Hub inverters, branch inverters and leaf buffers that are early are
+# slowed by delay cells in front, the slower kind first, then by steps down
+# these sizes. Small spare groups in the side margins sit on short leaves of
+# their own, which sizing alone left up to 0.25 ns early at the slow corner.
 set clock(slower_hubs) {
     sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
     sky130_fd_sc_hd__clkinv_2 sky130_fd_sc_hd__clkinv_1

@@ -207,13 +207,19 @@ proc build_tree {root hub_xy prefix} {
         set name "${prefix}_branch[incr ::cells(${prefix}_branch)]"
         foreach item $cluster {
             set cell [[lindex $item 0] getInst]
-            set knobs [expr {[$cell findITerm GCLK] eq "NULL" ? [list [list size $cell $clock(slower_leaves)]] : {}}]
+            set knobs {}
+            if {[$cell findITerm GCLK] eq "NULL"} {
+                set knobs [concat [lmap delay $clock(delay_cells) {list delay $cell $delay}] \
+                    [list [list size $cell $clock(slower_leaves)]]]
+            }
             dict set elements [$cell getName] [dict create cell $cell sinks [lindex $item 3] knobs $knobs set $name]
         }
         set branch [drive $cluster $clock(branch_cell) $name]
         lappend branch_inputs $branch
-        dict set branches $name [dict create cell [[lindex $branch 0] getInst] sinks [lindex $branch 3] \
-            knobs [list [list size [[lindex $branch 0] getInst] $clock(slower_branches)]]]
+        set cell [[lindex $branch 0] getInst]
+        dict set branches $name [dict create cell $cell sinks [lindex $branch 3] \
+            knobs [concat [lmap delay $clock(delay_cells) {list delay $cell $delay}] \
+                [list [list size $cell $clock(slower_branches)]]]]
     }
 
     # Drive a few neighbouring branches from one inverter placed part of the

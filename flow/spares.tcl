@@ -396,17 +396,27 @@ set clock_net [[$block findBTerm clk] getNet]
 set site_width 0.46
 set spare_flops {}
 set index 0
+set small_groups 0
+set spare_area 0.0
 foreach point $points {
-    lassign $point x y
+    lassign $point x y kind
     set region [region_of $x $y]
     lassign $region x0 y0 x1 y1
     incr index
+
+    # Give a grid point in a gap or side margin the small group
+    # Those columns hold few cells, and only the reach asks for groups there.
+    set group $spares(group)
+    if {$kind eq "on the grid" && $x1 - $x0 < $spares(small_region)} {
+        set group $spares(small_group)
+        incr small_groups
+    }
 
     # Pack the cells on shelves that fit the region
     set width_limit [expr {min($spares(shelf_width), $x1 - $x0 - 2 * $site_width)}]
     set shelves {{}}
     set shelf_width 0.0
-    foreach {role name} $spares(group) {
+    foreach {role name} $group {
         set master [$db findMaster $name]
         set width [microns [$master getWidth]]
         if {$shelf_width > 0 && $shelf_width + $width > $width_limit} {
@@ -431,6 +441,7 @@ foreach point $points {
         set left [expr {round($left / $site_width) * $site_width}]
         foreach {role master} $shelf {
             set inst [odb::dbInst_create $block $master "spare${index}_$role"]
+            set spare_area [expr {$spare_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
             $inst setLocation [expr {round($left * $dbu)}] [expr {round(($bottom + $row * 2.72) * $dbu)}]
             $inst setPlacementStatus PLACED
             set left [expr {$left + [microns [$master getWidth]]}]
@@ -443,7 +454,7 @@ foreach point $points {
     # The flops stay free of dont_touch, because the tree builder stops on a
     # dont_touch register.
     [$instances($spares(tie_role)) findITerm LO] connect $low
-    foreach {role name} $spares(group) {
+    foreach {role name} $group {
         set inst $instances($role)
         if {$role eq $spares(tie_role)} {
             $inst setDoNotTouch 1
@@ -579,7 +590,6 @@ global_connect
 check_supplies
 
 # Report the share and the farthest cell as placed
-set spare_area [expr {$group_area * [llength $points]}]
 set report [open $::env(LAYOUT_DIR)/reports/spares.txt w]
 set kinds {}
 foreach point $points {
@@ -587,6 +597,7 @@ foreach point $points {
 }
 puts $report [format "spare groups      %6d (%s)" [llength $points] \
     [join [lmap {kind count} $kinds {format "%d %s" $count $kind}] ", "]]
+puts $report [format "small groups      %6d in gaps and side margins" $small_groups]
 puts $report [format "grid pitch        %6.0f um" $pitch]
 puts $report [format "spare area        %6.0f um2, %.2f%% of %.0f um2 of standard cells" \
     $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]

@@ -99,6 +99,21 @@ foreach clock_name {clk pclk} {
     foreach item [lsort -real -index 0 $macro_arrivals] {
         puts $report [format "  macro pin  %6.3f ns               %s" {*}$item]
     }
+
+    # Count the sinks in steps of 0.1 ns, and name the earliest and latest
+    set bins {}
+    foreach item $arrivals {
+        dict incr bins [expr {int(floor([lindex $item 0] * 10))}]
+    }
+    foreach bin [lsort -integer [dict keys $bins]] {
+        puts $report [format "  %5.1f ns   %6d sinks" [expr {$bin / 10.0}] [dict get $bins $bin]]
+    }
+    foreach item [lrange $arrivals 0 9] {
+        puts $report [format "  early      %6.3f ns               %s" {*}$item]
+    }
+    foreach item [lrange $arrivals end-9 end] {
+        puts $report [format "  late       %6.3f ns               %s" {*}$item]
+    }
     puts $report ""
 
     if {$latest > $insertion_limit} {

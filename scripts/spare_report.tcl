@@ -1,6 +1,7 @@
 # Spare group share and reach
 
 set share_limit $::env(SPARE_SHARE)
+set share_most $::env(SPARE_SHARE_MAX)
 set reach_limit $::env(SPARE_REACH)
 puts "spare check: reading $::env(SPARE_DB)"
 read_db $::env(SPARE_DB)
@@ -92,7 +93,7 @@ set report [open $::env(SPARE_REPORT) w]
 puts $report [format "spare groups            %8d" [llength $groups]]
 puts $report [format "spare area              %8.0f um2" $spare_area]
 puts $report [format "other standard cells    %8.0f um2" $cell_area]
-puts $report [format "share                   %8.2f %%   (at least %.2f %%)" [expr {100 * $share}] [expr {100 * $share_limit}]]
+puts $report [format "share                   %8.2f %%   (%.2f to %.2f %%)" [expr {100 * $share}] [expr {100 * $share_limit}] [expr {100 * $share_most}]]
 puts $report [format "farthest instance       %8.1f um  (at most %.1f um)" $farthest $reach_limit]
 puts $report "\nFarthest instances from a group (um)"
 foreach item [lrange $distances 0 9] {
@@ -103,6 +104,9 @@ close $report
 set failures {}
 if {$share < $share_limit} {
     lappend failures [format "share %.2f%% under %.2f%%" [expr {100 * $share}] [expr {100 * $share_limit}]]
+}
+if {$share > $share_most} {
+    lappend failures [format "share %.2f%% over %.2f%%" [expr {100 * $share}] [expr {100 * $share_most}]]
 }
 if {$farthest > $reach_limit} {
     set count 0
