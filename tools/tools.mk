@@ -56,27 +56,52 @@ cells: $(BUILD)/synth_lanes4/synth.v $(BUILD)/synth_lanes2/synth.v
 EQCHECK_NETLIST ?= $(PLACED_NETLIST)
 EQCHECK_DIR = $(abspath $(realpath $(BUILD)))/eqcheck
 
-equivalence: $(BUILD)/equivalence.pass
+# Prove netlist $(2) equal to the RTL files that variable $(3) lists, with
+# the stages of the synthesis run in folder $(4), in eqcheck's folder $(5),
+# as target $(1). The file list is read as the rule runs, so that a copy of
+# the sources that a prerequisite makes can serve.
+define equivalence_proof
+$(1): $(BUILD)/$(1).pass
 
-$(BUILD)/stamps/equivalence.sha: FORCE $(EQCHECK_NETLIST) $(SYNTH_NETLIST)
-	$(call stamp,$(EQCHECK_NETLIST),$(RTL_FILES) $(EQCHECK_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.py tools/tools.mk)
+$(BUILD)/stamps/$(1).sha: FORCE $(2) $(4)/synth.v
+	$$(call stamp,$(2),$$($(3)) $(2) $(4)/synth.v tools/eqcheck.py tools/tools.mk)
 
-$(BUILD)/equivalence.pass: $(BUILD)/stamps/equivalence.sha
-	@rm -f $@
-	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
-	@rm -rf $(EQCHECK_DIR)
-	@mkdir -p $(EQCHECK_DIR)/ref
-	$(GATESYN) ref --top $(DESIGN) $(addprefix --lib ,$(SC_LIB_SLOW) $(SRAM_LIBS)) --remove-port scan_out \
-	    -o $(EQCHECK_DIR)/ref/ref.v --findings $(EQCHECK_DIR)/ref/findings.txt $(RTL_FILES) > $(EQCHECK_DIR)/ref.log 2>&1 \
-	    || { tail -20 $(EQCHECK_DIR)/ref.log; exit 1; }
-	python3 tools/eqcheck.py --work $(EQCHECK_DIR) --top $(DESIGN) --netlist $(EQCHECK_NETLIST) \
-	    --stages $(BUILD)/synth/stages $(addprefix --lib ,$(SC_LIB_SLOW) $(SRAM_LIBS)) \
+$(BUILD)/$(1).pass: $(BUILD)/stamps/$(1).sha
+	@rm -f $$@
+	@echo "eqcheck: $(2) against the RTL"
+	@rm -rf $(5)
+	@mkdir -p $(5)/ref
+	$$(GATESYN) ref --top $$(DESIGN) $$(addprefix --lib ,$$(SC_LIB_SLOW) $$(SRAM_LIBS)) --remove-port scan_out \
+	    -o $(5)/ref/ref.v --findings $(5)/ref/findings.txt $$($(3)) > $(5)/ref.log 2>&1 \
+	    || { tail -20 $(5)/ref.log; exit 1; }
+	python3 tools/eqcheck.py --work $(5) --top $$(DESIGN) --netlist $(2) \
+	    --stages $(4)/stages $$(addprefix --lib ,$$(SC_LIB_SLOW) $$(SRAM_LIBS)) \
 	    --clock clk --clock pclk --constant scan_en=0 --remove-port scan_out \
-	    --wall $(EQCHECK_WALL) --threads $(EQCHECK_THREADS)
-	status=0; cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; \
+	    --wall $$(EQCHECK_WALL) --threads $$(EQCHECK_THREADS)
+	status=0; cd $(5) && $$(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$$$?; \
 	    grep -h "Verdict" run.log || tail -20 run.log; \
-	    if [ $$status -eq 0 ]; then echo "eqcheck: EQUIVALENT"; else echo "eqcheck: FAILED (exit $$status)"; exit 1; fi
-	@touch $@
+	    if [ $$$$status -eq 0 ]; then echo "eqcheck: EQUIVALENT"; else echo "eqcheck: FAILED (exit $$$$status)"; exit 1; fi
+	@touch $$@
+endef
+
+$(eval $(call equivalence_proof,equivalence,$(EQCHECK_NETLIST),RTL_FILES,$(BUILD)/synth,$(EQCHECK_DIR)))
+
+# Run proof $(2) as target $(1), which passes only where eqcheck finds the
+# designs different (exit 1), not where it gives no answer
+define equivalence_difference
+$(1): $(BUILD)/stamps/$(2).sha
+	@echo "eqcheck: $(2) must find a difference"
+	@rm -f $(BUILD)/$(2).pass
+	@mkdir -p $(BUILD)/stamps
+	@if $$(MAKE) --no-print-directory $(2) > $(BUILD)/stamps/$(1).log 2>&1; then \
+	    tail -3 $(BUILD)/stamps/$(1).log; echo "eqcheck: FAILED, $(2) passed"; exit 1; fi
+	@grep -h "Verdict" $(BUILD)/stamps/$(1).log || tail -3 $(BUILD)/stamps/$(1).log
+	@if grep -q "^eqcheck: FAILED (exit 1)$$$$" $(BUILD)/stamps/$(1).log; then \
+	    echo "eqcheck: $(2) found the designs different, as it must"; \
+	else \
+	    echo "eqcheck: FAILED, $(2) ended without a difference"; exit 1; \
+	fi
+endef
 
 # Placed timing by mode at the slow corner
 
