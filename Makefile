@@ -36,6 +36,7 @@ PLACED_NETLIST ?= $(BUILD)/flow/3_place.v
 include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
+include eco/respin.mk
 
 # Stamps
 # Rewrite the stamp $@ only when the hash of its settings $(1) and files $(2)
