@@ -10,6 +10,11 @@ RESPIN_FOLDERS := rtl tb model tests
 RESPIN_PATCHES := $(sort $(wildcard eco/*.patch))
 RESPIN_DESIGN := $(RESPIN)/design.json
 RESPIN_SYNTH := $(RESPIN)/synth
+RESPIN_LAYOUT := $(RESPIN)/layout
+RESPIN_DB := $(RESPIN_LAYOUT)/final.odb
+RESPIN_DEF := $(RESPIN_LAYOUT)/final.def
+RESPIN_NETLIST := $(RESPIN_LAYOUT)/final.v
+RESPIN_GDS := $(RESPIN_LAYOUT)/final.gds
 
 # The patched RTL, in the order of the copy's design.json, read once the copy is made
 RESPIN_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESPIN_DESIGN))
@@ -47,4 +52,55 @@ $(RESPIN_SYNTH)/synth.v: $(RESPIN_SYNTH)/inputs.sha
 
 respin-synth: $(RESPIN_SYNTH)/synth.v
 
-.PHONY: respin-sources respin-synth
+# Spare-cell stage on the routed and ECO'd base
+RESPIN_ENV = $(BACKEND_ENV) RESPIN_BASE=$(FINAL_DB) RESPIN_DIR=$(RESPIN_LAYOUT)
+
+$(RESPIN_LAYOUT)/respin.sha: $(FINAL_DB) $(LAYOUT_SRAM_LIBS) FORCE
+	$(call stamp,$(RESPIN_ENV),flow/respin.tcl flow/respin_settings.tcl $(BACKEND_COMMON) $(FINAL_DB))
+
+$(RESPIN_DB) $(RESPIN_DEF) $(RESPIN_NETLIST) &: $(RESPIN_LAYOUT)/respin.sha
+	@echo "layout: respin"
+	@mkdir -p $(RESPIN_LAYOUT)/logs $(RESPIN_LAYOUT)/reports
+	@$(RESPIN_ENV) /usr/bin/time -f "layout: respin took %e s, %M kB at most" -o $(RESPIN_LAYOUT)/logs/respin.time \
+	    $(BACKEND_TOOL) flow/respin.tcl > $(RESPIN_LAYOUT)/logs/respin.log 2>&1 \
+	    || { tail -30 $(RESPIN_LAYOUT)/logs/respin.log; exit 1; }
+	@grep -h "^respin:" $(RESPIN_LAYOUT)/logs/respin.log
+	@cat $(RESPIN_LAYOUT)/logs/respin.time
+
+# The stage must stop on a database that has no spare groups: the placed
+# design, before the spare stage
+respin-layout-test: $(LAYOUT)/6_detail_place.odb $(LAYOUT_SRAM_LIBS)
+	@mkdir -p $(RESPIN)/layout_test/reports
+	@echo "respin: the placed design without spares must stop the stage"
+	@status=0; $(BACKEND_ENV) RESPIN_BASE=$(LAYOUT)/6_detail_place.odb RESPIN_DIR=$(RESPIN)/layout_test \
+	    $(BACKEND_TOOL) flow/respin.tcl > $(RESPIN)/layout_test/respin.log 2>&1 || status=$$?; \
+	grep -h "respin:" $(RESPIN)/layout_test/respin.log | tail -1; \
+	if [ $$status -ne 0 ] && grep -q "respin: no spare group in the design" $(RESPIN)/layout_test/respin.log \
+	    && [ ! -e $(RESPIN)/layout_test/final.def ]; then \
+	    echo "respin: the stage stopped as it must"; \
+	else \
+	    echo "respin: FAILED, the stage did not stop on a design without spares"; exit 1; \
+	fi
+
+# GDS of the respin, by the base's merge
+RESPIN_GDS_ENV = $(filter-out GDS_DEF=% GDS_OUT=%,$(GDS_ENV)) GDS_DEF=$(RESPIN_DEF) GDS_OUT=$(RESPIN_GDS)
+
+$(RESPIN_LAYOUT)/gds.sha: $(RESPIN_DEF) FORCE
+	$(call stamp,$(RESPIN_GDS_ENV),flow/gds.py $(RESPIN_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS))
+
+$(RESPIN_GDS): $(RESPIN_LAYOUT)/gds.sha
+	@echo "layout: respin gds"
+	@$(RESPIN_GDS_ENV) $(KLAYOUT) -zz -r flow/gds.py > $(RESPIN_LAYOUT)/logs/gds.log 2>&1 \
+	    || { tail -20 $(RESPIN_LAYOUT)/logs/gds.log; exit 1; }
+	@grep -h "^gds:" $(RESPIN_LAYOUT)/logs/gds.log
+
+respin-layout: $(RESPIN_DEF)
+respin-gds: $(RESPIN_GDS)
+respin: $(RESPIN_DESIGN) $(RESPIN_SYNTH)/synth.v $(RESPIN_DEF) $(RESPIN_GDS)
+
+# Scan shift through every chain of the respin's netlist
+respin-scan: $(RESPIN_NETLIST)
+	@mkdir -p $(RESPIN)/scan
+	$(SCAN_SHIFT) --netlist $(RESPIN_NETLIST) --work $(RESPIN)/scan | tee $(RESPIN)/scan/check.log
+
+.PHONY: respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-scan
