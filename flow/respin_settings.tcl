@@ -21,15 +21,17 @@ set respin(exponent_gates) {
     {{20 nand 15 aoi} {21 nand 22 aoi} {17 nand 18 aoi}}
 }
 
-# Nets of the new logic, named as in the patched RTL
-set respin(positive_net) {u_array.diffuse_positive[%d]}
-set respin(exponent_net) {u_array.specular_exponent[%d]}
-set respin(exponent_inverse_net) {u_array.specular_exponent_n[%d]}
+# Nets of the new logic, named as in the patched RTL. The brackets are
+# escaped, as in the synthesized names, so that each net is one name in
+# the netlist and not a bit of a bus.
+set respin(positive_net) {u_array.diffuse_positive\[%d\]}
+set respin(exponent_net) {u_array.specular_exponent\[%d\]}
+set respin(exponent_inverse_net) {u_array.specular_exponent_n\[%d\]}
 set respin(flag_net) u_apb.color_saturation_flag
 set respin(hold_net) u_apb.color_saturation_hold
 set respin(next_net) u_apb.color_saturation_next
-set respin(diffuse_repeat_net) {u_array.diffuse_off_repeat[%d]}
-set respin(saturation_repeat_net) {u_apb.color_over_one_repeat[%d]}
+set respin(diffuse_repeat_net) {u_array.diffuse_off_repeat\[%d\]}
+set respin(saturation_repeat_net) {u_apb.color_over_one_repeat\[%d\]}
 
 # Chains of spare inverters carry the respin points to logic far away
 # (color_over_one crosses about 1 mm to the status register). The flop
