@@ -98,9 +98,30 @@ respin-layout: $(RESPIN_DEF)
 respin-gds: $(RESPIN_GDS)
 respin: $(RESPIN_DESIGN) $(RESPIN_SYNTH)/synth.v $(RESPIN_DEF) $(RESPIN_GDS)
 
+# Merged li1 of the respin's GDS against the base's
+# Every new mcon via brings a li1 square, which must lie on li1 that the
+# cells already have, so that the li1 mask stays the base's.
+RESPIN_MASK_ENV = DESIGN=$(DESIGN) MASK_BASE=$(FINAL_GDS) MASK_NEW=$(RESPIN_GDS)
+
+respin-masks: $(FINAL_GDS) $(RESPIN_GDS)
+	@$(RESPIN_MASK_ENV) MASK_LAYERS="li1=67/20" $(KLAYOUT) -zz -r eco/mask_compare.py | tee $(RESPIN)/masks.log
+
+# mcon, which the respin changes, must fail the same comparison
+respin-masks-test: $(FINAL_GDS) $(RESPIN_GDS)
+	@echo "mask compare: mcon must differ"
+	@status=0; $(RESPIN_MASK_ENV) MASK_LAYERS="mcon=67/44" $(KLAYOUT) -zz -r eco/mask_compare.py \
+	    > $(RESPIN)/masks_test.log 2>&1 || status=$$?; \
+	tail -2 $(RESPIN)/masks_test.log; \
+	if [ $$status -ne 0 ] && grep -q "^mask compare: FAIL, mcon differ" $(RESPIN)/masks_test.log; then \
+	    echo "mask compare: the changed mcon failed as it must"; \
+	else \
+	    echo "mask compare: FAILED, the changed mcon was not caught"; exit 1; \
+	fi
+
 # Scan shift through every chain of the respin's netlist
 respin-scan: $(RESPIN_NETLIST)
 	@mkdir -p $(RESPIN)/scan
 	$(SCAN_SHIFT) --netlist $(RESPIN_NETLIST) --work $(RESPIN)/scan | tee $(RESPIN)/scan/check.log
 
-.PHONY: respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-scan
+.PHONY: respin respin-sources respin-synth respin-layout respin-layout-test respin-gds \
+    respin-masks respin-masks-test respin-scan
