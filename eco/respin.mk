@@ -15,6 +15,8 @@ RESPIN_DB := $(RESPIN_LAYOUT)/final.odb
 RESPIN_DEF := $(RESPIN_LAYOUT)/final.def
 RESPIN_NETLIST := $(RESPIN_LAYOUT)/final.v
 RESPIN_GDS := $(RESPIN_LAYOUT)/final.gds
+RESPIN_CONFIG := signoff/$(DESIGN)_respin.toml
+RESPIN_POWER := signoff/$(DESIGN)_respin_power.toml
 
 # The patched RTL, in the order of the copy's design.json, read once the copy is made
 RESPIN_RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESPIN_DESIGN))
@@ -98,6 +100,10 @@ respin-layout: $(RESPIN_DEF)
 respin-gds: $(RESPIN_GDS)
 respin: $(RESPIN_DESIGN) $(RESPIN_SYNTH)/synth.v $(RESPIN_DEF) $(RESPIN_GDS)
 
+# Feed points of the respin's IR-drop check, from its routed DEF
+respin-power-sources: $(RESPIN_DEF)
+	python3 scripts/power_sources.py $(RESPIN_DEF) --out $(RESPIN_POWER)
+
 # Merged li1 of the respin's GDS against the base's
 # Every new mcon via brings a li1 square, which must lie on li1 that the
 # cells already have, so that the li1 mask stays the base's.
@@ -123,5 +129,15 @@ respin-scan: $(RESPIN_NETLIST)
 	@mkdir -p $(RESPIN)/scan
 	$(SCAN_SHIFT) --netlist $(RESPIN_NETLIST) --work $(RESPIN)/scan | tee $(RESPIN)/scan/check.log
 
-.PHONY: respin respin-sources respin-synth respin-layout respin-layout-test respin-gds \
-    respin-masks respin-masks-test respin-scan
+# Sign-off of the respin, on four cores, the quick checks first
+RESPIN_QUICK_CHECKS ?= frozen,goals,equiv,rtl,structure,crossings,placement,routing,antenna
+RESPIN_SIGNOFF_CORES ?= 4
+
+respin-signoff-quick: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v
+	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) --only $(RESPIN_QUICK_CHECKS) --out $(BUILD)/signoff_respin_quick
+
+respin-signoff: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v respin-power-sources
+	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_respin | tee $(BUILD)/signoff_respin.log
+
+.PHONY: respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-power-sources \
+    respin-masks respin-masks-test respin-scan respin-signoff-quick respin-signoff
