@@ -76,7 +76,8 @@ $(BUILD)/$(1).pass: $(BUILD)/stamps/$(1).sha
 	    || { tail -20 $(5)/ref.log; exit 1; }
 	python3 tools/eqcheck.py --work $(5) --top $$(DESIGN) --netlist $(2) \
 	    --stages $(4)/stages $$(addprefix --lib ,$$(SC_LIB_SLOW) $$(SRAM_LIBS)) \
-	    --clock clk --clock pclk --constant scan_en=0 --remove-port scan_out \
+	    --clock clk --clock pclk --constant scan_en=0 --remove-port scan_out --merge-gate-copies \
+	    --registers $(4)/registers.tsv \
 	    --wall $$(EQCHECK_WALL) --threads $$(EQCHECK_THREADS)
 	status=0; cd $(5) && $$(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$$$?; \
 	    grep -h "Verdict" run.log || tail -20 run.log; \
