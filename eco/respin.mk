@@ -129,6 +129,18 @@ respin-scan: $(RESPIN_NETLIST)
 	@mkdir -p $(RESPIN)/scan
 	$(SCAN_SHIFT) --netlist $(RESPIN_NETLIST) --work $(RESPIN)/scan | tee $(RESPIN)/scan/check.log
 
+# Equivalence of the respin's netlist with the patched RTL
+RESPIN_PROOF_DIR = $(abspath $(realpath $(BUILD)))/respin/equivalence
+
+$(eval $(call equivalence_proof,respin-equivalence,$(RESPIN_NETLIST),RESPIN_RTL_FILES,$(RESPIN_SYNTH),$(RESPIN_PROOF_DIR)))
+
+# The same proof against the base RTL must fail: the respin changed the logic
+RESPIN_BASE_PROOF_DIR = $(abspath $(realpath $(BUILD)))/respin/equivalence_base
+
+$(eval $(call equivalence_proof,respin-base-equivalence,$(RESPIN_NETLIST),RTL_FILES,$(BUILD)/synth,$(RESPIN_BASE_PROOF_DIR)))
+
+$(eval $(call equivalence_difference,respin-equivalence-test,respin-base-equivalence))
+
 # Sign-off of the respin, on four cores, the quick checks first
 RESPIN_QUICK_CHECKS ?= frozen,goals,equiv,rtl,structure,crossings,placement,routing,antenna
 RESPIN_SIGNOFF_CORES ?= 4
@@ -140,4 +152,4 @@ respin-signoff: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v respin-power
 	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_respin | tee $(BUILD)/signoff_respin.log
 
 .PHONY: respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-power-sources \
-    respin-masks respin-masks-test respin-scan respin-signoff-quick respin-signoff
+    respin-masks respin-masks-test respin-scan respin-equivalence respin-equivalence-test respin-signoff-quick respin-signoff
