@@ -37,6 +37,7 @@ include tools/tools.mk
 include flow/backend.mk
 include scripts/checks.mk
 include scripts/views.mk
+include eco/respin.mk
 
 # Stamps
 # Rewrite the stamp $@ only when the hash of its settings $(1) and files $(2)
