@@ -88,10 +88,11 @@ $(BUILD)/early.pass: $(BUILD)/stamps/early.sha
 # Reference model on the project's test cases
 reference:
 	python3 model/tnl_model.py --check tests/cases
+	python3 model/tnl_model.py --check tests/cases --revision 1
 
 # Continuous integration: each step in turn, and those that need the
 # placed design only once placement has passed
-CI_STEPS := reference bench reset-known reset-known-test place equivalence early floorplan floorplan-test scan scan-test
+CI_STEPS := reference bench respin-bench reset-known reset-known-test place equivalence early floorplan floorplan-test scan scan-test
 ci:
 	@failed=""; passed=0; placed=1; \
 	for step in $(CI_STEPS); do \
@@ -104,7 +105,7 @@ ci:
 	        scan-test) target=scan-check-test ;; \
 	        *) target=$$step ;; \
 	    esac; \
-	    if [ $$step != reference ] && [ $$step != bench ] && [ $$step != place ] && [ $$step != floorplan-test ] && [ $$step != reset-known ] && [ $$step != reset-known-test ] && [ $$placed = 0 ]; then \
+	    if [ $$step != reference ] && [ $$step != bench ] && [ $$step != respin-bench ] && [ $$step != place ] && [ $$step != floorplan-test ] && [ $$step != reset-known ] && [ $$step != reset-known-test ] && [ $$placed = 0 ]; then \
 	        echo "=== ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$target; then \
@@ -131,12 +132,18 @@ FORCE:
 power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/$(DESIGN)_power.toml
 
-# Every level from the sources to GDS, the sign-off command and the own checks
+# Every level of both revisions from the sources to GDS, the sign-off
+# command on each, the own checks, the layer comparison and the hand-off views
 signoff: $(FINAL_DEF) $(FINAL_GDS) power-sources
 	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log
 	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(LAYOUT)/final.v
-	$(MAKE) --no-print-directory reset-known spare-check clock-check
+	$(MAKE) --no-print-directory reset-known spare-check equivalence-final
+	$(MAKE) --no-print-directory clock-check CLOCK_PARASITICS=spef
 	$(MAKE) --no-print-directory floorplan-check-final
+	$(MAKE) --no-print-directory respin-signoff
+	$(MAKE) --no-print-directory respin-scan respin-equivalence respin-equivalence-test respin-masks gds-compare
+	$(MAKE) --no-print-directory views views-check
+	$(MAKE) --no-print-directory views views-check REVISION=respin
 
 # Floorplan, pin, scan and band items on the routed design, fill and taps
 # left out of the band densities

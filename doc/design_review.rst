@@ -174,3 +174,63 @@ Minor
        3.5 ns cap.
      - A placed trunk with repeaters about 1 mm apart on met3 and met4.
      - A trunk-only run at the first floorplan.
+
+Floorplan review
+----------------
+
+The floorplan that replaced the three-row grid was read by a reviewer who
+had only the requirements and the new floorplan and clock tree sections,
+and who worked cases against the budgets with the kit's views. The table
+keeps each case that held and what the design does about it. Layout runs
+are recorded under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - F1
+     - The 67 vertex pins did not fit beside a 32.6 um south margin, which
+       has 48 met3 tracks at the east edge.
+     - The south margin takes the pins' 46 um of tracks in its share, the
+       pins may rise 100 um above it, and the east margin beside ``obuf``
+       is 50 um.
+     - Runs c1_u28 and c3_final (detailed route closes). Floorplan check,
+       item ``pins``.
+   * - F2
+     - The region limits were not reasoned, and with 1.3 times growth from
+       placement the slot and channel B passed them.
+     - Each limit now follows the region's traffic, and the regions are
+       judged on the routed design as well as at placement. The placed
+       design already holds the repair: routing added about 9% more.
+     - Floorplan check, item ``bands``, on the placed and the routed DEF.
+   * - F3
+     - The band shares did not follow the stated rule of face pins.
+     - The shares are derived again from the face pins, the lanes' logic
+       and the vertex pins' tracks, and the text gives each figure.
+     - Specification, section Floorplan.
+   * - F4
+     - Most of each read port's address sits at the port 0 end, so the
+       read addresses of bank0, bank1 and ``ucode_hi`` reach the north
+       margin, about 1.1 to 1.3 mm from the sequencer.
+     - None needed: the issue decision meets setup at the slow corner with
+       these wires.
+     - Sign-off, check ``slack``.
+   * - F5
+     - The clock tree's hub in the middle of the slot left the north
+       margin's sinks about 1.3 mm away.
+     - The hub stands in channel B above the slot's middle, and the tree
+       is balanced on the double-width wires that it is routed with.
+     - Clock check on the routed design.
+   * - F6
+     - The half-cycle bank read cannot be judged at the slow corner,
+       because the kit gives the SRAMs only at 25 C.
+     - As R15: every figure that rests on the SRAM views is an estimate.
+     - None can decide it with the kit's views.
+   * - F7
+     - 28.1% is not the required 46%.
+     - None: no arrangement routed at 46%. The miss is listed as open.
+     - Runs a0_u46, f1_u46, f2_u46, f2t_u28, f2t_u30.

@@ -108,3 +108,33 @@ Empty draws
   A DRAW header with ``s_axis_tlast`` set seals the open version, sends
   nothing and does not hold up the stream, however many follow one
   another.
+
+Revisions
+---------
+
+Two revisions of the block exist. They have the same ports, outline, pins
+and timing views, and differ only in the metal layers from mcon to met4.
+
+======== ===================================================================
+Revision What changes
+======== ===================================================================
+0 (base) STATUS bit 3 reads 0. Every light adds its specular term, whatever
+         its diffuse dot product.
+1        STATUS bit 3 is COLOR_SATURATION. A light whose diffuse dot product
+         is negative or zero adds no specular term.
+======== ===================================================================
+
+COLOR_SATURATION is set in the core clock domain when a vertex leaves the
+output unit with any color channel, alpha included, strictly above 1.0
+before the conversion to RGBA8. A channel of exactly 1.0 does not set it.
+It is sticky, follows the same rule as PARITY_ERROR (cleared at the
+snapshot edge only where the snapshot captured it set, so a vertex in the
+snapshot cycle is seen by exactly one read), and is cleared by ``rst_n``
+but not by ``presetn``.
+
+Software tells the revisions apart by their behaviour, because CONFIG and
+every other register read the same in both. After ``rst_n``, read STATUS
+once to clear any stale flag, send one draw whose draw color has a channel
+above 1.0 (for example red 2.0 with no lights), wait until IDLE is set and
+read STATUS again. Bit 3 is set in revision 1 and clear in revision 0.
+

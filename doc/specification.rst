@@ -476,7 +476,8 @@ Bit     Name                Meaning
 0       IDLE                Sequencer idle, both buffers empty
 1       PARITY_ERROR        Sticky; cleared when a snapshot captures it
 2       PROTOCOL_ERROR      Sticky; cleared when a snapshot captures it
-3       COLOR_SATURATION    Reserved, reads 0 (the respin's sticky flag)
+3       COLOR_SATURATION    Revision 0: reads 0. Revision 1: sticky, set when a
+                            vertex is sent with a channel above 1.0
 7:4     LIVE_VERSIONS       Number of live delta slots
 15:8    0
 31:16   VERTEX_COUNT        Vertices sent since ``rst_n``, modulo 65536
@@ -716,10 +717,21 @@ command pins. The layout therefore uses 28.1% (2,090.7 by 1,566.7 um,
 3.276 mm2, against 2.85 mm2 at 46%). This is an open item against the
 requirement.
 
-REGION_TABLE
+============== =========== ============ ========== =======
+Region         Free (um2)  Cells (um2)  Placed     Limit
+============== =========== ============ ========== =======
+North margin   116,996     8,942        7.6%       40%
+Channel A      188,744     70,266       37.2%      65%
+Slot           268,254     168,271      62.7%      70%
+Channel B      216,932     110,403      50.9%      65%
+South margin   116,996     38,062       32.5%      40%
+Gaps, margins  278,964     39,691       14.2%      25%
+============== =========== ============ ========== =======
 
-The densities are those of the routed design without fill and taps, in
-run c3_final. Each limit follows the region's traffic. The slot holds logic
+The densities are those of the placed design of run c3_final, whose
+repair already brings the cell area to 1.31 times the netlist's. The
+floorplan check judges the same regions on the routed design too, without
+fill and taps. Each limit follows the region's traffic. The slot holds logic
 with few macro pins at its edge, and about 70% is the routed density at
 which such logic still routes on met1 to met4. The channels also carry the
 faces' nets along them, and the margins and the gaps between the macros

@@ -141,6 +141,10 @@ $(eval $(call equivalence_proof,respin-base-equivalence,$(RESPIN_NETLIST),RTL_FI
 
 $(eval $(call equivalence_difference,respin-equivalence-test,respin-base-equivalence))
 
+# The respin's sources and bench runs, in a folder of their own
+respin-bench: $(RESPIN_DESIGN)
+	signoff run $(RESPIN_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_respin_bench
+
 # Sign-off of the respin, on four cores, the quick checks first
 RESPIN_QUICK_CHECKS ?= frozen,goals,equiv,rtl,structure,crossings,placement,routing,antenna
 RESPIN_SIGNOFF_CORES ?= 4
@@ -151,5 +155,5 @@ respin-signoff-quick: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v
 respin-signoff: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v respin-power-sources
 	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_respin | tee $(BUILD)/signoff_respin.log
 
-.PHONY: respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-power-sources \
+.PHONY: respin-bench respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-power-sources \
     respin-masks respin-masks-test respin-scan respin-equivalence respin-equivalence-test respin-signoff-quick respin-signoff

@@ -119,7 +119,10 @@ spare-check-test: $(SPARE_CHECK_DB)
 # Clock insertion and skew at every corner, on extracted wires of the
 # routed design, or on CLOCK_CHECK_DB with CLOCK_PARASITICS
 CLOCK_CHECK_DB ?= $(FINAL_DB)
+# Parasitics: extraction by the platform's rules, or with spef the files
+# that sign-off extracted and times with
 CLOCK_PARASITICS ?= extraction
+CLOCK_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 CLOCK_CHECK = $(BACKEND_TOOL) scripts/clock_report.tcl
 
 # Run the clock check at every corner, with limits $(1) and $(2) and report
@@ -127,9 +130,11 @@ CLOCK_CHECK = $(BACKEND_TOOL) scripts/clock_report.tcl
 define clock_loop
 ( mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports; failed=0; \
   for corner in ss tt ff; do \
-      case $$corner in ss) lib=$(SLOW_CELL_LIB) ;; tt) lib=$(TYPICAL_CELL_LIB) ;; ff) lib=$(FAST_CELL_LIB) ;; esac; \
+      case $$corner in ss) lib=$(SLOW_CELL_LIB); name=ss_100C_1v60 ;; tt) lib=$(TYPICAL_CELL_LIB); name=tt_025C_1v80 ;; \
+          ff) lib=$(FAST_CELL_LIB); name=ff_n40C_1v95 ;; esac; \
       CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=$$corner CLOCK_LIBS="$$lib $(LAYOUT_SRAM_LIBS)" CLOCK_SDC=$(BACKEND_SDC) \
-      CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_INSERTION=$(1) CLOCK_SKEW=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
+      CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$name.spef \
+      CLOCK_INSERTION=$(1) CLOCK_SKEW=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
       CLOCK_REPORT=$(LAYOUT)/reports/$(3)_$$corner.txt $(CLOCK_CHECK) > $(LAYOUT)/logs/$(3)_$$corner.log 2>&1 \
           || failed=1; \
       grep -h "^clock check:" $(LAYOUT)/logs/$(3)_$$corner.log | grep -v reading \
@@ -157,3 +162,10 @@ layout-signoff: $(FINAL_DEF) $(FINAL_GDS)
 
 .PHONY: spares cts global-route detail-route gds backend spare-check spare-check-test \
     clock-check clock-check-test layout-signoff
+
+# Equivalence of the routed netlist with the frozen RTL
+FINAL_PROOF_DIR = $(abspath $(realpath $(BUILD)))/eqcheck_final
+
+$(eval $(call equivalence_proof,equivalence-final,$(FINAL_NETLIST),RTL_FILES,$(BUILD)/synth,$(FINAL_PROOF_DIR)))
+
+.PHONY: equivalence-final

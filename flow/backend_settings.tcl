@@ -56,6 +56,17 @@ set spares(core_reset) u_core_reset
 set spares(chains) 7
 
 # clock tree
+# The hub stands in the middle of channel B above the slot, nearer the
+# middle of the sinks than the slot's own middle, which left the north
+# margin's sinks 1.3 mm from it and 0.96 ns of skew at the slow corner
+set clock(hub_band) channel_b
+
+# The tree is balanced on estimated wires. The wires above the leaves run
+# at twice the width on met3 and met4, so the estimate takes half of met3's
+# resistance, since the platform's full figure made the long branches about
+# 0.4 ns late and the balancing then held the near sinks back.
+set clock(wire_resistance) 7.835e-05
+set clock(wire_capacitance) 2.14962e-04
 set clock(buffer) sky130_fd_sc_hd__clkbuf_16
 set clock(leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set clock(gate) sky130_fd_sc_hd__sdlclkp_4
@@ -134,3 +145,8 @@ set route(threads) 8
 # the kit's deck marks and2_0 beside o21ai_0 or o21ai_1, and neither beside
 # and2_1, which has the same footprint.
 set eco(swaps) {_36387_ sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+
+# Trial settings, read last so that a layout run can change any of the above
+if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {
+    source $::env(LAYOUT_TRIAL)
+}

@@ -257,7 +257,7 @@ proc build_tree {root hub_xy prefix} {
 }
 
 # Lay the trunk from the clk pin along the north margin and down the north
-# tier's free column nearest the slot to the middle of the slot
+# tier's free column nearest the slot to the hub above the slot's middle
 set die [$block getDieArea]
 set height [microns [$die yMax]]
 set bands {}
@@ -276,7 +276,8 @@ set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_x [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
 set north_y [expr {($north_top + $height) / 2}]
 set hub_x [expr {($slot_left + $slot_right) / 2}]
-set hub_y [expr {($slot_bottom + $slot_top) / 2}]
+lassign [dict get $bands $clock(hub_band)] - hub_bottom - hub_top
+set hub_y [expr {($hub_bottom + $hub_top) / 2}]
 set column_x $hub_x
 set nearest -1
 foreach column $columns {
@@ -339,6 +340,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
 set_propagated_clock [all_clocks]
+
+# Estimate the tree's wires at their double width
+set_wire_rc -clock -resistance $clock(wire_resistance) -capacitance $clock(wire_capacitance)
 
 # Return each unit's mean arrival at its sinks
 proc arrivals {units} {

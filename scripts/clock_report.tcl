@@ -18,6 +18,7 @@ switch $::env(CLOCK_PARASITICS) {
     extraction {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules}
     global_routing {estimate_parasitics -global_routing}
     placement {estimate_parasitics -placement}
+    spef {read_spef $::env(CLOCK_SPEF)}
     default {error "clock check: no parasitics named $::env(CLOCK_PARASITICS)"}
 }
 

@@ -1,0 +1,2 @@
+# Committed arrangement with the hub in the middle of the slot
+set clock(hub_band) slot

@@ -1,0 +1,1 @@
+# Committed arrangement with the hub in channel B
