@@ -290,9 +290,11 @@ proc chain_stops {start loads parity} {
     if {!$parity && [span_of [concat [list $start] $loads]] <= $respin(first_span)} {
         return {}
     }
+    # Take only groups with two free inverters, since a chain may pass a
+    # group at both parities
     set nodes {}
     dict for {group entry} $groups {
-        if {[llength [free_cells $group inverter]]} {
+        if {[llength [free_cells $group inverter]] >= 2} {
             dict set nodes $group [lindex $entry 2]
         }
     }
@@ -367,6 +369,9 @@ proc carry {net loads parity name {last {}}} {
     foreach group $stops {
         incr k
         set repeater [take_cell $group inverter]
+        if {$repeater eq ""} {
+            error "respin: group [describe $group $start] has no free inverter left for [$net getName]"
+        }
         if {$k == [llength $stops] && $last ne ""} {
             set repeated [new_net $last]
         } else {

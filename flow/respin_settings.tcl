@@ -12,13 +12,14 @@ set respin(product) {u_array.g_multiplier[2].u_multiplier.product[%d]}
 # Gates of the exponent bits of lane 2's product. Each inner list takes a
 # spare group, whose flop holds the inverted diffuse flag for its gates,
 # and each outer list a chain of inverters that brings the flag's input to
-# those flops. A nand2, or the a21oi with B1 low, gives a bit's inverse,
+# those flops. One chain serves all four, since the groups beside the
+# adder tree lie within 70 um of each other and the channel between them
+# and the flag's register has few groups with inverters to spare. A nand2, or the a21oi with B1 low, gives a bit's inverse,
 # and the group's inv_2 drives the bit's loads, because the and2_1 and
 # mux2_1 left those nets above the 0.5 ns slew limit. The bits with the
 # least slack in the base take the nearest groups.
 set respin(exponent_gates) {
-    {{19 nand 16 aoi}}
-    {{20 nand 15 aoi} {21 nand 22 aoi} {17 nand 18 aoi}}
+    {{19 nand 16 aoi} {20 nand 15 aoi} {21 nand 22 aoi} {17 nand 18 aoi}}
 }
 
 # Nets of the new logic, named as in the patched RTL. The brackets are
