@@ -497,8 +497,12 @@ proc buffered {net {inverted 0}} {
 # output buffer and any that repair added, and the pin that it drives there
 set chains {}
 for {set k 0} {$k < $spares(chains)} {incr k} {
+    # The spares join the chain at the last pin whose net feeds the scan
+    # output alone. Repair can put an inverter pair on a chain's last flop
+    # that also drives the flop's logic, and the chain must not be cut there.
     set net [[$block findBTerm "scan_out\[$k\]"] getNet]
     set tail NULL
+    set joined 0
     while 1 {
         set source [driver $net]
         if {$source eq "NULL"} {
@@ -508,12 +512,27 @@ for {set k 0} {$k < $spares(chains)} {incr k} {
         if {[$cell findITerm SCD] ne "NULL"} {
             break
         }
-        foreach iterm [$cell getITerms] {
+        if {![regexp {__((clk)?(buf|inv)|bufinv|bufbuf|dlygate|dlymetal)} [[$cell getMaster] getName]]} {
+            error "spares: scan_out\[$k\] passes [$cell getName], which is not a buffer"
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
-                set tail $iterm
+                incr loads
             }
         }
-        set net [$tail getNet]
+        if {$tail ne "NULL" && ($loads > 1 || [llength [$net getBTerms]] > 0)} {
+            set joined 1
+        }
+        foreach iterm [$cell getITerms] {
+            if {[$iterm isInputSignal]} {
+                set input $iterm
+            }
+        }
+        if {!$joined} {
+            set tail $input
+        }
+        set net [$input getNet]
     }
     set last $cell
 
