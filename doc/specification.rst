@@ -744,9 +744,10 @@ Clock tree
 ``clk`` enters at the northwest corner. The tree is built by script, and
 every sink sits the same number of stages from the pin:
 
-* a trunk of two ``clkinv_16``, at the pin and about 1,460 um along it,
-  running along the north margin, down the north and middle tiers' east
-  gap and west to a hub in the middle of the slot, 2,920 um in all;
+* a trunk of two ``clkinv_16``, at the pin and about 1,030 um along it,
+  running along the north margin and down the north and middle tiers'
+  west gap to a hub in channel B above the middle of the slot, 2,050 um in
+  all;
 * root buffers (``clkbuf_16``) at the hub, each driving up to six hub
   inverters placed part of the way toward their branches;
 * branch inverters (``clkinv_16``), each at the middle of up to 16 loads
@@ -763,6 +764,14 @@ so the 127 gates of the RTL become several hundred in the layout. The
 wires above the leaves reach no register and are routed on met3 and met4
 at twice the width and spacing. ``pclk`` gets the same kind of tree from
 its pin in the APB area.
+
+Early units are slowed to the latest of their set by delay cells in front
+and then by smaller sizes: leaves within a branch, branches behind a hub
+inverter, then the hub inverters. The balancing times the tree on
+estimated wires that take half of met3's resistance, as the wires above
+the leaves run at twice the width. The hub stands in channel B rather than
+in the middle of the slot, which left the north margin's sinks 1.3 mm
+away.
 
 The limits are 3.5 ns of insertion delay and 0.7 ns of skew over all sinks,
 SRAM pins included, at every corner. The tree builder of the layout tool,
@@ -815,30 +824,49 @@ Spare cells and the respin
 
 Spare groups lie on a grid over every placeable region, with extra groups
 beside the adder tree and beside the status snapshot register, so that
-every cell lies within 100 um of a group. The requirement asks for groups
-at 3% of the standard-cell area. On the sparse outline that the layout
-uses, the 100 um reach needs more groups than 3% gives, so the reach
-binds and 3% is taken as the least share. The routed design holds 5.1%.
-
-A group holds two scan flops, two mux2, and nand2, nor2, and2, or2, xor2,
-inverter and a21oi cells. Spare flops are clocked by ``clk``, reset
-by the core reset (``sdfrtp``), chained, and have D tied low.
+every cell lies within 100 um of a group. A full group holds two scan
+flops, two mux2, and nand2, nor2, and2, or2, xor2, two inverters and
+a21oi cells. Grid points in the gaps and side margins, where few cells
+stand and only the reach asks for a group, get a small group with one
+flop, one mux2, nand2, nor2, and2, one inverter and a21oi. With full groups
+alone the reach needed 3.7% of the cell area. The routed design holds 3.1%
+(132 groups, 40 of them small), with the farthest cell 95 um from a group.
+Spare flops are clocked by ``clk``, reset by the core reset (``sdfrtp``),
+chained, and have D tied low.
 
 The base design keeps three points for the respin:
 
 * ``u_array.diffuse_not_positive``, the light's "diffuse not positive"
-  condition timed with its specular product (see Control and status).
+  condition timed with its specular product (see Control and status), and
+  the register chain ``diffuse_off`` behind it.
 * ``u_out.color_over_one``, the color-saturation condition.
 * ``u_apb.status_core[3]``, the snapshot flop of STATUS bit 3, whose D pin
-  is tied low in the base. The respin connects it to a spare flop that is
-  set by ``color_over_one``, cleared by ``u_apb.status_take`` under the
-  captured-bit rule, and reset by the core reset.
+  is tied low in the base.
 
-The first respin point zeroes a light's specular term when its diffuse dot
-product is not positive (about 20 gates and two spare flops beside the
-adder tree). The second adds the sticky color-saturation flag to STATUS
-bit 3 (one flop and under ten gates). Only mcon and met1 to met4 and their
-vias change; no cell is added or moved.
+The respin (revision 1) is an RTL patch on a copy of the frozen RTL and a
+layout stage on the routed base that rewires spare cells only. Layers
+through li1 stay unchanged. Only mcon and met1 to met4 with their vias
+change, and no cell is added, moved or resized.
+
+* Point 1 zeroes a light's specular term when its diffuse dot product is
+  not positive, by forcing the exponent bits 22 to 15 of lane 2's product
+  to zero while the delayed flag is high. An F24 word with exponent 0 is
+  zero, and the adder then returns the other operand, so the result is
+  that of a zero product. Each bit takes a nand2 or an a21oi and an
+  inverter of a group beside the adder tree. Four spare flops in those
+  groups hold copies of the inverted flag, one cycle ahead from the flag
+  register's own input, because the flag's register stands about 400 um
+  away in channel B and a chain on the kept net made it the adder's latest
+  input. A chain of five spare inverters carries that input to the copies.
+  In all 25 spare cells, four of them flops.
+* Point 2 adds the sticky color-saturation flag: a spare flop beside the
+  status register, whose next state is ``color_over_one`` or the flag
+  while ``status_take`` is low (a mux2 and an or2), feeds the D pin of
+  ``status_core[3]``. Six spare inverters carry ``color_over_one`` about
+  880 um from the output unit. In all 9 spare cells, one of them a flop.
+
+The copies of the flag reset low with the spare flops, which gates lane 2
+only while the array is empty after reset.
 
 RTL freeze
 ----------

@@ -20,10 +20,12 @@ FINAL_GDS := $(LAYOUT)/final.gds
 
 # Global routing goes on past gcell edges over the capacity that its layer
 # adjustments leave, since the detailed route closes with every such edge
-# still short of its full track count. The detailed route stops on any
-# violation. A trial may bound the iterations of the detailed route.
+# still short of its full track count. The detailed route stops after 20
+# iterations, which closed it in the runs that closed at all, and where a
+# few markers swing round a corner for longer the ECO stage routes their
+# nets again and stops on any that is left.
 ROUTE_ALLOW_CONGESTION ?= 1
-ROUTE_ITERATIONS ?=
+ROUTE_ITERATIONS ?= 20
 
 # The SRAMs have a typical view only, which serves both corners
 BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(BACKEND_SDC) LAYOUT_TRIAL=$(LAYOUT_TRIAL) \

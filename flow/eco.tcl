@@ -45,6 +45,27 @@ foreach {name from to} $eco(swaps) {
     }
     puts "eco: $name from $from to $to"
 }
+# Route again the nets of the markers that the detailed route left
+set markers_left 0
+set file [open $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt]
+while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers_left
+    }
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+        foreach source $sources {
+            if {[regexp {^net:(.*)$} $source -> name]} {
+                set net [$block findNet [string map {\\ {}} $name]]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    lappend nets $net
+                }
+            }
+        }
+    }
+}
+close $file
+puts "eco: $markers_left markers of the detailed route"
+
 foreach net [lsort -unique $nets] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -70,6 +91,9 @@ if {[file exists $drc_report]} {
     close $file
 }
 puts "eco: $markers violations left"
+if {$markers} {
+    error "eco: $markers violations left, see $drc_report"
+}
 global_connect
 
 # Check
@@ -84,4 +108,17 @@ write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] 
 
 # Time on extracted wires
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(LAYOUT_DIR)/reports/eco_after.spef
+read_spef -corner slow $::env(LAYOUT_DIR)/reports/eco_after.spef
+read_spef -corner fast $::env(LAYOUT_DIR)/reports/eco_after.spef
 report_corners "eco"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(LAYOUT_DIR)/reports/eco_electrical.txt
+set file [open $::env(LAYOUT_DIR)/reports/eco_electrical.txt]
+set over 0
+foreach line [split [read $file] \n] {
+    if {[string match "*VIOLATED*" $line]} {
+        incr over
+    }
+}
+close $file
+puts "eco: $over slew, capacitance and fanout violations on extracted wires"
