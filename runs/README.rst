@@ -140,6 +140,39 @@ b6_eco_o21ai                2026-12-21  signoff    0.77     0.0        0.09   0 
 b6_eco                      2026-12-21  signoff    0.77     0.0        0.09   0 / 0             0        471712  0.201  ECO: and2_0 to and2_1 beside the marker; SIGNOFF PASS
 ==========================  ==========  =========  =======  =========  =====  ================  =======  ======  =====  ===========================================================================
 
+Second pass
+-----------
+
+The runs of the second pass redesigned the floorplan for the
+specification's 46% and closed the block on the result. Their settings are
+in ``runs/trials``, read after the flow's own settings (``make
+LAYOUT=build/runs/NAME LAYOUT_TRIAL=runs/trials/NAME.tcl ...``), and the
+record "Floorplan arrangements at 46% and the utilization that routes"
+(``floorplan_arrangements.rst``) gives their figures. Overflow is counted
+at placement for the 46% runs and at the route stage's global route for
+the others.
+
+============ ========== ===================== =========== ===== ====================================================================
+Run          Stage      Overflow (edges)      DRC         Util. What changed
+============ ========== ===================== =========== ===== ====================================================================
+a0_u46       placed     >= 19,775             not run     0.466 The first pass's grid at 46%, 14 um margins, for reference
+f1_u46       placed     >= 20,000             not run     0.466 Slot at the east end of the middle tier
+f2_u46       placed     >= 20,000             not run     0.466 Slot tier at the south under a microcode column
+a0m_u46      placed     >= 16,146             not run     0.466 a0 with 24 um north and south margins
+f1m_u46      placed     >= 20,000             not run     0.466 f1 with 24 um margins
+f2w_u20..32  route      59 to 6,736           see record  0.20+ f2 with 30 um margins, from 20% to 32%
+f2t_u26      routed     203                   0           0.260 f2 with band shares from the face traffic
+f2t_u28      routed     575                   0           0.281 f2t at 28%
+f2t_u30      route      9,318                 stopped     0.300 f2t at 30%: overflow round ibuf and the command pins
+c1_u28       routed     1,106                 0           0.281 f2t with the south margin sized for the vertex pins and a 50 um east
+                                                                margin beside obuf
+h0_u28       tree       not run               not run     0.281 c1 with the hub in the slot, clock check on estimated wires
+h1_u28       tree       not run               not run     0.281 c1 with the hub in channel B, the same check
+c3_final     signoff    1,310                 0           0.281 The committed flow from an empty folder: c1 with the hub in channel
+                                                                B, spare chains joined after shared buffers, full sign-off
+respin_c3    signoff    not run               0           0.281 The metal-only respin on c3_final, full sign-off
+============ ========== ===================== =========== ===== ====================================================================
+
 Records
 -------
 
@@ -165,4 +198,7 @@ Record                         Decided
 ``cong_tables.rst``            Placing the version tables
 ``b5_signoff.rst``             Full sign-off of the routed design and own checks
 ``b6_eco.rst``                 ECO on the routed design for the npc.2 marker
+``floorplan_arrangements.rst`` Arrangements at 46% and the utilization ladder
+``c3_final.rst``               The second pass's routed design and sign-off
+``respin_eco.rst``             The metal-only respin and the layer comparison
 ============================== ==================================================
