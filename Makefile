@@ -133,17 +133,52 @@ power-sources: $(FINAL_DEF)
 	python3 scripts/power_sources.py $(FINAL_DEF) --out signoff/$(DESIGN)_power.toml
 
 # Every level of both revisions from the sources to GDS, the sign-off
-# command on each, the own checks, the layer comparison and the hand-off views
-signoff: $(FINAL_DEF) $(FINAL_GDS) power-sources
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log
-	$(MAKE) --no-print-directory scan-check SCAN_NETLIST=$(LAYOUT)/final.v
-	$(MAKE) --no-print-directory reset-known spare-check equivalence-final
-	$(MAKE) --no-print-directory clock-check CLOCK_PARASITICS=spef
-	$(MAKE) --no-print-directory floorplan-check-final
-	$(MAKE) --no-print-directory respin-signoff
-	$(MAKE) --no-print-directory respin-scan respin-equivalence respin-equivalence-test respin-masks gds-compare
-	$(MAKE) --no-print-directory views views-check
-	$(MAKE) --no-print-directory views views-check REVISION=respin
+# command on each, the own checks, the layer comparison and the hand-off
+# views. Each step runs whatever an earlier one gave, and the summary names
+# every step that failed.
+SIGNOFF_BASE_CHECKS := scan-check reset-known spare-check equivalence-final clock-check floorplan-check-final
+SIGNOFF_RESPIN_CHECKS := respin-scan respin-equivalence respin-equivalence-test respin-masks gds-compare
+SIGNOFF_VIEWS := views views-check
+
+signoff: signoff-base signoff-checks signoff-respin signoff-views
+	@failed=$$(cat $(BUILD)/signoff_steps/*.failed 2>/dev/null | tr '\n' ' '); \
+	grep -h "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/signoff_respin.log 2>/dev/null; \
+	if [ -n "$$failed" ]; then echo "signoff: steps failed: $$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+# Run step $(1) with make arguments $(2), noting it if it fails
+define signoff_step
+	@mkdir -p $(BUILD)/signoff_steps
+	@rm -f $(BUILD)/signoff_steps/$(1).failed
+	@echo "=== signoff: $(1)"
+	@$(MAKE) --no-print-directory $(2) || echo "$(1)" > $(BUILD)/signoff_steps/$(1).failed
+endef
+
+signoff-base: $(FINAL_DEF) $(FINAL_GDS) power-sources
+	@mkdir -p $(BUILD)/signoff_steps
+	@rm -f $(BUILD)/signoff_steps/signoff.failed
+	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log \
+	    || echo signoff > $(BUILD)/signoff_steps/signoff.failed
+
+signoff-checks:
+	$(call signoff_step,scan-check,scan-check SCAN_NETLIST=$(LAYOUT)/final.v)
+	$(call signoff_step,reset-known,reset-known)
+	$(call signoff_step,spare-check,spare-check)
+	$(call signoff_step,equivalence-final,equivalence-final)
+	$(call signoff_step,clock-check,clock-check CLOCK_PARASITICS=spef)
+	$(call signoff_step,floorplan-check-final,floorplan-check-final)
+
+signoff-respin:
+	$(call signoff_step,respin-signoff,respin-signoff)
+	$(call signoff_step,respin-scan,respin-scan)
+	$(call signoff_step,respin-equivalence,respin-equivalence)
+	$(call signoff_step,respin-equivalence-test,respin-equivalence-test)
+	$(call signoff_step,respin-masks,respin-masks)
+	$(call signoff_step,gds-compare,gds-compare)
+
+signoff-views:
+	$(call signoff_step,views-base,views views-check)
+	$(call signoff_step,views-respin,views views-check REVISION=respin)
 
 # Floorplan, pin, scan and band items on the routed design, fill and taps
 # left out of the band densities
@@ -157,4 +192,4 @@ floorplan-check-final: export MACRO_LEFS := $(MACRO_LEFS)
 floorplan-check-final:
 	$(FLOORPLAN_CHECK)
 
-.PHONY: power-sources signoff floorplan-check-final
+.PHONY: power-sources signoff signoff-base signoff-checks signoff-respin signoff-views floorplan-check-final

@@ -377,7 +377,7 @@ proc repeater_output {iterm} {
 # Whether a cell only repeats its input, as the buffers and inverters that
 # repair puts into scan paths do
 proc is_repeater {inst} {
-    return [regexp {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|dlygate|dlymetal)} [[$inst getMaster] getName]]
+    return [regexp {__(buf|bufbuf|bufinv|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal)} [[$inst getMaster] getName]]
 }
 
 # Whether a net reaches a port directly or through repeaters
@@ -405,7 +405,7 @@ proc scan_loads {net {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
             lappend found [$iterm getInst]
-        } elseif {$depth < 8 && [$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+        } elseif {$depth < 24 && [$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
             set output [repeater_output $iterm]
             if {$output ne "NULL"} {
                 lappend found {*}[scan_loads [$output getNet] [expr {$depth + 1}]]
