@@ -140,6 +140,10 @@ SIGNOFF_BASE_CHECKS := scan-check reset-known spare-check equivalence-final cloc
 SIGNOFF_RESPIN_CHECKS := respin-scan respin-equivalence respin-equivalence-test respin-masks gds-compare
 SIGNOFF_VIEWS := views views-check
 
+# Extra arguments of both sign-off runs, such as --record after a change
+# that moves the recorded figures
+SIGNOFF_ARGS ?=
+
 signoff: signoff-base signoff-checks signoff-respin signoff-views
 	@failed=$$(cat $(BUILD)/signoff_steps/*.failed 2>/dev/null | tr '\n' ' '); \
 	grep -h "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/signoff_respin.log 2>/dev/null; \
@@ -157,7 +161,7 @@ endef
 signoff-base: $(FINAL_DEF) $(FINAL_GDS) power-sources
 	@mkdir -p $(BUILD)/signoff_steps
 	@rm -f $(BUILD)/signoff_steps/signoff.failed
-	signoff run $(CONFIG) --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log \
+	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log \
 	    || echo signoff > $(BUILD)/signoff_steps/signoff.failed
 
 signoff-checks:

@@ -153,7 +153,7 @@ respin-signoff-quick: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v
 	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) --only $(RESPIN_QUICK_CHECKS) --out $(BUILD)/signoff_respin_quick
 
 respin-signoff: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v respin-power-sources
-	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) --out $(BUILD)/signoff/$(DESIGN)_respin | tee $(BUILD)/signoff_respin.log
+	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)_respin | tee $(BUILD)/signoff_respin.log
 
 .PHONY: respin-bench respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-power-sources \
     respin-masks respin-masks-test respin-scan respin-equivalence respin-equivalence-test respin-signoff-quick respin-signoff

@@ -58,7 +58,7 @@ $(eval $(call backend_stage,9_global_route,global_route,$(LAYOUT)/8_cts.odb,$(LA
     global route,ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)))
 $(eval $(call backend_stage,10_detail_route,detail_route,$(LAYOUT)/9_global_route.odb,\
     $(LAYOUT)/10_detail_route.odb,detail route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call backend_stage,11_eco,eco,$(LAYOUT)/10_detail_route.odb,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),eco))
+$(eval $(call backend_stage,11_eco,eco,$(LAYOUT)/10_detail_route.odb flow/eco_settings.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),eco))
 
 # Stream the GDS with the kit's cells and SRAMs from where they lie
 GDS_ENV = DESIGN=$(DESIGN) KLAYOUT_TECH=$(PLATFORM_DIR)/sky130hd.lyt TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
 
 read_db $::env(LAYOUT_DIR)/10_detail_route.odb
 read_corners
