@@ -911,8 +911,16 @@ in control logic. The one survivor holds an input bit of an exponent
 compare in the output unit whose result depends only on two other bits, so
 no input can show it.
 
-The color-saturation tap drives nothing in the base design, so the
-top-level testbench cannot see it, and no kept test checks its threshold
-(exactly 1.0 not counted) in the base design. The cases ``arith`` and
-``color_limit`` drive vertices exactly at and just above 1.0 through it,
-and the respin's testbench sees it through STATUS bit 3.
+The testbench takes the revision as ``+revision=N``. At revision 1 it
+reads a case's ``.r1`` files where the revision changes the output, and
+checks both respin points: ``lights`` also plays ``diffuse_sign`` (diffuse
+results of exactly zero, just below and just above zero, with non-zero
+specular terms), ``arith`` plays ``color_flag`` (channels exactly at 1.0
+and one step above, each channel alone, the flag read, cleared and set
+again), ``apb`` moves a saturated vertex across the snapshot edge a cycle
+at a time, and ``reset_core`` and ``reset_apb`` assert each reset alone
+with the flag set and in the middle of a draw. At revision 0 the same runs
+check that STATUS bit 3 stays 0 and that no specular term is dropped. The
+base configuration runs the twelve runs at revision 0 and the respin's at
+revision 1 on its patched copy of the RTL, and ``tb/respin_base_test.sh``
+shows the revision 1 checks failing on the base RTL.
