@@ -198,8 +198,8 @@ are recorded under ``runs/``.
      - The south margin takes the pins' 46 um of tracks in its share, the
        pins may rise 100 um above it, and the east margin beside ``obuf``
        is 50 um.
-     - Runs c1_u28 and c3_final (detailed route closes). Floorplan check,
-       item ``pins``.
+     - Runs c1_u28 and c3_final (the detailed route closes). Floorplan
+       check, item ``pins``.
    * - F2
      - The region limits were not reasoned, and with 1.3 times growth from
        placement the slot and channel B passed them.
@@ -224,7 +224,8 @@ are recorded under ``runs/``.
        margin's sinks about 1.3 mm away.
      - The hub stands in channel B above the slot's middle, and the tree
        is balanced on the double-width wires that it is routed with.
-     - Clock check on the routed design.
+     - Clock check on sign-off's parasitics: skew 0.63 ns at ss. The
+       insertion of 3.63 ns at ss stays open.
    * - F6
      - The half-cycle bank read cannot be judged at the slow corner,
        because the kit gives the SRAMs only at 25 C.

@@ -96,7 +96,10 @@ Clocks and resets
 
 ``clk`` (12.0 ns) and ``pclk`` (20.0 ns) are asynchronous. The block's
 clock tree starts at the ``clk`` pin at the northwest corner, so route the
-SoC's clock generator output there. CLOCK_FIGURES
+SoC's clock generator output there. On the parasitics that sign-off extracts, the clock reaches its last sink
+3.63 ns after the pin at ss, 2.04 ns at tt and 1.35 ns at ff, and the mean
+arrival at the registers is 3.11 ns at ss. The skew over all sinks is
+0.63 ns at ss.
 
 Both resets are active low, asserted asynchronously and released inside
 the block by two-flop synchronizers, so the block leaves reset on the
