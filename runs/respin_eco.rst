@@ -1,5 +1,93 @@
-respin_eco: metal-only respin on the routed base
-================================================
+respin_eco: the metal-only respin and the layer comparison
+=========================================================
+
+Run respin_c3 is release 1.0's respin. ``make signoff`` built it on the
+routed base of run c3_final: the sources were patched in a copy by
+``eco/rtl.patch`` and ``eco/bench.patch``, the patched RTL was synthesized
+for the netlist checks and the equivalence hints, and ``flow/respin.tcl``
+rewired spare cells of the routed base and routed the touched nets again.
+
+On the release base
+-------------------
+
+The stage found the 131 spare groups by their kept tie nets and took the
+groups nearest each change. It used 34 spare cells, 5 of them flops.
+
+=================================== ====================================================
+Change                              Spare cells
+=================================== ====================================================
+Lane 2 exponent bits 15 to 22       spare127, spare128, spare130 and spare131 beside the
+                                    product registers: in each a nand2 and an a21oi (B1
+                                    low) for two bits, their two inverters as drivers,
+                                    and flop0 as a copy of the inverted diffuse flag
+Input of the four copies            five spare inverters from ``u_array.diffuse_off[1]``
+                                    in channel B, about 720 um
+Color-saturation flag               spare76 beside the status register: flop0, mux0 and
+                                    the or2
+``color_over_one`` to the flag      six spare inverters over about 740 um
+=================================== ====================================================
+
+62 nets were touched, 32 of which had wires. The router left 0 violations
+and the antenna check 0 violations. The stage's own timing on extracted
+wires::
+
+    respin: base slow lane 2 exponent: setup slack   1.283 ns
+    respin: respin slow lane 2 exponent: setup slack   0.420 ns
+    respin: respin slow diffuse copies: setup slack   0.549 ns
+    respin: respin slow flag: setup slack   1.941 ns
+    respin: respin: fast hold  WNS   0.110 ns, TNS     0.000 ns,     0 failing endpoints
+
+The first try on this base planned two inverter chains to the copies, as
+on the first pass's base, and the second found no path: the small spare
+groups hold one inverter, and a chain may pass a group at both parities.
+One chain now serves the four copies, and chains pass only groups with two
+free inverters.
+
+Sign-off and checks
+-------------------
+
+The respin's configuration ended OPEN on the same items as the base, and
+its frozen check passed::
+
+    SIGNOFF OPEN morwong_tnl_respin (not signed off): 27 passed; open: clocks, electrical, goals; not applicable: rebuilt, levels, faults, record
+    PASS  frozen
+    figures: cells_added 0, cells_moved 0, cells_resized 0, cells_removed 0, nets_rerouted 109
+
+Setup is +0.240 ns in mission mode and +0.555 ns in the test modes at ss,
+hold +0.083 ns at ff, DRC, LVS and antennas are clean, and the IR drop is
+0.23%, all as in the base. The slew misses grow from 51 pins to 57 with
+the rewired nets, and stay listed with the base's.
+
+========================== ==========================================================
+Check                      Result
+========================== ==========================================================
+Scan shift                 PASS, the base's eight chain lengths
+Equivalence                EQUIVALENT to the patched RTL; NOT-EQUIVALENT to the frozen
+                           RTL, as it must be
+li1 mask                   PASS, 1,516,560 merged shapes in both, none different
+Layer comparison           PASS, nothing below mcon changed
+========================== ==========================================================
+
+The layer-by-layer comparison of the two GDS files (``make gds-compare``)
+reports::
+
+    gds compare: PASS, nothing below mcon changed; changed: mcon (67/44, 3.053 um2, 0 texts), met1 (68/20, 165.345 um2, 0 texts), via (68/44, 10.759 um2, 0 texts), met2 (69/20, 414.588 um2, 0 texts), via2 (69/44, 9.720 um2, 0 texts), met3 (70/20, 361.198 um2, 0 texts), via3 (70/44, 4.320 um2, 0 texts), met4 (71/20, 328.209 um2, 0 texts); 100 s
+
+``make gds-compare-test`` shows the comparison failing on a copy of the
+base with one cell moved by 3 um and on a shape on an unknown layer, and
+passing on the base against itself and on a copy with one added met2
+shape.
+
+The ``[frozen]`` table lists via4 and met5 as the layers that must stay,
+because sign-off's frozen check takes its ``layers`` as the unchanged
+ones. li1 cannot be listed, since every new mcon via carries a li1 square
+that sign-off counts as a change; the li1 mask check above shows the
+merged li1 unchanged.
+
+
+First trial on the first pass's base
+------------------------------------
+
 
 This run made the metal-only respin of the routed and ECO'd base of run
 b6_eco. The sources were patched in a copy by ``eco/rtl.patch``, which was
