@@ -829,8 +829,9 @@ flops, two mux2, and nand2, nor2, and2, or2, xor2, two inverters and
 a21oi cells. Grid points in the gaps and side margins, where few cells
 stand and only the reach asks for a group, get a small group with one
 flop, one mux2, nand2, nor2, and2, one inverter and a21oi. With full groups
-alone the reach needed 3.7% of the cell area. The routed design holds 3.1%
-(132 groups, 40 of them small), with the farthest cell 95 um from a group.
+alone the reach needed 3.7% of the cell area. The routed design holds
+3.05% (131 groups, 40 of them small), with the farthest cell 84 um from a
+group.
 Spare flops are clocked by ``clk``, reset by the core reset (``sdfrtp``),
 chained, and have D tied low.
 
@@ -863,7 +864,7 @@ change, and no cell is added, moved or resized.
   status register, whose next state is ``color_over_one`` or the flag
   while ``status_take`` is low (a mux2 and an or2), feeds the D pin of
   ``status_core[3]``. Six spare inverters carry ``color_over_one`` about
-  880 um from the output unit. In all 9 spare cells, one of them a flop.
+  740 um from the output unit. In all 9 spare cells, one of them a flop.
 
 The copies of the flag reset low with the spare flops, which gates lane 2
 only while the array is empty after reset.

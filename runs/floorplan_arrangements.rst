@@ -100,7 +100,11 @@ in channel B, and the detailed route did not converge.
 Outcome
 -------
 
-f2t at 28% is the layout that the flow now builds: 2,090.7 by 1,566.7 um
+The flow now builds f2t at 28% with two changes from run c1_u28: the band
+shares 60, 105, 115 and 60, which give the south margin the 46 um of met3
+tracks that the 67 vertex pins need at the east edge, and a 50 um east
+margin beside ``obuf``, because the detailed route did not close round the
+southeast corner with 30 um. The outline is 2,090.7 by 1,566.7 um
 (3.276 mm2), 12.5% less than the first pass's 3.746 mm2 and 15% over the
 specification's 2.85 mm2. The die area stays an open item with this
 figure.
