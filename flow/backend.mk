@@ -27,8 +27,17 @@ FINAL_GDS := $(LAYOUT)/final.gds
 ROUTE_ALLOW_CONGESTION ?= 1
 ROUTE_ITERATIONS ?= 20
 
+# The kit's extraction rules for each corner that sign-off times: maximum
+# at the slow corner, nominal at the typical and minimum at the fast
+RCX_DIR := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_SLOW := $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+RCX_TYPICAL := $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+RCX_FAST := $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+RCX_RULES = RCX_SLOW=$(RCX_SLOW) RCX_TYPICAL=$(RCX_TYPICAL) RCX_FAST=$(RCX_FAST)
+
 # The SRAMs have a typical view only, which serves both corners
 BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(BACKEND_SDC) LAYOUT_TRIAL=$(LAYOUT_TRIAL) \
+    $(RCX_RULES) \
     SLOW_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(LAYOUT_SRAM_LIBS)"
 BACKEND_COMMON = flow/settings.tcl flow/backend_settings.tcl flow/macros.tcl flow/checks.tcl flow/timing.tcl flow/ports.tcl \
     $(SLOW_CELL_LIB) $(FAST_CELL_LIB) $(BACKEND_SDC) $(SDC_FUNC) $(LAYOUT_TRIAL)
