@@ -57,7 +57,7 @@ $(BUILD)/synth_lanes%/inputs.sha: FORCE
 	$(call stamp,$* $(RTL_FILES),$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
 $(BUILD)/stamps/placed_timing.sha: FORCE $(PLACED_DEF)
-	$(call stamp,$(PLACED_DEF) $(MODES),$(PLACED_DEF) $(SDC_FILES) scripts/report_placed_timing.tcl tools/tools.mk)
+	$(call stamp,$(PLACED_DEF) $(MODES),$(PLACED_DEF) $(SDC_FILES) scripts/report_placed_timing.tcl flow/rc.tcl tools/tools.mk)
 
 $(BUILD)/stamps/early.sha: FORCE $(PLACED_DEF)
 	$(call stamp,$(PLACED_DEF),$(PLACED_DEF) $(SDC_FILES) $(CONFIG) signoff/$(DESIGN).limits.toml signoff/pending design.json)
@@ -170,6 +170,7 @@ signoff-checks:
 	$(call signoff_step,spare-check,spare-check)
 	$(call signoff_step,equivalence-final,equivalence-final)
 	$(call signoff_step,clock-check,clock-check CLOCK_PARASITICS=spef)
+	$(call signoff_step,clock-check-flow,clock-check-flow CLOCK_PARASITICS=extraction)
 	$(call signoff_step,floorplan-check-final,floorplan-check-final)
 
 signoff-respin:

@@ -39,7 +39,7 @@ RCX_RULES = RCX_SLOW=$(RCX_SLOW) RCX_TYPICAL=$(RCX_TYPICAL) RCX_FAST=$(RCX_FAST)
 BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_SDC=$(BACKEND_SDC) LAYOUT_TRIAL=$(LAYOUT_TRIAL) \
     $(RCX_RULES) \
     SLOW_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(LAYOUT_SRAM_LIBS)"
-BACKEND_COMMON = flow/settings.tcl flow/backend_settings.tcl flow/macros.tcl flow/checks.tcl flow/timing.tcl flow/ports.tcl \
+BACKEND_COMMON = flow/settings.tcl flow/backend_settings.tcl flow/macros.tcl flow/checks.tcl flow/timing.tcl flow/ports.tcl flow/rc.tcl \
     $(SLOW_CELL_LIB) $(FAST_CELL_LIB) $(BACKEND_SDC) $(SDC_FUNC) $(LAYOUT_TRIAL)
 BACKEND_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the command that runs a layout script))
 
@@ -130,8 +130,8 @@ spare-check-test: $(SPARE_CHECK_DB)
 # Clock insertion and skew at every corner, on extracted wires of the
 # routed design, or on CLOCK_CHECK_DB with CLOCK_PARASITICS
 CLOCK_CHECK_DB ?= $(FINAL_DB)
-# Parasitics: extraction by the platform's rules, or with spef the files
-# that sign-off extracted and times with
+# Parasitics: the flow's own extraction by the kit's rules of each corner,
+# or with spef the files that sign-off extracted and times with
 CLOCK_PARASITICS ?= extraction
 CLOCK_SPEF_DIR ?= $(BUILD)/signoff/$(DESIGN)/parasitics
 CLOCK_CHECK = $(BACKEND_TOOL) scripts/clock_report.tcl
@@ -141,10 +141,11 @@ CLOCK_CHECK = $(BACKEND_TOOL) scripts/clock_report.tcl
 define clock_loop
 ( mkdir -p $(LAYOUT)/logs $(LAYOUT)/reports; failed=0; \
   for corner in ss tt ff; do \
-      case $$corner in ss) lib=$(SLOW_CELL_LIB); name=ss_100C_1v60 ;; tt) lib=$(TYPICAL_CELL_LIB); name=tt_025C_1v80 ;; \
-          ff) lib=$(FAST_CELL_LIB); name=ff_n40C_1v95 ;; esac; \
+      case $$corner in ss) lib=$(SLOW_CELL_LIB); name=ss_100C_1v60; rules=$(RCX_SLOW) ;; \
+          tt) lib=$(TYPICAL_CELL_LIB); name=tt_025C_1v80; rules=$(RCX_TYPICAL) ;; \
+          ff) lib=$(FAST_CELL_LIB); name=ff_n40C_1v95; rules=$(RCX_FAST) ;; esac; \
       CLOCK_DB=$(CLOCK_CHECK_DB) CLOCK_CORNER=$$corner CLOCK_LIBS="$$lib $(LAYOUT_SRAM_LIBS)" CLOCK_SDC=$(BACKEND_SDC) \
-      CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$name.spef \
+      CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$$name.spef CLOCK_RULES=$$rules \
       CLOCK_INSERTION=$(1) CLOCK_SKEW=$(2) PLATFORM_DIR=$(PLATFORM_DIR) \
       CLOCK_REPORT=$(LAYOUT)/reports/$(3)_$$corner.txt $(CLOCK_CHECK) > $(LAYOUT)/logs/$(3)_$$corner.log 2>&1 \
           || failed=1; \
@@ -155,6 +156,10 @@ endef
 
 clock-check: $(CLOCK_CHECK_DB) $(LAYOUT_SRAM_LIBS)
 	@$(call clock_loop,$(CLOCK_INSERTION),$(CLOCK_SKEW),clock_check)
+
+# The same on the flow's own extraction, to set beside sign-off's figures
+clock-check-flow: $(CLOCK_CHECK_DB) $(LAYOUT_SRAM_LIBS)
+	@$(call clock_loop,$(CLOCK_INSERTION),$(CLOCK_SKEW),clock_flow)
 
 # An insertion limit of 1 ns must fail
 clock-check-test: $(CLOCK_CHECK_DB) $(LAYOUT_SRAM_LIBS)
@@ -172,7 +177,7 @@ layout-signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) --only $(LAYOUT_SIGNOFF_CHECKS) --out $(BUILD)/signoff_backend
 
 .PHONY: spares cts global-route detail-route gds backend spare-check spare-check-test \
-    clock-check clock-check-test layout-signoff
+    clock-check clock-check-flow clock-check-test layout-signoff
 
 # Equivalence of the routed netlist with the frozen RTL
 FINAL_PROOF_DIR = $(abspath $(realpath $(BUILD)))/eqcheck_final

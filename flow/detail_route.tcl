@@ -10,7 +10,7 @@ read_corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_thread_count $route(threads)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
@@ -22,8 +22,19 @@ set limit {}
 if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
     set limit [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
 }
+# Route the clock tree's nets first, so that they keep to the met3 and met4
+# of their guides. Left to take their turn, some ran hundreds of microns on
+# met2 in the tier gaps, which made the north tier's sinks 0.4 ns later than
+# the tree was balanced for.
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^(apb_)?clock_} [$net getName]]} {
+        lappend clock_nets [$net getName]
+    }
+}
+puts "detail route: [llength $clock_nets] clock nets routed first"
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top \
-    -verbose 1 {*}$limit
+    -first_nets $clock_nets -verbose 1 {*}$limit
 
 # Repair the antennas that the detailed wires break, and route again
 # After the first round only diodes are added, since the repair otherwise
@@ -73,7 +84,7 @@ write_db $::env(LAYOUT_DIR)/10_detail_route.odb
 # Time on extracted wires
 # Extraction refuses a layout with shorts, which then is timed on its
 # global routes instead.
-if {[catch {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules} message]} {
+if {[catch {extract_corners $::env(LAYOUT_DIR)/reports/detail_route} message]} {
     puts "detail route: extraction refused the layout, so timing comes from the global routes"
     estimate_parasitics -global_routing
 }

@@ -11,7 +11,7 @@ read_corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_thread_count $route(threads)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach {layer adjustment} $route(layer_adjustment) {
@@ -108,10 +108,7 @@ write_def $::env(LAYOUT_DIR)/final.def
 write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] $::env(LAYOUT_DIR)/final.v
 
 # Time on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(LAYOUT_DIR)/reports/eco_after.spef
-read_spef -corner slow $::env(LAYOUT_DIR)/reports/eco_after.spef
-read_spef -corner fast $::env(LAYOUT_DIR)/reports/eco_after.spef
+extract_corners $::env(LAYOUT_DIR)/reports/eco_after
 report_corners "eco"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(LAYOUT_DIR)/reports/eco_electrical.txt
 set file [open $::env(LAYOUT_DIR)/reports/eco_electrical.txt]

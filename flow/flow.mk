@@ -27,7 +27,7 @@ LAYOUT_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the comma
 LAYOUT_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLIST) \
     LAYOUT_SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" LIBERTY_FILES="$(LAYOUT_LIBS)" LAYOUT_TRIAL=$(LAYOUT_TRIAL)
-LAYOUT_COMMON = flow/settings.tcl flow/macros.tcl flow/checks.tcl \
+LAYOUT_COMMON = flow/settings.tcl flow/macros.tcl flow/checks.tcl flow/rc.tcl \
     $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYOUT_LIBS) $(LAYOUT_SDC) $(LAYOUT_TRIAL)
 
 # Give each SRAM input the antenna gate area that the kit's LEF leaves out,

@@ -8,7 +8,7 @@ foreach lib $::env(LIBERTY_FILES) {
     read_liberty $lib
 }
 read_constraints $::env(LAYOUT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 
 # Check the floorplan before placing
 check_macros

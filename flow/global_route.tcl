@@ -11,7 +11,7 @@ read_corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set block [ord::get_db_block]
 
 # Route signals on met1 to met4, and leave met5 to the supplies

@@ -14,7 +14,7 @@ read_corners
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_thread_count $respin(threads)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach {layer adjustment} $route(layer_adjustment) {
@@ -66,9 +66,7 @@ proc new_net {name} {
 # Timing sees the extracted wires only once they come back as SPEF.
 proc time_design {stage} {
     global out
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $out/$stage.spef
-    read_spef $out/$stage.spef
+    extract_corners $out/$stage
     report_corners "respin: $stage"
 }
 

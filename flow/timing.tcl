@@ -36,3 +36,15 @@ proc report_corners {stage} {
     }
     return $figures
 }
+
+# Extract the routed wires with the kit's rules of each corner, maximum for
+# slow and minimum for fast, as sign-off does. The timer takes extracted
+# wires only from SPEF, so each corner's file is written and read back.
+proc extract_corners {prefix} {
+    foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
+        extract_parasitics -ext_model_file $rules
+        write_spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+    report_parasitic_annotation
+}

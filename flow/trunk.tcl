@@ -128,7 +128,7 @@ puts [format "trunk: %.0f um from the clk pin to the far corner, %d repeaters" $
 
 # Route the trunk on met3 and met4 at twice the width and spacing
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 create_ndr -name trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach net [$block getNets] {
     if {[string match trunk_net* [$net getName]]} {

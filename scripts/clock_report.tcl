@@ -11,11 +11,15 @@ foreach lib $::env(CLOCK_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] .. flow rc.tcl]
 
 # Take parasitics from the wires, the global routes or the placement
 switch $::env(CLOCK_PARASITICS) {
-    extraction {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules}
+    extraction {
+        extract_parasitics -ext_model_file $::env(CLOCK_RULES)
+        write_spef $::env(CLOCK_REPORT).spef
+        read_spef $::env(CLOCK_REPORT).spef
+    }
     global_routing {estimate_parasitics -global_routing}
     placement {estimate_parasitics -placement}
     spef {read_spef $::env(CLOCK_SPEF)}

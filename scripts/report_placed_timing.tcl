@@ -15,7 +15,7 @@ read_def $::env(TIMING_DEF)
 
 # Read the mode's constraints, which carry the derates and the uncertainty
 read_sdc $::env(TIMING_SDC)
-source $platform/setRC.tcl
+source [file join [file dirname [info script]] .. flow rc.tcl]
 estimate_parasitics -placement
 
 # Path kinds
