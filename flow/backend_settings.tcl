@@ -61,12 +61,6 @@ set spares(chains) 7
 # margin's sinks 1.3 mm from it and 0.96 ns of skew at the slow corner
 set clock(hub_band) channel_b
 
-# The tree is balanced on estimated wires. The wires above the leaves run
-# at twice the width on met3 and met4, so the estimate takes half of met3's
-# resistance, since the platform's full figure made the long branches about
-# 0.4 ns late and the balancing then held the near sinks back.
-set clock(wire_resistance) 7.835e-05
-set clock(wire_capacitance) 2.14962e-04
 set clock(buffer) sky130_fd_sc_hd__clkbuf_16
 set clock(leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set clock(gate) sky130_fd_sc_hd__sdlclkp_4

@@ -10,7 +10,7 @@ source [file join [file dirname [info script]] ports.tcl]
 read_db $::env(LAYOUT_DIR)/7_spares.odb
 read_corners
 read_constraints $::env(FLOW_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] rc.tcl]
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 set block [ord::get_db_block]
@@ -134,7 +134,7 @@ proc take_loads {net} {
 # a leaf buffer or a clock gate, so that gated and free sinks are the same
 # number of stages from the root. A gate gets a copy beside each further
 # cluster of its flops, so that it drives them without a tree of its own.
-proc build_tree {root hub_xy prefix} {
+proc build_tree {root hub_xy prefix {taps {}}} {
     global block db clock
     set gated {}
     set free {}
@@ -223,17 +223,26 @@ proc build_tree {root hub_xy prefix} {
     }
 
     # Drive a few neighbouring branches from one inverter placed part of the
-    # way out from the hub towards them
-    lassign $hub_xy hub_x hub_y
+    # way out towards them from the hub, or from the trunk's tap for the
+    # region that they lie in
+    dict set taps hub [dict create net $root xy $hub_xy master $clock(root_cell) low -1.0 high -1.0]
     set hubs {}
     set hub_units {}
     foreach cluster [clusters $branch_inputs $clock(hub_branches) $clock(hub_span)] {
         lassign [middle $cluster] x y
+        set region hub
+        dict for {name tap} $taps {
+            if {$y >= [dict get $tap low] && $y < [dict get $tap high]} {
+                set region $name
+                break
+            }
+        }
+        lassign [dict get $taps $region xy] hub_x hub_y
         set angle [expr {atan2($y - $hub_y, $x - $hub_x)}]
         set xy [list [expr {$hub_x + $clock(hub_share) * ($x - $hub_x)}] [expr {$hub_y + $clock(hub_share) * ($y - $hub_y)}]]
         set name "${prefix}_hub[incr ::cells(${prefix}_hub)]"
         set hub [drive $cluster $clock(hub_cell) $name $xy]
-        lappend hubs [list [lindex $hub 0] {*}$xy {} $angle]
+        dict lappend hubs $region [list [lindex $hub 0] {*}$xy {} $angle]
         foreach item $cluster {
             dict set branches [[[lindex $item 0] getInst] getName] set $name
         }
@@ -243,14 +252,20 @@ proc build_tree {root hub_xy prefix} {
                 [list [list size $cell $clock(slower_hubs)]]]]
     }
 
-    # Feed the hub inverters in groups by direction from root buffers, so
-    # that the root net drives only a few
-    set hubs [lsort -real -index 4 $hubs]
-    set count [expr {int(ceil([llength $hubs] / double($clock(hub_fanout))))}]
-    for {set k 0} {$k < $count} {incr k} {
-        set group [lrange $hubs [expr {$k * [llength $hubs] / $count}] [expr {($k + 1) * [llength $hubs] / $count - 1}]]
-        set driver [drive $group $clock(root_cell) "${prefix}_root[incr ::cells(${prefix}_root)]" $hub_xy]
-        [lindex $driver 0] connect $root
+    # Feed the hub inverters of each region in groups by direction from root
+    # buffers, so that the root net drives only a few
+    set count 0
+    dict for {region group} $hubs {
+        set tap [dict get $taps $region]
+        set group [lsort -real -index 4 $group]
+        set roots [expr {int(ceil([llength $group] / double($clock(hub_fanout))))}]
+        for {set k 0} {$k < $roots} {incr k} {
+            set part [lrange $group [expr {$k * [llength $group] / $roots}] [expr {($k + 1) * [llength $group] / $roots - 1}]]
+            set driver [drive $part [dict get $tap master] "${prefix}_root[incr ::cells(${prefix}_root)]" [dict get $tap xy]]
+            [lindex $driver 0] connect [dict get $tap net]
+        }
+        puts "clock tree: $prefix [llength $group] hub inverters fed from the $region by $roots root buffers"
+        incr count $roots
     }
     puts "clock tree: $prefix [dict size $branches] branches behind [dict size $hub_units] hub inverters and $count root buffers"
     return [list $hub_units $branches $elements]
@@ -312,13 +327,35 @@ for {set k 0} {$k < $segments} {incr k} {
     [output_of $repeater] connect $driven
 }
 set hub_net $driven
+lappend trunk_nets $hub_net
+puts [format "clock tree: trunk of %.0f um with %d repeaters" $length $segments]
+
+# Tap the trunk where it passes a region of sinks
+# The north tier and margin are fed from the trunk before it turns south,
+# and channel A where the trunk crosses it, since their clock otherwise runs
+# down to the hub and back up, which made them the latest sinks and set the
+# insertion that balancing gave every other sink. A tap behind an odd count
+# of repeaters gets inverting root cells.
+set corner_distance [expr {abs($column_x - $pin_x) + ($height - $north_y)}]
+lassign [dict get $bands channel_a] - channel_a_bottom - channel_a_top
+set channel_a_y [expr {($channel_a_bottom + $channel_a_top) / 2}]
+set channel_a_low [expr {([lindex [dict get $bands channel_b] 3] + $channel_a_bottom) / 2}]
+set taps {}
+foreach {region low high distance} [list \
+    north $channel_a_top $height $corner_distance \
+    channel_a $channel_a_low $channel_a_top [expr {$corner_distance + $north_y - $channel_a_y}]] {
+    set k [expr {min($segments - 1, int(floor($distance * $segments / $length)))}]
+    set master [expr {($k + 1) % 2 ? $clock(trunk_cell) : $clock(root_cell)}]
+    dict set taps $region [dict create net [lindex $trunk_nets $k+1] xy [along $path $distance] master $master \
+        low $low high [expr {$high + 1.0}]]
+}
 foreach item $loads {
     [lindex $item 0] connect $hub_net
 }
-puts [format "clock tree: trunk of %.0f um with %d repeaters" $length $segments]
 
-# Build the clk tree from the hub, and the pclk tree from the pclk pin
-lassign [build_tree $hub_net [list $hub_x $hub_y] clock] hubs branches elements
+# Build the clk tree from the hub and the taps, and the pclk tree from the
+# pclk pin
+lassign [build_tree $hub_net [list $hub_x $hub_y] clock $taps] hubs branches elements
 set apb_pin [[lindex [[$block findBTerm pclk] getBPins] 0] getBBox]
 set apb_xy [list [microns [expr {([$apb_pin xMin] + [$apb_pin xMax]) / 2}]] [expr {[microns [$apb_pin yMax]] + 5.0}]]
 lassign [build_tree [[$block findBTerm pclk] getNet] $apb_xy apb_clock] apb_hubs apb_branches apb_elements
@@ -340,9 +377,6 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 global_connect
 set_propagated_clock [all_clocks]
-
-# Estimate the tree's wires at their double width
-set_wire_rc -clock -resistance $clock(wire_resistance) -capacitance $clock(wire_capacitance)
 
 # Return each unit's mean arrival at its sinks
 proc arrivals {units} {
@@ -427,10 +461,17 @@ proc balance {units label} {
     set knob {}
     set means [arrivals $units]
     set targets {}
+    set latest {}
     dict for {name mean} $means {
         set key [dict get $units $name set]
         if {![dict exists $targets $key] || $mean > [dict get $targets $key]} {
             dict set targets $key $mean
+            dict set latest $key $name
+        }
+    }
+    if {[dict size $targets] <= 2} {
+        dict for {key name} $latest {
+            puts [format "clock tree: %s of %s are timed to %s at %.3f ns" $label $key $name [dict get $targets $key]]
         }
     }
     for {set round 1} {$round <= $clock(balance_rounds)} {incr round} {
@@ -483,10 +524,14 @@ proc balance {units label} {
 
 # Even out the leaves and gates within each branch, the branches behind
 # each hub inverter, then the hub inverters
+# Placement estimates price clock nets by the signal figures, which hold the
+# clock wires' figures while the tree is balanced.
+set_wire_rc -signal -capacitance $clock_wire_capacitance -resistance $clock_wire_resistance
 balance [dict merge $elements $apb_elements] leaves
 balance [dict merge $branches $apb_branches] branches
 balance $hubs hubs
 balance $apb_hubs "pclk hubs"
+source [file join [file dirname [info script]] rc.tcl]
 
 # Hold the tree as built
 # Timing repair would otherwise size, move or rebuild the hand-placed cells.

@@ -62,3 +62,25 @@ scan-check-test: $(SCAN_NETLIST)
 	fi
 
 .PHONY: scan-check scan-check-test
+
+# Estimates fitted to extraction
+# flow/rc.tcl comes from the routed design's extraction at the slow corner,
+# against the lengths that global routing and placement estimate for the
+# same nets. Run make rc-fit after a change that moves wires, and commit the
+# new file with the run that made it.
+FIT_DIR = $(LAYOUT)/fit
+FIT_RUN ?= $(notdir $(abspath $(LAYOUT)/..))
+FIT_ENV = FIT_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" FIT_SDC=$(BACKEND_SDC)
+
+rc-fit: $(FINAL_DB) $(FINAL_DEF) $(LAYOUT)/9_global_route.odb $(LAYOUT)/8_cts.odb $(LAYOUT_SRAM_LIBS)
+	@mkdir -p $(FIT_DIR)
+	@EXTRACT_DB=$(FINAL_DB) EXTRACT_RULES=$(RCX_SLOW) EXTRACT_SPEF=$(FIT_DIR)/slow.spef \
+	    $(BACKEND_TOOL) scripts/extract.tcl > $(FIT_DIR)/extract.log 2>&1 || { tail -5 $(FIT_DIR)/extract.log; exit 1; }
+	@$(FIT_ENV) FIT_DB=$(LAYOUT)/9_global_route.odb FIT_ESTIMATE=global_routing FIT_OUT=$(FIT_DIR)/routes \
+	    $(BACKEND_TOOL) scripts/estimate_lengths.tcl > $(FIT_DIR)/routes.log 2>&1 || { tail -5 $(FIT_DIR)/routes.log; exit 1; }
+	@$(FIT_ENV) FIT_DB=$(LAYOUT)/8_cts.odb FIT_ESTIMATE=placement FIT_OUT=$(FIT_DIR)/placement \
+	    $(BACKEND_TOOL) scripts/estimate_lengths.tcl > $(FIT_DIR)/placement.log 2>&1 || { tail -5 $(FIT_DIR)/placement.log; exit 1; }
+	python3 scripts/fit_rc.py $(FINAL_DEF) $(FIT_DIR)/slow.spef --routes $(FIT_DIR)/routes \
+	    --placement $(FIT_DIR)/placement --run $(FIT_RUN) --out flow/rc.tcl
+
+.PHONY: rc-fit

@@ -21,7 +21,10 @@ switch $::env(CLOCK_PARASITICS) {
         read_spef $::env(CLOCK_REPORT).spef
     }
     global_routing {estimate_parasitics -global_routing}
-    placement {estimate_parasitics -placement}
+    placement {
+        set_wire_rc -signal -capacitance $clock_wire_capacitance -resistance $clock_wire_resistance
+        estimate_parasitics -placement
+    }
     spef {read_spef $::env(CLOCK_SPEF)}
     default {error "clock check: no parasitics named $::env(CLOCK_PARASITICS)"}
 }

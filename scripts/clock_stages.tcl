@@ -9,7 +9,7 @@ foreach lib $::env(CLOCK_LIBS) {
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
-source $::env(CLOCK_RC)
+source [file join [file dirname [info script]] .. flow rc.tcl]
 
 # Take parasitics from the wires, the global routes or the placement
 switch $::env(CLOCK_PARASITICS) {
@@ -19,7 +19,10 @@ switch $::env(CLOCK_PARASITICS) {
         read_spef $::env(CLOCK_STAGES).spef
     }
     global_routing {estimate_parasitics -global_routing}
-    placement {estimate_parasitics -placement}
+    placement {
+        set_wire_rc -signal -capacitance $clock_wire_capacitance -resistance $clock_wire_resistance
+        estimate_parasitics -placement
+    }
     spef {read_spef $::env(CLOCK_SPEF)}
     default {error "clock stages: no parasitics named $::env(CLOCK_PARASITICS)"}
 }
