@@ -235,3 +235,42 @@ are recorded under ``runs/``.
      - 28.1% is not the required 46%.
      - None: no arrangement routed at 46%. The miss is listed as open.
      - Runs a0_u46, f1_u46, f2_u46, f2t_u28, f2t_u30.
+
+Review after release 1.0
+------------------------
+
+The plan's review after release 1.0 raised these cases against the
+released floorplan and flow. The table keeps each one with what the design
+does about it and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - G2
+     - The traffic count took a net as crossing a tier only when its pins
+       lay above and below it. A net from the slot to a pin near a tier's
+       top (``bank_rd_addr[5]`` to bank0's ``addr1[5]``) fills a gap track
+       for most of the tier's height and was not counted.
+     - Crossings are counted by the vertical extent of each net's wiring
+       inside each free column, buffers joined, and checked against the
+       global router's guides and the routed wires across each tier's
+       middle.
+     - ``make traffic`` and ``make traffic-final`` on the rebuilt release
+       layout (``runs/traffic_count.rst``): 361 to 372 nets cross the north
+       tier and 428 to 443 the middle tier, not 78 and 47.
+   * - G5
+     - One clock tree read 2.48 ns of insertion on the flow's extraction
+       and 3.63 ns on sign-off's, which rules 11% apart cannot explain.
+     - The flow's clock check extracted without reading the SPEF back, so
+       the timer saw no wire on any net (48,732 drivers unannotated). Every
+       stage now extracts with the kit's rules of its corner and reads the
+       SPEF back, the estimates are fitted to that extraction, and the tree
+       takes the north tier and channel A from the trunk.
+     - Correlation table in ``runs/correlation.rst`` (estimate, flow
+       extraction and sign-off by stage of the tree), and the clock check
+       on sign-off's parasitics beside the flow's own figure.

@@ -119,6 +119,12 @@ set repair(hold_margin) 0.1
 set repair(slew_margin) 10
 set repair(cap_margin) 10
 
+# An SRAM output whose net spans more than this, or loads it with more than
+# this (pF, two thirds of its limit), gets a buffer at its pin
+set repair(sram_output_span) 150.0
+set repair(sram_output_load) 0.018
+set repair(sram_output_buffer) sky130_fd_sc_hd__buf_4
+
 # routing
 set route(signal_layers) met1-met4
 set route(clock_layers) met3-met4
@@ -129,16 +135,15 @@ set route(congestion_iterations) 100
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(antenna_rounds) 3
+set route(npc_cell) sky130_fd_sc_hd__and2_0
+set route(npc_replacement) sky130_fd_sc_hd__and2_1
 set route(fill) {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set route(threads) 8
 
 # eco
 # Cells swapped on the routed design, each as instance, master and new
-# master. The and2_0 _36387_ abuts the o21ai_0 _36430_ at (1110.98, 507.54),
-# where their npc shapes break npc.2 (run b5_signoff). On a two-cell layout
-# the kit's deck marks and2_0 beside o21ai_0 or o21ai_1, and neither beside
-# and2_1, which has the same footprint.
-set eco(swaps) {_36387_ sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__and2_1}
+# master of the same footprint, for DRC markers that the routed design shows
+set eco(swaps) {}
 
 # Trial settings, read last so that a layout run can change any of the above
 if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {

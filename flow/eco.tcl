@@ -19,6 +19,21 @@ foreach {layer adjustment} $route(layer_adjustment) {
 }
 set block [ord::get_db_block]
 
+# Count the violations in a router's report
+proc count_markers {report} {
+    set markers 0
+    if {[file exists $report]} {
+        set file [open $report]
+        while {[gets $file line] >= 0} {
+            if {[string match "violation type:*" [string trim $line]]} {
+                incr markers
+            }
+        }
+        close $file
+    }
+    return $markers
+}
+
 # Swap the listed cells for a drive of the same footprint
 # Each swap answers a DRC marker of the kit's deck on the routed design, so
 # no cell moves and only the swapped cells' nets are routed again.
@@ -81,19 +96,79 @@ lassign [split $route(signal_layers) -] bottom top
 set drc_report $::env(LAYOUT_DIR)/reports/eco_drc.rpt
 file delete $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-set markers 0
-if {[file exists $drc_report]} {
-    set file [open $drc_report]
-    while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} {
-            incr markers
-        }
-    }
-    close $file
-}
+set markers [count_markers $drc_report]
 puts "eco: $markers violations left"
 if {$markers} {
     error "eco: $markers violations left, see $drc_report"
+}
+
+# Count the slew, capacitance and fanout violations on extracted wires
+proc electrical_violations {report} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+    set file [open $report]
+    set over 0
+    foreach line [split [read $file] \n] {
+        if {[string match "*VIOLATED*" $line]} {
+            incr over
+        }
+    }
+    close $file
+    return $over
+}
+
+# Repair slew and load on the extracted wires, and route what changed
+# Only new and resized cells may move: every other cell is locked while
+# the new ones are legalized, so that no routed wire loses its pin.
+extract_corners $::env(LAYOUT_DIR)/reports/eco_before
+set over [electrical_violations $::env(LAYOUT_DIR)/reports/eco_electrical_before.txt]
+puts "eco: $over slew, capacitance and fanout violations on extracted wires before repair"
+if {$over} {
+    remove_fillers
+    set masters {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set changed [$net getName] $net
+                }
+            }
+        }
+    }
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $changed] nets of new and resized cells to route again"
+    global_route -end_incremental
+    set drc_report $::env(LAYOUT_DIR)/reports/eco_repair_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    set markers [count_markers $drc_report]
+    puts "eco: $markers violations left after the repair"
+    if {$markers} {
+        error "eco: $markers violations left after the repair, see $drc_report"
+    }
+    filler_placement $route(fill)
 }
 global_connect
 
@@ -110,13 +185,5 @@ write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] 
 # Time on extracted wires
 extract_corners $::env(LAYOUT_DIR)/reports/eco_after
 report_corners "eco"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(LAYOUT_DIR)/reports/eco_electrical.txt
-set file [open $::env(LAYOUT_DIR)/reports/eco_electrical.txt]
-set over 0
-foreach line [split [read $file] \n] {
-    if {[string match "*VIOLATED*" $line]} {
-        incr over
-    }
-}
-close $file
+set over [electrical_violations $::env(LAYOUT_DIR)/reports/eco_electrical.txt]
 puts "eco: $over slew, capacitance and fanout violations on extracted wires"

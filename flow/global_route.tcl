@@ -42,6 +42,48 @@ repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 buffer_logic_ports "global route"
+
+# Buffer each SRAM output that drives a long net at its pin
+# The SRAMs' outputs are weak, and a long net on one of them broke its
+# capacitance limit on extracted wires where the estimate had kept within it.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        set box [$net getTermBBox]
+        set span [expr {double([$box dx] + [$box dy]) / [$block getDbUnitsPerMicron]}]
+        set load [get_property [get_nets [$net getName]] capacitance]
+        if {$span < $repair(sram_output_span) && $load < $repair(sram_output_load)} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        set location [list [expr {([$pin xMin] + [$pin xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+            [expr {([$pin yMin] + [$pin yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+        insert_buffer -buffer_cell $repair(sram_output_buffer) -net [get_nets [$net getName]] -location $location \
+            -buffer_name sram_output_buffer -net_name sram_output_net
+        incr sram_buffers
+    }
+}
+puts "global route: $sram_buffers SRAM outputs buffered at their pins"
+
+# Swap every and2_0 for the and2_1 of the same footprint
+# The kit's deck marks npc.2 where an and2_0 abuts an o21ai, a21boi or
+# buf_1 cell (run c3_final), and never beside an and2_1.
+set swaps 0
+set wider [[ord::get_db] findMaster $route(npc_replacement)]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $route(npc_cell)} {
+        $inst swapMaster $wider
+        incr swaps
+    }
+}
+puts "global route: $swaps $route(npc_cell) cells swapped for $route(npc_replacement)"
 detailed_placement
 global_connect
 file delete $congestion_report

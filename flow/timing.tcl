@@ -9,6 +9,11 @@ proc read_corners {} {
     foreach lib $::env(FAST_LIBS) {
         read_liberty -corner fast $lib
     }
+
+    # Keep repair off the cell that the router's DRC marks beside others
+    if {[info exists ::route(npc_cell)]} {
+        set_dont_use $::route(npc_cell)
+    }
 }
 
 # Print and return setup and hold WNS, TNS and failing endpoints by corner

@@ -4,8 +4,10 @@ Layout runs
 Each run takes the synthesized netlist through the floorplan, the scan swap,
 the power grid, global placement, scan stitching and detailed placement, and
 then routes the placed design globally for the band and congestion reports.
-No run reached clock tree synthesis or detailed routing, so no run has a DRC
-count. You find each run under ``build/runs/NAME``, which is not committed.
+The runs of the first table stop there. Those of the later tables go on
+through the spares, the clock tree, global and detailed routing and the
+ECO stage, and the release runs through sign-off. You find each run under
+``build/runs/NAME``, which is not committed.
 
 Figures
 -------

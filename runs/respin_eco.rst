@@ -240,8 +240,9 @@ of the respin's netlist, with the base's lengths of 1019, 952, 923, 934,
 Not checked
 -----------
 
-The bench of revision 1 is not written, so the new behaviour ran only in
-the base's bench, where it fails as expected, and in the proofs. The copy
+The revision 1 bench (``make respin-bench``) runs the new behaviour at both
+points, and the base's RTL fails those runs as it must
+(``tb/respin_base_test.sh``). The copy
 flops reset low, while ``diffuse_not_positive`` resets low too, so in the
 first cycle after reset lane 2 is gated although the flag is low. The
 array is empty then, which the bench has not shown. The setup slack of the
