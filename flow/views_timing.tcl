@@ -3,13 +3,27 @@
 source [file join [file dirname [info script]] views_read.tcl]
 set corner $::env(VIEWS_CORNER)
 
-# Extract the routed wires
-# The platform's rules hold a single RC model and no minimum or maximum
-# corner, so every corner's SPEF is extracted with that one model.
+# Extract the routed wires with the kit's rules for this corner
+# Each rules file holds one model, so its index is 0 at every corner.
+set rules $::env(VIEWS_RCX_RULES)
 define_process_corner -ext_model_index 0 $corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEWS_SPEF)
-read_spef $::env(VIEWS_SPEF)
+extract_parasitics -ext_model_file $rules
+puts "views: $corner extracted with [file tail $rules]"
+
+# Write the SPEF with its rules named in a comment under the header line
+set spef $::env(VIEWS_SPEF)
+write_spef $spef.raw
+set raw [open $spef.raw r]
+set out [open $spef w]
+puts $out [gets $raw]
+puts $out "// Extraction rules: [file tail $rules]"
+fconfigure $raw -translation binary
+fconfigure $out -translation binary
+fcopy $raw $out
+close $raw
+close $out
+file delete $spef.raw
+read_spef $spef
 
 # Constrain the mission mode on the built tree
 # The port budgets of the SDC count from the tree's arrivals.

@@ -17,6 +17,12 @@ VIEWS_WORK = $(BUILD)/views_work/$(REVISION)
 
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_SLOW := ss_100C_1v60
+
+# Extraction rules of each corner, as sign-off extracts
+VIEW_RULES_ss_100C_1v60 := $(RCX_SLOW)
+VIEW_RULES_tt_025C_1v80 := $(RCX_TYPICAL)
+VIEW_RULES_ff_n40C_1v95 := $(RCX_FAST)
+
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
 VIEW_SDCS = $(foreach mode,$(MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
@@ -44,11 +50,16 @@ $(VIEWS_WORK)/$(DESIGN)_func_views.sdc: $(SDC_FUNC) scripts/views.mk
 	@if grep -n "set_driving_cell" $@; then echo "views: set_driving_cell left in $@"; exit 1; fi
 
 # Parasitics and timing view of each corner, in a session of its own with
-# that corner's cells alone. The SRAMs have a typical view only.
+# that corner's cells alone and its own extraction rules. The SRAMs have a
+# typical view only.
+$(foreach corner,$(VIEW_CORNERS),\
+    $(eval $(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef: $(VIEW_RULES_$(corner))))
+
 $(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(CELL_LIB_DIR)/sky130_fd_sc_hd__%.lib \
     $(VIEWS_WORK)/$(DESIGN)_func_views.sdc flow/views_timing.tcl $(VIEWS_COMMON) $(LAYOUT_SRAM_LIBS)
-	@echo "views: $(REVISION) timing at $*"
+	@echo "views: $(REVISION) timing at $* with $(notdir $(VIEW_RULES_$*))"
 	$(call views_session,flow/views_timing.tcl,VIEWS_CORNER=$* VIEWS_LIBS="$< $(LAYOUT_SRAM_LIBS)" \
+	    VIEWS_RCX_RULES=$(or $(VIEW_RULES_$*),$(error no extraction rules for corner $*)) \
 	    VIEWS_SDC=$(VIEWS_WORK)/$(DESIGN)_func_views.sdc VIEWS_LIBRARY=$(DESIGN)_$* \
 	    VIEWS_LIB=$(VIEWS_DIR)/$(DESIGN)_$*.lib VIEWS_SPEF=$(VIEWS_DIR)/$(DESIGN)_$*.spef,$(VIEWS_WORK)/timing_$*.log)
 
