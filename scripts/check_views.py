@@ -235,7 +235,7 @@ def read_lef(path):
             keyword = words[0]
             if macro is None:
                 if keyword == "MACRO":
-                    macro = {"name": words[1], "size": None, "pins": {}}
+                    macro = {"name": words[1], "size": None, "pins": {}, "obstructions": []}
                     macros[words[1]] = macro
                 continue
             if keyword == "END" and len(words) > 1 and words[1] == macro["name"] and pin is None:
@@ -264,6 +264,15 @@ def read_lef(path):
             if section == "OBS":
                 if keyword == "END":
                     section = None
+                elif keyword == "LAYER":
+                    layer = words[1]
+                elif keyword == "RECT":
+                    values = [round(float(word) * 1000) for word in words[1:5]]
+                    macro["obstructions"].append((layer, *values))
+                elif keyword == "POLYGON":
+                    raise CheckError(f"{path} line {number}: an obstruction polygon, which this check cannot read")
+                else:
+                    raise CheckError(f"{path} line {number}: cannot read '{raw.strip()}'")
                 continue
             if keyword == "PIN":
                 pin = {"name": words[1], "direction": None, "use": "SIGNAL", "shapes": []}
@@ -272,6 +281,7 @@ def read_lef(path):
                 macro["size"] = (round(float(words[1]) * 1000), round(float(words[3]) * 1000))
             elif keyword == "OBS":
                 section = "OBS"
+                layer = None
             elif keyword in ("CLASS", "FOREIGN", "ORIGIN", "SYMMETRY", "SITE"):
                 pass
             else:
@@ -314,6 +324,160 @@ def check_lef(path, design):
                 fail(f"pin {name}: the DEF's {layer} shape {box[1:]} is not in the abstract")
     print(f"views check: abstract {macro['size'][0] / 1000} by {macro['size'][1] / 1000} um, "
           f"{len(macro['pins'])} pins, {matched} of {shapes} DEF pin shapes found")
+    return macro
+
+
+def overlaps(low, high, first, last):
+    return first < high and last > low
+
+
+# The SoC's met5 straps over the abstract: each track over the die must
+# meet no met5 obstruction and no met5 pin shape of another net, and every
+# supply pin must have met5 shapes on its own net's tracks
+def check_met5(macro, tracks, pitch, width):
+    if macro is None or macro["size"] is None:
+        fail("the abstract has no size, so its met5 tracks cannot be checked")
+        return
+    size_y = macro["size"][1]
+    pitch = round(pitch * 1000)
+    half = round(width * 1000) // 2
+    if pitch <= 0 or half <= 0:
+        raise CheckError("the met5 pitch and width must be positive")
+    bands = {}
+    for net, offset in tracks.items():
+        centre = round(offset * 1000)
+        while centre + half > 0:
+            centre -= pitch
+        centre += pitch
+        bands[net] = []
+        while centre - half < size_y:
+            bands[net].append(centre)
+            centre += pitch
+        if not bands[net]:
+            fail(f"no met5 track of {net} lies inside the abstract")
+    met5_obstructions = [box for box in macro["obstructions"] if box[0] == "met5"]
+    met5_pins = [(name, box) for name, pin in macro["pins"].items()
+                 for box in pin["shapes"] if box[0] == "met5"]
+    blocked = []
+    crossed = []
+    for net, centres in sorted(bands.items()):
+        for centre in centres:
+            low, high = centre - half, centre + half
+            if any(overlaps(low, high, box[2], box[4]) for box in met5_obstructions):
+                blocked.append((net, centre))
+            for name, box in met5_pins:
+                if name != net and overlaps(low, high, box[2], box[4]):
+                    crossed.append((net, centre, name))
+    count = sum(len(centres) for centres in bands.values())
+    if blocked:
+        net, centre = blocked[0]
+        fail(f"the abstract blocks {len(blocked)} of {count} SoC met5 tracks with met5 obstructions, "
+             f"such as {net} at {centre / 1000} um")
+    if crossed:
+        net, centre, name = crossed[0]
+        fail(f"{len(crossed)} met5 pin shapes of other nets lie on SoC met5 tracks, "
+             f"such as {name} on the {net} track at {centre / 1000} um")
+    on_track = {}
+    for net in sorted(bands):
+        pin = macro["pins"].get(net)
+        if pin is None:
+            fail(f"the abstract has no pin {net} for its met5 tracks")
+            continue
+        if pin["use"] not in ("POWER", "GROUND"):
+            fail(f"pin {net} has use {pin['use']}, not POWER or GROUND")
+        shapes = [box for box in pin["shapes"] if box[0] == "met5"]
+        if not shapes:
+            fail(f"supply pin {net} has no met5 shape for the SoC's straps to join")
+        centres = set(bands[net])
+        off = [box for box in shapes if box[4] - box[2] != 2 * half or (box[2] + half) not in centres]
+        if off:
+            box = off[0]
+            fail(f"{len(off)} met5 shapes of {net} lie off its SoC tracks, such as {tuple(value / 1000 for value in box[1:])}")
+        on_track[net] = len(shapes) - len(off)
+    for net, centres in sorted(bands.items()):
+        print(f"views check: met5 {net}: {len(centres)} SoC tracks over the die, "
+              f"{len([1 for item in blocked if item[0] == net])} blocked, "
+              f"{on_track.get(net, 0)} pin shapes on them")
+    print(f"views check: met5 obstructions {len(met5_obstructions)}, "
+          f"other layers blocked: {' '.join(sorted({box[0] for box in macro['obstructions']} - {'met5'})) or 'none'}")
+
+
+# Parasitics
+
+CAPACITANCE_UNITS = {"PF": 1.0, "FF": 1e-3}
+
+# Least step in total capacitance from one corner's SPEF to the next. The
+# kit's maximum, nominal and minimum rules lie about 11% apart, while one
+# rules file used at every corner gives totals that differ only in the
+# last digits.
+CAPACITANCE_STEP = 0.02
+
+# Comment line in which the views flow names a SPEF's extraction rules
+RULES_COMMENT = b"// Extraction rules:"
+
+
+# Total capacitance of every net, in pF, from the *D_NET lines
+def read_spef(path):
+    spef = {"path": path, "design": None, "rules": None, "unit": None, "nets": 0, "capacitance": 0.0}
+    with open(path, "rb") as handle:
+        for raw in handle:
+            if raw.startswith(b"*D_NET"):
+                words = raw.split()
+                if len(words) < 3:
+                    raise CheckError(f"{path}: cannot read '{raw.decode(errors='replace').strip()}'")
+                spef["nets"] += 1
+                spef["capacitance"] += float(words[2])
+            elif spef["nets"] == 0 and raw.startswith(RULES_COMMENT):
+                spef["rules"] = raw[len(RULES_COMMENT):].decode().strip()
+            elif spef["nets"] == 0 and raw.startswith(b"*DESIGN "):
+                spef["design"] = raw.split(None, 1)[1].decode().strip().strip('"')
+            elif spef["nets"] == 0 and raw.startswith(b"*C_UNIT"):
+                words = raw.decode().split()
+                if len(words) != 3 or words[2].upper() not in CAPACITANCE_UNITS:
+                    raise CheckError(f"{path}: cannot read '{raw.decode().strip()}'")
+                spef["unit"] = float(words[1]) * CAPACITANCE_UNITS[words[2].upper()]
+    if spef["unit"] is None:
+        raise CheckError(f"{path} has no *C_UNIT")
+    spef["capacitance"] *= spef["unit"]
+    return spef
+
+
+# Each corner's SPEF against the others: its own rules, the same nets, and
+# the slow corner's maximum rules above the typical's nominal ones above
+# the fast corner's minimum ones
+def check_spefs(spefs, design, rules):
+    order = [corner for prefix in ("ss", "tt", "ff") for corner in sorted(spefs) if corner.startswith(prefix)]
+    for corner in order + sorted(set(spefs) - set(order)):
+        spef = spefs[corner]
+        if spef["design"] != design:
+            fail(f"{corner} SPEF holds {spef['design']}, not {design}")
+        if spef["nets"] == 0:
+            fail(f"{corner} SPEF holds no net")
+        if spef["rules"] is None:
+            fail(f"{corner} SPEF names no extraction rules")
+        elif corner in rules and spef["rules"] != rules[corner]:
+            fail(f"{corner} SPEF was extracted with {spef['rules']}, not {rules[corner]}")
+        print(f"views check: {corner} SPEF {spef['nets']} nets, {spef['capacitance']:.1f} pF in all, "
+              f"rules {spef['rules']}")
+    for corner in sorted(set(rules) - set(spefs)):
+        fail(f"--rules names {corner}, which has no SPEF")
+    named = [spef["rules"] for spef in spefs.values() if spef["rules"] is not None]
+    if len(set(named)) < len(named):
+        fail("two corners' SPEF files name the same extraction rules")
+    if len({spef["nets"] for spef in spefs.values()}) > 1:
+        fail("the SPEF files hold different numbers of nets: "
+             + ", ".join(f"{corner} {spef['nets']}" for corner, spef in sorted(spefs.items())))
+    if len(order) != 3 or len(spefs) != 3:
+        fail(f"the SPEF corners {sorted(spefs)} are not one slow, one typical and one fast")
+        return
+    for higher, lower in zip(order, order[1:]):
+        if spefs[lower]["capacitance"] > (1 - CAPACITANCE_STEP) * spefs[higher]["capacitance"]:
+            fail(f"{lower} total capacitance {spefs[lower]['capacitance']:.1f} pF not below "
+                 f"{higher} {spefs[higher]['capacitance']:.1f} pF by {100 * CAPACITANCE_STEP:.0f}%")
+    slow, typical, fast = (spefs[corner]["capacitance"] for corner in order)
+    if typical > 0:
+        print(f"views check: total capacitance against {order[1]}: "
+              f"{order[0]} {100 * (slow / typical - 1):+.1f}%, {order[2]} {100 * (fast / typical - 1):+.1f}%")
 
 
 def check_views(arguments):
@@ -324,7 +488,19 @@ def check_views(arguments):
     supplies = sorted(name for name, pin in design.pins.items() if pin.is_supply())
     print(f"views check: DEF {len(signals)} signal pins, supplies {' '.join(supplies)}")
 
-    check_lef(arguments.lef, design)
+    macro = check_lef(arguments.lef, design)
+    tracks = {}
+    for item in arguments.met5_track:
+        net, _, offset = item.partition("=")
+        if not net or not offset:
+            raise CheckError(f"--met5-track {item} is not NET=OFFSET")
+        tracks[net] = float(offset)
+    if tracks:
+        if arguments.met5_pitch is None or arguments.met5_width is None:
+            raise CheckError("--met5-track needs --met5-pitch and --met5-width")
+        check_met5(macro, tracks, arguments.met5_pitch, arguments.met5_width)
+    if arguments.abstract_only:
+        return
 
     views = {}
     for item in arguments.lib:
@@ -374,6 +550,23 @@ def check_views(arguments):
         untimed = sorted(set(pins) - timed)
         print(f"views check: {corner} ports without an arc: {len(untimed)} ({' '.join(untimed)})")
 
+    # Parasitics of each corner
+    spefs = {}
+    for item in arguments.spef:
+        corner, _, path = item.partition("=")
+        if corner not in views or not path:
+            raise CheckError(f"--spef {item} is not CORNER=PATH with a corner of a --lib")
+        spefs[corner] = read_spef(path)
+    for corner in sorted(set(views) - set(spefs)):
+        fail(f"{corner} has no SPEF")
+    rules = {}
+    for item in arguments.rules:
+        corner, _, name = item.partition("=")
+        if not corner or not name:
+            raise CheckError(f"--rules {item} is not CORNER=FILE")
+        rules[corner] = name
+    check_spefs(spefs, arguments.design, rules)
+
     # Order of the corners
     slow = [corner for corner in views if corner.startswith("ss")]
     fast = [corner for corner in views if corner.startswith("ff")]
@@ -410,9 +603,17 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--lib", action="append", default=[], help="CORNER=PATH, once a corner")
+    parser.add_argument("--spef", action="append", default=[], help="CORNER=PATH, once a corner")
+    parser.add_argument("--rules", action="append", default=[],
+                        help="CORNER=FILE, the name of the rules file that the corner's SPEF must name")
     parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--met5-track", action="append", default=[],
+                        help="NET=OFFSET, the centre of the SoC's first met5 strap of NET in um")
+    parser.add_argument("--met5-pitch", type=float, help="pitch of each net's SoC met5 straps in um")
+    parser.add_argument("--met5-width", type=float, help="width of the SoC's met5 straps in um")
+    parser.add_argument("--abstract-only", action="store_true", help="read the DEF and the abstract alone")
     arguments = parser.parse_args()
-    if not arguments.clock:
+    if not arguments.clock and not arguments.abstract_only:
         parser.error("name at least one --clock")
     try:
         check_views(arguments)

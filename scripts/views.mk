@@ -87,44 +87,89 @@ views: $(VIEW_FILES)
 
 .PHONY: views
 
+# The SoC's met5 grid over the block, as the integration notes give it:
+# the centre of each net's first strap from the block's origin, the pitch
+# of each net's straps and their width, in um
+SOC_MET5_VGND := 20.4
+SOC_MET5_VPWR := 40.8
+SOC_MET5_PITCH := 40.8
+SOC_MET5_WIDTH := 3.2
+SOC_MET5 = --met5-track VGND=$(SOC_MET5_VGND) --met5-track VPWR=$(SOC_MET5_VPWR) \
+    --met5-pitch $(SOC_MET5_PITCH) --met5-width $(SOC_MET5_WIDTH)
+
 # Own reading of the views: ports, arcs of both clocks, the corners' order
-# and the abstract's pins against the DEF
-VIEWS_CHECK = python3 scripts/check_views.py --design $(DESIGN) --clock clk --clock pclk
+# in timing and parasitics, the abstract's pins against the DEF and the
+# SoC's met5 tracks over the abstract
+VIEWS_CHECK = python3 scripts/check_views.py --clock clk --clock pclk $(SOC_MET5)
+VIEW_LIB_ARGUMENTS = $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_RULES_ARGUMENTS = $(foreach corner,$(VIEW_CORNERS),--rules $(corner)=$(notdir $(VIEW_RULES_$(corner))))
+VIEW_SPEF_ARGUMENTS = $(foreach corner,$(VIEW_CORNERS),--spef $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).spef) \
+    $(VIEW_RULES_ARGUMENTS)
 
 views-check: $(VIEW_FILES)
-	$(VIEWS_CHECK) --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+	$(VIEWS_CHECK) --design $(DESIGN) --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	    $(VIEW_LIB_ARGUMENTS) $(VIEW_SPEF_ARGUMENTS)
 
-# The check on two broken copies, each of which must fail: the slow view
-# given as the fast one, and an abstract without the pin clk
+# Run the check on broken input $(1) with arguments $(2), logging to $(3),
+# and fail unless the check fails with a line that matches $(4)
+define views_must_fail
+	@echo "views check test: $(1) must fail"
+	@status=0; $(VIEWS_CHECK) $(2) > $(strip $(3)) 2>&1 || status=$$?; \
+	grep "FAIL" $(strip $(3)) | head -5; \
+	if [ $$status -eq 1 ] && grep -q "$(strip $(4))" $(strip $(3)); then \
+	    echo "views check test: $(1) failed as it must"; \
+	else \
+	    echo "views check test: FAILED, $(1) was not caught"; exit 1; \
+	fi
+endef
+
+# Copy an abstract with met5 blocked over the whole die
+BLOCK_MET5 = awk '/^  SIZE / {width = $$2; height = $$4} \
+    /^  OBS$$/ {print; print "    LAYER met5 ;"; print "     RECT  0 0 " width " " height " ;"; next} {print}'
+
+# The check on broken copies, each of which must fail: the slow view given
+# as the fast one, the slow parasitics given as the fast ones, an abstract
+# without the pin clk and an abstract with met5 blocked over the die
 VIEWS_TEST = $(BUILD)/views_test
 
-views-check-test: $(VIEW_FILES)
+views-check-test: $(VIEW_FILES) views-abstract-test
 	@mkdir -p $(VIEWS_TEST)
-	@echo "views check test: the slow view as the fast one must fail"
-	@status=0; $(VIEWS_CHECK) --def $(VIEWS_DEF) --lef $(VIEWS_DIR)/$(DESIGN).lef \
+	$(call views_must_fail,the slow view as the fast one,--design $(DESIGN) --def $(VIEWS_DEF) \
+	    --lef $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_SPEF_ARGUMENTS) \
 	    --lib ss_100C_1v60=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.lib --lib tt_025C_1v80=$(VIEWS_DIR)/$(DESIGN)_tt_025C_1v80.lib \
-	    --lib ff_n40C_1v95=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.lib > $(VIEWS_TEST)/slow_as_fast.log 2>&1 || status=$$?; \
-	grep "FAIL" $(VIEWS_TEST)/slow_as_fast.log | head -5; \
-	if [ $$status -eq 1 ] && grep -q "^views check: FAIL ff_n40C_1v95 clock-to-output .* not below ss_100C_1v60" $(VIEWS_TEST)/slow_as_fast.log; then \
-	    echo "views check test: the slow view as the fast one failed as it must"; \
-	else \
-	    echo "views check test: FAILED, the slow view as the fast one was not caught"; exit 1; \
-	fi
-	@echo "views check test: an abstract without clk must fail"
+	    --lib ff_n40C_1v95=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.lib,$(VIEWS_TEST)/slow_as_fast.log,\
+	    ^views check: FAIL ff_n40C_1v95 clock-to-output .* not below ss_100C_1v60)
+	$(call views_must_fail,the slow parasitics as the fast ones,--design $(DESIGN) --def $(VIEWS_DEF) \
+	    --lef $(VIEWS_DIR)/$(DESIGN).lef $(VIEW_LIB_ARGUMENTS) $(VIEW_RULES_ARGUMENTS) \
+	    --spef ss_100C_1v60=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.spef --spef tt_025C_1v80=$(VIEWS_DIR)/$(DESIGN)_tt_025C_1v80.spef \
+	    --spef ff_n40C_1v95=$(VIEWS_DIR)/$(DESIGN)_ss_100C_1v60.spef,$(VIEWS_TEST)/slow_spef_as_fast.log,\
+	    ^views check: FAIL ff_n40C_1v95 total capacitance .* not below tt_025C_1v80)
 	@awk '/^  PIN clk$$/ {skip = 1} !skip {print} /^  END clk$$/ {skip = 0}' $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_TEST)/no_clk.lef
 	@if grep -q "PIN clk$$" $(VIEWS_TEST)/no_clk.lef; then echo "views check test: FAILED, clk is still in the copy"; exit 1; fi
-	@status=0; $(VIEWS_CHECK) --def $(VIEWS_DEF) --lef $(VIEWS_TEST)/no_clk.lef \
-	    $(foreach corner,$(VIEW_CORNERS),--lib $(corner)=$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
-	    > $(VIEWS_TEST)/no_clk.log 2>&1 || status=$$?; \
-	grep "FAIL" $(VIEWS_TEST)/no_clk.log | head -5; \
-	if [ $$status -eq 1 ] && grep -q "^views check: FAIL the abstract lacks pin clk" $(VIEWS_TEST)/no_clk.log; then \
-	    echo "views check test: the abstract without clk failed as it must"; \
-	else \
-	    echo "views check test: FAILED, the abstract without clk was not caught"; exit 1; \
-	fi
+	$(call views_must_fail,an abstract without clk,--design $(DESIGN) --def $(VIEWS_DEF) --lef $(VIEWS_TEST)/no_clk.lef \
+	    --abstract-only,$(VIEWS_TEST)/no_clk.log,^views check: FAIL the abstract lacks pin clk)
+	@$(BLOCK_MET5) $(VIEWS_DIR)/$(DESIGN).lef > $(VIEWS_TEST)/met5_blocked.lef
+	@grep -q "^    LAYER met5 ;" $(VIEWS_TEST)/met5_blocked.lef || { echo "views check test: FAILED, met5 is not blocked in the copy"; exit 1; }
+	$(call views_must_fail,an abstract with met5 blocked over the die,--design $(DESIGN) --def $(VIEWS_DEF) \
+	    --lef $(VIEWS_TEST)/met5_blocked.lef --abstract-only,$(VIEWS_TEST)/met5_blocked.log,\
+	    ^views check: FAIL the abstract blocks [0-9]* of [0-9]* SoC met5 tracks)
 
-.PHONY: views-check views-check-test
+# The abstract's part of the check on a small hand-made block: its abstract
+# must pass, and a copy with met5 blocked over the die must fail
+ABSTRACT_CASE = --design small_block --def tests/cases/abstract_block.def --abstract-only
+
+views-abstract-test: tests/cases/abstract_block.def tests/cases/abstract_block.lef scripts/check_views.py
+	@mkdir -p $(VIEWS_TEST)
+	@echo "views check test: the small block's abstract must pass"
+	@$(VIEWS_CHECK) $(ABSTRACT_CASE) --lef tests/cases/abstract_block.lef > $(VIEWS_TEST)/small_block.log 2>&1 \
+	    || { cat $(VIEWS_TEST)/small_block.log; echo "views check test: FAILED, the small block's abstract did not pass"; exit 1; }
+	@grep "met5" $(VIEWS_TEST)/small_block.log
+	@$(BLOCK_MET5) tests/cases/abstract_block.lef > $(VIEWS_TEST)/small_block_met5.lef
+	@grep -q "^    LAYER met5 ;" $(VIEWS_TEST)/small_block_met5.lef || { echo "views check test: FAILED, met5 is not blocked in the copy"; exit 1; }
+	$(call views_must_fail,the small block with met5 blocked,$(ABSTRACT_CASE) --lef $(VIEWS_TEST)/small_block_met5.lef,\
+	    $(VIEWS_TEST)/small_block_met5.log,^views check: FAIL the abstract blocks 5 of 5 SoC met5 tracks)
+
+.PHONY: views-check views-check-test views-abstract-test
 
 # Layer-by-layer comparison of the base's GDS with another revision's
 GDS_PYTHON = $(or $(PYTHON_EXE),$(error PYTHON_EXE is not set: it names the Python that has the klayout module))
