@@ -23,15 +23,33 @@ File                                Contents
                                     ff_n40C_1v95, each written with only its corner
                                     loaded, from the mission-mode SDC without the
                                     port driving cells
-``morwong_tnl_<corner>.spef``       Extracted parasitics for each corner
-``morwong_tnl_<mode>.sdc``          Constraints of the modes func, capture and shift
+``morwong_tnl_<corner>.spef``       Extracted parasitics for each corner, with
+                                    the kit's rules of that corner
+``morwong_tnl_<mode>.sdc``          Constraints of the modes func, capture and
+                                    shift, on the ss parasitics
 =================================== =============================================
 
 Take the respin's views (revision 1) unless the SoC is to ship without the
 lighting change. Both revisions pass sign-off at the same limits. The SRAM
 figures in every timing view rest on the kit's typical-only SRAM models,
-derated, so treat them as estimates. The SPEF files of all three corners
-come from the platform's one set of extraction rules.
+derated, so treat them as estimates.
+
+Each corner's SPEF is extracted with the kit's rules for that corner, as
+sign-off extracts them:
+
+================ ===================================== ==========
+Corner           Rules file                            Total
+================ ===================================== ==========
+ss_100C_1v60     ``rules.openrcx.sky130A.max.calibre`` 626.2 pF
+tt_025C_1v80     ``rules.openrcx.sky130A.nom.calibre`` 563.5 pF
+ff_n40C_1v95     ``rules.openrcx.sky130A.min.calibre`` 494.3 pF
+================ ===================================== ==========
+
+A comment under each file's header line names its rules file. The Liberty
+view of a corner is written on that corner's SPEF. ``make views-check``
+reads the views back against the routed DEF. It fails, among other
+faults, where a SPEF names the wrong rules or where the total capacitance
+does not fall by at least 2% from ss to tt and from tt to ff.
 
 Outline and pins
 ----------------
@@ -67,29 +85,46 @@ from the block's origin.
 Power
 -----
 
-The block's supply pins are its vertical met4 straps of ``VPWR`` and
-``VGND``, 1.6 um wide, in pairs beside each SRAM edge and at about 55 um in
-the free columns. The SoC's met5 grid must run horizontally over the block
-on these tracks, measured from the block's origin:
+The supplies are ``VPWR`` and ``VGND``. Each supply pin of the abstract
+has shapes on two layers:
 
-======= ================================ =========
-Net     Centre of strap k (um)           Width
-======= ================================ =========
-VGND    20.4 + 40.8 k                    3.2 um
-VPWR    40.8 + 40.8 k                    3.2 um
-======= ================================ =========
+======= ======== ==========================================================
+Layer   Width    Shapes
+======= ======== ==========================================================
+met4    1.6 um   Vertical straps in pairs beside each SRAM edge and at about
+                 55 um in the free columns
+met5    3.2 um   Short horizontal straps across each SRAM's ring sides
+                 (154 of ``VGND``, 156 of ``VPWR``), on the tracks below
+======= ======== ==========================================================
 
-Over each SRAM the block already carries short met5 straps on exactly
-these tracks, so that the SoC's straps merge with them. Drop via4 stacks
-wherever your met5 straps cross the block's met4 straps of the same net.
-The block's static IR-drop figure is taken with feed points at those
-crossings (``scripts/power_sources.py`` lists them from the routed DEF) and
-6 mW added for each SRAM. The requirement's 3% per rail is the block's
-share. Your own drop down to those crossings comes on top. Note that the
-LEF abstract marks met5 as blocked over the whole die, because the block's
-own met5 straps cross every SRAM. Your met5 straps on the tracks above are
-the only met5 that may enter the block, and no SoC signal may cross it on
-any layer.
+The SoC's met5 grid must run horizontally over the block on these tracks,
+measured from the block's origin:
+
+======= ================================ ========= ==========================
+Net     Centre of strap k (um)           Width     Tracks over the die
+======= ================================ ========= ==========================
+VGND    20.4 + 40.8 k                    3.2 um    k = 0 to 37
+VPWR    40.8 + 40.8 k                    3.2 um    k = -1 to 37
+======= ================================ ========= ==========================
+
+The track of ``VPWR`` at k = -1 is centred on the south edge and covers
+the die's lowest 1.6 um. The abstract blocks li1 to met4 over the whole
+die and has no met5 obstruction, so your met5 straps on these tracks run
+over the block and merge with its met5 pin shapes of the same net. Drop
+via4 stacks wherever your met5 straps cross the block's met4 straps of the
+same net. Note that the met4 obstruction covers the met4 pin shapes as
+well, so these vias land on pin shapes inside it. No other met5 may enter
+the block, and no SoC signal may cross it on any layer.
+
+The block's static IR-drop figure is taken with feed points where these
+tracks cross the block's met4 straps of the same net
+(``scripts/power_sources.py`` lists them from the routed DEF), with 6 mW
+added for each SRAM. The requirement's 3% per rail is the block's share.
+Your own drop down to those crossings comes on top.
+
+``make views-check`` reads the abstract back. It fails where a met5 track
+over the die meets a met5 obstruction or a met5 shape of the other net, or
+where a supply pin has no met5 shape on its own tracks.
 
 Clocks and resets
 -----------------
@@ -130,6 +165,80 @@ APB inputs and outputs        pclk    10.0 ns   10.0 ns    10.0 ns
 
 In the test modes both clocks run at 40.0 ns. The ``rst_n`` figure is a
 maximum delay from the pin, independent of the clock's latency.
+
+Exceptions at the top level
+---------------------------
+
+The Liberty views model the mission mode, from the func constraints. An
+exception that starts at a port shapes the model's checks at that port
+and so stays in it, but the timing model drops exceptions given to or
+through a port, and case analysis leaves only the arcs of the constant
+value. A top-level run on the Liberty views must therefore add the
+exceptions below itself. A run on the netlist and SPEF takes every one of
+them from the block's SDC of the mode instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 24 16 24 28
+
+   * - Mode
+     - Exception
+     - Ports
+     - Reason
+     - What the top adds
+   * - func
+     - ``set_case_analysis 0``
+     - ``scan_en``, ``test_mode``
+     - Scan is off and the reset synchronizers are in circuit
+     - ``set_case_analysis 0`` on both pins, or tie them low. The models
+       have no arc of either, and hold only while both are 0.
+   * - func
+     - ``set_false_path -to``
+     - ``scan_out[7:0]``
+     - The SoC reads ``scan_out`` only in the test modes
+     - ``set_false_path -through`` the instance's ``scan_out`` pins. The
+       models keep their clock-to-output arcs (from ``clk`` for bits 0 to
+       6, from ``pclk`` for bit 7).
+   * - func
+     - ``set_max_delay 12.0 -ignore_clock_latency -from`` and
+       ``set_false_path -hold -from``
+     - ``rst_n``, ``presetn``
+     - Asserted asynchronously and released through a two-flop
+       synchronizer
+     - Where no register of the pin's own clock drives the pin,
+       ``set_max_delay 12.0 -ignore_clock_latency`` and
+       ``set_false_path -hold``, both ``-to`` the pin. The models hold a
+       setup check of the rising edge against ``clk`` (``rst_n``) or
+       ``pclk`` (``presetn``), and no hold check.
+   * - func
+     - ``set_false_path -setup -from``
+     - ``scan_in[7:0]``
+     - Each bit reaches only the scan data pin of its chain's first flop
+     - Nothing. The models hold hold checks only.
+   * - func
+     - ``set_max_delay 12.0 -ignore_clock_latency`` and
+       ``set_false_path -hold`` between the clocks
+     - None, inside the block
+     - Every crossing ends in a synchronizer or in a register that a
+       synchronized handshake enables
+     - Nothing. No port has arcs of both clocks.
+   * - capture, shift
+     - ``set_case_analysis`` (``scan_en`` 0 or 1, ``test_mode`` 1), the
+       reset and crossing exceptions of func, both clocks at 40.0 ns
+     - Every port
+     - The Liberty views cover the mission mode only
+     - Every constraint of the mode, from the block's SDC of that mode,
+       on the netlist and SPEF.
+
+The arcs were read in the three Liberty views of the rebuilt release. In
+each view ``scan_en`` and ``test_mode`` have no arc, ``scan_out[0]`` to
+``scan_out[6]`` have ``rising_edge`` arcs from ``clk`` and ``scan_out[7]``
+from ``pclk``, ``rst_n`` and ``presetn`` have a ``setup_rising`` arc with a
+rise constraint alone and no hold arc, and every ``scan_in`` bit has a
+``hold_rising`` arc and no setup arc. No multicycle path and no
+``-through`` exception is set in any mode. Fifteen more inputs have no
+arc because the logic does not read them: ``paddr[1:0]``, ``penable``,
+``s_axis_tdata[31:24]`` and ``s_axis_tdata[59:56]``.
 
 Test
 ----
