@@ -121,8 +121,8 @@ floorplan-check-test: $(MACRO_LEFS)
 .PHONY: floorplan pdn global-place layout layout-reports trunk floorplan-check-test
 
 # Channel traffic: pins on each macro face and the units behind them, read
-# from the floorplan's netlist, and the nets of the placed design that must
-# cross each macro tier against its tracks
+# from the floorplan's netlist, and the nets of the placed design that cross
+# each macro tier, column by column, against its tracks
 $(LAYOUT)/reports/traffic.txt: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/6_detail_place.odb scripts/channel_traffic.tcl
 	@echo "layout: channel traffic"
 	@$(LAYOUT_ENV) TRAFFIC_DB=$(LAYOUT)/1_floorplan.odb TRAFFIC_ITEMS=faces TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt \
@@ -137,4 +137,16 @@ $(LAYOUT)/reports/traffic.txt: $(LAYOUT)/1_floorplan.odb $(LAYOUT)/6_detail_plac
 
 traffic: $(LAYOUT)/reports/traffic.txt
 
-.PHONY: traffic
+# The same tier table on the global routes, with the router's guides and
+# its usage across the middle of each tier
+$(LAYOUT)/reports/traffic_route.txt: $(LAYOUT)/9_global_route.odb scripts/channel_traffic.tcl
+	@echo "layout: channel traffic on the global routes"
+	@mkdir -p $(LAYOUT)/logs
+	@$(LAYOUT_ENV) TRAFFIC_DB=$(LAYOUT)/9_global_route.odb TRAFFIC_ITEMS="tiers guides" TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt \
+	    TRAFFIC_REPORT=$@ $(LAYOUT_TOOL) scripts/channel_traffic.tcl > $(LAYOUT)/logs/traffic_route.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/traffic_route.log; exit 1; }
+	@cat $@
+
+traffic-route: $(LAYOUT)/reports/traffic_route.txt
+
+.PHONY: traffic traffic-route
