@@ -62,3 +62,28 @@ scan-check-test: $(SCAN_NETLIST)
 	fi
 
 .PHONY: scan-check scan-check-test
+
+# Standard-cell area by part at each stage of the layout, from the scan swap
+# on. The scan swap's cells are the baseline that resizing and removal are
+# counted from, so it comes first.
+GROWTH_STAGES ?= 2_scan_swap 6_detail_place 7_spares 8_cts 9_global_route 10_detail_route 11_eco
+GROWTH_DIR = $(LAYOUT)/growth
+
+growth:
+	@mkdir -p $(GROWTH_DIR)
+	@if [ "$(firstword $(GROWTH_STAGES))" != 2_scan_swap ]; then echo "growth: the stages must start at 2_scan_swap"; exit 1; fi
+	@for stage in $(GROWTH_STAGES); do \
+	    if [ ! -f $(LAYOUT)/$$stage.odb ]; then echo "growth: $(LAYOUT)/$$stage.odb is not built"; exit 1; fi; \
+	    echo "growth: $$stage"; \
+	    baseline=; if [ $$stage = 2_scan_swap ]; then baseline=GROWTH_BASELINE=$(GROWTH_DIR)/baseline.txt; fi; \
+	    env $$baseline GROWTH_DB=$(LAYOUT)/$$stage.odb GROWTH_BASELINE_IN=$(GROWTH_DIR)/baseline.txt \
+	        GROWTH_REPORT=$(GROWTH_DIR)/$$stage.txt $(LAYOUT_TOOL) scripts/growth_report.tcl > $(GROWTH_DIR)/$$stage.log 2>&1 \
+	        || { tail -5 $(GROWTH_DIR)/$$stage.log; exit 1; }; \
+	    grep -h "has no part" $(GROWTH_DIR)/$$stage.log | head -5 || true; \
+	done
+	@swapped=$$(awk '$$1 == "cell_area_um2" {print $$2}' $(LAYOUT)/reports/floorplan.txt); \
+	if [ -z "$$swapped" ]; then echo "growth: no cell area in $(LAYOUT)/reports/floorplan.txt"; exit 1; fi; \
+	python3 scripts/growth_table.py --swapped $$swapped $(foreach stage,$(GROWTH_STAGES),$(stage)=$(GROWTH_DIR)/$(stage).txt) \
+	    | tee $(GROWTH_DIR)/table.txt
+
+.PHONY: growth
