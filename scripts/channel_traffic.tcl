@@ -338,6 +338,11 @@ foreach inst [$block getInsts] {
 # load: tier and column to the summed extent of the pieces, in um
 # cut: tier and column to the pieces that cross the tier's middle
 set crossing [dict create north 0 middle 0 south 0]
+set macro_role {}
+foreach role [dict keys $macro_roles] {
+    dict set macro_role [[macro_instance $role] getName] $role
+}
+set reached {}
 set pieces {}
 set load {}
 set cut {}
@@ -387,6 +392,14 @@ foreach net $nets {
 
     # Extent of each edge of the spanning tree inside each touched tier
     set root [find_root [$net getName]]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            dict set reached $root [dict get $macro_role [$inst getName]] 1
+        } elseif {[set unit [unit_of [$inst getName]]] ne ""} {
+            dict set reached $root $unit 1
+        }
+    }
     set edges [spanning_tree $points]
     foreach tier $touched {
         lassign [dict get $tiers $tier] bottom top free
@@ -425,11 +438,33 @@ puts "channel traffic: spanning trees done, largest net $largest pins"
 
 # Whole nets through each column for at least half the tier's height
 set through {}
+set through_nets {}
 dict for {key intervals} $pieces {
     lassign $key tier column root
     lassign [dict get $tiers $tier] bottom top
     if {[covered $intervals] >= 0.5 * ($top - $bottom)} {
         bump through $tier $column
+        dict set through_nets $tier $root 1
+    }
+}
+
+# The macros and units that the nets through each tier reach, each net
+# counted once for each of them
+set through_units {}
+dict for {tier roots} $through_nets {
+    dict for {root -} $roots {
+        if {[dict exists $reached $root]} {
+            set names [dict keys [dict get $reached $root]]
+        } else {
+            # Follow a net between unnamed gates to the units behind them
+            set names [dict keys [units_of_net [$block findNet $root] 3]]
+            if {![llength $names]} {
+                set names none
+            }
+        }
+        foreach name $names {
+            bump through_units $tier $name
+        }
     }
 }
 
@@ -536,6 +571,56 @@ if {"guides" in $items} {
     }
 }
 
+# Routed met2 and met4 wires across each tier's middle
+set wired {}
+if {"wires" in $items} {
+    set vertical [list [[$tech findLayer met2] getName] [[$tech findLayer met4] getName]]
+    set shape [odb::new_dbShape]
+    set walker [odb::new_dbWireShapeItr]
+    set routed 0
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        incr routed
+        set seen {}
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {![$shape isSegment] || [[$shape getTechLayer] getName] ni $vertical} {
+                continue
+            }
+            set y0 [um [$shape yMin]]
+            set y1 [um [$shape yMax]]
+            dict for {tier figures} $tiers {
+                lassign $figures bottom top free
+                set middle [expr {($bottom + $top) / 2}]
+                if {$y0 >= $middle || $y1 <= $middle} {
+                    continue
+                }
+                set x [um [expr {([$shape xMin] + [$shape xMax]) / 2}]]
+                set column over
+                set index 0
+                foreach span $free {
+                    lassign $span left right
+                    if {$x >= $left && $x <= $right} {
+                        set column $index
+                    }
+                    incr index
+                }
+                if {![dict exists $seen $tier $column]} {
+                    dict set seen $tier $column 1
+                    bump wired $tier $column
+                }
+            }
+        }
+    }
+    if {!$routed} {
+        error "channel traffic: no net has routed wires"
+    }
+    puts "channel traffic: $routed nets with routed wires"
+}
+
 proc figure {table tier column {format %d}} {
     if {[dict exists $table $tier $column]} {
         return [format $format [dict get $table $tier $column]]
@@ -553,13 +638,17 @@ if {"guides" in $items} {
     say "  guides: nets with a met2 or met4 guide across the gcell line nearest the middle"
     say "  capacity, used: the router's met2 and met4 capacity and usage in the gcell row at the middle"
 }
+if {"wires" in $items} {
+    say "  wires: nets with a routed met2 or met4 wire across the tier's middle"
+}
 say "  usage: through over tracks"
-say [format "  %-7s %-17s %7s %7s %5s %8s %7s %7s %7s %8s %5s %7s" tier column width tracks old through load middle guides capacity used usage]
+say [format "  %-7s %-17s %7s %7s %5s %8s %7s %7s %7s %8s %5s %6s %7s" tier column width tracks old through load middle guides \
+    capacity used wires usage]
 dict for {tier figures} $tiers {
     lassign $figures bottom top free
     set height [expr {$top - $bottom}]
     set total_tracks 0.0
-    set totals {through 0 load 0.0 middle 0 guides 0 capacity 0 used 0}
+    set totals {through 0 load 0.0 middle 0 guides 0 capacity 0 used 0 wires 0}
     set index 0
     foreach column $free {
         lassign $column left right
@@ -584,28 +673,48 @@ dict for {tier figures} $tiers {
             dict set totals capacity [expr {[dict get $totals capacity] + $router_capacity}]
             dict set totals used [expr {[dict get $totals used] + $router_used}]
         }
-        say [format "  %-7s %-17s %7.1f %7.0f %5s %8d %7.1f %7s %7s %8s %5s %6.0f%%" $tier [format "%.1f-%.1f" $left $right] \
-            $span $tracks - $count $extent [figure $cut $tier $index] $guided $router_capacity $router_used \
+        set routed_wires -
+        if {"wires" in $items} {
+            set routed_wires [figure $wired $tier $index]
+            dict incr totals wires $routed_wires
+        }
+        say [format "  %-7s %-17s %7.1f %7.0f %5s %8d %7.1f %7s %7s %8s %5s %6s %6.0f%%" $tier [format "%.1f-%.1f" $left $right] \
+            $span $tracks - $count $extent [figure $cut $tier $index] $guided $router_capacity $router_used $routed_wires \
             [expr {100.0 * $count / max($tracks, 1)}]]
         incr index
     }
     set guided -
     set router_capacity -
     set router_used -
+    set routed_wires -
+    if {"guides" in $items || "wires" in $items} {
+        set over [expr {"guides" in $items ? [figure $guides $tier over] : "-"}]
+        set over_capacity [expr {"guides" in $items ? [figure $capacity $tier over %.0f] : "-"}]
+        set over_used [expr {"guides" in $items ? [figure $used $tier over %.0f] : "-"}]
+        set over_wires [expr {"wires" in $items ? [figure $wired $tier over] : "-"}]
+        say [format "  %-7s %-17s %7s %7s %5s %8s %7s %7s %7s %8s %5s %6s" $tier "over macros" - - - - - - $over \
+            $over_capacity $over_used $over_wires]
+    }
     if {"guides" in $items} {
-        set over [figure $guides $tier over]
-        set over_used [figure $used $tier over %.0f]
-        if {$over > 0 || $over_used > 0} {
-            say [format "  %-7s %-17s %7s %7s %5s %8s %7s %7s %7s %8s %5s" $tier "over macros" - - - - - - $over \
-                [figure $capacity $tier over %.0f] $over_used]
-        }
         set guided [dict get $totals guides]
         set router_capacity [dict get $totals capacity]
         set router_used [dict get $totals used]
     }
-    say [format "  %-7s %-17s %7.1f %7.0f %5d %8d %7.1f %7d %7s %8s %5s %6.0f%%" $tier "all, y [format %.0f-%.0f $bottom $top]" \
+    if {"wires" in $items} {
+        set routed_wires [dict get $totals wires]
+    }
+    say [format "  %-7s %-17s %7.1f %7.0f %5d %8d %7.1f %7d %7s %8s %5s %6s %6.0f%%" $tier "all, y [format %.0f-%.0f $bottom $top]" \
         [expr {[tcl::mathop::+ {*}[lmap c $free {expr {[lindex $c 1] - [lindex $c 0]}}]]}] $total_tracks \
         [dict get $crossing $tier] [dict get $totals through] [dict get $totals load] [dict get $totals middle] $guided \
-        $router_capacity $router_used [expr {100.0 * [dict get $totals through] / max($total_tracks, 1)}]]
+        $router_capacity $router_used $routed_wires [expr {100.0 * [dict get $totals through] / max($total_tracks, 1)}]]
+}
+say "reach table: nets through each tier, and how many of them reach the pins of each macro and unit"
+foreach tier [dict keys $tiers] {
+    if {![dict exists $through_units $tier]} {
+        continue
+    }
+    set counts [dict get $through_units $tier]
+    set summary [join [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {format "%s %d" $name $count}] ", "]
+    say [format "  %-7s %4d nets: %s" $tier [dict size [dict get $through_nets $tier]] $summary]
 }
 close $report

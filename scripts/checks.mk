@@ -87,3 +87,17 @@ growth:
 	    | tee $(GROWTH_DIR)/table.txt
 
 .PHONY: growth
+
+# The tier table on the routed design, with its met2 and met4 wires across
+# the middle of each tier
+$(LAYOUT)/reports/traffic_final.txt: $(FINAL_DB) scripts/channel_traffic.tcl
+	@echo "layout: channel traffic on the routed wires"
+	@mkdir -p $(LAYOUT)/logs
+	@$(LAYOUT_ENV) TRAFFIC_DB=$(FINAL_DB) TRAFFIC_ITEMS="tiers wires" TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt \
+	    TRAFFIC_REPORT=$@ $(LAYOUT_TOOL) scripts/channel_traffic.tcl > $(LAYOUT)/logs/traffic_final.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/traffic_final.log; exit 1; }
+	@cat $@
+
+traffic-final: $(LAYOUT)/reports/traffic_final.txt
+
+.PHONY: traffic-final
