@@ -246,8 +246,8 @@ proc spanning_tree {points} {
 }
 
 # Free column that carries the vertical part of an edge: the one that asks
-# the shortest detour from the edge's x range, and of equals the one nearest
-# the end that lies nearer the tier's middle
+# the shortest detour from the edge's x range, and of two equal ones the one
+# nearest the end that lies nearer the tier's middle
 proc edge_column {free xa ya xb yb middle} {
     set low [expr {min($xa, $xb)}]
     set high [expr {max($xa, $xb)}]
@@ -271,6 +271,7 @@ proc edge_column {free xa ya xb yb middle} {
     return $chosen
 }
 
+# Count one more in a table by tier and column
 proc bump {table_name tier column} {
     upvar $table_name table
     set count [expr {[dict exists $table $tier $column] ? [dict get $table $tier $column] : 0}]

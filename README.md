@@ -112,7 +112,10 @@ Other targets:
 |---|---|
 | `make synth` | Synthesis at the slow corner into `build/synth/` |
 | `make layout` | The layout flow through detailed placement |
-| `make traffic` | Used pins on each macro face and the nets that must cross each macro tier |
+| `make traffic` | Used pins on each macro face, and the nets through each free column of each macro tier on the placed design |
+| `make traffic-route` | The tier table on the global routes, with the router's guides and usage across each tier's middle |
+| `make traffic-final` | The tier table on the routed design, with its wires across each tier's middle |
+| `make growth` | Standard-cell area by part at each layout stage, and the growth over the netlist |
 | `make backend` | Spares, clock tree, routing, fill, the routed-design ECO and GDS into `build/layout/` |
 | `make respin` | The respin's sources, synthesis, spare-cell stage and GDS into `build/respin/` |
 | `make views` | Hand-off views of the base (`REVISION=respin` for the respin) into `build/views/` |
