@@ -201,4 +201,6 @@ Record                         Decided
 ``floorplan_arrangements.rst`` Arrangements at 46% and the utilization ladder
 ``c3_final.rst``               The second pass's routed design and sign-off
 ``respin_eco.rst``             The metal-only respin and the layer comparison
+``traffic_count.rst``          Tier crossings counted by the wiring in each column
+``growth_budget.rst``          Cell area by part and stage; what 46% allows
 ============================== ==================================================
