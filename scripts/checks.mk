@@ -84,3 +84,42 @@ rc-fit: $(FINAL_DB) $(FINAL_DEF) $(LAYOUT)/9_global_route.odb $(LAYOUT)/8_cts.od
 	    --placement $(FIT_DIR)/placement --run $(FIT_RUN) --out flow/rc.tcl
 
 .PHONY: rc-fit
+
+# Standard-cell area by part at each stage of the layout, from the scan swap
+# on. The scan swap's cells are the baseline that resizing and removal are
+# counted from, so it comes first.
+GROWTH_STAGES ?= 2_scan_swap 6_detail_place 7_spares 8_cts 9_global_route 10_detail_route 11_eco
+GROWTH_DIR = $(LAYOUT)/growth
+
+growth:
+	@mkdir -p $(GROWTH_DIR)
+	@if [ "$(firstword $(GROWTH_STAGES))" != 2_scan_swap ]; then echo "growth: the stages must start at 2_scan_swap"; exit 1; fi
+	@for stage in $(GROWTH_STAGES); do \
+	    if [ ! -f $(LAYOUT)/$$stage.odb ]; then echo "growth: $(LAYOUT)/$$stage.odb is not built"; exit 1; fi; \
+	    echo "growth: $$stage"; \
+	    baseline=; if [ $$stage = 2_scan_swap ]; then baseline=GROWTH_BASELINE=$(GROWTH_DIR)/baseline.txt; fi; \
+	    env $$baseline GROWTH_DB=$(LAYOUT)/$$stage.odb GROWTH_BASELINE_IN=$(GROWTH_DIR)/baseline.txt \
+	        GROWTH_REPORT=$(GROWTH_DIR)/$$stage.txt $(LAYOUT_TOOL) scripts/growth_report.tcl > $(GROWTH_DIR)/$$stage.log 2>&1 \
+	        || { tail -5 $(GROWTH_DIR)/$$stage.log; exit 1; }; \
+	    grep -h "has no part" $(GROWTH_DIR)/$$stage.log | head -5 || true; \
+	done
+	@swapped=$$(awk '$$1 == "cell_area_um2" {print $$2}' $(LAYOUT)/reports/floorplan.txt); \
+	if [ -z "$$swapped" ]; then echo "growth: no cell area in $(LAYOUT)/reports/floorplan.txt"; exit 1; fi; \
+	python3 scripts/growth_table.py --swapped $$swapped $(foreach stage,$(GROWTH_STAGES),$(stage)=$(GROWTH_DIR)/$(stage).txt) \
+	    | tee $(GROWTH_DIR)/table.txt
+
+.PHONY: growth
+
+# The tier table on the routed design, with its met2 and met4 wires across
+# the middle of each tier
+$(LAYOUT)/reports/traffic_final.txt: $(FINAL_DB) scripts/channel_traffic.tcl
+	@echo "layout: channel traffic on the routed wires"
+	@mkdir -p $(LAYOUT)/logs
+	@$(LAYOUT_ENV) TRAFFIC_DB=$(FINAL_DB) TRAFFIC_ITEMS="tiers wires" TRAFFIC_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt \
+	    TRAFFIC_REPORT=$@ $(LAYOUT_TOOL) scripts/channel_traffic.tcl > $(LAYOUT)/logs/traffic_final.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/traffic_final.log; exit 1; }
+	@cat $@
+
+traffic-final: $(LAYOUT)/reports/traffic_final.txt
+
+.PHONY: traffic-final
