@@ -45,7 +45,9 @@ proc report_corners {stage} {
 # Extract the routed wires with the kit's rules of each corner, maximum for
 # slow and minimum for fast, as sign-off does. The timer takes extracted
 # wires only from SPEF, so each corner's file is written and read back.
+set extraction_settings [file join [file dirname [file normalize [info script]]] extraction.tcl]
 proc extract_corners {prefix} {
+    source $::extraction_settings
     foreach {corner rules} [list slow $::env(RCX_SLOW) fast $::env(RCX_FAST)] {
         extract_parasitics -ext_model_file $rules
         write_spef ${prefix}_$corner.spef

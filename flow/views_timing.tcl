@@ -7,6 +7,7 @@ set corner $::env(VIEWS_CORNER)
 # Each rules file holds one model, so its index is 0 at every corner.
 set rules $::env(VIEWS_RCX_RULES)
 define_process_corner -ext_model_index 0 $corner
+source [file join [file dirname [info script]] extraction.tcl]
 extract_parasitics -ext_model_file $rules
 puts "views: $corner extracted with [file tail $rules]"
 

@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] .. flow rc.tcl]
 # Take parasitics from the wires, the global routes or the placement
 switch $::env(CLOCK_PARASITICS) {
     extraction {
+        source [file join [file dirname [info script]] .. flow extraction.tcl]
         extract_parasitics -ext_model_file $::env(CLOCK_RULES)
         write_spef $::env(CLOCK_STAGES).spef
         read_spef $::env(CLOCK_STAGES).spef

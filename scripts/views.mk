@@ -31,7 +31,7 @@ VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/
 
 VIEWS_ENV = DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     MACRO_LEFS="$(MACRO_LEFS)" VIEWS_DEF=$(VIEWS_DEF)
-VIEWS_COMMON = flow/views_read.tcl scripts/views.mk $(VIEWS_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+VIEWS_COMMON = flow/views_read.tcl flow/extraction.tcl scripts/views.mk $(VIEWS_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 
 # Run layout script $(1) with settings $(2), logging to $(3)
 define views_session
