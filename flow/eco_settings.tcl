@@ -1,5 +1,8 @@
 # Settings of the routed-design ECO
 
 # Margins of the repair on extracted wires, in percent of each limit
-set eco(slew_margin) 5
-set eco(cap_margin) 5
+# Sign-off's parasitics put single nets up to 30% above the flow's own
+# extraction (run t2: net92640 at 27.1 fF against 21.7 fF, 0.557 ns of
+# slew against 0.457 ns), so the repair keeps a fifth of each limit in hand.
+set eco(slew_margin) 20
+set eco(cap_margin) 20
