@@ -3,6 +3,9 @@
 GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 PNR = $(LAYPNR) -exit
+
+# Options of the layout tool that the layout scripts take where it has them
+export LAYOUT_OPTIONS := tools/layout_options.tcl
 EQCHECK ?= eqcheck
 POPPY ?= poppy
 SYNTH_THREADS ?= 8
