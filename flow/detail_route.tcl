@@ -25,16 +25,22 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 # Route the clock tree's nets first, so that they keep to the met3 and met4
 # of their guides. Left to take their turn, some ran hundreds of microns on
 # met2 in the tier gaps, which made the north tier's sinks 0.4 ns later than
-# the tree was balanced for.
+# the tree was balanced for. The option comes from the layout tool's own
+# settings file, where the tool has one.
 set clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
     if {[regexp {^(apb_)?clock_} [$net getName]]} {
         lappend clock_nets [$net getName]
     }
 }
-puts "detail route: [llength $clock_nets] clock nets routed first"
+set first {}
+if {[info exists ::env(LAYOUT_OPTIONS)] && $::env(LAYOUT_OPTIONS) ne ""} {
+    source $::env(LAYOUT_OPTIONS)
+    set first [route_first_options $clock_nets]
+    puts "detail route: [llength $clock_nets] clock nets routed first"
+}
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top \
-    -first_nets $clock_nets -verbose 1 {*}$limit
+    {*}$first -verbose 1 {*}$limit
 
 # Repair the antennas that the detailed wires break, and route again
 # After the first round only diodes are added, since the repair otherwise
