@@ -47,10 +47,14 @@ set spares(plan_margin) 9.0
 set spares(lattice) 15.0
 set spares(shelf_width) 24.0
 set spares(least_region) 15.0
-set spares(adder_groups) 3
+set spares(adder_groups) 4
 set spares(extra_spacing) 30.0
 set spares(status_groups) 2
-set spares(adder_cells) {u_array.*u_pair_* u_array.*u_total*}
+# The adder tree's extra groups stand beside lane 2's product registers,
+# whose exponent bits the respin gates, one group for each pair of bits. Set
+# at the middle of the whole tree, they stood 100 um from those registers,
+# and at the middle of every register of the multiplier, 250 um.
+set spares(adder_cells) {{u_array.g_multiplier\\\[2\\\].u_multiplier.product\\\[*}}
 set spares(status_cells) {u_apb.status_core*}
 set spares(core_reset) u_core_reset
 set spares(chains) 7
@@ -69,13 +73,19 @@ set clock(ndr_layers) met3:met4
 set clock(leaf_sinks) 8
 set clock(leaf_span) 80.0
 set clock(gate_sinks) 8
-set clock(gate_span) 80.0
+# A clock gate copy drives its flops with no buffer, so its cluster is held
+# to a half perimeter: copies with 6 to 8 flops over 150 um of wire reached
+# 161 ps of slew at the typical corner on sign-off's parasitics (run t2).
+set clock(gate_span) 100.0
 set clock(branch_loads) 16
 set clock(branch_span) 300.0
 set clock(hub_branches) 3
-set clock(hub_span) 400.0
+# A hub inverter 700 um short of three branches spread over 400 um drove
+# 1,228 um of wire and left 0.51 ns of slew at the branches on extracted
+# wires (run t3), so hubs stand half way and take branches within 300 um.
+set clock(hub_span) 300.0
 set clock(hub_fanout) 6
-set clock(hub_share) 0.4
+set clock(hub_share) 0.5
 
 # Inverter pairs drive the trunk and the long wires from the hub to the
 # branches, because a clock buffer takes 0.1 to 0.2 ns more a stage at the
@@ -97,8 +107,10 @@ set clock(slower_hubs) {
 set clock(slower_branches) {
     sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
 }
+# A leaf stops at clkbuf_4, since a clkbuf_2 on four flops over 70 um gave
+# 150 ps at the typical corner (run t2).
 set clock(slower_leaves) {
-    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
 }
 
 # Edges at clock pins stay within 0.2 ns at the slow corner, which keeps

@@ -68,18 +68,21 @@ proc along {path distance} {
 }
 
 # Split items {pin x y sinks} in two along their longer side until each part
-# holds at most the limit and spans at most the span
-proc clusters {items limit span} {
+# holds at most the limit and spans at most the span on either side, or with
+# perimeter set, on both sides together
+proc clusters {items limit span {perimeter 0}} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] <= $limit && max($spread_x, $spread_y) <= $span} {
+    set extent [expr {$perimeter ? $spread_x + $spread_y : max($spread_x, $spread_y)}]
+    if {[llength $items] <= $limit && $extent <= $span} {
         return [list $items]
     }
     set sorted [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [clusters [lrange $sorted 0 $half-1] $limit $span] [clusters [lrange $sorted $half end] $limit $span]]
+    return [concat [clusters [lrange $sorted 0 $half-1] $limit $span $perimeter] \
+        [clusters [lrange $sorted $half end] $limit $span $perimeter]]
 }
 
 proc middle {items} {
@@ -138,15 +141,24 @@ proc build_tree {root hub_xy prefix {taps {}}} {
     global block db clock
     set gated {}
     set free {}
+    set macros {}
     foreach item [take_loads $root] {
         set inst [[lindex $item 0] getInst]
         if {[$inst findITerm GCLK] ne "NULL"} {
             lappend gated $inst
+        } elseif {[[$inst getMaster] isBlock]} {
+            lappend macros $item
         } else {
             lappend free $item
         }
     }
     set loads [drive_clusters $free $clock(leaf_sinks) $clock(leaf_span) $clock(leaf_buffer) ${prefix}_leaf]
+
+    # Give each SRAM clock pin a leaf of its own, since a pin on a leaf with
+    # flops reached 156 ps of slew at the typical corner (run t3)
+    foreach item $macros {
+        lappend loads [drive [list $item] $clock(leaf_buffer) "${prefix}_leaf[incr ::cells(${prefix}_leaf)]"]
+    }
 
     # Give each cluster of a gate's flops the gate or a copy of it, placed
     # in the cluster, the cluster nearest the gate the gate itself
@@ -161,7 +173,7 @@ proc build_tree {root hub_xy prefix {taps {}}} {
             }
         }
         lassign [pin_xy [$gate findITerm CLK]] gate_x gate_y
-        set groups [lsort -real -index 0 [lmap group [clusters $flops $clock(gate_sinks) $clock(gate_span)] {
+        set groups [lsort -real -index 0 [lmap group [clusters $flops $clock(gate_sinks) $clock(gate_span) 1] {
             lassign [middle $group] x y
             list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $group
         }]]
