@@ -288,11 +288,11 @@ proc chain_stops {start loads parity} {
     if {!$parity && [span_of [concat [list $start] $loads]] <= $respin(first_span)} {
         return {}
     }
-    # Take only groups with two free inverters, since a chain may pass a
-    # group at both parities
+    # Take only groups with the least count of free inverters, two where a
+    # chain may pass a group at both parities
     set nodes {}
     dict for {group entry} $groups {
-        if {[llength [free_cells $group inverter]] >= 2} {
+        if {[llength [free_cells $group inverter]] >= $respin(least_free_inverters)} {
             dict set nodes $group [lindex $entry 2]
         }
     }
@@ -358,6 +358,7 @@ proc chain_stops {start loads parity} {
 # the net at the end, named last if given
 # The chain's inner nets are numbered on from earlier chains of that name.
 set chain_nets {}
+set carried_nets {}
 proc carry {net loads parity name {last {}}} {
     global groups chain_nets
     set start [centre [[driver $net] getInst]]
@@ -378,6 +379,7 @@ proc carry {net loads parity name {last {}}} {
         }
         connect $repeater A $carried
         connect $repeater Y $repeated
+        lappend ::carried_nets [list $repeated $k]
         puts [format "respin: %s stop %d %s at (%.1f, %.1f) drives %s" [$net getName] $k [$repeater getName] \
             {*}[centre $repeater] [$repeated getName]]
         set carried $repeated
@@ -463,8 +465,38 @@ if {$diffuse_input eq "NULL"} {
 }
 set copy_index 0
 foreach chain $chains {
-    set inverse [carry $diffuse_input [lmap entry $chain {centre [lindex $entry 1]}] 1 $respin(diffuse_repeat_net)]
-    foreach entry $chain {
+    # One chain reaches every copy flop where they fit one last stretch.
+    # Where they do not, each flop gets a branch from the nearest net of the
+    # chains so far that still leaves a chain of the right parity.
+    set flops [lmap entry $chain {centre [lindex $entry 1]}]
+    if {[span_of $flops] <= $respin(repeat_span)} {
+        set inverses [lrepeat [llength $chain] [carry $diffuse_input $flops 1 $respin(diffuse_repeat_net)]]
+    } else {
+        set inverses {}
+        set ::carried_nets [list [list $diffuse_input 0]]
+        foreach target $flops {
+            set sources [lsort -real -index 0 [lmap source $::carried_nets {
+                list [span_of [list [centre [[driver [lindex $source 0]] getInst]] $target]] {*}$source
+            }]]
+            set inverse {}
+            foreach source $sources {
+                lassign $source - from inversions
+                set base [llength $::carried_nets]
+                if {![catch {carry $from [list $target] [expr {($inversions + 1) % 2}] $respin(diffuse_repeat_net)} inverse]} {
+                    for {set k $base} {$k < [llength $::carried_nets]} {incr k} {
+                        lset ::carried_nets $k 1 [expr {[lindex $::carried_nets $k 1] + $inversions}]
+                    }
+                    break
+                }
+                set inverse {}
+            }
+            if {$inverse eq ""} {
+                error "respin: no branch of spare inverters reaches the copy flop at ($target)"
+            }
+            lappend inverses $inverse
+        }
+    }
+    foreach entry $chain inverse $inverses {
         lassign $entry group copy_flop taken
         set positive [[$copy_flop findITerm Q] getNet]
         if {$positive eq "NULL"} {

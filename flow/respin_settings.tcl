@@ -43,3 +43,7 @@ set respin(saturation_repeat_net) {u_apb.color_over_one_repeat\[%d\]}
 set respin(first_span) 100.0
 set respin(repeat_span) 200.0
 set respin(stop_cost) 50.0
+
+# Groups that a chain may stop at hold this many free inverters. One lets
+# the branches to the copy flops use the small groups, which hold one.
+set respin(least_free_inverters) 1
