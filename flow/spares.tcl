@@ -309,15 +309,25 @@ puts "spares: [llength $points] groups kept"
 # Find the core reset leaves, behind the bypass mux of the synchronizer
 # The mux's output is the synchronizer's output. Leaves of the buffer tree
 # behind it with the same polarity drive the reset pins of the core flops.
+# Repair can put a buffer between the last stage and the mux.
 set bypass NULL
 foreach inst [$block getInsts] {
     if {![string match "$spares(core_reset).*" [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
         continue
     }
-    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
-        set load [$iterm getInst]
-        if {![$iterm isOutputSignal] && [regexp {__mux2i?_} [[$load getMaster] getName]]} {
-            set bypass $load
+    set nets [list [[$inst findITerm Q] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            if {[regexp {__mux2i?_} [[$load getMaster] getName]]} {
+                set bypass $load
+            } elseif {[regexp {__buf_} [[$load getMaster] getName]]} {
+                lappend nets [[output_of $load] getNet]
+            }
         }
     }
 }

@@ -173,6 +173,12 @@ h1_u28       tree       not run               not run     0.281 c1 with the hub 
 c3_final     signoff    1,310                 0           0.281 The committed flow from an empty folder: c1 with the hub in channel
                                                                 B, spare chains joined after shared buffers, full sign-off
 respin_c3    signoff    not run               0           0.281 The metal-only respin on c3_final, full sign-off
+f2p_u46      route      >= 19,998             not run     0.463 Bank port units, f2 with bands sized from the cells beside each face
+f2pv_u46     placed     >= 20,000             not run     0.463 f2p_u46 with ucode_hi turned to N, its port 0 face on channel A
+f2pv_u32     route      5,588                 not run     0.320 f2pv at 32% with the release's side margins
+f2p_u32      route      15,165                not run     0.320 f2pv_u32 with ucode_hi at FS
+f2pv_u30     route      2,010                 not run     0.301 f2pv at 30% with 14 um side margins beside the full tiers
+f2pv_u29     route      13,018                not run     0.290 f2pv_u30 at 29%; placement far from timing closure
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
@@ -203,6 +209,8 @@ Record                         Decided
 ``floorplan_arrangements.rst`` Arrangements at 46% and the utilization ladder
 ``c3_final.rst``               The second pass's routed design and sign-off
 ``respin_eco.rst``             The metal-only respin and the layer comparison
+``area_rtl.rst``               The bank port units' RTL, kept as a trial patch
+``area_attempt.rst``           Bank port units at 46% and the ladder down to 29%
 ``traffic_count.rst``          Tier crossings counted by the wiring in each column
 ``growth_budget.rst``          Cell area by part and stage; what 46% allows
 ============================== ==================================================

@@ -123,3 +123,17 @@ $(LAYOUT)/reports/traffic_final.txt: $(FINAL_DB) scripts/channel_traffic.tcl
 traffic-final: $(LAYOUT)/reports/traffic_final.txt
 
 .PHONY: traffic-final
+
+# Cells that feed or take only the macro faces and pin edges beside each
+# band, counted on the floorplan's netlist
+$(LAYOUT)/reports/face_cells.txt: $(LAYOUT)/1_floorplan.odb scripts/face_cells.tcl
+	@echo "layout: cells by face"
+	@mkdir -p $(LAYOUT)/logs
+	@$(LAYOUT_ENV) FACE_DB=$(LAYOUT)/1_floorplan.odb FACE_FLOORPLAN=$(LAYOUT)/reports/floorplan.txt \
+	    FACE_REPORT=$@ $(LAYOUT_TOOL) scripts/face_cells.tcl > $(LAYOUT)/logs/face_cells.log 2>&1 \
+	    || { tail -20 $(LAYOUT)/logs/face_cells.log; exit 1; }
+	@cat $@
+
+face-cells: $(LAYOUT)/reports/face_cells.txt
+
+.PHONY: face-cells
