@@ -116,7 +116,10 @@ set clock(slower_leaves) {
 # Edges at clock pins stay within 0.2 ns at the slow corner, which keeps
 # them under the 150 ps that sign-off allows at the typical one.
 set clock(max_slew) 0.2
-set clock(max_wire_slew) 0.45
+# Edges inside the tree stay within 0.4 ns on the estimate: a clkbuf_2 delay
+# cell held to 0.45 ns in front of a hub inverter gave 0.53 ns on extracted
+# wires (run t6).
+set clock(max_wire_slew) 0.4
 set clock(delay_cells) {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_16}
 set clock(balance_step) 0.04
 set clock(balance_rounds) 20

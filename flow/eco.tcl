@@ -118,56 +118,69 @@ proc electrical_violations {report} {
 
 # Repair slew and load on the extracted wires, and route what changed
 # Only new and resized cells may move: every other cell is locked while
-# the new ones are legalized, so that no routed wire loses its pin.
-extract_corners $::env(LAYOUT_DIR)/reports/eco_before
-set over [electrical_violations $::env(LAYOUT_DIR)/reports/eco_electrical_before.txt]
-puts "eco: $over slew, capacitance and fanout violations on extracted wires before repair"
-remove_fillers
-set masters {}
-set locked {}
-foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# the new ones are legalized, so that no routed wire loses its pin. A second
+# round takes the new buffers' own nets, which the first repair could only
+# estimate.
+proc repair_round {round} {
+    global block eco route bottom top
+    extract_corners $::env(LAYOUT_DIR)/reports/eco_round$round
+    set over [electrical_violations $::env(LAYOUT_DIR)/reports/eco_electrical_round$round.txt]
+    puts "eco: $over slew, capacitance and fanout violations on extracted wires before repair round $round"
+    remove_fillers
+    set masters {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-global_route -start_incremental
-repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-set changed {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set changed [$net getName] $net
+    global_route -start_incremental
+    repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    repair_timing -setup -setup_margin $eco(setup_margin)
+    repair_timing -hold -hold_margin $eco(hold_margin)
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set changed [$net getName] $net
+                }
             }
         }
     }
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $changed] nets of new and resized cells to route again in round $round"
+    global_route -end_incremental
+    set drc_report $::env(LAYOUT_DIR)/reports/eco_repair_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    set markers [count_markers $drc_report]
+    puts "eco: $markers violations left after repair round $round"
+    if {$markers} {
+        error "eco: $markers violations left after repair round $round, see $drc_report"
+    }
+    filler_placement $route(fill)
+    return [dict size $changed]
 }
-dict for {name net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+for {set round 1} {$round <= $eco(repair_rounds)} {incr round} {
+    if {![repair_round $round]} {
+        break
     }
 }
-puts "eco: [dict size $changed] nets of new and resized cells to route again"
-global_route -end_incremental
-set drc_report $::env(LAYOUT_DIR)/reports/eco_repair_drc.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-set markers [count_markers $drc_report]
-puts "eco: $markers violations left after the repair"
-if {$markers} {
-    error "eco: $markers violations left after the repair, see $drc_report"
-}
-filler_placement $route(fill)
 global_connect
 
 # Check

@@ -6,3 +6,12 @@
 # slew against 0.457 ns), so the repair keeps a fifth of each limit in hand.
 set eco(slew_margin) 20
 set eco(cap_margin) 20
+
+# Rounds of the repair on extracted wires, the last ones only while a round
+# changes a cell
+set eco(repair_rounds) 2
+
+# Slack that the rounds keep in hand, in ns, since their buffers lengthen
+# paths that the global-route repair had closed (run t7: -0.024 ns at ss)
+set eco(setup_margin) 0.05
+set eco(hold_margin) 0.05
