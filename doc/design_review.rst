@@ -233,8 +233,10 @@ are recorded under ``runs/``.
      - None can decide it with the kit's views.
    * - F7
      - 28.1% is not the required 46%.
-     - None: no arrangement routed at 46%. The miss is listed as open.
-     - Runs a0_u46, f1_u46, f2_u46, f2t_u28, f2t_u30.
+     - None: no arrangement routed at 46%, nor the bank port units' trial
+       from 46% down to 29%. The miss is listed as open.
+     - Runs a0_u46, f1_u46, f2_u46, f2t_u28, f2t_u30, and f2p_u46 to
+       f2pv_u29 (``runs/area_attempt.rst``).
 
 Review after release 1.0
 ------------------------
@@ -251,6 +253,16 @@ does about it and the run that covers it.
      - Case
      - Fix
      - Covered by
+   * - G1
+     - With a shared write bus and constant path alone, about 198 nets
+       would still cross the north tier at 46%, 78% of its 255 tracks,
+       against a target of 70%.
+     - The trial kept the two-word bus, sent microcode loads over it, and
+       turned ``ucode_hi``'s port 0 face away from the north margin, which
+       took 130 nets off the north tier and 69 off the middle.
+     - Runs f2p_u46 and f2pv_u46 (``runs/area_attempt.rst``): 595 and 391
+       nets across the north tier, 204% and 153% of its tracks. The change
+       did not become the base.
    * - G2
      - The traffic count took a net as crossing a tier only when its pins
        lay above and below it. A net from the slot to a pin near a tier's
@@ -263,6 +275,23 @@ does about it and the run that covers it.
      - ``make traffic`` and ``make traffic-final`` on the rebuilt release
        layout (``runs/traffic_count.rst``): 361 to 372 nets cross the north
        tier and 428 to 443 the middle tier, not 78 and 47.
+   * - G3
+     - At 65% in the bands, 70% in the slot and 25% in the gaps, the 46%
+       core holds 1.33 times the netlist, while both passes grew 1.42 and
+       1.45 times, which those densities allow only at about 42%.
+     - The growth is budgeted by part and stage from the rebuilt release
+       layout, with the parts that can shrink (clock gate copies, their
+       size, the spare share).
+     - ``make growth`` (``runs/growth_budget.rst``): 1.497 times as built,
+       1.454 with every shrinkable part cut, 39.8% to 41.1% allowed.
+   * - G4
+     - Sending the twelve constant words one a cycle would hold the reader
+       15 cycles a draw and cut a stream of two-vertex draws by 47%.
+     - The trial's constant path carries two words a cycle, and the reader
+       is released at its third read.
+     - Bench run ``small_draws`` on the trial patch (``runs/area_rtl.rst``):
+       24.09 cycles a draw against 24.00, the first draw 26 cycles and every
+       later one 24.
    * - G5
      - One clock tree read 2.48 ns of insertion on the flow's extraction
        and 3.63 ns on sign-off's, which rules 11% apart cannot explain.
