@@ -7,9 +7,10 @@
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 
-# Rounds of the repair on extracted wires, the last ones only while a round
-# changes a cell
-set eco(repair_rounds) 2
+# Rounds of the repair on extracted wires, the later ones only while a
+# round changes a cell. Two rounds left two of the second round's own
+# buffers at 0.51 ns of slew (run t8).
+set eco(repair_rounds) 3
 
 # Slack that the rounds keep in hand, in ns, since their buffers lengthen
 # paths that the global-route repair had closed (run t7: -0.024 ns at ss)
