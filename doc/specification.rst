@@ -742,19 +742,26 @@ Clock tree
 ----------
 
 ``clk`` enters at the northwest corner. The tree is built by script, and
-every sink sits the same number of stages from the pin:
+every sink sits the same number of stages from the trunk:
 
 * a trunk of two ``clkinv_16``, at the pin and about 1,030 um along it,
   running along the north margin and down the north and middle tiers'
   west gap to a hub in channel B above the middle of the slot, 2,050 um in
   all;
-* root buffers (``clkbuf_16``) at the hub, each driving up to six hub
-  inverters placed part of the way toward their branches;
+* root cells on the trunk: ``clkbuf_16`` at the hub, ``clkbuf_16`` where
+  the trunk crosses channel A, and ``clkinv_16`` at the trunk's corner in
+  the north margin, behind the first repeater. Each drives up to six hub
+  inverters of its region: the north tier and margin from the corner,
+  channel A and the upper half of the middle tier from the crossing, and
+  every other sink from the hub;
+* hub inverters (``clkinv_16``), each placed part of the way from its root
+  toward up to three branches;
 * branch inverters (``clkinv_16``), each at the middle of up to 16 loads
   within 300 um;
 * one leaf stage: a clock gate, or a copy of it, beside each cluster of up
-  to 8 of its flops, or a ``clkbuf_8`` over up to 8 free sinks. The SRAM
-  clock pins sit on these leaves with the flops.
+  to 8 of its flops within a half perimeter of 100 um, or a ``clkbuf_8``
+  over up to 8 free sinks. The SRAM clock pins sit on these leaves with the
+  flops.
 
 The trunk uses inverters where the plan named ``clkbuf_16``, because an
 inverter stage is 0.1 to 0.2 ns faster at the slow corner. A clock gate
@@ -762,16 +769,23 @@ whose flops spread wider than a cluster gets a copy beside each further
 cluster, each copy driven from the original's enable and test-enable nets,
 so the 127 gates of the RTL become several hundred in the layout. The
 wires above the leaves reach no register and are routed on met3 and met4
-at twice the width and spacing. ``pclk`` gets the same kind of tree from
-its pin in the APB area.
+at twice the width and spacing, and the detailed route takes every clock
+net first so that they keep to those layers. ``pclk`` gets the same kind
+of tree from its pin in the APB area.
+
+The north tier and margin and channel A take the clock from the trunk
+where it passes them. In release 1.0 every sink hung below the hub, so the
+north margin's clock ran 1 mm down to the hub and back up. Those sinks were
+the latest, and balancing slowed every other sink to them: 3.63 ns of
+insertion at ss on sign-off's parasitics. Fed from the trunk, they are the
+earliest before balancing, and the latest hub inverter sets the insertion.
 
 Early units are slowed to the latest of their set by delay cells in front
-and then by smaller sizes: leaves within a branch, branches behind a hub
-inverter, then the hub inverters. The balancing times the tree on
-estimated wires that take half of met3's resistance, as the wires above
-the leaves run at twice the width. The hub stands in channel B rather than
-in the middle of the slot, which left the north margin's sinks 1.3 mm
-away.
+and then by smaller sizes: leaves within a branch (down to ``clkbuf_4``),
+branches behind a hub inverter, then all hub inverters of ``clk``
+together. The balancing times the tree on placement estimates with the
+fitted figures of the double-width clock wires (``flow/rc.tcl``), which
+put the mean sink within 0.1% of sign-off's on release 1.0's tree.
 
 The limits are 3.5 ns of insertion delay and 0.7 ns of skew over all sinks,
 SRAM pins included, at every corner. The tree builder of the layout tool,
