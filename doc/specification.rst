@@ -698,8 +698,10 @@ of the width (92.4 um each).
 
 A net whose pins lie on both sides of a full tier must cross it in its free
 columns. Their met2 and met4 tracks, less the route stage's layer
-adjustments and the strap pairs, give each tier about 800 tracks. In the
-placed design 78 nets cross the north tier and 47 the middle tier. The
+adjustments and the strap pairs, give the north and middle tiers 717
+tracks each. Counted by the wiring that runs through each free column for
+at least half the tier's height, buffers joined, 361 nets cross the north
+tier of the placed design and 428 the middle tier (``make traffic``). The
 south tier is crossed in the slot.
 
 The requirement sizes the outline for 46% starting utilization, counted as
@@ -714,8 +716,13 @@ must cross a full tier exceeded the 255 tracks of its free columns. This
 arrangement was then taken up from 20%. Its routing closes at 28% and
 fails at 30%, where the overflow gathers round the input buffer and the
 command pins. The layout therefore uses 28.1% (2,090.7 by 1,566.7 um,
-3.276 mm2, against 2.85 mm2 at 46%). This is an open item against the
-requirement.
+3.276 mm2, against 2.85 mm2 at 46%). A fourth attempt put a bank port
+unit at each bank's port 0 face, so that only a shared write bus and the
+constant path cross the tiers. It took the port 0 traffic off the tiers,
+but the grown central logic then spilled out of the slot and channel B,
+and no point from 46% down to 29% routed within the release's overflow.
+The band densities allow about 40% for the netlist as it grows through the
+layout. This is an open item against the requirement.
 
 ============== =========== ============ ========== =======
 Region         Free (um2)  Cells (um2)  Placed     Limit
