@@ -30,9 +30,12 @@ proc report_corners {stage} {
                 set worst [expr {min($worst, $slack)}]
                 set total [expr {$total + $slack}]
             }
+            # With no failing end, the worst slack is the least over the
+            # path groups, each of which gives its own worst path
             if {![llength $ends]} {
                 set paths [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1]
-                set worst [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 0.0}]
+                set slacks [lmap path $paths {get_property $path slack}]
+                set worst [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 0.0}]
             }
             puts [format "%s: %-4s %-5s WNS %7.3f ns, TNS %9.3f ns, %5d failing endpoints" \
                 $stage $corner $side $worst $total [llength $ends]]
