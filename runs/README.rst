@@ -179,6 +179,13 @@ f2pv_u32     route      5,588                 not run     0.320 f2pv at 32% with
 f2p_u32      route      15,165                not run     0.320 f2pv_u32 with ucode_hi at FS
 f2pv_u30     route      2,010                 not run     0.301 f2pv at 30% with 14 um side margins beside the full tiers
 f2pv_u29     route      13,018                not run     0.290 f2pv_u30 at 29%; placement far from timing closure
+t2           routed     969                   0           0.281 Release 1.1's flow on c1: kit's extraction rules, fitted estimates,
+                                                                trunk taps, clock nets routed first, repair on extracted wires
+t3           routed     1,118                 0           0.281 t2 with gate copies within 100 um and leaves down to clkbuf_4
+t6           routed     894                   0           0.281 t3 with hubs half way within 300 um and a leaf for each SRAM pin
+t7           routed     970                   0           0.281 t6 with the adder tree's spares beside lane 2's product registers
+t8           routed     not run               0           0.281 t7's routed design through two repair rounds with timing repair
+r11          signoff    956                   0           0.281 Release 1.1 from an empty folder, both revisions
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
