@@ -28,7 +28,10 @@ set spares(small_group) {
     nand      sky130_fd_sc_hd__nand2_1
     nor       sky130_fd_sc_hd__nor2_1
     and       sky130_fd_sc_hd__and2_1
+    or        sky130_fd_sc_hd__or2_1
+    xor       sky130_fd_sc_hd__xor2_1
     inverter0 sky130_fd_sc_hd__inv_2
+    inverter1 sky130_fd_sc_hd__inv_2
     aoi       sky130_fd_sc_hd__a21oi_1
     tie       sky130_fd_sc_hd__conb_1
 }
@@ -37,7 +40,10 @@ set spares(tie_role) tie
 set spares(reach) 100.0
 
 # Aim above the specification's 3%, because the clock tree and timing repair
-# add about a tenth to the cell area after this stage.
+# add about a tenth to the cell area after this stage. The reach sets the
+# count of groups here, so the small groups hold two inverters, an or2 and
+# an xor2 besides, and the status register has three extra groups: 132
+# groups of the smaller kind gave 2.92% of the routed cell area (run r11).
 set spares(share) 0.033
 
 # Plan groups this far inside the reach, since legalizing moves them and a
@@ -49,7 +55,7 @@ set spares(shelf_width) 24.0
 set spares(least_region) 15.0
 set spares(adder_groups) 4
 set spares(extra_spacing) 30.0
-set spares(status_groups) 2
+set spares(status_groups) 3
 # The adder tree's extra groups stand beside lane 2's product registers,
 # whose exponent bits the respin gates, one group for each pair of bits. Set
 # at the middle of the whole tree, they stood 100 um from those registers,

@@ -7,6 +7,7 @@ read_db $::env(LAYOUT_DIR)/3_pdn.odb
 foreach lib $::env(LIBERTY_FILES) {
     read_liberty $lib
 }
+set_dont_use $flow(dont_use)
 read_constraints $::env(LAYOUT_SDC)
 source [file join [file dirname [info script]] rc.tcl]
 

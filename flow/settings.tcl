@@ -101,7 +101,16 @@ set pdn(macro_strap_offset) 20.4
 set pdn(ring_reach) 8.0
 
 # placement
-set place(density) 0.62
+# The slot ends 8 points above its placed density once the tree, the
+# repair on fitted wires and the ECO have grown the cells. At 0.62 it ended
+# at 73.1% against its 70% limit (run r11), and at 0.57 at 67.6%, with
+# channel B at 64.7% against 65% (trial t9).
+set place(density) 0.58
+
+# Cells that repair must not use: the probe cells carry metal on every
+# layer, which the router cannot reach below met5, and the lpflow cells
+# serve other supplies
+set flow(dont_use) {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set place(timing_driven) 1
 set place(routability_driven) 1
 set place(setup_margin) 0.0

@@ -10,7 +10,9 @@ proc read_corners {} {
         read_liberty -corner fast $lib
     }
 
-    # Keep repair off the cell that the router's DRC marks beside others
+    # Keep repair off the cells of the flow's list, and off the cell that
+    # the router's DRC marks beside others
+    set_dont_use $::flow(dont_use)
     if {[info exists ::route(npc_cell)]} {
         set_dont_use $::route(npc_cell)
     }
