@@ -843,16 +843,19 @@ through.
 Spare cells and the respin
 --------------------------
 
-Spare groups lie on a grid over every placeable region, with extra groups
-beside the adder tree and beside the status snapshot register, so that
-every cell lies within 100 um of a group. A full group holds two scan
-flops, two mux2, and nand2, nor2, and2, or2, xor2, two inverters and
-a21oi cells. Grid points in the gaps and side margins, where few cells
-stand and only the reach asks for a group, get a small group with one
-flop, one mux2, nand2, nor2, and2, one inverter and a21oi. With full groups
-alone the reach needed 3.7% of the cell area. The routed design holds
-3.05% (131 groups, 40 of them small), with the farthest cell 84 um from a
-group.
+Spare groups lie on a grid over every placeable region, with four extra
+groups beside lane 2's product registers at the adder tree's input, whose
+exponent bits the respin gates, and three beside the status snapshot
+register, so that every cell lies within 100 um of a group. A full group
+holds two scan flops, two mux2, and nand2, nor2, and2, or2, xor2, two
+inverters and a21oi cells. Grid points in the gaps and side margins, where
+few cells stand and only the reach asks for a group, get a small group
+with one flop and one mux2, and nand2, nor2, and2, or2, xor2, two inverters
+and a21oi. With full groups alone the reach needed 3.7% of the cell area.
+The reach, not the share, sets the count of groups, so the small groups are
+sized for the share: with one inverter and no or2 or xor2 they held 2.92%
+of the routed cell area (run r11). The routed design's share and farthest
+cell are in the README's table.
 Spare flops are clocked by ``clk``, reset by the core reset (``sdfrtp``),
 chained, and have D tied low.
 
@@ -879,13 +882,14 @@ change, and no cell is added, moved or resized.
   groups hold copies of the inverted flag, one cycle ahead from the flag
   register's own input, because the flag's register stands about 400 um
   away in channel B and a chain on the kept net made it the adder's latest
-  input. A chain of five spare inverters carries that input to the copies.
-  In all 25 spare cells, four of them flops.
+  input. A chain of spare inverters carries that input to the copies, with
+  a branch from the nearest chain net of the right parity to each copy
+  where the copies do not fit one last stretch.
 * Point 2 adds the sticky color-saturation flag: a spare flop beside the
   status register, whose next state is ``color_over_one`` or the flag
   while ``status_take`` is low (a mux2 and an or2), feeds the D pin of
-  ``status_core[3]``. Six spare inverters carry ``color_over_one`` about
-  740 um from the output unit. In all 9 spare cells, one of them a flop.
+  ``status_core[3]``. A chain of spare inverters carries
+  ``color_over_one`` from the output unit, about 700 um.
 
 The copies of the flag reset low with the spare flops, which gates lane 2
 only while the array is empty after reset.
