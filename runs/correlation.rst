@@ -104,5 +104,35 @@ met4                  0.148 / 0.157    0.210 / 0.234    0.163 / 0.182
 met3, met4 wide       --               0.215 / 0.116    0.196 / 0.116
 ===================== ================ ================ ===================
 
+On release 1.1's own design
+---------------------------
+
+The same tables on run r11, the first release run of release 1.1, whose
+flow extracts with the kit's rules and via resistances, balances the tree
+on the fitted figures and routes the clock first:
+
+=============================================== ======== ======== ======== ========
+Parasitics                                      Hub      Leaf     Sinks    Latest
+=============================================== ======== ======== ======== ========
+Sign-off's extraction                           2.492    3.064    3.079    3.260
+Flow, kit's maximum rules                       2.520    3.106    3.113    3.333
+Placement estimate, fitted figures              2.482    3.035    3.053    3.238
+Global-route estimate, fitted figures           2.582    3.188    3.176    3.391
+=============================================== ======== ======== ======== ========
+
+=============================================== ============ ============ ============ ============
+Parasitics                                      Arrival,     Arrival,     Slack,       Net load,
+                                                mean error   worst error  mean shift   mean (abs.)
+=============================================== ============ ============ ============ ============
+Flow, kit's maximum rules                       0.76%        2.53%        -0.054 ns    +0.1% (2.3%)
+Global-route estimate, fitted figures           1.59%        8.04%        -0.073 ns    -1.0% (8.2%)
+=============================================== ============ ============ ============ ============
+
+Every estimate of the clock insertion is now within 5% of sign-off's: the
+placement estimate that balances the tree within 0.9% on the mean and 0.7%
+on the latest sink, the global routes within 4%, and the flow's extraction
+within 2.2%. Path arrivals are within 1% on the mean for the extraction and
+within 2% for the global routes, whose worst single path is 8% off.
+
 Not compared: the fast and typical corners, the test modes, and paths in
 the pclk domain.
