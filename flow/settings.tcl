@@ -105,7 +105,7 @@ set pdn(ring_reach) 8.0
 # repair on fitted wires and the ECO have grown the cells. At 0.62 it ended
 # at 73.1% against its 70% limit (run r11), and at 0.57 at 67.6%, with
 # channel B at 64.7% against 65% (trial t9).
-set place(density) 0.58
+set place(density) 0.57
 
 # Cells that repair must not use: the probe cells carry metal on every
 # layer, which the router cannot reach below met5, and the lpflow cells

@@ -11,73 +11,62 @@ revisions: the base (revision 0) and a metal-only respin (revision 1) that
 zeroes the specular term of a light whose diffuse dot product is not
 positive and adds a sticky color-saturation flag to STATUS bit 3.
 
-![Routed layout](doc/images/c3_final_layout.png)
+![Routed layout](doc/images/r12_layout.png)
 
-The routed base of run c3_final: the banks in the west and east columns,
-the microcode SRAMs in a centre column over the logic slot, and the input
-and output buffers beside the slot.
+The routed base of run r12: the banks in the west and east columns, the
+microcode SRAMs in a centre column over the logic slot, and the input and
+output buffers beside the slot.
+
+## Release 1.1
+
+Release 1.1 is commit 73a9a4e. It holds both revisions of the block: the
+frozen RTL and its testbench, the respin's RTL and bench patches, the
+constraints of the three modes, every layout script, both sign-off
+configurations, and the make rules that build the hand-off views (GDS, LEF
+abstract, Liberty at ss, tt and ff, netlist, SPEF and SDC of each mode). A
+worktree of that commit with an empty build folder ran `make signoff
+SIGNOFF_ARGS=--record` (run r12, `runs/r12.rst`), which gave every figure
+below. Commits after 73a9a4e change documents only. SRAM timing rests on the
+kit's typical-only views, so every figure that involves the macros is an
+estimate.
+
+RELEASE_TABLE
+
+Both sign-off configurations end SIGNOFF OPEN only on the outline, which
+stands in `signoff/pending` with its figures: the starting utilization is
+28.1% and the die 3.276 mm2, against 46% and 2.85 mm2. Four attempts failed
+at 46%: three arrangements of the SRAMs overflowed global routing by at
+least 16,000 gcell edges (`runs/floorplan_arrangements.rst`), and bank port
+units at each bank's port 0 face took the port 0 traffic off the tiers, but
+the grown logic spilled out of the slot, and no utilization from 46% down
+to 29% routed within the release's overflow (`runs/area_attempt.rst`). The
+release therefore keeps the 28.1% floorplan of release 1.0, and the bank
+port units stay a trial patch (`runs/trials/bank_port_units.patch`).
+
+Release 1.1 closed release 1.0's other misses at their cause: the flow now
+extracts with the kit's rules of each corner and reads the SPEF back, its
+estimates are fitted to that extraction (`runs/correlation.rst`), the
+clock tree takes the north tier and channel A from the trunk
+(`runs/clock_tree_1_1.rst`), long SRAM outputs are buffered at their pins,
+and the ECO stage repairs slew and load on extracted wires.
+
+`make signoff` exits with status 0 only if every step passes. It ends
+non-zero here, because both sign-off runs end OPEN on the outline rows; the
+summary after the runs names each step that failed. The flow repeats
+exactly at its fixed thread counts (8 for the layout, 4 for the respin and
+the views): two runs of the backend from one placement gave byte-identical
+final DEF and netlist, and a detailed route run again from one global
+route gave a byte-identical database.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `release-1.0`. It holds both revisions of
-the block: the frozen RTL and its testbench, the respin's RTL and bench
-patches, the constraints of the three modes, every layout script, both
-sign-off configurations, and the make rules that build the hand-off views
-(GDS, LEF abstract, Liberty at ss, tt and ff, netlist, SPEF and SDC of each
-mode). The figures below come from runs c3_final (`runs/c3_final.rst`) and
-respin_c3 (`runs/respin_eco.rst`). A worktree of commit 459217a with an
-empty build folder ran `make signoff`, and after commit 1682ac1 added the
-ECO's npc.2 swaps, which rerun only the ECO stage, `make signoff
-SIGNOFF_ARGS=--record` ran again in the same folder. The commits after
-1682ac1 change only documents, the descriptions of the open items and the
-generated feed points and pin table. SRAM timing rests on the kit's
-typical-only views, so every figure that involves the macros is an
-estimate.
-
-| Target | Requirement | Base (revision 0) | Respin (revision 1) | Source |
-|---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 12.0 ns, setup slack >= 0 | +0.240 ns (func), +0.556 ns (capture, shift) | +0.240 ns (func), +0.555 ns (capture, shift) | sign-off |
-| Hold, every corner | slack >= 0 | +0.083 ns at ff | +0.083 ns at ff | sign-off |
-| Position-only latency | <= 26 cycles | 24 cycles | 24 cycles | bench `latency` |
-| Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | 16.0 | bench `workload` |
-| Two-light throughput | <= 100.8 lane cycles | 97.5 (24.37 cycles at LANES 4) | 97.5 | bench `workload` |
-| Clock insertion | <= 3.5 ns | 3.63 ns at ss (missed), 2.04 at tt, 1.35 at ff | as the base | clock check on sign-off's parasitics |
-| Clock skew | <= 0.7 ns | 0.63 ns at ss, 0.35 at tt, 0.22 at ff | as the base | clock check on sign-off's parasitics |
-| Cells | about 38,000 | 28,773 at LANES 4 (26,424 at LANES 2) | 28,773 | synthesis |
-| Outline | 4:3 | 2,090.7 x 1,566.7 um (1.334) | the same | floorplan check, `[frozen]` |
-| Starting utilization | 46% | 28.1% (missed) | the same | floorplan check |
-| Die area | <= 2.85 mm2 | 3.276 mm2 (missed) | the same | sign-off goal |
-| Signal layers | met1 to met4 | met1 to met4, met5 supply only | the same | floorplan check, sign-off |
-| Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.23% | 0.23% | sign-off |
-| Spare cells | 3% of cell area, 100 um reach | 3.05%, farthest cell 84.0 um | 34 spare cells used, 5 of them flops | spare check |
-| Scan | full scan, 8 chains | 8 chains shift correctly | 8 chains shift correctly | scan check |
-| Slew, capacitance | within limits | 51 slew pins and 1 SRAM output over (missed) | 57 slew pins and 1 SRAM output over (missed) | sign-off |
-| DRC, LVS, antennas | clean | clean | clean | sign-off |
-| Equivalence | final netlist = own RTL | proved (frozen RTL) | proved (patched RTL) | equivalence, sign-off `equiv`, `rtl` |
-| Metal-only respin | no change below mcon, no cell added or moved | | 0 cells added, moved, resized or removed, 109 nets routed again; nothing below mcon changed | layer comparison, sign-off `frozen` |
-
-Both sign-off configurations end SIGNOFF OPEN, not PASS, so the block is
-not signed off. Every miss stands in `signoff/pending` with its figure and
-cause:
-
-- The starting utilization is 28.1% and the die 3.276 mm2, against 46% and
-  2.85 mm2. Three arrangements of the SRAMs were tried at 46%, and each
-  overflowed global routing by at least 16,000 gcell edges. The chosen one
-  routes at 28% and not at 30% (runs/floorplan_arrangements.rst).
-- The clock's insertion is 3.63 ns at ss against 3.5 ns on sign-off's
-  parasitics. Its skew, 0.63 ns, is within the limit.
-- 51 pins of the base are over the 0.5 ns slew limit at ss on extracted
-  wires, and one SRAM output carries 35.8 fF against 27.6 fF. Eight clock
-  pins reach 151.8 ps of slew at tt against 150 ps.
-
-Everything else passes: timing in every mode at every corner, DRC, LVS,
-antennas, IR drop, equivalence of each revision's routed netlist with its
-own RTL, the bench, coverage and mutants, and the project's scan, reset,
-spare, floorplan and layer-comparison checks.
-
-The RTL is frozen at commit e5f2ff2. The respin's RTL is the patch
-`eco/rtl.patch` on a copy of it, and the respin's layout the stage
-`flow/respin.tcl` on the routed base.
+Release 1.0 is commit 1429b73, with the figures of run c3_final. Both
+revisions ended SIGNOFF OPEN on the outline, the clock insertion (3.63 ns at
+ss against 3.5), 51 slew pins at ss in the base and 57 in the respin (5 at
+tt and 4 at ff), one SRAM output over its load limit at every corner, and
+eight clock pins at 151.8 ps at tt. A later run of `make signoff` from a
+clean checkout of 1429b73 passed 27 checks in the base and 28 in the
+respin, and exited non-zero on the project's clock check.
 
 ## Using the repository
 
