@@ -185,7 +185,14 @@ t3           routed     1,118                 0           0.281 t2 with gate cop
 t6           routed     894                   0           0.281 t3 with hubs half way within 300 um and a leaf for each SRAM pin
 t7           routed     970                   0           0.281 t6 with the adder tree's spares beside lane 2's product registers
 t8           routed     not run               0           0.281 t7's routed design through two repair rounds with timing repair
-r11          signoff    956                   0           0.281 Release 1.1 from an empty folder, both revisions
+t9           routed     1,003                 0           0.281 t8's flow at 0.57 placement density: slot 67.6%, channel B 64.7%
+r11          signoff    956                   0           0.281 Release 1.1's first run from an empty folder, both revisions: two
+                                                                stale pending rows, spares at 2.92%, slot at 73.1%
+r12          routed     956                   0           0.281 r11's layout inputs from an empty folder: the same final DEF and
+                                                                netlist byte for byte; stopped after the ECO stage
+r13          route      1,698                 1,079 left  0.281 Probe cells barred, larger small spare groups, 0.58 density: the
+                                                                detailed route did not close at ucode_lo's port 0 face; stopped
+r14          signoff    1,042                 0           0.281 Release 1.1: r13 at 0.57 density, from an empty folder
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
@@ -218,6 +225,10 @@ Record                         Decided
 ``respin_eco.rst``             The metal-only respin and the layer comparison
 ``area_rtl.rst``               The bank port units' RTL, kept as a trial patch
 ``area_attempt.rst``           Bank port units at 46% and the ladder down to 29%
+``correlation.rst``            The flow's parasitics against sign-off's, before and after the fit
+``clock_tree_1_1.rst``         The clock tree fed from the trunk, and its leaves sized by sign-off
+``r11_r13.rst``                Release 1.1's first runs: repeatability, stale rows, spares, slot
+``r14.rst``                    Release 1.1's release run and its sign-off
 ``traffic_count.rst``          Tier crossings counted by the wiring in each column
 ``growth_budget.rst``          Cell area by part and stage; what 46% allows
 ============================== ==================================================

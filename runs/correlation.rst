@@ -107,32 +107,35 @@ met3, met4 wide       --               0.215 / 0.116    0.196 / 0.116
 On release 1.1's own design
 ---------------------------
 
-The same tables on run r11, the first release run of release 1.1, whose
-flow extracts with the kit's rules and via resistances, balances the tree
-on the fitted figures and routes the clock first:
+The same tables on run r14, release 1.1's release run, whose flow extracts
+with the kit's rules and via resistances, balances the tree on the fitted
+figures and routes the clock first:
 
 =============================================== ======== ======== ======== ========
 Parasitics                                      Hub      Leaf     Sinks    Latest
 =============================================== ======== ======== ======== ========
-Sign-off's extraction                           2.492    3.064    3.079    3.260
-Flow, kit's maximum rules                       2.520    3.106    3.113    3.333
-Placement estimate, fitted figures              2.482    3.035    3.053    3.238
-Global-route estimate, fitted figures           2.582    3.188    3.176    3.391
+Sign-off's extraction                           2.490    3.093    3.084    3.332
+Flow, kit's maximum rules                       2.493    3.116    3.094    3.352
+Placement estimate, fitted figures              2.512    3.087    3.093    3.305
+Global-route estimate, fitted figures           2.567    3.203    3.172    3.447
 =============================================== ======== ======== ======== ========
 
 =============================================== ============ ============ ============ ============
 Parasitics                                      Arrival,     Arrival,     Slack,       Net load,
                                                 mean error   worst error  mean shift   mean (abs.)
 =============================================== ============ ============ ============ ============
-Flow, kit's maximum rules                       0.76%        2.53%        -0.054 ns    +0.1% (2.3%)
-Global-route estimate, fitted figures           1.59%        8.04%        -0.073 ns    -1.0% (8.2%)
+Flow, kit's maximum rules                       0.66%        2.03%        -0.049 ns    +0.6% (3.0%)
+Global-route estimate, fitted figures           1.63%        6.73%        -0.101 ns    -2.8% (8.5%)
 =============================================== ============ ============ ============ ============
 
 Every estimate of the clock insertion is now within 5% of sign-off's: the
-placement estimate that balances the tree within 0.9% on the mean and 0.7%
-on the latest sink, the global routes within 4%, and the flow's extraction
-within 2.2%. Path arrivals are within 1% on the mean for the extraction and
-within 2% for the global routes, whose worst single path is 8% off.
+placement estimate that balances the tree within 0.3% on the mean and 0.8%
+on the latest sink, the global routes within 3.5%, and the flow's
+extraction within 0.6%. Path arrivals are within 1% on the mean for the
+extraction and within 2% for the global routes, whose worst single path is
+6.7% off. Run r11, with the same flow at another placement density, gave
+the same picture (latest sink 3.260 ns on sign-off's parasitics, 3.238 ns
+on the placement estimate).
 
 Not compared: the fast and typical corners, the test modes, and paths in
 the pclk domain.
