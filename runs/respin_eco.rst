@@ -1,5 +1,5 @@
 respin_eco: the metal-only respin and the layer comparison
-=========================================================
+==========================================================
 
 Run respin_c3 is release 1.0's respin. ``make signoff`` built it on the
 routed base of run c3_final: the sources were patched in a copy by
