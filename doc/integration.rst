@@ -4,7 +4,7 @@ Integration notes
 Morwong-TNL is delivered as one hard block for the SoC's top level, in two
 revisions with the same outline, pins and supply. These notes give what you
 need to place it, feed it and connect it. Figures come from the routed
-design of run c3_final (release 1.0).
+design of run r14 (release 1.1).
 
 Views
 -----
@@ -131,10 +131,10 @@ Clocks and resets
 
 ``clk`` (12.0 ns) and ``pclk`` (20.0 ns) are asynchronous. The block's
 clock tree starts at the ``clk`` pin at the northwest corner, so route the
-SoC's clock generator output there. On the parasitics that sign-off extracts, the clock reaches its last sink
-3.63 ns after the pin at ss, 2.04 ns at tt and 1.35 ns at ff, and the mean
-arrival at the registers is 3.11 ns at ss. The skew over all sinks is
-0.63 ns at ss.
+SoC's clock generator output there. On the parasitics that sign-off
+extracts, the clock reaches its last sink 3.33 ns after the pin at ss,
+1.90 ns at tt and 1.28 ns at ff, and the mean arrival at the registers is
+3.08 ns at ss. The skew over all sinks is 0.64 ns at ss.
 
 Both resets are active low, asserted asynchronously and released inside
 the block by two-flop synchronizers, so the block leaves reset on the

@@ -794,6 +794,16 @@ together. The balancing times the tree on placement estimates with the
 fitted figures of the double-width clock wires (``flow/rc.tcl``), which
 put the mean sink within 0.1% of sign-off's on release 1.0's tree.
 
+On sign-off's parasitics, over all 6,595 ``clk`` sinks:
+
+=========== ================ ================ ================ ==============
+Tree        ss insertion,    tt insertion,    ff insertion,    Clock-pin slew
+            skew (ns)        skew (ns)        skew (ns)        at tt
+=========== ================ ================ ================ ==============
+Release 1.0 3.627, 0.631     2.042, 0.345     1.353, 0.215     151.8 ps
+Release 1.1 3.332, 0.636     1.901, 0.373     1.283, 0.249     138.9 ps
+=========== ================ ================ ================ ==============
+
 The limits are 3.5 ns of insertion delay and 0.7 ns of skew over all sinks,
 SRAM pins included, at every corner. The tree builder of the layout tool,
 run from the pin with a skew bound, reached 4.25 ns at the slow corner,
