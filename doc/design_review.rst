@@ -224,8 +224,10 @@ are recorded under ``runs/``.
        margin's sinks about 1.3 mm away.
      - The hub stands in channel B above the slot's middle, and the tree
        is balanced on the double-width wires that it is routed with.
-     - Clock check on sign-off's parasitics: skew 0.63 ns at ss. The
-       insertion of 3.63 ns at ss stays open.
+     - Clock check on sign-off's parasitics: skew 0.63 ns at ss, and the
+       insertion of 3.63 ns at ss open in release 1.0. Release 1.1 feeds
+       the north tier and channel A from the trunk (G5): 3.33 ns and
+       0.64 ns at ss (run r14).
    * - F6
      - The half-cycle bank read cannot be judged at the slow corner,
        because the kit gives the SRAMs only at 25 C.

@@ -58,6 +58,9 @@ t3         gate copies within 100 um,   3.169 / 0.517    1.809 / 0.304    1.243 
            leaves down to clkbuf_4
 t7         hubs half way within 300 um, 3.253 / 0.508    1.865 / 0.330    1.250 / 0.220    131.8 ps
            a leaf for each SRAM pin
+r14        release 1.1: t7 with inner   3.332 / 0.636    1.901 / 0.373    1.283 / 0.249    138.9 ps
+           edges held to 0.4 ns, 0.57
+           placement density
 ========== ============================ ================ ================ ================ ==========
 
 Run t2 left 36 register clock pins over 150 ps at tt, all on gate copies
@@ -68,4 +71,6 @@ behind a hub inverter with 1,228 um of wire. Run t6, with the hub change,
 left a ``clkbuf_2`` delay cell in front of a hub inverter at 0.53 ns, which
 the 0.4 ns bound on the estimate answers.
 
-Release 1.1's figures are those of its release run in ``runs/r11.rst``.
+Run r14 is release 1.1 (``runs/r14.rst``). Its skew at ss, 0.636 ns, is
+larger than the trials' 0.48 to 0.52 ns and within the limit; the cause was
+not traced. The flow's own extraction read 3.352 ns and 0.666 ns there.
