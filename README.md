@@ -11,37 +11,76 @@ revisions: the base (revision 0) and a metal-only respin (revision 1) that
 zeroes the specular term of a light whose diffuse dot product is not
 positive and adds a sticky color-saturation flag to STATUS bit 3.
 
-![Routed layout](doc/images/r12_layout.png)
+![Routed layout](doc/images/r14_layout.png)
 
-The routed base of run r12: the banks in the west and east columns, the
+The routed base of run r14: the banks in the west and east columns, the
 microcode SRAMs in a centre column over the logic slot, and the input and
 output buffers beside the slot.
 
 ## Release 1.1
 
-Release 1.1 is commit 73a9a4e. It holds both revisions of the block: the
+Release 1.1 is commit 5d988db. It holds both revisions of the block: the
 frozen RTL and its testbench, the respin's RTL and bench patches, the
 constraints of the three modes, every layout script, both sign-off
 configurations, and the make rules that build the hand-off views (GDS, LEF
-abstract, Liberty at ss, tt and ff, netlist, SPEF and SDC of each mode). A
-worktree of that commit with an empty build folder ran `make signoff
-SIGNOFF_ARGS=--record` (run r12, `runs/r12.rst`), which gave every figure
-below. Commits after 73a9a4e change documents only. SRAM timing rests on the
-kit's typical-only views, so every figure that involves the macros is an
-estimate.
+abstract, Liberty at ss, tt and ff, netlist, SPEF and SDC of each mode).
+Its layout inputs are those of commit 0e0e14e, whose worktree with an empty
+build folder ran `make signoff SIGNOFF_ARGS=--record` (run r14,
+`runs/r14.rst`) through the base's sign-off and the own checks. Sign-off
+found one antenna marker, which 5d988db lists in `signoff/pending`. At
+5d988db, in the same folder, the base's sign-off, the own checks, the
+respin and the views ran again (`make signoff-base signoff-checks
+signoff-respin signoff-views`), with no layout stage to redo, and gave
+every figure below. Commits after 5d988db change documents only. SRAM
+timing rests on the kit's typical-only views, so every figure that
+involves the macros is an estimate.
 
-RELEASE_TABLE
+| Target | Requirement | Base (revision 0) | Respin (revision 1) | Source |
+|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C | 12.0 ns, setup slack >= 0 | +0.320 ns (func), +0.917 ns (capture, shift) | +0.320 ns (func), +0.917 ns (capture, shift) | sign-off |
+| Hold, every corner | slack >= 0 | +0.114 ns at ff | +0.113 ns at ff | sign-off |
+| Position-only latency | <= 26 cycles | 24 cycles | 24 cycles | bench `latency` |
+| Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | 16.0 | bench `workload` |
+| Two-light throughput | <= 100.8 lane cycles | 97.5 (24.37 cycles at LANES 4) | 97.5 | bench `workload` |
+| Clock insertion | <= 3.5 ns | 3.33 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock skew | <= 0.7 ns | 0.64 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock-pin slew at tt | <= 150 ps | 138.9 ps | 138.9 ps | sign-off |
+| Cells | about 38,000 | 28,783 at LANES 4 (26,424 at LANES 2) | 28,895 | synthesis |
+| Outline | 4:3 | 2,090.7 x 1,566.7 um (1.334) | the same | floorplan check, `[frozen]` |
+| Starting utilization | 46% | 28.1% (missed) | the same | floorplan check |
+| Die area | <= 2.85 mm2 | 3.276 mm2 (missed) | the same | sign-off goal |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | the same | floorplan check, sign-off |
+| Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.27% | 0.27% | sign-off |
+| Spare cells | 3% of cell area, 100 um reach | 3.11%, farthest cell 88.5 um | 32 spare cells used, 5 of them flops | spare check |
+| Scan | full scan, 8 chains | 8 chains shift correctly | 8 chains shift correctly | scan check |
+| Slew, capacitance | within limits | within limits at every corner | within limits at every corner | sign-off |
+| DRC, LVS, antennas | clean | DRC and LVS clean; 1 antenna marker (open) | DRC and LVS clean; the base's antenna marker (open) | sign-off |
+| Equivalence | final netlist = own RTL | proved (frozen RTL) | proved (patched RTL) | equivalence, sign-off `equiv`, `rtl` |
+| Metal-only respin | no change below mcon, no cell added or moved | | 0 cells added, moved, resized or removed, 69 nets routed again; nothing below mcon changed | layer comparison, sign-off `frozen` |
 
-Both sign-off configurations end SIGNOFF OPEN only on the outline, which
-stands in `signoff/pending` with its figures: the starting utilization is
-28.1% and the die 3.276 mm2, against 46% and 2.85 mm2. Four attempts failed
-at 46%: three arrangements of the SRAMs overflowed global routing by at
-least 16,000 gcell edges (`runs/floorplan_arrangements.rst`), and bank port
-units at each bank's port 0 face took the port 0 traffic off the tiers, but
-the grown logic spilled out of the slot, and no utilization from 46% down
-to 29% routed within the release's overflow (`runs/area_attempt.rst`). The
-release therefore keeps the 28.1% floorplan of release 1.0, and the bank
-port units stay a trial patch (`runs/trials/bank_port_units.patch`).
+Both sign-off configurations end SIGNOFF OPEN, not PASS, so the block is
+not signed off. Two items stand open in `signoff/pending` with their
+figures and causes:
+
+- The outline: the starting utilization is 28.1% and the die 3.276 mm2,
+  against 46% and 2.85 mm2. Four attempts failed at 46%: three
+  arrangements of the SRAMs overflowed global routing by at least 16,000
+  gcell edges (`runs/floorplan_arrangements.rst`), and bank port units at
+  each bank's port 0 face took the port 0 traffic off the tiers, but the
+  grown logic spilled out of the slot, and no utilization from 46% down to
+  29% routed within the release's overflow (`runs/area_attempt.rst`). The
+  release keeps the 28.1% floorplan of release 1.0, and the bank port
+  units stay a trial patch (`runs/trials/bank_port_units.patch`).
+- One antenna marker: the met4 route into `ucode_lo`'s `addr0[0]` reaches
+  a side-area ratio of 2,909 against 400 on sign-off's check, which the
+  router's own check passes by crediting the driver's diffusion. Two
+  diodes at the pin lowered it to 889 on a trial and did not clear it.
+
+The project's floorplan check also fails on one band: channel B ends at
+65.2% of its free area on the routed design against its 65% limit, while
+the slot, at 68.0%, keeps within its 70%. The placement density that keeps
+the slot within its limit leaves channel B just over its own
+(`runs/r11_r13.rst`, `runs/r14.rst`). Every other own check passes.
 
 Release 1.1 closed release 1.0's other misses at their cause: the flow now
 extracts with the kit's rules of each corner and reads the SPEF back, its
@@ -50,12 +89,14 @@ clock tree takes the north tier and channel A from the trunk
 (`runs/clock_tree_1_1.rst`), long SRAM outputs are buffered at their pins,
 and the ECO stage repairs slew and load on extracted wires.
 
-`make signoff` exits with status 0 only if every step passes. It ends
-non-zero here, because both sign-off runs end OPEN on the outline rows; the
-summary after the runs names each step that failed. The flow repeats
-exactly at its fixed thread counts (8 for the layout, 4 for the respin and
-the views): two runs of the backend from one placement gave byte-identical
-final DEF and netlist, and a detailed route run again from one global
+`make signoff` exits with status 0 only if every step passes, and here
+it exits non-zero on the floorplan check, which the summary after the runs
+names. A sign-off run that ends OPEN counts as passed there, since every
+open item stands in `signoff/pending`. The flow
+repeats exactly at its fixed thread counts (8 for the layout, 4 for the
+respin and the views): two runs from empty folders at commits a95281e and
+73a9a4e gave byte-identical final DEF and netlist, as did two runs of the
+backend from one placement, and a detailed route run again from one global
 route gave a byte-identical database.
 
 ## Release 1.0
@@ -94,7 +135,7 @@ sign-off command's lock, design, bench, mutant and coverage checks, the
 respin's bench, the four-state reset checks, the layout flow through
 detailed placement, an equivalence check of the placed netlist against the
 RTL, the early sign-off on the placed design and the floorplan and scan
-checks, each own check once on a bad input. It takes about 7 minutes.
+checks, each own check once on a bad input. It takes about 10 minutes.
 Other targets:
 
 | Target | What it does |
@@ -105,6 +146,10 @@ Other targets:
 | `make traffic-route` | The tier table on the global routes, with the router's guides and usage across each tier's middle |
 | `make traffic-final` | The tier table on the routed design, with its wires across each tier's middle |
 | `make growth` | Standard-cell area by part at each layout stage, and the growth over the netlist |
+| `make face-cells` | Cells that feed or take only the macro faces beside each band |
+| `make clock-check` | Clock insertion and skew at every corner (`CLOCK_PARASITICS=spef` on sign-off's parasitics) |
+| `make clock-check-flow` | The same on the flow's own extraction |
+| `make rc-fit` | Fits `flow/rc.tcl`, the estimates' wire figures, to the routed design's extraction |
 | `make backend` | Spares, clock tree, routing, fill, the routed-design ECO and GDS into `build/layout/` |
 | `make respin` | The respin's sources, synthesis, spare-cell stage and GDS into `build/respin/` |
 | `make views` | Hand-off views of the base (`REVISION=respin` for the respin) into `build/views/` |
