@@ -181,6 +181,108 @@ dict for {name figures} $baseline {
     }
 }
 
+# Cell area by band of the floorplan, by part, and by the unit that each
+# added cell serves: the module (first name level) of the cell that drives
+# its joined net through buffers and inverters, and the macro that the
+# joined net reaches, if any
+if {[info exists ::env(GROWTH_BANDS)]} {
+    set bands {}
+    set file [open $::env(GROWTH_BANDS)]
+    while {[gets $file line] >= 0} {
+        if {[lindex $line 0] eq "band"} {
+            lappend bands [lindex $line 1] [lrange $line 2 5]
+        }
+    }
+    close $file
+    if {![llength $bands]} {
+        error "growth: $::env(GROWTH_BANDS) gives no band"
+    }
+
+    # The origin of each joined net: its driver that is not a buffer or
+    # inverter, and the macro pins on it
+    proc is_repeater {master} {
+        return [regexp {__(buf|inv|clkbuf|clkinv|clkinvlp|bufinv|bufbuf|dlygate|clkdlybuf|dlymetal)} [$master getName]]
+    }
+    proc unit_of {name} {
+        set first [lindex [split $name .] 0]
+        return [expr {$first eq $name ? "top" : $first}]
+    }
+    set origin {}
+    set macro_of {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        set root [find_root [$net getName]]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} {
+                dict set macro_of $root [$inst getName]
+            } elseif {[$iterm isOutputSignal] && ![is_repeater $master]} {
+                dict set origin $root [unit_of [$inst getName]]
+            }
+        }
+        if {![dict exists $origin $root]} {
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] eq "INPUT"} {
+                    dict set origin $root port
+                }
+            }
+        }
+    }
+    proc served_by {inst} {
+        global origin macro_of
+        set output [$inst getFirstOutput]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            return "none"
+        }
+        set root [find_root [[$output getNet] getName]]
+        set key [expr {[dict exists $origin $root] ? [dict get $origin $root] : "unknown"}]
+        if {[dict exists $macro_of $root]} {
+            append key ">" [dict get $macro_of $root]
+        }
+        return $key
+    }
+
+    set by_band {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        set where other
+        foreach {name band} $bands {
+            lassign $band b0 c0 b1 c1
+            if {$x >= $b0 && $x < $b1 && $y >= $c0 && $y < $c1} {
+                set where $name
+                break
+            }
+        }
+        set name [$inst getName]
+        set part [part_of $name $master]
+        if {$part eq "netlist"} {
+            set part [expr {[dict exists $baseline $name] ? "logic" : "tie"}]
+            if {$part eq "logic" && abs([area $master] - [lindex [dict get $baseline $name] 0]) > 1e-6} {
+                set part resized
+            }
+        }
+        if {$part in {tap fill decap}} {
+            continue
+        }
+        set key [list $where $part [expr {$part in {logic tie resized} ? [unit_of $name] : [served_by $inst]}]]
+        dict set by_band $key [expr {([dict exists $by_band $key] ? [dict get $by_band $key] : 0.0) + [area $master]}]
+    }
+    set file [open $::env(GROWTH_BAND_REPORT) w]
+    dict for {key value} $by_band {
+        puts $file [format "%s %s %s %.3f" {*}$key $value]
+    }
+    close $file
+}
+
 set report [open $::env(GROWTH_REPORT) w]
 dict for {part figures} $parts {
     puts $report [format "%s %.3f %d" $part [dict get $figures area] [dict get $figures count]]
