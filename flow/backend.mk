@@ -40,7 +40,7 @@ BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR)
     $(RCX_RULES) \
     SLOW_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(LAYOUT_SRAM_LIBS)"
 BACKEND_COMMON = flow/settings.tcl flow/backend_settings.tcl flow/macros.tcl flow/checks.tcl flow/timing.tcl flow/ports.tcl flow/rc.tcl \
-    flow/extraction.tcl $(LAYOUT_OPTIONS) \
+    flow/extraction.tcl flow/macro_inputs.tcl $(LAYOUT_OPTIONS) \
     $(SLOW_CELL_LIB) $(FAST_CELL_LIB) $(BACKEND_SDC) $(SDC_FUNC) $(LAYOUT_TRIAL)
 BACKEND_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the command that runs a layout script))
 
@@ -70,11 +70,29 @@ $(eval $(call backend_stage,10_detail_route,detail_route,$(LAYOUT)/9_global_rout
     $(LAYOUT)/10_detail_route.odb,detail route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
 $(eval $(call backend_stage,11_eco,eco,$(LAYOUT)/10_detail_route.odb flow/eco_settings.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),eco))
 
+# The antenna check that sign-off makes, over the final DEF with the LEFs
+# that sign-off reads. It stops the flow on any violation, and a failed
+# check leaves no report, so that the next make call runs it again.
+ANTENNA_REPORT := $(LAYOUT)/reports/final_antennas.txt
+ANTENNA_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" ANTENNA_DEF=$(FINAL_DEF) ANTENNA_REPORT=$(ANTENNA_REPORT)
+
+$(LAYOUT)/antenna.sha: $(FINAL_DEF) $(MACRO_LEFS) FORCE
+	$(call stamp,$(ANTENNA_ENV),flow/antenna_check.tcl $(FINAL_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+$(ANTENNA_REPORT): $(LAYOUT)/antenna.sha
+	@echo "layout: antenna check"
+	@rm -f $@
+	@$(ANTENNA_ENV) $(OPENROAD) -exit -no_splash -threads 1 flow/antenna_check.tcl > $(LAYOUT)/logs/antenna_check.log 2>&1; \
+	    status=$$?; grep -h "^antenna check:" $(LAYOUT)/logs/antenna_check.log | head -50; \
+	    if [ $$status -ne 0 ] || [ ! -f $@ ]; then echo "layout: the antenna check failed"; exit 1; fi
+
+antenna-check: $(ANTENNA_REPORT)
+
 # Stream the GDS with the kit's cells and SRAMs from where they lie
 GDS_ENV = DESIGN=$(DESIGN) KLAYOUT_TECH=$(PLATFORM_DIR)/sky130hd.lyt TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) \
     MACRO_LEFS="$(MACRO_LEFS)" CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)" GDS_DEF=$(FINAL_DEF) GDS_OUT=$(FINAL_GDS)
 
-$(LAYOUT)/gds.sha: $(FINAL_DEF) FORCE
+$(LAYOUT)/gds.sha: $(FINAL_DEF) $(ANTENNA_REPORT) FORCE
 	$(call stamp,$(GDS_ENV),flow/gds.py $(FINAL_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS))
 
 $(FINAL_GDS): $(LAYOUT)/gds.sha
@@ -177,7 +195,7 @@ LAYOUT_SIGNOFF_CHECKS ?= slack,clocks,electrical,placement,routing,antenna,grid
 layout-signoff: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run $(CONFIG) --only $(LAYOUT_SIGNOFF_CHECKS) --out $(BUILD)/signoff_backend
 
-.PHONY: spares cts global-route detail-route gds backend spare-check spare-check-test \
+.PHONY: spares cts global-route detail-route antenna-check gds backend spare-check spare-check-test \
     clock-check clock-check-flow clock-check-test layout-signoff
 
 # Equivalence of the routed netlist with the frozen RTL

@@ -146,6 +146,15 @@ set repair(sram_output_span) 150.0
 set repair(sram_output_load) 0.018
 set repair(sram_output_buffer) sky130_fd_sc_hd__buf_4
 
+# A macro input whose driver stands this far from the pin or farther (um,
+# along x and y) gets a buffer at the pin, this far outside the macro's
+# edge (um). Within 15 um the wire on the pin's own layer stays short enough
+# to keep the antenna rule at the pin's 0.06 um2 of gate with no diffusion
+# credited (a side-area ratio of 400 allows about 15 um of met3 or met4).
+set route(macro_input_reach) 15.0
+set route(macro_input_step) 3.0
+set route(macro_input_buffer) sky130_fd_sc_hd__buf_4
+
 # routing
 set route(signal_layers) met1-met4
 set route(clock_layers) met3-met4

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
+source [file join [file dirname [info script]] macro_inputs.tcl]
 
 read_db $::env(LAYOUT_DIR)/10_detail_route.odb
 read_corners
@@ -187,6 +188,7 @@ global_connect
 check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/eco_check.txt
 set violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/eco_antennas.txt]
 puts "eco: $violations antenna violations"
+report_macro_input_reach "eco"
 
 # Write the final design before extraction, which drops the router's patches
 write_db $::env(LAYOUT_DIR)/11_eco.odb

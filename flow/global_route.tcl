@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] macro_inputs.tcl]
 
 read_db $::env(LAYOUT_DIR)/8_cts.odb
 read_corners
@@ -72,6 +73,10 @@ foreach inst [$block getInsts] {
 }
 puts "global route: $sram_buffers SRAM outputs buffered at their pins"
 
+# Buffer each macro input at its pin whose driver stands beyond reach, and
+# leave the nets into macro inputs alone from here on
+buffer_macro_inputs "global route"
+
 # Swap every and2_0 for the and2_1 of the same footprint
 # The kit's deck marks npc.2 where an and2_0 abuts an o21ai, a21boi or
 # buf_1 cell (run c3_final), and never beside an and2_1.
@@ -129,6 +134,7 @@ set violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/global_ro
 puts "global route: $violations antenna violations left"
 
 # Time at global route
+report_macro_input_reach "global route"
 estimate_parasitics -global_routing
 report_corners "global route"
 
