@@ -283,6 +283,16 @@ foreach mouth [lsort -unique $mouths] {
 }
 puts "floorplan: [llength [lsort -unique $mouths]] channel mouths held to $floorplan(mouth_density)% density"
 
+# Hold the listed bands below the placement density, by the room that the
+# later stages take there (the clock tree, its gate copies and repair)
+foreach {name density} $floorplan(band_density) {
+    if {![dict exists $band_boxes $name]} {
+        error "floorplan: no band $name to hold to $density%"
+    }
+    create_blockage -region [dict get $band_boxes $name] -max_density $density
+    puts "floorplan: $name held to $density% density while placing"
+}
+
 # Check that every macro pin has a row for its driver within reach
 # A face beside a margin narrower than a tapped row has no row of its own,
 # and its drivers then stand in the band next to the corner of its pins.

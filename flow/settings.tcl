@@ -56,6 +56,7 @@ set floorplan(gap_density) 25
 set floorplan(gap_width) 120
 set floorplan(mouth_reach) 30
 set floorplan(mouth_density) 30
+set floorplan(band_density) {}
 set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
 set floorplan(pin_layers) {met3 met2}
 set floorplan(clock_pin_offset) 20
