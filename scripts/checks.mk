@@ -90,6 +90,8 @@ rc-fit: $(FINAL_DB) $(FINAL_DEF) $(LAYOUT)/9_global_route.odb $(LAYOUT)/8_cts.od
 # counted from, so it comes first.
 GROWTH_STAGES ?= 2_scan_swap 6_detail_place 7_spares 8_cts 9_global_route 10_detail_route 11_eco
 GROWTH_DIR = $(LAYOUT)/growth
+# The bands whose growth is shown stage by stage
+GROWTH_BAND_NAMES ?= channel_b slot
 
 growth:
 	@mkdir -p $(GROWTH_DIR)
@@ -99,7 +101,8 @@ growth:
 	    echo "growth: $$stage"; \
 	    baseline=; if [ $$stage = 2_scan_swap ]; then baseline=GROWTH_BASELINE=$(GROWTH_DIR)/baseline.txt; fi; \
 	    env $$baseline GROWTH_DB=$(LAYOUT)/$$stage.odb GROWTH_BASELINE_IN=$(GROWTH_DIR)/baseline.txt \
-	        GROWTH_REPORT=$(GROWTH_DIR)/$$stage.txt $(LAYOUT_TOOL) scripts/growth_report.tcl > $(GROWTH_DIR)/$$stage.log 2>&1 \
+	        GROWTH_REPORT=$(GROWTH_DIR)/$$stage.txt GROWTH_BANDS=$(LAYOUT)/reports/floorplan.txt \
+	        GROWTH_BAND_REPORT=$(GROWTH_DIR)/$$stage.bands $(LAYOUT_TOOL) scripts/growth_report.tcl > $(GROWTH_DIR)/$$stage.log 2>&1 \
 	        || { tail -5 $(GROWTH_DIR)/$$stage.log; exit 1; }; \
 	    grep -h "has no part" $(GROWTH_DIR)/$$stage.log | head -5 || true; \
 	done
@@ -107,6 +110,9 @@ growth:
 	if [ -z "$$swapped" ]; then echo "growth: no cell area in $(LAYOUT)/reports/floorplan.txt"; exit 1; fi; \
 	python3 scripts/growth_table.py --swapped $$swapped $(foreach stage,$(GROWTH_STAGES),$(stage)=$(GROWTH_DIR)/$(stage).txt) \
 	    | tee $(GROWTH_DIR)/table.txt
+	@python3 scripts/growth_bands.py $(foreach band,$(GROWTH_BAND_NAMES),--band $(band)) \
+	    $(foreach stage,$(filter-out 2_scan_swap,$(GROWTH_STAGES)),$(stage)=$(GROWTH_DIR)/$(stage).bands) \
+	    | tee $(GROWTH_DIR)/bands.txt
 
 .PHONY: growth
 

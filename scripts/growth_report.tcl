@@ -34,6 +34,7 @@ proc part_of {name master} {
         {_copy[0-9]+$} {return clock_gate_copy}
         {^hold[0-9]+$} {return hold}
         {^port_buffer_} {return port_buffer}
+        {^(macro_input|sram_output)_buffer[0-9]*$} {return macro_pin_buffer}
         {^(scan_en_buffer[0-9]+|scan_out[0-9]+_buffer)$} {return scan_buffer}
         {^(load_slew|max_cap|wire)[0-9]+$} {return repair_slew}
         {^(rebuffer|split|clone|gain)[0-9]+$} {return repair_timing}
@@ -209,8 +210,9 @@ if {[info exists ::env(GROWTH_BANDS)]} {
     }
     set origin {}
     set macro_of {}
+    set sink_units {}
     foreach net [$block getNets] {
-        if {[$net getSigType] ne "SIGNAL"} {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
         set root [find_root [$net getName]]
@@ -221,6 +223,10 @@ if {[info exists ::env(GROWTH_BANDS)]} {
                 dict set macro_of $root [$inst getName]
             } elseif {[$iterm isOutputSignal] && ![is_repeater $master]} {
                 dict set origin $root [unit_of [$inst getName]]
+            } elseif {![$iterm isOutputSignal] && ![is_repeater $master] && [unit_of [$inst getName]] ne "top"} {
+                set unit [unit_of [$inst getName]]
+                set count [expr {[dict exists $sink_units $root $unit] ? [dict get $sink_units $root $unit] : 0}]
+                dict set sink_units $root $unit [expr {$count + 1}]
             }
         }
         if {![dict exists $origin $root]} {
@@ -232,13 +238,24 @@ if {[info exists ::env(GROWTH_BANDS)]} {
         }
     }
     proc served_by {inst} {
-        global origin macro_of
+        global origin macro_of sink_units
         set output [$inst getFirstOutput]
         if {$output eq "NULL" || [$output getNet] eq "NULL"} {
             return "none"
         }
         set root [find_root [[$output getNet] getName]]
         set key [expr {[dict exists $origin $root] ? [dict get $origin $root] : "unknown"}]
+        # The unit that most of the named loads belong to, as for the
+        # registers behind a clock gate copy
+        if {[dict exists $sink_units $root]} {
+            set most 0
+            dict for {unit count} [dict get $sink_units $root] {
+                if {$count > $most} {
+                    set most $count
+                    set key $unit
+                }
+            }
+        }
         if {[dict exists $macro_of $root]} {
             append key ">" [dict get $macro_of $root]
         }
@@ -273,10 +290,35 @@ if {[info exists ::env(GROWTH_BANDS)]} {
         if {$part in {tap fill decap}} {
             continue
         }
-        set key [list $where $part [expr {$part in {logic tie resized} ? [unit_of $name] : [served_by $inst]}]]
+        if {$part in {logic tie resized}} {
+            set served [unit_of $name]
+        } elseif {$part in {clock_trunk clock_hub clock_branch clock_leaf clock_delay}} {
+            set served clock_tree
+        } else {
+            set served [served_by $inst]
+        }
+        set key [list $where $part $served]
         dict set by_band $key [expr {([dict exists $by_band $key] ? [dict get $by_band $key] : 0.0) + [area $master]}]
     }
     set file [open $::env(GROWTH_BAND_REPORT) w]
+
+    # Free area of each band: its box less the macros in it
+    foreach {name band} $bands {
+        lassign $band b0 c0 b1 c1
+        set free [expr {($b1 - $b0) * ($c1 - $c0)}]
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set w [expr {min($b1, [$box xMax] / double($dbu)) - max($b0, [$box xMin] / double($dbu))}]
+            set h [expr {min($c1, [$box yMax] / double($dbu)) - max($c0, [$box yMin] / double($dbu))}]
+            if {$w > 0 && $h > 0} {
+                set free [expr {$free - $w * $h}]
+            }
+        }
+        puts $file [format "%s free - %.3f" $name $free]
+    }
     dict for {key value} $by_band {
         puts $file [format "%s %s %s %.3f" {*}$key $value]
     }

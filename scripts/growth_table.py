@@ -23,6 +23,7 @@ ROWS = [
     ("clock_gate_resize", "Clock gate sizing"),
     ("clock_delay", "Clock delay cells"),
     ("port_buffer", "Port buffers"),
+    ("macro_pin_buffer", "Buffers at macro pins"),
     ("hold", "Hold buffers"),
     ("antenna_diode", "Antenna diodes"),
     ("antenna_buffer", "Antenna buffers"),
