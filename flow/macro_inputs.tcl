@@ -6,8 +6,9 @@
 # sign-off's check credit that diffusion differently at macro pins (run r14,
 # runs/antenna_macro_pins.rst). No macro input is therefore left at the end
 # of a long wire: where the driver stands farther from the pin than
-# route(macro_input_reach), a buffer at the pin takes the long wire on its
-# own input, which is a standard cell's gate that both checks treat alike.
+# route(macro_input_reach), a buffer or inverter that drives the pin alone
+# moves to the pin, and any other driver gets a buffer there, so that the
+# long wire ends on a standard cell's gate, which both checks treat alike.
 # Every net into a macro input is then left as it is by later repair, so
 # that no repair buffer lands far from a macro pin again.
 
@@ -52,15 +53,37 @@ proc macro_input_distance {iterm} {
     return -1
 }
 
-# Put a buffer at each macro input whose driver stands beyond reach, just
-# outside the macro's edge at the pin, and leave every net into a macro
-# input and each new buffer alone from then on. Returns the number of pins
-# buffered.
+# A driver that can stand at the pin instead: a buffer or inverter whose
+# only load is that pin
+proc movable_driver {iterm} {
+    set net [$iterm getNet]
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]]} {
+        return NULL
+    }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+            set inst [$other getInst]
+            if {[regexp {__(buf|inv|clkbuf|clkinv)_[0-9]+$} [[$inst getMaster] getName]]
+                && [$inst getPlacementStatus] eq "PLACED" && ![$inst isDoNotTouch]} {
+                return $inst
+            }
+        }
+    }
+    return NULL
+}
+
+# Bring each macro input's driver that stands beyond reach to the pin, just
+# outside the macro's edge: a buffer or inverter that drives the pin alone
+# moves there, so that the wire before it becomes its input and the path
+# keeps its stages; any other driver gets a new buffer there. Every net into
+# a macro input and each new buffer are then left alone. Returns the number
+# of pins whose driver was moved or added.
 proc buffer_macro_inputs {label} {
     global route
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffered 0
+    set moved 0
     set pins [macro_input_pins]
     foreach iterm $pins {
         set distance [macro_input_distance $iterm]
@@ -84,6 +107,14 @@ proc buffer_macro_inputs {label} {
                 set nearest [list $gap $location]
             }
         }
+        set driver [movable_driver $iterm]
+        if {$driver ne "NULL"} {
+            set master [$driver getMaster]
+            lassign [lindex $nearest 1] x y
+            $driver setLocation [expr {round($x * $dbu) - [$master getWidth] / 2}] [expr {round($y * $dbu) - [$master getHeight] / 2}]
+            incr moved
+            continue
+        }
         set name "[$inst getName]/[[$iterm getMTerm] getName]"
         set buffer [insert_buffer -buffer_cell $route(macro_input_buffer) -load_pins [get_pins $name] \
             -location [lindex $nearest 1] -buffer_name macro_input_buffer -net_name macro_input_net]
@@ -93,8 +124,8 @@ proc buffer_macro_inputs {label} {
     foreach iterm [macro_input_pins] {
         set_dont_touch [get_nets [[$iterm getNet] getName]]
     }
-    puts "$label: [llength $pins] macro inputs, $buffered of them buffered at the pin (driver $route(macro_input_reach) um or more away)"
-    return $buffered
+    puts "$label: [llength $pins] macro inputs; driver $route(macro_input_reach) um or more from the pin: $moved drivers moved to the pin, $buffered pins buffered"
+    return [expr {$moved + $buffered}]
 }
 
 # The farthest driver of a macro input, for the stage's log
