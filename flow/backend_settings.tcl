@@ -83,10 +83,6 @@ set clock(gate_sinks) 8
 # to a half perimeter: copies with 6 to 8 flops over 150 um of wire reached
 # 161 ps of slew at the typical corner on sign-off's parasitics (run t2).
 set clock(gate_span) 100.0
-# Split a gate's flops at whole clusters of gate_sinks, not at halves:
-# halving cut 72 flops into sixteen copies of four or five where nine of
-# eight do (run r14: 897 copies, 110 of them with one flop, 20,200 um2)
-set clock(gate_packed) 1
 set clock(branch_loads) 16
 set clock(branch_span) 300.0
 set clock(hub_branches) 3

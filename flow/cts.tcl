@@ -69,10 +69,8 @@ proc along {path distance} {
 
 # Split items {pin x y sinks} in two along their longer side until each part
 # holds at most the limit and spans at most the span on either side, or with
-# perimeter set, on both sides together. With packed set, a part over the
-# limit is split at a whole number of full clusters, so that 72 items at a
-# limit of 8 make nine clusters of eight and not sixteen of four or five.
-proc clusters {items limit span {perimeter 0} {packed 0}} {
+# perimeter set, on both sides together
+proc clusters {items limit span {perimeter 0}} {
     set xs [lmap item $items {lindex $item 1}]
     set ys [lmap item $items {lindex $item 2}]
     set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -82,14 +80,9 @@ proc clusters {items limit span {perimeter 0} {packed 0}} {
         return [list $items]
     }
     set sorted [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $items]
-    set count [llength $sorted]
-    set half [expr {$count / 2}]
-    if {$packed && $count > $limit} {
-        set full [expr {($count + $limit - 1) / $limit}]
-        set half [expr {$limit * ($full / 2)}]
-    }
-    return [concat [clusters [lrange $sorted 0 $half-1] $limit $span $perimeter $packed] \
-        [clusters [lrange $sorted $half end] $limit $span $perimeter $packed]]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [clusters [lrange $sorted 0 $half-1] $limit $span $perimeter] \
+        [clusters [lrange $sorted $half end] $limit $span $perimeter]]
 }
 
 proc middle {items} {
@@ -180,7 +173,7 @@ proc build_tree {root hub_xy prefix {taps {}}} {
             }
         }
         lassign [pin_xy [$gate findITerm CLK]] gate_x gate_y
-        set groups [lsort -real -index 0 [lmap group [clusters $flops $clock(gate_sinks) $clock(gate_span) 1 $clock(gate_packed)] {
+        set groups [lsort -real -index 0 [lmap group [clusters $flops $clock(gate_sinks) $clock(gate_span) 1] {
             lassign [middle $group] x y
             list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $group
         }]]
