@@ -309,7 +309,8 @@ puts "spares: [llength $points] groups kept"
 # Find the core reset leaves, behind the bypass mux of the synchronizer
 # The mux's output is the synchronizer's output. Leaves of the buffer tree
 # behind it with the same polarity drive the reset pins of the core flops.
-# Repair can put a buffer between the last stage and the mux.
+# Repair can put buffers or inverter pairs between the last stage and the
+# mux, as it did on two placements that ended without the mux found.
 set bypass NULL
 foreach inst [$block getInsts] {
     if {![string match "$spares(core_reset).*" [$inst getName]] || [$inst findITerm Q] eq "NULL"} {
@@ -325,7 +326,7 @@ foreach inst [$block getInsts] {
             }
             if {[regexp {__mux2i?_} [[$load getMaster] getName]]} {
                 set bypass $load
-            } elseif {[regexp {__buf_} [[$load getMaster] getName]]} {
+            } elseif {[regexp {__(buf|clkbuf|bufbuf|inv|clkinv)_} [[$load getMaster] getName]]} {
                 lappend nets [[output_of $load] getNet]
             }
         }
