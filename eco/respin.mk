@@ -87,7 +87,22 @@ respin-layout-test: $(LAYOUT)/6_detail_place.odb $(LAYOUT_SRAM_LIBS)
 # GDS of the respin, by the base's merge
 RESPIN_GDS_ENV = $(filter-out GDS_DEF=% GDS_OUT=%,$(GDS_ENV)) GDS_DEF=$(RESPIN_DEF) GDS_OUT=$(RESPIN_GDS)
 
-$(RESPIN_LAYOUT)/gds.sha: $(RESPIN_DEF) FORCE
+# Sign-off's antenna check over the respin, as over the base
+RESPIN_ANTENNA_REPORT := $(RESPIN_LAYOUT)/reports/final_antennas.txt
+RESPIN_ANTENNA_ENV = $(filter-out ANTENNA_DEF=% ANTENNA_REPORT=%,$(ANTENNA_ENV)) ANTENNA_DEF=$(RESPIN_DEF) ANTENNA_REPORT=$(RESPIN_ANTENNA_REPORT)
+
+$(RESPIN_LAYOUT)/antenna.sha: $(RESPIN_DEF) $(MACRO_LEFS) FORCE
+	$(call stamp,$(RESPIN_ANTENNA_ENV),flow/antenna_check.tcl $(RESPIN_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))
+
+$(RESPIN_ANTENNA_REPORT): $(RESPIN_LAYOUT)/antenna.sha
+	@echo "layout: respin antenna check"
+	@rm -f $@
+	@mkdir -p $(@D)
+	@$(RESPIN_ANTENNA_ENV) $(OPENROAD) -exit -no_splash -threads 1 flow/antenna_check.tcl > $(RESPIN_LAYOUT)/logs/antenna_check.log 2>&1; \
+	    status=$$?; grep -h "^antenna check:" $(RESPIN_LAYOUT)/logs/antenna_check.log | head -50; \
+	    if [ $$status -ne 0 ] || [ ! -f $@ ]; then echo "layout: the respin's antenna check failed"; exit 1; fi
+
+$(RESPIN_LAYOUT)/gds.sha: $(RESPIN_DEF) $(RESPIN_ANTENNA_REPORT) FORCE
 	$(call stamp,$(RESPIN_GDS_ENV),flow/gds.py $(RESPIN_DEF) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(CELL_GDS) $(MACRO_GDS))
 
 $(RESPIN_GDS): $(RESPIN_LAYOUT)/gds.sha
