@@ -32,10 +32,18 @@ set floorplan(south_spaces)  {30 0 0 50}
 # Free height shared out in these proportions, from the north margin down to
 # the south margin, whatever the netlist's area makes of the outline. The
 # channels' shares follow the macro pins that face them (208 with the lanes'
-# logic on channel A, 362 on channel B). The south margin must also take the
-# 67 vertex pins on met3 at the east edge, 46 um of tracks, beside the
-# buffers' 70 read pins.
-set floorplan(band_heights) {60 105 115 60}
+# logic on channel A, 362 on channel B) and the growth that the later stages
+# add there: the clock tree, its gate copies and repair grew channel B from
+# 56.2% of its free area at placement to 65.2% routed in run r14, for the
+# logic at its five faces, while the north margin ended at 7.5% of its 40%.
+# Two rows of the 6.9 um macro grid (13.8 um) therefore pass from the north
+# margin to channel B (42.0 and 121.2 um). Holding channel B or the slot
+# below the placement density instead pushed their logic into channel A and
+# the slot, and the global route overflowed two to three times as many gcell
+# edges with 0.5 to 0.8 ns of setup missed (trials b70, h2, h3). The south
+# margin must also take the 67 vertex pins on met3 at the east edge, 46 um
+# of tracks, beside the buffers' 70 read pins.
+set floorplan(band_heights) {45 105 130 60}
 set floorplan(driver_reach) 200
 
 # Pins by band and reach in um
@@ -105,8 +113,12 @@ set pdn(ring_reach) 8.0
 # The slot ends 8 points above its placed density once the tree, the
 # repair on fitted wires and the ECO have grown the cells. At 0.62 it ended
 # at 73.1% against its 70% limit (run r11), and at 0.57 at 67.6%, with
-# channel B at 64.7% against 65% (trial t9).
-set place(density) 0.57
+# channel B at 64.7% against 65% (trial t9). With channel B taller the
+# placer draws more logic into the slot: at 0.57 it reached 69.8% at the
+# global route (trial h1), at 0.56 68.0% with channel B at 62.3% and the
+# least overflow of the trials (trial h6). Below that, timing at the global
+# route fell apart (0.55: -1.40 ns, h4; 0.53: -1.87 ns, h5).
+set place(density) 0.56
 
 # Cells that repair must not use: the probe cells carry metal on every
 # layer, which the router cannot reach below met5, and the lpflow cells
