@@ -685,10 +685,17 @@ Channel B      port 0 of bank2, bank3, ``ucode_lo``, ``ibuf``,        362
 South margin   port 1 of ``ibuf`` and ``obuf``                          70
 ============== ===================================================== =====
 
-The free height is shared in the proportions 60, 105, 115 and 60 from the
-north margin down (56.0, 97.9, 107.3 and 56.0 um). The channels follow their
+The free height is shared in the proportions 45, 105, 130 and 60 from the
+north margin down (42.0, 97.9, 121.2 and 56.0 um). The channels follow their
 face pins, channel A with room for the lanes' multipliers beside the read
-faces. The south margin must also take the 67 vertex pins, which need 46 um
+faces, and channel B also with room for what the later stages add at its
+five faces: the clock tree, its gate copies and repair grew it by 9 points
+of its free area from placement to the routed design of release 1.1, for
+the logic that stands there, while the north margin held 7.5% of its 40%.
+Release 1.2 therefore moved two rows of the 6.9 um macro grid (13.8 um)
+from the north margin to channel B, and places at 0.56 density, which
+keeps the slot at release 1.1's density (trials h1 to h6, recorded with
+the runs). The south margin must also take the 67 vertex pins, which need 46 um
 of met3 tracks at the east edge, and the north margin the port 0 logic of
 three macros. The side margins are 30 um, enough for the drivers of the
 port 0 side faces and the routes round the outer macros. The east margin
@@ -744,6 +751,18 @@ which such logic still routes on met1 to met4. The channels also carry the
 faces' nets along them, and the margins and the gaps between the macros
 mainly carry routes round and past them. Rows narrower than 14 um beside a
 macro are not used, because they would get no tap cells.
+
+Every SRAM input is driven from within 15 um of its pin. The run-time LEF
+gives an SRAM input 0.06 um2 of gate area, so a long wire into it meets the
+antenna rule only with its driver's diffusion credited, and sign-off's
+antenna check does not always credit it at an SRAM pin where the router's
+check does. After repair on the global routes, a buffer or inverter that
+drives an SRAM input alone moves to the pin, any other far driver gets a
+``buf_4`` at the pin, and the nets into SRAM inputs are left alone by later
+repair. The long wire then ends on a standard cell's gate, which both
+checks treat alike. The flow's last stage runs sign-off's antenna check
+over the whole design, with the same LEFs, and stops on any violation.
+SRAM outputs that drive long nets get a ``buf_4`` at the pin as well.
 
 Clock tree
 ----------
