@@ -193,6 +193,20 @@ r12          routed     956                   0           0.281 r11's layout inp
 r13          route      1,698                 1,079 left  0.281 Probe cells barred, larger small spare groups, 0.58 density: the
                                                                 detailed route did not close at ucode_lo's port 0 face; stopped
 r14          signoff    1,042                 0           0.281 Release 1.1: r13 at 0.57 density, from an empty folder
+t1           routed     1,105                 0           0.281 Release 1.2's trials (not release 1.1's t2 to t9): r14 with every
+                                                                macro input buffered at its pin beyond 15 um; antenna check PASS
+t2           routed     1,263                 0           0.281 t1 with gate copies split at whole clusters of eight; not kept
+t3           routed     1,335                 0           0.281 t2 with far drivers moved to the pin; antenna check PASS
+b50          placed     not run               not run     0.281 t3 with channel B held to 50 while placing; stopped at the tree
+b65          placed     not run               not run     0.281 The same held to 65; stopped in the spares stage
+b70          route      2,585                 not run     0.281 The same held to 70: channel A 64.0%, -0.80 ns at the global route
+h1           route      1,028                 not run     0.281 t3 with 13.8 um from the north margin to channel B: slot 69.8%
+h2           route      1,978                 not run     0.281 h1 with the slot held to 90 while placing
+h3           route      3,655                 not run     0.281 h1 with the slot held to 80 while placing
+h4           route      1,323                 not run     0.281 h1's heights at 0.55 density, copies as in r14: -1.40 ns
+h5           route      1,959                 not run     0.281 h1 at 0.53 density: -1.87 ns
+h6           routed     965                   0           0.281 h1's heights at 0.56 density, copies as in r14: channel B 62.6%,
+                                                                slot 68.1%, antenna check PASS
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
@@ -231,4 +245,6 @@ Record                         Decided
 ``r14.rst``                    Release 1.1's release run and its sign-off
 ``traffic_count.rst``          Tier crossings counted by the wiring in each column
 ``growth_budget.rst``          Cell area by part and stage; what 46% allows
+``antenna_macro_pins.rst``     Why the router's and sign-off's antenna checks differ at SRAM pins
+``channel_b_growth.rst``       Channel B's growth by stage and part, and release 1.2's trials
 ============================== ==================================================

@@ -78,7 +78,10 @@ Trials
 ------
 
 Each trial is release 1.1's flow with the change named; every one from
-trial t1 on carries the rule for macro inputs (flow/macro_inputs.tcl). "CB"
+trial t1 on carries the rule for macro inputs (flow/macro_inputs.tcl).
+These are release 1.2's trials, not release 1.1's t2 to t9. Their settings
+are in runs/trials (b50, b65, b70, h1 to h6), each naming the commit that
+it ran at; t1 to t3 are commits fb85d6b, f2c452d and 0f8a09c. "CB"
 is channel B, "placed" the detailed placement, "GR" the global route, and
 "routed" the design after the ECO stage, each as the floorplan check
 counts it. Overflow is gcell edges over the adjusted capacity at the global
@@ -92,14 +95,14 @@ r14   release 1.1 (bands 56/98/107/56, 0.57)  56.2 / 60.2    65.0 / 67.9    1,04
 t1    macro inputs buffered at the pin        as r14         65.4 / 67.9    1,105    +0.101    65.6 / 68.1, -0.096 ns
 t2    t1, gate copies split at whole clusters as r14         65.3 / 68.0    1,263    -0.039    65.4 / 68.1, -0.011 ns
 t3    t2, drivers moved to the pin            as r14         65.1 / 67.9    1,335    -0.034    65.3 / 68.1
-b50   channel B held to 50 while placing      36.3 / 63.8    -              -        -         stopped: slot 71.1% after the tree
-b65   channel B held to 65                    39.9 / 67.9    -              -        -         stopped in spares; margins 44/53% placed
-b70   channel B held to 70                    46.5 / 60.8    51.7 / 67.9    2,585    -0.797    channel A 64.0% at GR
+b50   t1, channel B held to 50 while placing  36.3 / 63.8    -              -        -         stopped: slot 71.1% after the tree
+b65   t1, channel B held to 65                39.9 / 67.9    -              -        -         stopped in spares; margins 44/53% placed
+b70   t1, channel B held to 70                46.5 / 60.8    51.7 / 67.9    2,585    -0.797    channel A 64.0% at GR
 h1    CB +13.8 um from the north margin, t3   51.9 / 62.0    60.9 / 69.8    1,028    +0.084
 h2    h1, slot held to 90                     54.3 / 56.0    62.9 / 63.0    1,978    -0.565
 h3    h1, slot held to 80                     59.9 / 52.2    67.9 / 58.7    3,655    -0.522
 h4    heights of h1, density 0.55, copies 1.1 53.6 / 60.7    62.2 / 67.9    1,323    -1.395
-h5    heights of h1, density 0.53, copies 1.1 53.9 / 57.3    62.2 / 64.1    1,959    -1.868
+h5    heights of h1, density 0.53, flow t3    53.9 / 57.3    62.2 / 64.1    1,959    -1.868
 h6    heights of h1, density 0.56, copies 1.1 51.9 / 60.4    62.3 / 68.0    965      -0.312    62.6 / 68.1, +0.109 ns
 ===== ======================================= ============== ============== ======== ========= ==========================
 

@@ -1,0 +1,2 @@
+# Release 1.2 trial b70, run at commit 9edee52 (the flow of trial t1)
+set floorplan(band_density) {channel_b 70}

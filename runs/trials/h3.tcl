@@ -1,0 +1,3 @@
+# Release 1.2 trial h3, run at commit 0f8a09c
+set floorplan(band_heights) {45 105 130 60}
+set floorplan(band_density) {slot 80}
