@@ -104,3 +104,16 @@ proc check_supplies {} {
     }
     puts "supplies: every supply pin connected"
 }
+
+# Connect a pin to a net that may be held against repair, such as a leaf of
+# the scan enable tree, and hold the net again
+proc connect_held {iterm net} {
+    set held [$net isDoNotTouch]
+    if {$held} {
+        $net setDoNotTouch 0
+    }
+    $iterm connect $net
+    if {$held} {
+        $net setDoNotTouch 1
+    }
+}

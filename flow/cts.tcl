@@ -192,7 +192,7 @@ proc build_tree {root hub_xy prefix {taps {}}} {
                 foreach iterm [$gate getITerms] {
                     set pin [[$iterm getMTerm] getName]
                     if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
-                        [$cell findITerm $pin] connect [$iterm getNet]
+                        connect_held [$cell findITerm $pin] [$iterm getNet]
                     }
                 }
                 set output [odb::dbNet_create $block "[$gate getName]_copy${k}_clock"]

@@ -476,7 +476,7 @@ foreach point $points {
             [$inst findITerm D] connect $low
             [$inst findITerm CLK] connect $clock_net
             [$inst findITerm RESET_B] connect [nearest_net $reset_leaves $fx $fy]
-            [$inst findITerm SCE] connect [nearest_net $enable_leaves $fx $fy $scan(enable_fanout)]
+            connect_held [$inst findITerm SCE] [nearest_net $enable_leaves $fx $fy $scan(enable_fanout)]
             lappend spare_flops [list $inst $fx $fy]
             continue
         }
