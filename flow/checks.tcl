@@ -117,3 +117,45 @@ proc connect_held {iterm net} {
         $net setDoNotTouch 1
     }
 }
+
+# The leaf of the scan enable tree, among those that drive fewer inputs
+# than the limit, whose driver stands nearest a point in um. The leaves are
+# the nets on the scan flops' SCE pins, which the scan stitch built.
+proc nearest_enable_leaf {x y limit} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {![info exists ::enable_leaves]} {
+        set leaves {}
+        foreach inst [$block getInsts] {
+            set sce [$inst findITerm SCE]
+            if {$sce ne "NULL" && [$sce getNet] ne "NULL" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
+                dict set leaves [[$sce getNet] getName] [$sce getNet]
+            }
+        }
+        set ::enable_leaves [dict values $leaves]
+    }
+    set best {}
+    foreach net $::enable_leaves {
+        set loads 0
+        set where {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                incr loads
+            } elseif {[$iterm isOutputSignal]} {
+                set box [[$iterm getInst] getBBox]
+                set where [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+            }
+        }
+        if {$loads >= $limit || $where eq ""} {
+            continue
+        }
+        set gap [expr {abs($x - [lindex $where 0]) + abs($y - [lindex $where 1])}]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $net]
+        }
+    }
+    if {$best eq ""} {
+        error "no scan enable leaf drives fewer than $limit inputs"
+    }
+    return [lindex $best 1]
+}

@@ -189,9 +189,18 @@ proc build_tree {root hub_xy prefix {taps {}}} {
                     [expr {round($y * $::dbu) - [$gate_master getHeight] / 2}]
             } else {
                 set cell [place_cell $clock(gate) "[$gate getName]_copy$k" [middle $group]]
+                # The scan enable comes from the nearest leaf of its tree
+                # with room, so that no leaf drives more than the stitch's
+                # limit: the gate's own leaf took up to 80 pins with the
+                # copies (run r17)
                 foreach iterm [$gate getITerms] {
                     set pin [[$iterm getMTerm] getName]
-                    if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+                    if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} {
+                        continue
+                    }
+                    if {$pin eq "SCE"} {
+                        connect_held [$cell findITerm SCE] [nearest_enable_leaf {*}[middle $group] $::scan(enable_fanout)]
+                    } else {
                         connect_held [$cell findITerm $pin] [$iterm getNet]
                     }
                 }
