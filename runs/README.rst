@@ -207,6 +207,11 @@ h4           route      1,323                 not run     0.281 h1's heights at 
 h5           route      1,959                 not run     0.281 h1 at 0.53 density: -1.87 ns
 h6           routed     965                   0           0.281 h1's heights at 0.56 density, copies as in r14: channel B 62.6%,
                                                                 slot 68.1%, antenna check PASS
+r15          signoff    965                   0           0.281 h6's settings committed: base sign-off OPEN on goals only; the
+                                                                floorplan check's scan item failed on a merged scan enable leaf
+r16          spares     not run               not run     0.281 Scan enable tree held against repair: stopped in the spares stage
+r17          routed     974                   0           0.281 r16 with held nets released around each connection: gate copies
+                                                                overloaded the held leaves; stopped
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
@@ -247,4 +252,5 @@ Record                         Decided
 ``growth_budget.rst``          Cell area by part and stage; what 46% allows
 ``antenna_macro_pins.rst``     Why the router's and sign-off's antenna checks differ at SRAM pins
 ``channel_b_growth.rst``       Channel B's growth by stage and part, and release 1.2's trials
+``r15_r17.rst``                Release 1.2's first release runs and the scan enable tree
 ============================== ==================================================
