@@ -192,7 +192,8 @@ proc build_tree {root hub_xy prefix {taps {}}} {
                 # The scan enable comes from the nearest leaf of its tree
                 # with room, so that no leaf drives more than the stitch's
                 # limit: the gate's own leaf took up to 80 pins with the
-                # copies (run r17)
+                # copies (run r17), and repair's buffers on such a leaf left
+                # it driving 28 (run r15)
                 foreach iterm [$gate getITerms] {
                     set pin [[$iterm getMTerm] getName]
                     if {![$iterm isInputSignal] || $pin eq "CLK" || [$iterm getNet] eq "NULL"} {

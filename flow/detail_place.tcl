@@ -30,14 +30,15 @@ detailed_placement
 improve_placement
 
 # Repair setup on the legal places, then legalize the new cells
-# The scan enable tree stays as the scan stitch built it, here and in every
-# later repair, since repair otherwise removes its buffers as if they were
-# its own: after the clock tree's repair one leaf of release 1.2's first
-# release run drove 28 pins against the stitch's 24.
+# The scan enable tree stays as the scan stitch built it, since repair
+# otherwise removes its buffers as if they were its own. Later stages leave
+# it free, because its long upper nets need repair's buffers against the
+# slew limit: held through every stage, 514 pins broke it at ss (run r18).
 set scan_enable_nets [get_nets scan_en*]
 set_dont_touch $scan_enable_nets
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place(setup_margin)
+unset_dont_touch $scan_enable_nets
 detailed_placement
 check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/detail_place_check.txt
 
