@@ -212,6 +212,8 @@ r15          signoff    965                   0           0.281 h6's settings co
 r16          spares     not run               not run     0.281 Scan enable tree held against repair: stopped in the spares stage
 r17          routed     974                   0           0.281 r16 with held nets released around each connection: gate copies
                                                                 overloaded the held leaves; stopped
+r18          signoff    895                   0           0.281 r17 with each gate copy on the nearest enable leaf with room: 514
+                                                                slew pins on the held tree; stopped
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
@@ -252,5 +254,5 @@ Record                         Decided
 ``growth_budget.rst``          Cell area by part and stage; what 46% allows
 ``antenna_macro_pins.rst``     Why the router's and sign-off's antenna checks differ at SRAM pins
 ``channel_b_growth.rst``       Channel B's growth by stage and part, and release 1.2's trials
-``r15_r17.rst``                Release 1.2's first release runs and the scan enable tree
+``r15_r18.rst``                Release 1.2's first release runs and the scan enable tree
 ============================== ==================================================

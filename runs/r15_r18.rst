@@ -1,4 +1,4 @@
-r15 to r17: release 1.2's first release runs
+r15 to r18: release 1.2's first release runs
 =============================================
 
 Each ran ``make signoff SIGNOFF_ARGS=--record`` in a worktree of its commit
@@ -42,6 +42,22 @@ r17 (commit c90af22)
 Stopped after the ECO stage, by hand. After the clock tree, 13 leaves of
 the scan enable tree drove 25 to 80 pins: each clock gate copy had taken
 its gate's scan enable net, and until then repair had buffered those
-leaves, which is how r15's merge came about. Commit 4578f0a gives each
-copy the nearest leaf with room. The release run r18 starts from that
+leaves, which is how r15's 28-pin leaf came about: 23 flops and the
+inputs of five repair buffers that took the copies off it. Commit 4578f0a
+gives each copy the nearest leaf with room.
+
+r18 (commit 4578f0a)
+--------------------
+
+Every leaf of the scan enable tree stayed within 24 pins, but held against
+repair through every stage the tree broke the slew limit::
+
+    FAIL  electrical   19 of 28 items passed
+            fail slew/func/ss_100C_1v60: 514 pins over; worst scan_en_buffer546/A 3.22 ns (at most 0.5)
+
+The stitch builds the tree by location with buffers at its levels, and
+its long upper nets had always had repair's buffers. The run was stopped
+in its DRC. Commit 230f19e frees the tree again after detailed placement,
+as in release 1.1, and keeps the copies' own leaves, so that no leaf is
+overloaded for repair to split. The release run r19 starts from that
 commit.
