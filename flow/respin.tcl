@@ -223,8 +223,11 @@ proc connect {inst pin net} {
 
 # Take the pins that a net feeds in the logic, leaving scan data pins on
 # the net
-# A buffer that repair put on the net must not carry scan data as well,
-# since it moves with the logic.
+# A buffer that repair put on the net moves with the logic, so the scan
+# data pins that it also drives are joined to the net itself, which keeps
+# the chain's order and its ungated value (run r19: rebuffer114321 on bit
+# 21). An inverter that drives scan data would change the chain's polarity
+# that way, and stops the stage.
 proc logic_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -232,13 +235,18 @@ proc logic_sinks {net} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {__(buf|inv|clkbuf|dlygate)} [[$inst getMaster] getName]]} {
+        if {[regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     foreach load [[$output getNet] getITerms] {
-                        if {[[$load getMTerm] getName] eq "SCD"} {
-                            error "respin: [$inst getName] on [$net getName] drives scan data too"
+                        if {[[$load getMTerm] getName] ne "SCD"} {
+                            continue
                         }
+                        if {[regexp {__(inv|clkinv)} [[$inst getMaster] getName]]} {
+                            error "respin: inverter [$inst getName] on [$net getName] drives scan data too"
+                        }
+                        connect [$load getInst] SCD $net
+                        puts "respin: scan data of [[$load getInst] getName] taken from [$net getName] ahead of [$inst getName]"
                     }
                 }
             }
