@@ -4,7 +4,10 @@ Integration notes
 Morwong-TNL is delivered as one hard block for the SoC's top level, in two
 revisions with the same outline, pins and supply. These notes give what you
 need to place it, feed it and connect it. Figures come from the routed
-design of run r14 (release 1.1).
+design of run r20 (release 1.2). Release 1.2 keeps release 1.1's outline,
+supply pins and met5 tracks, but moves signal pins: the command pins on
+the west edge and the scan and test pins on the north edge. Take the pin
+positions from the pin table of the release that you integrate.
 
 Views
 -----
@@ -67,7 +70,7 @@ Routing        Signals on met1 to met4, supply on met4 and met5
 Edge           Pins
 ============== ======================================================
 West           Command stream (``s_axis_*``), beside channel B
-               (432 to 620 um from the south edge)
+               (433 to 599 um from the south edge)
 East           Vertex stream (``m_axis_*``), within 156 um of the
                southeast corner
 South          APB (``pclk``, ``presetn`` and the bus), middle third
@@ -132,9 +135,9 @@ Clocks and resets
 ``clk`` (12.0 ns) and ``pclk`` (20.0 ns) are asynchronous. The block's
 clock tree starts at the ``clk`` pin at the northwest corner, so route the
 SoC's clock generator output there. On the parasitics that sign-off
-extracts, the clock reaches its last sink 3.33 ns after the pin at ss,
-1.90 ns at tt and 1.28 ns at ff, and the mean arrival at the registers is
-3.08 ns at ss. The skew over all sinks is 0.64 ns at ss.
+extracts, the clock reaches its last sink 3.23 ns after the pin at ss,
+1.83 ns at tt and 1.23 ns at ff, and the mean arrival at the port
+registers is 2.87 ns at ss. The skew over all sinks is 0.50 ns at ss.
 
 Both resets are active low, asserted asynchronously and released inside
 the block by two-flop synchronizers, so the block leaves reset on the

@@ -731,21 +731,21 @@ and no point from 46% down to 29% routed within the release's overflow.
 The band densities allow about 40% for the netlist as it grows through the
 layout. This is an open item against the requirement.
 
-============== =========== ============ ========== =======
-Region         Free (um2)  Cells (um2)  Placed     Limit
-============== =========== ============ ========== =======
-North margin   116,996     8,942        7.6%       40%
-Channel A      188,744     70,266       37.2%      65%
-Slot           268,254     168,271      62.7%      70%
-Channel B      216,932     110,403      50.9%      65%
-South margin   116,996     38,062       32.5%      40%
-Gaps, margins  278,964     39,691       14.2%      25%
-============== =========== ============ ========== =======
+============== =========== ============ ========== ========== =======
+Region         Free (um2)  Placed (um2) Placed     Routed     Limit
+============== =========== ============ ========== ========== =======
+North margin   87,747      5,286        6.0%       10.3%      40%
+Channel A      188,744     79,706       42.2%      45.7%      65%
+Slot           268,254     161,985      60.4%      68.1%      70%
+Channel B      246,181     127,819      51.9%      61.0%      65%
+South margin   116,996     36,729       31.4%      36.3%      40%
+Gaps, margins  278,964     44,913       16.1%      18.8%      25%
+============== =========== ============ ========== ========== =======
 
-The densities are those of the placed design of run c3_final, whose
-repair already brings the cell area to 1.31 times the netlist's. The
-floorplan check judges the same regions on the routed design too, without
-fill and taps. Each limit follows the region's traffic. The slot holds logic
+The densities are those of release 1.2's run r20, on the placed design,
+whose repair already brings the cell area to 1.38 times the scan-swapped
+netlist's, and on the routed design, as the floorplan check judges them
+there, without fill and taps. Each limit follows the region's traffic. The slot holds logic
 with few macro pins at its edge, and about 70% is the routed density at
 which such logic still routes on met1 to met4. The channels also carry the
 faces' nets along them, and the margins and the gaps between the macros
