@@ -43,10 +43,13 @@ sign-off extracts them:
 ================ ===================================== ==========
 Corner           Rules file                            Total
 ================ ===================================== ==========
-ss_100C_1v60     ``rules.openrcx.sky130A.max.calibre`` 626.2 pF
-tt_025C_1v80     ``rules.openrcx.sky130A.nom.calibre`` 563.5 pF
-ff_n40C_1v95     ``rules.openrcx.sky130A.min.calibre`` 494.3 pF
+ss_100C_1v60     ``rules.openrcx.sky130A.max.calibre`` 584.9 pF
+tt_025C_1v80     ``rules.openrcx.sky130A.nom.calibre`` 528.0 pF
+ff_n40C_1v95     ``rules.openrcx.sky130A.min.calibre`` 464.1 pF
 ================ ===================================== ==========
+
+The totals are the base's in run r20. The respin's, with 28 more nets,
+are 585.5, 528.5 and 464.5 pF.
 
 A comment under each file's header line names its rules file. The Liberty
 view of a corner is written on that corner's SPEF. ``make views-check``

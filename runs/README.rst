@@ -214,6 +214,11 @@ r17          routed     974                   0           0.281 r16 with held ne
                                                                 overloaded the held leaves; stopped
 r18          signoff    895                   0           0.281 r17 with each gate copy on the nearest enable leaf with room: 514
                                                                 slew pins on the held tree; stopped
+r19          signoff    801                   0           0.281 r18 with the scan enable tree free again after detailed placement:
+                                                                base OPEN on goals only; the respin stopped at a repair buffer
+                                                                on gated bit 21's scan data
+r20          signoff    801                   0           0.281 Release 1.2: r19 with the respin's scan data joined to the bit's
+                                                                net, from an empty folder; every step passed
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
@@ -255,4 +260,5 @@ Record                         Decided
 ``antenna_macro_pins.rst``     Why the router's and sign-off's antenna checks differ at SRAM pins
 ``channel_b_growth.rst``       Channel B's growth by stage and part, and release 1.2's trials
 ``r15_r18.rst``                Release 1.2's first release runs and the scan enable tree
+``r20.rst``                    Release 1.2's release run and both revisions' sign-off
 ============================== ==================================================

@@ -11,11 +11,90 @@ revisions: the base (revision 0) and a metal-only respin (revision 1) that
 zeroes the specular term of a light whose diffuse dot product is not
 positive and adds a sticky color-saturation flag to STATUS bit 3.
 
-![Routed layout](doc/images/r14_layout.png)
+![Routed layout](doc/images/r20_layout.png)
 
-The routed base of run r14: the banks in the west and east columns, the
-microcode SRAMs in a centre column over the logic slot, and the input and
-output buffers beside the slot.
+The routed base of run r20 (release 1.2): the banks in the west and east
+columns, the microcode SRAMs in a centre column over the logic slot, the
+input and output buffers beside the slot, and channel B, 121 um tall,
+between the slot and the middle tier.
+
+## Release 1.2
+
+Release 1.2 is commit 19edd58. Its worktree with an empty build folder ran
+`make signoff SIGNOFF_ARGS=--record` (run r20, `runs/r20.rst`): synthesis,
+the layout of the base, its sign-off and the own checks, the respin, its
+sign-off and own checks, the layer comparison and the views of both
+revisions. Commits after 19edd58 change documents and records only. SRAM
+timing rests on the kit's typical-only views, so every figure that
+involves the macros is an estimate.
+
+| Target | Requirement | Base (revision 0) | Respin (revision 1) | Source |
+|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C | 12.0 ns, setup slack >= 0 | +0.320 ns (func), +1.080 ns (capture, shift) | +0.320 ns (func), +1.080 ns (capture, shift) | sign-off |
+| Hold, every corner | slack >= 0 | +0.113 ns at ff | +0.113 ns at ff | sign-off |
+| Position-only latency | <= 26 cycles | 24 cycles | 24 cycles | bench `latency` |
+| Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | 16.0 | bench `workload` |
+| Two-light throughput | <= 100.8 lane cycles | 97.5 (24.37 cycles at LANES 4) | 97.5 | bench `workload` |
+| Clock insertion | <= 3.5 ns | 3.23 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock skew | <= 0.7 ns | 0.50 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock-pin slew at tt | <= 150 ps | 128.7 ps | 128.7 ps | sign-off |
+| Cells | about 38,000 | 28,783 at LANES 4 (26,424 at LANES 2) | 28,895 | synthesis |
+| Outline | 4:3 | 2,090.7 x 1,566.7 um (1.334) | the same | floorplan check, `[frozen]` |
+| Starting utilization | 46% | 28.1% (missed) | the same | floorplan check |
+| Die area | <= 2.85 mm2 | 3.276 mm2 (missed) | the same | sign-off goal |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | the same | floorplan check, sign-off |
+| Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.34% | 0.34% | sign-off |
+| Spare cells | 3% of cell area, 100 um reach | 3.05%, farthest cell 93.5 um | 30 spare cells used, 5 of them flops | spare check |
+| Scan | full scan, 8 chains | 8 chains shift correctly | 8 chains shift correctly | scan check |
+| Slew, capacitance | within limits | within limits at every corner | within limits at every corner | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| Band densities | channels <= 65%, slot <= 70% | channel B 61.0%, slot 68.1% | as the base | floorplan check on the routed design |
+| Equivalence | final netlist = own RTL | proved (frozen RTL) | proved (patched RTL) | equivalence, sign-off `equiv`, `rtl` |
+| Metal-only respin | no change below mcon, no cell added or moved | | 0 cells added, moved, resized or removed, 81 nets routed again; nothing below mcon changed | layer comparison, sign-off `frozen` |
+
+Both sign-off configurations end SIGNOFF OPEN, not PASS, so the block is
+not signed off. The one item open in `signoff/pending` is the outline: the
+starting utilization is 28.1% and the die 3.276 mm2, against 46% and 2.85
+mm2, after four attempts (`runs/floorplan_arrangements.rst`,
+`runs/area_attempt.rst`); the bank port units stay a trial patch
+(`runs/trials/bank_port_units.patch`). Every own check passes, and `make
+signoff` exits with status 0.
+
+Release 1.2 closed release 1.1's antenna marker and band miss at their
+causes:
+
+- Sign-off's antenna check does not always credit a driver's diffusion on
+  a piece of wire into an SRAM pin, where the router's check does
+  (`runs/antenna_macro_pins.rst`). No SRAM input now sits at the end of a
+  long wire: after repair on the global routes, a far buffer or inverter
+  that drives an SRAM input alone moves to the pin (220 of them), any
+  other far driver gets a buffer at the pin (134), and later repair
+  leaves those nets alone (`flow/macro_inputs.tcl`). The flow's last stage
+  runs sign-off's antenna check over the whole design with the same LEFs
+  and stops on any violation, for the base and the respin; run on a copy
+  of release 1.1's routed design it stops on net113799.
+- Channel B grew by 9 points from placement to the routed design, mostly
+  at the clock tree stage (gate copies, the tree and its repair) for the
+  logic at its five SRAM faces, while the north margin held 7.5% of its
+  40% (`runs/channel_b_growth.rst`, `make growth`). Channel B took two
+  rows of the 6.9 um macro grid from the north margin, and placement runs
+  at 0.56 density, so that channel B ends at 61.0% and the slot at 68.1%.
+  Holding either band below the placement density pushed its logic out
+  and cost routing and timing (trials b50 to b70, h2, h3).
+- On the way, the scan enable tree's leaves are kept within the stitch's
+  24 pins after the clock tree, and the respin joins the scan data that a
+  repair buffer on a gated bit drives to the bit's own net
+  (`runs/r15_r18.rst`).
+
+The block's pins moved with the bands: the command pins on the west edge
+now lie from 432.8 to 598.7 um, and the scan and test pins on the north
+edge shifted along it (`doc/pin_table.rst`).
+
+Sign-off's power figure on the bench's workload is 114.5 mW for the base
+(114.9 mW in release 1.1), with 528,100 um2 of standard cells against
+522,600 on sign-off's count. The flow repeats exactly at its fixed
+thread counts: trial h6 and run r15 gave byte-identical final DEF files,
+and so did runs r19 and r20, whose base layout inputs are the same.
 
 ## Release 1.1
 
@@ -145,7 +224,8 @@ Other targets:
 | `make traffic` | Used pins on each macro face, and the nets through each free column of each macro tier on the placed design |
 | `make traffic-route` | The tier table on the global routes, with the router's guides and usage across each tier's middle |
 | `make traffic-final` | The tier table on the routed design, with its wires across each tier's middle |
-| `make growth` | Standard-cell area by part at each layout stage, and the growth over the netlist |
+| `make growth` | Standard-cell area by part at each layout stage, the growth over the netlist, and channel B's and the slot's growth by part |
+| `make antenna-check` | Sign-off's antenna check over the final DEF, which the GDS waits for |
 | `make face-cells` | Cells that feed or take only the macro faces beside each band |
 | `make clock-check` | Clock insertion and skew at every corner (`CLOCK_PARASITICS=spef` on sign-off's parasitics) |
 | `make clock-check-flow` | The same on the flow's own extraction |
@@ -165,7 +245,8 @@ first build if you want outputs outside the checkout.
 ## Tools
 
 The project needs the installed sign-off command (`signoff`, version 1.6d),
-which is the project's sign-off, OpenROAD for pictures, KLayout for the
+which is the project's sign-off, OpenROAD for pictures and for the final
+antenna check, which runs sign-off's own check on the flow's DEF, KLayout for the
 GDS merge and comparison, Verilator, Python 3 and the sky130A PDK with its
 SRAM macros. The synthesis, layout, simulation and equivalence tools, their
 versions and which step each runs are listed in `tools/README.rst`.
