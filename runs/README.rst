@@ -261,4 +261,5 @@ Record                         Decided
 ``channel_b_growth.rst``       Channel B's growth by stage and part, and release 1.2's trials
 ``r15_r18.rst``                Release 1.2's first release runs and the scan enable tree
 ``r20.rst``                    Release 1.2's release run and both revisions' sign-off
+``transition_limit.rst``       Release 1.2's growth by part; the SDC cannot hold SRAM pins apart
 ============================== ==================================================
