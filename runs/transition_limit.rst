@@ -29,7 +29,7 @@ Growth over the swapped netlist           1.000          1.385     1.585
 The clock tree row sums the trunk, roots and hubs, branches, leaf
 buffers, gate sizing and delay cells. Rows left out (tie cells, scan
 enable and port buffers, buffers at macro pins, antenna cells) come to
-6,656 um2.
+6,890 um2.
 
 The transition limit (H4)
 -------------------------
