@@ -5,3 +5,15 @@
 proc route_first_options {nets} {
     return [list -first_nets $nets]
 }
+
+# Let timing-driven placement and setup repair give the slack beyond their
+# target for area and power. The setting is kept in the design.
+proc spend_slack_for_area {} {
+    set_opt_config -spend_slack 1
+}
+
+# Options of repair_timing that change a few cells at a time, each timed,
+# in place of sizing all cells together
+proc few_cells_repair_options {} {
+    return [list -few_cells]
+}

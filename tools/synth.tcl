@@ -32,6 +32,19 @@ set_dont_use {
     sky130_fd_sc_hd__einvn_* sky130_fd_sc_hd__einvp_* sky130_fd_sc_hd__ebufn_*
 }
 
+# A floorplan of the top, where one is given: the rough placement that gives
+# the wire loads is then made in its die, round its macros and towards its
+# pins
+if {[info exists ::env(SYNTH_FLOORPLAN_DEF)] && $::env(SYNTH_FLOORPLAN_DEF) ne ""} {
+    # With SYNTH_FLOORPLAN_PLACED set, the registers are drawn to their
+    # places in the file too, as after an earlier layout
+    if {[info exists ::env(SYNTH_FLOORPLAN_PLACED)] && $::env(SYNTH_FLOORPLAN_PLACED)} {
+        read_def -placement $::env(SYNTH_FLOORPLAN_DEF)
+    } else {
+        read_def $::env(SYNTH_FLOORPLAN_DEF)
+    }
+}
+
 # Read the design
 set files {}
 foreach line [split [read [set list [open $file_list]]] \n] {
@@ -61,7 +74,13 @@ if {[llength $respin_nets] != 2 || [llength $reserved_bit] != 1} {
 set_dont_touch $respin_nets
 set_dont_touch $reserved_bit
 
-synthesize -stages $out_dir/stages
+# What counts most beside the constraints: balanced unless SYNTH_GOAL names
+# another goal of the synthesis
+set goal balanced
+if {[info exists ::env(SYNTH_GOAL)] && $::env(SYNTH_GOAL) ne ""} {
+    set goal $::env(SYNTH_GOAL)
+}
+synthesize -stages $out_dir/stages -goal $goal
 
 # Check that the kept points came through under their names
 if {[llength [get_nets -quiet {u_array.diffuse_not_positive u_out.color_over_one}]] != 2} {
