@@ -40,7 +40,7 @@ BACKEND_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) PLATFORM_DIR=$(PLATFORM_DIR)
     $(RCX_RULES) \
     SLOW_LIBS="$(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)" FAST_LIBS="$(FAST_CELL_LIB) $(LAYOUT_SRAM_LIBS)"
 BACKEND_COMMON = flow/settings.tcl flow/backend_settings.tcl flow/macros.tcl flow/checks.tcl flow/timing.tcl flow/ports.tcl flow/rc.tcl \
-    flow/extraction.tcl flow/macro_inputs.tcl $(LAYOUT_OPTIONS) \
+    flow/extraction.tcl flow/macro_inputs.tcl flow/area.tcl flow/respin_cones.tcl flow/respin_settings.tcl $(LAYOUT_OPTIONS) \
     $(SLOW_CELL_LIB) $(FAST_CELL_LIB) $(BACKEND_SDC) $(SDC_FUNC) $(LAYOUT_TRIAL)
 BACKEND_TOOL = $(or $(PNR),$(error PNR is not set: tools/tools.mk gives the command that runs a layout script))
 

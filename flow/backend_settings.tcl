@@ -135,6 +135,16 @@ set clock(port_buffer) sky130_fd_sc_hd__buf_2
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1
 
+# Size down the cells of paths with slack after setup repair, at the tree
+# and on the global routes (flow/area.tcl), with the respin's cones held.
+# Any share above 0 gives all spare slack to area. On release 1.2's
+# floorplan this took 10,342 um2 (2.0%) off the routed design, with setup
+# still met after the ECO stage and the respin's cones within 0.1 ns of
+# release 1.2's (trial a2); at the tree alone it took 4,371 um2 at the
+# global route (a4).
+set repair(recover_power) 100
+set repair(recover_stages) {"clock tree" "global route"}
+
 # Keep a tenth of the slew and load limits in hand on the global routes,
 # since the routed wires were a few percent over where none was kept.
 set repair(slew_margin) 10

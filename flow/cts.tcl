@@ -6,11 +6,13 @@ source [file join [file dirname [info script]] macros.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] ports.tcl]
+source [file join [file dirname [info script]] area.tcl]
 
 read_db $::env(LAYOUT_DIR)/7_spares.odb
 read_corners
 read_constraints $::env(FLOW_SDC)
 source [file join [file dirname [info script]] rc.tcl]
+apply_area_settings "clock tree"
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 
 set block [ord::get_db_block]
@@ -584,12 +586,14 @@ report_corners "clock tree before repair"
 
 # Repair at both corners
 repair_design
-repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -setup -setup_margin $repair(setup_margin) {*}[setup_repair_options]
+recover_area "clock tree"
 repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement
 check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/cts_check.txt
 estimate_parasitics -placement
 report_corners "clock tree"
+report_respin_cones "clock tree" slow
 report_design_area
 
 write_db $::env(LAYOUT_DIR)/8_cts.odb

@@ -10,6 +10,8 @@ foreach lib $::env(LIBERTY_FILES) {
 set_dont_use $flow(dont_use)
 read_constraints $::env(LAYOUT_SDC)
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] area.tcl]
+apply_area_settings "detail place"
 set_routing_layers -signal $place(signal_layers) -clock $place(clock_layers)
 
 # Check the stitched design
@@ -37,8 +39,9 @@ improve_placement
 set scan_enable_nets [get_nets scan_en*]
 set_dont_touch $scan_enable_nets
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $place(setup_margin)
+repair_timing -setup -setup_margin $place(setup_margin) {*}[setup_repair_options]
 unset_dont_touch $scan_enable_nets
+report_respin_cones "detail place"
 detailed_placement
 check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/detail_place_check.txt
 

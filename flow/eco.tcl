@@ -13,6 +13,8 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] area.tcl]
+apply_area_settings "eco"
 set_thread_count $route(threads)
 set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
 foreach {layer adjustment} $route(layer_adjustment) {

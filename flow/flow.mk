@@ -28,6 +28,7 @@ LAYOUT_ENV = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT) LAYOUT_NETLIST=$(LAYOUT_NETLI
     LAYOUT_SDC=$(LAYOUT_SDC) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LEF=$(TECH_LEF) \
     CELL_LEF=$(CELL_LEF) MACRO_LEFS="$(MACRO_LEFS)" LIBERTY_FILES="$(LAYOUT_LIBS)" LAYOUT_TRIAL=$(LAYOUT_TRIAL)
 LAYOUT_COMMON = flow/settings.tcl flow/macros.tcl flow/checks.tcl flow/rc.tcl \
+    flow/area.tcl flow/respin_cones.tcl flow/respin_settings.tcl $(LAYOUT_OPTIONS) \
     $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) $(LAYOUT_LIBS) $(LAYOUT_SDC) $(LAYOUT_TRIAL)
 
 # Give each SRAM input the antenna gate area that the kit's LEF leaves out,

@@ -10,6 +10,8 @@ foreach lib $::env(LIBERTY_FILES) {
 set_dont_use $flow(dont_use)
 read_constraints $::env(LAYOUT_SDC)
 source [file join [file dirname [info script]] rc.tcl]
+source [file join [file dirname [info script]] area.tcl]
+apply_area_settings "global place"
 
 # Check the floorplan before placing
 check_macros
@@ -40,6 +42,7 @@ if {$place(timing_driven)} {
 if {!$place(routability_driven)} {
     lappend options -skip_routability
 }
+lappend options -random_seed $place(seed)
 global_placement {*}$options
 
 # Repair slew, capacitance and fanout on the final places

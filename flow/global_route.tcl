@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] ports.tcl]
 source [file join [file dirname [info script]] macro_inputs.tcl]
+source [file join [file dirname [info script]] area.tcl]
 
 read_db $::env(LAYOUT_DIR)/8_cts.odb
 read_corners
@@ -13,6 +14,7 @@ set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] rc.tcl]
+apply_area_settings "global route"
 set block [ord::get_db_block]
 
 # Route signals on met1 to met4, and leave met5 to the supplies
@@ -40,7 +42,8 @@ global_route -congestion_report_file $congestion_report -congestion_iterations $
 # left none, and a full one takes a few seconds here.
 estimate_parasitics -global_routing
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
-repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -setup -setup_margin $repair(setup_margin) {*}[setup_repair_options]
+recover_area "global route"
 repair_timing -hold -hold_margin $repair(hold_margin)
 buffer_logic_ports "global route"
 
@@ -137,5 +140,6 @@ puts "global route: $violations antenna violations left"
 report_macro_input_reach "global route"
 estimate_parasitics -global_routing
 report_corners "global route"
+report_respin_cones "global route" slow
 
 write_db $::env(LAYOUT_DIR)/9_global_route.odb

@@ -125,6 +125,9 @@ set place(density) 0.56
 # serve other supplies
 set flow(dont_use) {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set place(timing_driven) 1
+# The placer's seed; 1 is its default. A utilization step is judged on
+# placements from two seeds.
+set place(seed) 1
 set place(routability_driven) 1
 set place(setup_margin) 0.0
 set place(signal_layers) met1-met4
@@ -137,6 +140,11 @@ set trunk(spacing) 1000
 set trunk(leaf_buffer) sky130_fd_sc_hd__clkbuf_8
 set trunk(register) sky130_fd_sc_hd__sdfrtp_1
 set trunk(leaf_registers) 16
+
+# Area recovery (flow/area.tcl): slack beyond the target given to area in
+# placement and setup repair, and setup repair by a few cells at a time
+set recovery(spend_slack) 0
+set recovery(few_cells) 0
 
 # Trial settings, read last so that a layout run can change any of the above
 if {[info exists ::env(LAYOUT_TRIAL)] && $::env(LAYOUT_TRIAL) ne ""} {
