@@ -34,7 +34,7 @@ def without_ports(text, top, ports):
 
 
 BUFFER = re.compile(r"__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
-INVERTER = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
+INVERTER = re.compile(r"__(inv|bufinv|clkinv|clkinvlp)_\d+$")
 CLOCK_GATE = re.compile(r"__sdlclkp_\d+$")
 CONNECTION = re.compile(r"\.(\w+)\(\s*(\\\S+|[\w$]+(?:\[\d+\])?)\s*\)")
 

@@ -126,8 +126,22 @@ $(BUILD)/placed_timing.pass: $(BUILD)/stamps/placed_timing.sha
 	done
 	@touch $@
 
+# The equivalence job's folding of clock gate copies, on a hand-made netlist:
+# the copy behind a bufinv pair and a buffer must fold, the copy behind one
+# bufinv and the copy on another enable must stay
+gate-copies-test:
+	@echo "eqcheck: folding the copies of tests/cases/gate_copies.v"
+	@mkdir -p $(BUILD)
+	@python3 -c 'import sys; sys.path.insert(0, "tools"); import eqcheck; eqcheck.merge_gate_copies(open("tests/cases/gate_copies.v").read())' \
+	    | tee $(BUILD)/gate_copies_test.log
+	@if grep -q "^eqcheck: 1 copies of clock gates folded into their originals, 2 kept$$" $(BUILD)/gate_copies_test.log; then \
+	    echo "eqcheck: the one foldable copy folded and the two others stayed, as they must"; \
+	else \
+	    echo "eqcheck: FAILED, the copies did not fold as they must"; exit 1; \
+	fi
+
 # Floorplan and scan targets on the placed design
 
 FLOORPLAN_CHECK ?= $(LAYPNR) -exit scripts/check_floorplan.tcl
 
-.PHONY: cells equivalence placed-timing
+.PHONY: cells equivalence placed-timing gate-copies-test
