@@ -92,7 +92,7 @@ reference:
 
 # Continuous integration: each step in turn, and those that need the
 # placed design only once placement has passed
-CI_STEPS := reference bench respin-bench reset-known reset-known-test place equivalence early floorplan floorplan-test scan scan-test
+CI_STEPS := reference bench respin-bench reset-known reset-known-test place equivalence gate-copies-test early floorplan floorplan-test scan scan-test
 ci:
 	@failed=""; passed=0; placed=1; \
 	for step in $(CI_STEPS); do \
