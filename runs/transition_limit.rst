@@ -64,3 +64,6 @@ The other levers (repair margin from the correlation table and area
 recovery after repair, area mapping by placed slack, the respin cones'
 protection, the outline ladder) have not been tried; no layout trial of
 release 1.3 has run.
+
+The other levers were tried afterwards for release 1.3; their record is
+``area_recovery.rst``.
