@@ -219,6 +219,27 @@ r19          signoff    801                   0           0.281 r18 with the sca
                                                                 on gated bit 21's scan data
 r20          signoff    801                   0           0.281 Release 1.2: r19 with the respin's scan data joined to the bit's
                                                                 net, from an empty folder; every step passed
+a1_spend     route      1,140                 not run     0.281 Release 1.3's trials (``area_recovery.rst``): r20 with the layout
+                                                                tool's slack spent on area in placement and repair
+a2_recover   routed     819                   0           0.281 r20 with area recovered after setup repair at the tree and on
+                                                                the global routes, the respin's cones held; respin stage run
+a3_few       route      1,857                 not run     0.281 r20 with setup repair by a few cells at a time: 1.14 ns short
+a4_recover.. route      779                   not run     0.281 a2's recovery at the tree alone (a4_recover_tree)
+a5_spend..   route      1,087                 not run     0.281 a1 with a4 (a5_spend_recover)
+s1_fpsynth   route      1,097                 not run     0.281 r20's flow on a netlist synthesized with the floorplan's DEF
+s2_place..   route      908                   not run     0.281 r20's flow on a netlist synthesized with the placed DEF
+                                                                (s2_placesynth)
+o28s2        routed     1,212                 10 left     0.281 r20 on placement seed 2: 10 markers left after the ECO stage
+o28hs1, 2    route      1,241, 796            not run     0.281 r20 with channel A raised to 115 shares, seeds 1 and 2
+o29s1, 2     route      2,380, 2,196          not run     0.290 r20's arrangement at 29%, seeds 1 and 2
+o29hs1..3    route      1,613, 819, 1,673     not run     0.290 29% with channel A raised to 115 shares, seeds 1 to 3
+a2s2         routed     1,623                 23 left     0.281 Release 1.3's flow on placement seed 2: 23 markers left after
+                                                                the ECO stage
+r21          signoff    819                   0           0.281 Release 1.3's first run: r20 with a2's area recovery, from an
+                                                                empty folder; the equivalence of both routed netlists ended
+                                                                inconclusive on 19 clock gate copies that were not folded
+r22          signoff    819                   0           0.281 Release 1.3: r21 with the equivalence job's folding fixed,
+                                                                from an empty folder
 ============ ========== ===================== =========== ===== ====================================================================
 
 Records
@@ -262,4 +283,6 @@ Record                         Decided
 ``r15_r18.rst``                Release 1.2's first release runs and the scan enable tree
 ``r20.rst``                    Release 1.2's release run and both revisions' sign-off
 ``transition_limit.rst``       Release 1.2's growth by part; the SDC cannot hold SRAM pins apart
+``area_recovery.rst``          Release 1.3's cuts, growth and the outline ladder to 29%
+``r22.rst``                    Release 1.3's release runs r21 and r22, and both revisions' sign-off
 ============================== ==================================================
