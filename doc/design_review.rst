@@ -305,3 +305,66 @@ does about it and the run that covers it.
      - Correlation table in ``runs/correlation.rst`` (estimate, flow
        extraction and sign-off by stage of the tree), and the clock check
        on sign-off's parasitics beside the flow's own figure.
+
+Review after release 1.1
+------------------------
+
+The plan's review after release 1.1 raised these cases against the area
+recovery of release 1.3. The table keeps each one with what the design
+does about it and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - H1
+     - Clock gate copies of 8 to 16 sinks break the clock-pin slew:
+       ``sdlclkp_4`` reaches 150 ps at tt at about 47 fF, sixteen
+       ``sdfrtp`` clock pins are 39 fF before any wire, and the flow's
+       0.2 ns rule at ss is crossed at 36 fF.
+     - Copies stay at eight sinks within 100 um at most, as in release
+       1.2, and no area is counted from them: the copies are the same
+       20,292 um2 in release 1.3.
+     - Run r22 (``runs/r22.rst``): clock-pin slew 129.2 ps at tt
+       (sign-off), insertion 3.23 ns and skew 0.50 ns at ss on sign-off's
+       parasitics. At ss one sequencer word's clock pin reads 0.222 ns,
+       over the 0.2 ns named here, behind a gate copy that release 1.2
+       had too (0.226 ns on the flow's extraction in both): open.
+   * - H2
+     - Area recovery takes the slack that the metal-only respin needs; a
+       metal-only change cannot resize a cell to win it back.
+     - The cells of the respin's cones (lane 2's product exponent bits to
+       the adder tree's first level, the diffuse-condition register and
+       the logic before it, the logic into ``color_over_one``) are held
+       by ``set_dont_touch`` while area is recovered, and every stage
+       from placement on prints the cones' worst slack. The layout tool's
+       slack spending, which cannot be held off them, is not used: it
+       took 0.63 ns off lane 2's cone (trial a1).
+     - Trial a2's respin stage (``runs/area_recovery.rst``) and run r22's
+       respin: lane 2's exponent, the diffuse copies and the flag against
+       release 1.2's.
+   * - H3
+     - Cuts can start timing-driven placement further from closure, and
+       repair then adds more than the cut saves.
+     - Each cut ran on the 28.1% floorplan with its placement before and
+       after repair recorded. The kept cut acts after placement and
+       leaves it as it was. Release 1.2's own placement begins at -4.816
+       ns and 811 failing endpoints, against r14's -2.495 ns and 645, so
+       the rule's comparison with r14 is unmet by the base itself.
+     - ``runs/area_recovery.rst``: placed timing before and after repair
+       for every cut and step, each utilization step on two or three
+       placements.
+   * - H4
+     - A looser transition limit judged at placement lands higher once
+       routed, and raising the design-wide limit loosens the SRAM pins
+       that sign-off holds to the SDC's limit.
+     - The SDC's timer takes no transition limit on pins, instances or
+       nets, so the SRAM pins cannot keep 0.5 ns apart from the rest, and
+       the design-wide limit stays at 0.5 ns.
+     - ``runs/transition_limit.rst`` (the SDC probe), and run r22's
+       electrical check with the 172 listed SRAM pins held to the SDC's
+       limit.

@@ -4,10 +4,12 @@ Integration notes
 Morwong-TNL is delivered as one hard block for the SoC's top level, in two
 revisions with the same outline, pins and supply. These notes give what you
 need to place it, feed it and connect it. Figures come from the routed
-design of run r20 (release 1.2). Release 1.2 keeps release 1.1's outline,
-supply pins and met5 tracks, but moves signal pins: the command pins on
-the west edge and the scan and test pins on the north edge. Take the pin
-positions from the pin table of the release that you integrate.
+design of run r22 (release 1.3). Release 1.3 keeps release 1.2's outline,
+pins, supply pins and met5 tracks, and its pin table is the same. Release
+1.2 kept release 1.1's outline, supply pins and met5 tracks, but moved
+signal pins: the command pins on the west edge and the scan and test pins
+on the north edge. Take the pin positions from the pin table of the
+release that you integrate.
 
 Views
 -----
@@ -43,13 +45,13 @@ sign-off extracts them:
 ================ ===================================== ==========
 Corner           Rules file                            Total
 ================ ===================================== ==========
-ss_100C_1v60     ``rules.openrcx.sky130A.max.calibre`` 584.9 pF
-tt_025C_1v80     ``rules.openrcx.sky130A.nom.calibre`` 528.0 pF
-ff_n40C_1v95     ``rules.openrcx.sky130A.min.calibre`` 464.1 pF
+ss_100C_1v60     ``rules.openrcx.sky130A.max.calibre`` 587.5 pF
+tt_025C_1v80     ``rules.openrcx.sky130A.nom.calibre`` 530.4 pF
+ff_n40C_1v95     ``rules.openrcx.sky130A.min.calibre`` 466.2 pF
 ================ ===================================== ==========
 
-The totals are the base's in run r20. The respin's, with 28 more nets,
-are 585.5, 528.5 and 464.5 pF.
+The totals are the base's in run r22. The respin's, with 28 more nets,
+are 588.1, 531.0 and 466.6 pF.
 
 A comment under each file's header line names its rules file. The Liberty
 view of a corner is written on that corner's SPEF. ``make views-check``
@@ -139,8 +141,9 @@ Clocks and resets
 clock tree starts at the ``clk`` pin at the northwest corner, so route the
 SoC's clock generator output there. On the parasitics that sign-off
 extracts, the clock reaches its last sink 3.23 ns after the pin at ss,
-1.83 ns at tt and 1.23 ns at ff, and the mean arrival at the port
-registers is 2.87 ns at ss. The skew over all sinks is 0.50 ns at ss.
+1.85 ns at tt and 1.24 ns at ff, and the skew over all sinks is 0.50 ns
+at ss. The mean arrival at the port registers was 2.87 ns at ss in
+release 1.2, whose tree release 1.3 keeps; it was not measured again.
 
 Both resets are active low, asserted asynchronously and released inside
 the block by two-flop synchronizers, so the block leaves reset on the

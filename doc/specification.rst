@@ -729,23 +729,30 @@ constant path cross the tiers. It took the port 0 traffic off the tiers,
 but the grown central logic then spilled out of the slot and channel B,
 and no point from 46% down to 29% routed within the release's overflow.
 The band densities allow about 40% for the netlist as it grows through the
-layout. This is an open item against the requirement.
+layout. A fifth attempt (release 1.3) recovered area after timing repair
+(2.0% of the routed cells) and took this arrangement to 29%, also with
+channel A taller, on five placements: global routing overflowed along
+channel A and at the macro faces beside it, by 819 to 2,380 gcell edges,
+and the one placement within release 1.1's overflow missed setup by 0.52
+ns there. This is an open item against the requirement.
 
 ============== =========== ============ ========== ========== =======
 Region         Free (um2)  Placed (um2) Placed     Routed     Limit
 ============== =========== ============ ========== ========== =======
-North margin   87,747      5,286        6.0%       10.3%      40%
-Channel A      188,744     79,706       42.2%      45.7%      65%
-Slot           268,254     161,985      60.4%      68.1%      70%
-Channel B      246,181     127,819      51.9%      61.0%      65%
-South margin   116,996     36,729       31.4%      36.3%      40%
-Gaps, margins  278,964     44,913       16.1%      18.8%      25%
+North margin   87,747      5,286        6.0%       9.7%       40%
+Channel A      188,744     79,706       42.2%      45.4%      65%
+Slot           268,254     161,985      60.4%      66.4%      70%
+Channel B      246,181     127,819      51.9%      60.4%      65%
+South margin   116,996     36,729       31.4%      35.4%      40%
+Gaps, margins  278,964     44,913       16.1%      18.1%      25%
 ============== =========== ============ ========== ========== =======
 
-The densities are those of release 1.2's run r20, on the placed design,
+The densities are those of release 1.3's run r22, on the placed design,
 whose repair already brings the cell area to 1.38 times the scan-swapped
-netlist's, and on the routed design, as the floorplan check judges them
-there, without fill and taps. Each limit follows the region's traffic. The slot holds logic
+netlist's (the same placement as release 1.2's), and on the routed design,
+as the floorplan check judges them there, without fill and taps. Area
+recovery after repair at the clock tree and on the global routes took
+routed channel B from 61.0% to 60.4% and the slot from 68.1% to 66.4%. Each limit follows the region's traffic. The slot holds logic
 with few macro pins at its edge, and about 70% is the routed density at
 which such logic still routes on met1 to met4. The channels also carry the
 faces' nets along them, and the margins and the gaps between the macros
@@ -922,6 +929,13 @@ change, and no cell is added, moved or resized.
 
 The copies of the flag reset low with the spare flops, which gates lane 2
 only while the array is empty after reset.
+
+A metal-only change cannot resize or add a cell to win back slack, so the
+base keeps the slack of the logic that the respin extends: the layout's
+area recovery after timing repair leaves the cells of lane 2's exponent
+bits into the adder tree, of the diffuse condition's register with the
+logic before it and of the logic into ``color_over_one`` as they are, and
+every layout stage from placement on reports those paths' worst slack.
 
 RTL freeze
 ----------

@@ -11,12 +11,111 @@ revisions: the base (revision 0) and a metal-only respin (revision 1) that
 zeroes the specular term of a light whose diffuse dot product is not
 positive and adds a sticky color-saturation flag to STATUS bit 3.
 
-![Routed layout](doc/images/r20_layout.png)
+![Routed layout](doc/images/r22_layout.png)
 
-The routed base of run r20 (release 1.2): the banks in the west and east
+The routed base of run r22 (release 1.3): the banks in the west and east
 columns, the microcode SRAMs in a centre column over the logic slot, the
 input and output buffers beside the slot, and channel B, 121 um tall,
 between the slot and the middle tier.
+
+## Release 1.3
+
+Release 1.3 is commit 3a5671e. Its worktree with an empty build folder ran
+`make signoff SIGNOFF_ARGS=--record` (run r22, `runs/r22.rst`): synthesis,
+the layout of the base, its sign-off and the own checks, the respin, its
+sign-off and own checks, the layer comparison and the views of both
+revisions. make printed `signoff: every step passed` and exited with
+status 0. Commits after 3a5671e change documents and records only. SRAM
+timing rests on the kit's typical-only views, so every figure that
+involves the macros is an estimate.
+
+| Target | Requirement | Base (revision 0) | Respin (revision 1) | Source |
+|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C | 12.0 ns, setup slack >= 0 | +0.222 ns (func), +1.555 ns (capture, shift) | +0.222 ns (func), +1.555 ns (capture, shift) | sign-off |
+| Hold, every corner | slack >= 0 | +0.113 ns at ff | +0.113 ns at ff | sign-off |
+| Position-only latency | <= 26 cycles | 24 cycles | 24 cycles | bench `latency` |
+| Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | 16.0 | bench `workload` |
+| Two-light throughput | <= 100.8 lane cycles | 97.5 (24.37 cycles at LANES 4) | 97.5 | bench `workload` |
+| Clock insertion | <= 3.5 ns | 3.23 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock skew | <= 0.7 ns | 0.50 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock-pin slew at tt | <= 150 ps | 129.2 ps | 129.2 ps | sign-off |
+| Cells | about 38,000 | 28,783 at LANES 4 (26,424 at LANES 2) | 28,895 | synthesis |
+| Outline | 4:3 | 2,090.7 x 1,566.7 um (1.334) | the same | floorplan check, `[frozen]` |
+| Starting utilization | 46% | 28.1% (missed) | the same | floorplan check |
+| Die area | <= 2.85 mm2 | 3.276 mm2 (missed) | the same | sign-off goal |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | the same | floorplan check, sign-off |
+| Static IR drop | <= 3% per rail, 6 mW per SRAM | 0.34% | 0.34% | sign-off |
+| Spare cells | 3% of cell area, 100 um reach | 3.11%, farthest cell 93.5 um | 30 spare cells named by the stage, 5 of them flops | spare check |
+| Scan | full scan, 8 chains | 8 chains shift correctly | 8 chains shift correctly | scan check |
+| Slew, capacitance | within limits | within limits at every corner | within limits at every corner | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| Band densities | channels <= 65%, slot <= 70% | channel B 60.4%, slot 66.4% | as the base | floorplan check on the routed design |
+| Equivalence | final netlist = own RTL | proved (frozen RTL) | proved (patched RTL) | equivalence, sign-off `equiv`, `rtl` |
+| Metal-only respin | no change below mcon, no cell added or moved | | 0 cells added, moved, resized or removed, 99 nets routed again; nothing below mcon changed | layer comparison, sign-off `frozen` |
+
+Both sign-off configurations end SIGNOFF OPEN, not PASS, so the block is
+not signed off. The one item open in `signoff/pending` is the outline: the
+starting utilization is 28.1% and the die 3.276 mm2, against 46% and 2.85
+mm2, now after five attempts. Every own check passes, and `make signoff`
+exits with status 0.
+
+Release 1.3 recovers area, and against release 1.2 it has:
+
+| Figure | Release 1.2 (r20) | Release 1.3 (r22) |
+|---|---|---|
+| Die area | 3,275,532 um2 | 3,275,532 um2 |
+| Starting utilization | 28.1% | 28.1% |
+| Standard cells, routed (`make growth`) | 528,079 um2 | 517,737 um2 (-2.0%) |
+| Growth over the scan-swapped netlist | 1.585 | 1.554 |
+| Power on the bench's workload (sign-off) | 114.47 mW | 114.31 mW (-0.1%) |
+| Setup at ss, func | +0.320 ns | +0.222 ns |
+
+- After setup repair at the clock tree and on the global routes, the
+  flow sizes down the cells of paths with slack and takes out buffers
+  that are not needed (`repair_timing -recover_power`), while the cells of
+  the respin's cones are held (`flow/area.tcl`). Every stage from placement
+  on prints the cones' worst slack. The respin kept their slack: lane 2's
+  exponent +1.128 ns, the diffuse copies +0.907 ns and the flag +1.913 ns
+  at ss on the flow's extraction, against release 1.2's +1.110, +0.847 and
+  +1.828 ns.
+- Other cuts were tried and not kept (`runs/area_recovery.rst`): the
+  layout tool's slack spending (it cannot be held off the respin's cones,
+  and took 0.63 ns from lane 2's), repair by a few cells at a time (it
+  repaired nothing), synthesis with the floorplan's or the placement's
+  wires (more overflow), and synthesis for area (the same netlist). The
+  transition limit stays at 0.5 ns, since the SDC cannot hold the SRAM
+  pins apart from other nets (`runs/transition_limit.rst`).
+- The outline was tried at 29%, on release 1.2's band shares and with
+  channel A taller, on five placements: each overflowed global routing by
+  819 to 2,380 gcell edges along channel A and the macro faces beside it,
+  against 1,042 for release 1.1, and the one within that missed setup by
+  0.52 ns there. 28.1% stays, and `signoff/pending` names this fifth
+  attempt.
+- The cut acts after placement, which stays release 1.2's. That placement
+  starts timing repair at -4.816 ns and 811 failing endpoints, against
+  -2.495 ns and 645 for release 1.1's (r14), so the review's rule that a
+  cut start no further from closure than r14 (H3 in
+  `doc/design_review.rst`) is unmet by the base that the cut keeps.
+- The clock tree and its gate copies are release 1.2's (H1). Their
+  slowest clock pin reads 129.2 ps at tt, within 150 ps, but 0.222 ns at
+  ss on sign-off's parasitics, over the 0.2 ns that the review names for
+  ss; release 1.2's tree has the same pin at 0.226 ns on the flow's
+  extraction.
+- Power fell by 0.1% only. Of sign-off's 114.3 mW, the SRAMs take 82.2 mW
+  (48 mW of it the 6 mW for each macro that the configuration adds), the
+  clock tree and its gates 18.2 mW, the flops 9.2 mW, and the other logic,
+  where the recovery acts, 4.7 mW (`runs/trials/power_by_kind.py` on
+  sign-off's table of instances).
+- The flow closes on its own placement draw only. On a second placement
+  seed the detailed route left violations after the ECO stage, 23 with
+  the cut (trial a2s2) and 10 with release 1.2's flow (o28s2), so the cut
+  does not decide which placement routes.
+- On the way, the equivalence job now takes a `bufinv` cell as an inverter
+  when it folds the clock gate copies, which the recovery's buffers in the
+  scan enable tree needed (run r21).
+
+The block's pins and supply are release 1.2's, and the pin table is
+unchanged.
 
 ## Release 1.2
 
@@ -213,8 +312,9 @@ It runs the reference model on the test cases at both revisions, the
 sign-off command's lock, design, bench, mutant and coverage checks, the
 respin's bench, the four-state reset checks, the layout flow through
 detailed placement, an equivalence check of the placed netlist against the
-RTL, the early sign-off on the placed design and the floorplan and scan
-checks, each own check once on a bad input. It takes about 10 minutes.
+RTL, a test of the equivalence job's folding of clock gate copies, the
+early sign-off on the placed design and the floorplan and scan checks,
+each own check once on a bad input. It takes about 10 minutes.
 Other targets:
 
 | Target | What it does |
