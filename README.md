@@ -31,7 +31,7 @@ involves the macros is an estimate.
 
 | Target | Requirement | Base (revision 0) | Respin (revision 1) | Source |
 |---|---|---|---|---|
-| Core clock, ss 1.60 V 100 C | 12.0 ns, setup slack >= 0 | +0.222 ns (func), +1.555 ns (capture, shift) | +0.222 ns (func), +1.555 ns (capture, shift) | sign-off |
+| Core clock, ss 1.60 V 100 C | 12.0 ns, setup slack >= 0 | +0.222 ns (func), +1.555 ns (capture, shift) | +0.222 ns (func), +1.554 ns (capture, shift) | sign-off |
 | Hold, every corner | slack >= 0 | +0.113 ns at ff | +0.113 ns at ff | sign-off |
 | Position-only latency | <= 26 cycles | 24 cycles | 24 cycles | bench `latency` |
 | Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | 16.0 | bench `workload` |
