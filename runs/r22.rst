@@ -11,8 +11,8 @@ r21
 A worktree of commit d7c554f with an empty build folder ran ``make signoff
 SIGNOFF_ARGS=--record``. The layout and both sign-off runs ended as r22's
 below, figure for figure. Two own checks failed: the equivalence of the
-base's routed netlist and of the respin's ended inconclusive (eqcheck exit
-2), because the equivalence job folds a clock gate copy into its original
+base's routed netlist and of the respin's ended inconclusive (exit 2, no
+answer), because the equivalence job folds a clock gate copy into its original
 only where both latches' enables come from the same nets through buffers
 and inverters, and the recovery had put a ``bufinv_8`` (an inverter) into
 the scan enable tree ahead of 19 copies, which the job did not take as an
