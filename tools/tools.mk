@@ -118,7 +118,7 @@ $(BUILD)/placed_timing.pass: $(BUILD)/stamps/placed_timing.sha
 	@mkdir -p $(PLACED_TIMING_DIR)
 	@for mode in $(MODES); do \
 	    echo "placed timing: $$mode"; \
-	    TIMING_DEF=$(PLACED_DEF) TIMING_SDC=constraints/$(DESIGN)_$$mode.sdc TIMING_MODE=$$mode \
+	    TIMING_DEF=$(PLACED_DEF) TIMING_SDC=$(SDC_PREFIX)_$$mode.sdc TIMING_MODE=$$mode \
 	    TIMING_REPORT=$(PLACED_TIMING_DIR)/$$mode.rpt TIMING_LIBS="$(SC_LIB_SLOW) $(SRAM_LIBS)" \
 	    $(LAYPNR) -exit scripts/report_placed_timing.tcl > $(PLACED_TIMING_DIR)/$$mode.log 2>&1 \
 	        || { tail -20 $(PLACED_TIMING_DIR)/$$mode.log; exit 1; }; \
