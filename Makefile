@@ -4,8 +4,19 @@ DESIGN := morwong_tnl
 BUILD := build
 CONFIG := signoff/$(DESIGN).toml
 MODES := func capture shift
-SDC_FUNC := constraints/$(DESIGN)_func.sdc
-SDC_FILES := $(foreach mode,$(MODES),constraints/$(DESIGN)_$(mode).sdc)
+
+# The layout is built to the 100 MHz grade's constraints, which are tighter
+# than the 83.3 MHz grade's in every budget, and signed off under both.
+# FLOW_GRADE= builds to the 83.3 MHz grade's instead.
+FLOW_GRADE ?= 100
+SDC_PREFIX := constraints/$(DESIGN)$(if $(FLOW_GRADE),_$(FLOW_GRADE))
+SDC_FUNC := $(SDC_PREFIX)_func.sdc
+SDC_FILES := $(foreach mode,$(MODES),$(SDC_PREFIX)_$(mode).sdc)
+
+# Sign-off configurations of both grades, base and respin
+GRADES := 83 100
+CONFIG_83 := signoff/$(DESIGN).toml
+CONFIG_100 := signoff/$(DESIGN)_100.toml
 
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
@@ -64,6 +75,14 @@ $(BUILD)/stamps/early.sha: FORCE $(PLACED_DEF)
 
 $(BUILD)/stamps/bench.sha: FORCE
 	$(call stamp,$(BENCH_CHECKS),$(RTL_FILES) $(BENCH_INPUTS) signoff/$(DESIGN).limits.toml)
+
+# The 100 MHz grade's design description: design.json with clk at 10.0 ns
+GRADE_DESIGN := $(BUILD)/grade_100/design.json
+
+$(GRADE_DESIGN): design.json scripts/grade_design.py
+	@python3 scripts/grade_design.py design.json --clock clk=10.0 --out $@
+
+grade-design: $(GRADE_DESIGN)
 
 # Synthesis
 synth: $(SYNTH_NETLIST)
@@ -146,7 +165,7 @@ SIGNOFF_ARGS ?=
 
 signoff: signoff-base signoff-checks signoff-respin signoff-views
 	@failed=$$(cat $(BUILD)/signoff_steps/*.failed 2>/dev/null | tr '\n' ' '); \
-	grep -h "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/signoff_respin.log 2>/dev/null; \
+	grep -H "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/signoff_100.log $(BUILD)/signoff_respin.log $(BUILD)/signoff_100_respin.log 2>/dev/null; \
 	if [ -n "$$failed" ]; then echo "signoff: steps failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
@@ -158,11 +177,24 @@ define signoff_step
 	@$(MAKE) --no-print-directory $(2) || echo "$(1)" > $(BUILD)/signoff_steps/$(1).failed
 endef
 
-signoff-base: $(FINAL_DEF) $(FINAL_GDS) power-sources
+# Both grades' sign-off of one revision side by side, each on its own cores
+# and in its own folder; $(1) is the revision's suffix of the names, $(2)
+# what each run needs first
+SIGNOFF_CORES ?= 6
+
+define signoff_grades
 	@mkdir -p $(BUILD)/signoff_steps
-	@rm -f $(BUILD)/signoff_steps/signoff.failed
-	signoff run $(CONFIG) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN) | tee $(BUILD)/signoff.log \
-	    || echo signoff > $(BUILD)/signoff_steps/signoff.failed
+	@rm -f $(BUILD)/signoff_steps/signoff$(1).failed $(BUILD)/signoff_steps/signoff_100$(1).failed
+	@echo "=== signoff: $(DESIGN)$(1) and $(DESIGN)_100$(1), side by side"
+	@{ signoff run signoff/$(DESIGN)$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)$(1) \
+	      > $(BUILD)/signoff$(1).log 2>&1 || echo signoff$(1) > $(BUILD)/signoff_steps/signoff$(1).failed; } & \
+	{ signoff run signoff/$(DESIGN)_100$(1).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)_100$(1) \
+	      > $(BUILD)/signoff_100$(1).log 2>&1 || echo signoff_100$(1) > $(BUILD)/signoff_steps/signoff_100$(1).failed; } & \
+	wait; tail -n 3 $(BUILD)/signoff$(1).log $(BUILD)/signoff_100$(1).log
+endef
+
+signoff-base: $(FINAL_DEF) $(FINAL_GDS) power-sources $(GRADE_DESIGN)
+	$(call signoff_grades,)
 
 signoff-checks:
 	$(call signoff_step,scan-check,scan-check SCAN_NETLIST=$(LAYOUT)/final.v)

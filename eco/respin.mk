@@ -43,6 +43,12 @@ $(RESPIN_DESIGN): $(RESPIN)/src.sha
 
 respin-sources: $(RESPIN_DESIGN)
 
+# The same for the 100 MHz grade, with clk at 10.0 ns
+RESPIN_GRADE_DESIGN := $(RESPIN)/design_100.json
+
+$(RESPIN_GRADE_DESIGN): $(RESPIN_DESIGN) scripts/grade_design.py
+	@python3 scripts/grade_design.py $(RESPIN_DESIGN) --clock clk=10.0 --out $@
+
 # Synthesis of the patched RTL, for sign-off's netlist checks and the
 # equivalence hints
 $(RESPIN_SYNTH)/inputs.sha: $(RESPIN_DESIGN) FORCE
@@ -167,8 +173,9 @@ RESPIN_SIGNOFF_CORES ?= 4
 respin-signoff-quick: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v
 	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) --only $(RESPIN_QUICK_CHECKS) --out $(BUILD)/signoff_respin_quick
 
-respin-signoff: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v respin-power-sources
-	signoff run $(RESPIN_CONFIG) -j $(RESPIN_SIGNOFF_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/$(DESIGN)_respin | tee $(BUILD)/signoff_respin.log
+respin-signoff: $(RESPIN_DEF) $(RESPIN_GDS) $(RESPIN_SYNTH)/synth.v respin-power-sources $(RESPIN_GRADE_DESIGN)
+	$(call signoff_grades,_respin)
+	@! ls $(BUILD)/signoff_steps/signoff_respin.failed $(BUILD)/signoff_steps/signoff_100_respin.failed 2>/dev/null
 
 .PHONY: respin-bench respin respin-sources respin-synth respin-layout respin-layout-test respin-gds respin-power-sources \
     respin-masks respin-masks-test respin-scan respin-equivalence respin-equivalence-test respin-signoff-quick respin-signoff

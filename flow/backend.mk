@@ -4,7 +4,7 @@ ifndef LAYOUT
 $(error flow/backend.mk needs flow/flow.mk first)
 endif
 
-BACKEND_SDC := constraints/$(DESIGN)_flow.sdc
+BACKEND_SDC := $(SDC_PREFIX)_flow.sdc
 CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SLOW_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
 TYPICAL_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib

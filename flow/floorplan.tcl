@@ -56,6 +56,11 @@ foreach count [list [expr {floor($steps)}] [expr {ceil($steps)}]] {
     }
 }
 
+# Keep a frozen outline where the settings give one
+if {[info exists floorplan(width)]} {
+    set width $floorplan(width)
+}
+
 set height [expr {round($width * $floorplan(aspect) / $row_height) * $row_height}]
 puts [format "floorplan: outline %.2f by %.2f um" $width $height]
 

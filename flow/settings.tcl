@@ -7,6 +7,10 @@ set_thread_count 8
 # arrangement tried. 28% is the highest utilization of this arrangement
 # whose routing closed.
 set floorplan(utilization) 0.28
+
+# Both grades share release 1.3's outline, which 28% gave its netlist, so
+# that one die serves both bins
+set floorplan(width) 2090.70
 set floorplan(aspect) 0.75
 set floorplan(site) unithd
 
