@@ -78,7 +78,10 @@ set clock(trunk_spacing) 1000.0
 set clock(ndr_layers) met3:met4
 set clock(leaf_sinks) 8
 set clock(leaf_span) 80.0
-set clock(gate_sinks) 8
+# Six flops a copy: at eight, one sequencer word's copy read 0.222 ns at
+# its clock pins at the slow corner on sign-off's parasitics (run r22),
+# over the 0.2 ns below.
+set clock(gate_sinks) 6
 # A clock gate copy drives its flops with no buffer, so its cluster is held
 # to a half perimeter: copies with 6 to 8 flops over 150 um of wire reached
 # 161 ps of slew at the typical corner on sign-off's parasitics (run t2).

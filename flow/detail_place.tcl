@@ -26,6 +26,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
+# Place the respin's far registers beside their logic
+place_respin_registers "detail place"
+
 # Legalize
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -96,3 +96,67 @@ proc report_respin_cones {stage {scene {}}} {
         puts [format "%s: respin cone %-18s setup slack %7.3f ns" $stage $label [get_property [lindex $paths 0] slack]]
     }
 }
+
+# Centre of a list of odb instances, in database units
+proc respin_centre {insts} {
+    set x 0
+    set y 0
+    foreach inst $insts {
+        lassign [$inst getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    return [list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]]
+}
+
+# The odb instance of a timing cell
+proc respin_inst {cell} {
+    set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+    if {$inst eq "NULL"} {
+        error "respin cones: no instance [get_full_name $cell]"
+    }
+    return $inst
+}
+
+# Place the registers that the respin joins to far logic beside that logic
+# At 10.0 ns the respin's inverter chains from color_over_one to the status
+# snapshot register, and from the diffuse register to the copies beside
+# lane 2's products, no longer fit in a cycle, and a metal-only change
+# cannot move or resize a cell. So the base puts the snapshot bit beside
+# color_over_one's driver and the diffuse registers beside lane 2's
+# exponent product registers, where the spare groups that the respin takes
+# are then near both ends. Legalization follows.
+proc place_respin_registers {stage} {
+    global respin
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+    set driver [respin_inst [get_cells -of_objects [respin_point_driver $respin(saturation)]]]
+    set status [respin_inst [get_cells -of_objects [get_pins -of_objects [get_nets $respin(status_bit)] -filter "direction == output"]]]
+    set products {}
+    foreach pin [respin_product_pins] {
+        lappend products [respin_inst [get_cells -of_objects $pin]]
+    }
+    set diffuse {}
+    foreach cell [all_registers -cells] {
+        if {[string match $respin(diffuse_registers) [get_full_name $cell]]} {
+            lappend diffuse [respin_inst $cell]
+        }
+    }
+    if {![llength $diffuse]} {
+        error "respin cones: no register matches $respin(diffuse_registers)"
+    }
+
+    foreach {insts target} [list [list $status] [respin_centre [list $driver]] \
+                                 $diffuse [respin_centre $products]] {
+        lassign $target tx ty
+        set offset 0
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            set x1 [expr {$tx + $offset}]
+            $inst setLocation $x1 $ty
+            puts [format "%s: %s placed beside its respin logic, moved %.0f um" $stage [$inst getName] \
+                [expr {(abs($x1 - $x) + abs($ty - $y)) / double($dbu)}]]
+            incr offset [expr {round($respin(register_gap) * $dbu)}]
+        }
+    }
+}

@@ -9,6 +9,11 @@ set respin(take) u_apb.status_take
 set respin(status_bit) {u_apb.status_core[3]}
 set respin(product) {u_array.g_multiplier[2].u_multiplier.product[%d]}
 
+# Registers that the base places beside the logic that the respin joins
+# them to, with this many um between them in x
+set respin(diffuse_registers) {u_array.diffuse_off*}
+set respin(register_gap) 5.0
+
 # Gates of the exponent bits of lane 2's product. Each inner list takes a
 # spare group, whose flop holds the inverted diffuse flag for its gates,
 # and each outer list a chain of inverters that brings the flag's input to

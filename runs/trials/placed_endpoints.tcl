@@ -33,7 +33,14 @@ foreach end $ends {
     regsub {\[[0-9]+\].*$} $pin {} group
     dict incr groups $group
 }
-puts "placed endpoints: [llength $ends] failing"
+set total 0.0
+set worst 0.0
+foreach end $ends {
+    set slack [get_property $end slack]
+    set total [expr {$total + $slack}]
+    set worst [expr {min($worst, $slack)}]
+}
+puts [format "placed endpoints: %d failing, worst slack %.3f ns, TNS %.1f ns" [llength $ends] $worst $total]
 foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing $groups] {
     puts [format "placed endpoints: %5d %s" $count $group]
 }
