@@ -62,9 +62,18 @@ module tnl_state (
     logic [7:0][63:0]  mask;
     logic              open_valid;
     logic [2:0]        open_slot;
-    logic [2:0]        last_slot;
+    logic [7:1]        open_select;
     logic [2:0]        next_open_slot;
     logic [7:0][7:0]   vertex_count;
+
+    // Table changes, decoded a cycle ahead
+    logic [7:1]        set_slot;
+    logic [63:0]       set_row;
+    logic [7:1]        retire;
+    logic [7:1]        retire_next;
+    logic [7:0][63:0]  mask_next;
+    logic [7:1]        slot_written_next;
+    logic              merge_left_next;
 
     // Base clear
     logic [6:0]        clear_row;
@@ -109,7 +118,6 @@ module tnl_state (
     logic              command_write;
     logic [8:0]        command_addr;
     logic [3:0][31:0]  command_word;
-    logic              command_mask_set;
     logic              command_const;
     logic [1:0]        command_const_index;
     logic [3:0]        next_enable;
@@ -128,8 +136,17 @@ module tnl_state (
 
     assign newest_version   = newest_q;
     assign version_is_open  = open_valid;
-    assign next_open_slot   = (last_slot == 3'd7) ? 3'd1 : last_slot + 3'd1;
-    assign version_can_open = !live[next_open_slot];
+    assign version_can_open = !(|(live[7:1] & open_select));
+
+    // Encode the slot that the next open takes
+    always_comb begin
+        next_open_slot = 3'd0;
+        for (int s = 1; s <= 7; s++) begin
+            if (open_select[s]) begin
+                next_open_slot = next_open_slot | 3'(s);
+            end
+        end
+    end
 
     assign clear_busy      = !clear_row[6];
     assign base_clear_busy = clear_busy;
@@ -179,7 +196,7 @@ module tnl_state (
 
     assign merge_read_go = merge_active && merge_rows_left && !clear_busy && !merge_write_now &&
                            !const_active && !row_write_valid;
-    assign merge_done    = merge_active && !merge_rows_left && (merge_stage == 2'b00);
+    assign merge_done    = |retire;
 
     // Look up the constant row for the draw's version
     assign const_lookup_version = const_grant ? const_request_version : const_version;
@@ -257,7 +274,6 @@ module tnl_state (
             command_write       <= 1'b0;
             command_addr        <= 9'd0;
             command_word        <= '0;
-            command_mask_set    <= 1'b0;
             command_const       <= 1'b0;
             command_const_index <= 2'd0;
         end else begin
@@ -265,7 +281,6 @@ module tnl_state (
             command_write       <= next_write;
             command_addr        <= next_addr;
             command_word        <= next_word;
-            command_mask_set    <= next_mask_set;
             command_const       <= next_const;
             command_const_index <= const_grant ? 2'd0 : const_reads;
         end
@@ -336,17 +351,65 @@ module tnl_state (
         end
     end
 
-    // Open, seal, merge and mark rows
+    // Compute the written-row masks of the next cycle from the registered enables
+    always_comb begin
+        mask_next[0] = 64'd0;
+        for (int s = 1; s <= 7; s++) begin
+            for (int r = 0; r < 64; r++) begin
+                mask_next[s][r] = !retire[s] && (mask[s][r] || (set_slot[s] && set_row[r]));
+            end
+            slot_written_next[s] = |mask_next[s];
+        end
+        merge_left_next = |(mask_next[merge_slot] & ({64{1'b1}} << merge_row));
+    end
+
+    // Predict the merge's end for the next cycle
+    always_comb begin
+        for (int s = 1; s <= 7; s++) begin
+            retire_next[s] = (merge_start && (next_slot == 3'(s)) && !merge_stage[0] &&
+                              !slot_written_next[s]) ||
+                             (merge_active && !merge_done && !merge_read_go && !merge_stage[0] &&
+                              (merge_slot == 3'(s)) && !merge_left_next);
+        end
+    end
+
+    // Register the set and clear enables beside the table
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            set_slot <= '0;
+            set_row  <= '0;
+            retire   <= '0;
+        end else begin
+            for (int s = 1; s <= 7; s++) begin
+                set_slot[s] <= next_mask_set && (open_slot == 3'(s));
+            end
+            for (int r = 0; r < 64; r++) begin
+                set_row[r] <= row_write_row == 6'(r);
+            end
+            retire <= retire_next;
+        end
+    end
+
+    // Mark rows at the edge that takes their second beat, and clear a slot as its merge ends.
+    // A slot opens only while it is not live, when its mask is already clear, so the open needs no clear of its own.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            mask <= '0;
+        end else begin
+            mask <= mask_next;
+        end
+    end
+
+    // Open, seal and merge
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             base_q              <= 3'd0;
             newest_q            <= 3'd0;
             live                <= '0;
             version_of_slot     <= '0;
-            mask                <= '0;
             open_valid          <= 1'b0;
             open_slot           <= 3'd1;
-            last_slot           <= 3'd7;
+            open_select         <= 7'b0000001;
             merge_active        <= 1'b0;
             merge_slot          <= 3'd1;
             merge_row           <= 7'd0;
@@ -354,21 +417,19 @@ module tnl_state (
             merge_stage_row     <= '0;
         end else begin
             if (version_open) begin
-                live[next_open_slot]            <= 1'b1;
-                version_of_slot[next_open_slot] <= newest_q + 3'd1;
-                mask[next_open_slot]            <= 64'd0;
-                newest_q                        <= newest_q + 3'd1;
-                open_valid                      <= 1'b1;
-                open_slot                       <= next_open_slot;
-                last_slot                       <= next_open_slot;
+                for (int s = 1; s <= 7; s++) begin
+                    if (open_select[s]) begin
+                        live[s]            <= 1'b1;
+                        version_of_slot[s] <= newest_q + 3'd1;
+                    end
+                end
+                newest_q    <= newest_q + 3'd1;
+                open_valid  <= 1'b1;
+                open_slot   <= next_open_slot;
+                open_select <= {open_select[6:1], open_select[7]};
             end
             if (version_seal) begin
                 open_valid <= 1'b0;
-            end
-
-            // Set a row's bit at the edge that takes its second beat
-            if (command_mask_set) begin
-                mask[command_addr[8:6]][command_addr[5:0]] <= 1'b1;
             end
 
             if (merge_start) begin
@@ -384,16 +445,18 @@ module tnl_state (
 
             // Retire the slot at the edge that takes its last copy write
             if (merge_done) begin
-                merge_active       <= 1'b0;
-                base_q             <= version_of_slot[merge_slot];
-                live[merge_slot]   <= 1'b0;
-                mask[merge_slot]   <= 64'd0;
+                merge_active <= 1'b0;
+                base_q       <= version_of_slot[merge_slot];
+            end
+            for (int s = 1; s <= 7; s++) begin
+                if (retire[s]) begin
+                    live[s] <= 1'b0;
+                end
             end
 
             // Keep slot 0, the base, out of the delta tables
             live[0]            <= 1'b0;
             version_of_slot[0] <= 3'd0;
-            mask[0]            <= 64'd0;
         end
     end
 
