@@ -47,12 +47,17 @@ in all path groups, 811 in the clock's group that repair counts)::
     placed endpoints:     8 u_seq.u_ucode_hi.u_macro/addr0 (and 8 on each other microcode address port)
     placed endpoints:     7 u_state.u_bank3.u_macro/addr1 (6, 4 and 4 on banks 2, 1 and 0)
 
-By the kinds that the repair serves: the write masks of the state banks
-(448, from the merge slot's decode across the die to mask registers beside
-the banks' mask pins), the issue decision (133 context rows), SRAM address
+By the kinds that the repair serves: the version table's written-row masks
+(448, the seven delta slots by 64 rows, every bit failing on the shared set
+and clear controls), the issue decision (133 context rows), SRAM address
 nets (32 microcode and 21 bank read addresses, the half-cycle bank reads),
 and the multipliers and adders of the lanes, the output unit and the
 special function unit (about 140).
+
+An earlier version of this record named the 448 endpoints wrongly, as the
+write masks of the state banks held in mask registers beside the banks'
+mask pins. They are the version table's masks, and the banks' ``wmask0``
+pins are tied high.
 
 Cuts tried
 ----------
