@@ -112,8 +112,10 @@ module tnl_seq
     logic [1:0][2:0]   ctx_pickup_version;
     logic [1:0]        ctx_entry_valid;
     logic [7:0]        next_entry;
-    logic [1:0]        ctx_fetch_en;
-    logic [1:0][7:0]   ctx_fetch_addr;
+    logic [1:0]        ctx_issue_en;
+    logic [1:0][7:0]   ctx_issue_addr;
+    logic [1:0]        ctx_wait_en;
+    logic [1:0][7:0]   ctx_wait_addr;
     logic [1:0][63:0]  ctx_fetch_data;
     logic [1:0]        ctx_position_ready;
     logic [1:0]        ctx_vertex_ready;
@@ -137,9 +139,8 @@ module tnl_seq
 
     // Version tables shared by both lookups
     logic [7:0][2:0]   slot_distance;
-    logic [7:1][2:0]   slot_distance_q;
     logic [7:0][7:0]   outranks;
-    logic [7:0]        write_hit;
+    logic [7:1][7:1]   outranks_q;
 
     // Issue
     logic              younger_q;
@@ -165,8 +166,17 @@ module tnl_seq
     logic [31:0]       ucode_hi_rdata1;
     logic [31:0]       ucode_lo_rdata0;
     logic [31:0]       ucode_lo_rdata1;
-    logic              port0_en;
-    logic [7:0]        port0_addr;
+    logic              port0_grant;
+    logic              port0_wait_en;
+    logic [7:0]        port0_wait_addr;
+    logic              fetch_enable_hi0;
+    logic              fetch_enable_hi1;
+    logic              fetch_enable_lo0;
+    logic              fetch_enable_lo1;
+    logic [7:0]        fetch_address_hi0;
+    logic [7:0]        fetch_address_hi1;
+    logic [7:0]        fetch_address_lo0;
+    logic [7:0]        fetch_address_lo1;
 
     // Read a set's flag, taking the last set for the unused index
     function automatic logic set_flag(input logic [SETS-1:0] flags, input logic [1:0] index);
@@ -355,29 +365,30 @@ module tnl_seq
     // Prepare the version tables for both lookups
     always_comb begin
         slot_distance = '0;
-        write_hit     = '0;
         for (int s = 1; s <= 7; s++) begin
             slot_distance[s] = slot_version[s] - base_version;
-            write_hit[s]     = slot_mask[s][port0_wr_addr[5:0]];
         end
     end
 
-    // Order the slots by distances one cycle old. No table change alters
-    // the order among the slots that a vertex can see.
+    // Order the slots by distances one cycle old, and register the order
+    // itself so that no compare is left in the lookup. No table change
+    // alters the order among the slots that a vertex can see.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slot_distance_q <= '0;
+            outranks_q <= '0;
         end else begin
-            slot_distance_q <= slot_distance[7:1];
+            for (int s = 1; s <= 7; s++) begin
+                for (int t = 1; t <= 7; t++) begin
+                    outranks_q[s][t] <= (slot_distance[t] > slot_distance[s]);
+                end
+            end
         end
     end
 
     always_comb begin
         outranks = '0;
         for (int s = 1; s <= 7; s++) begin
-            for (int t = 1; t <= 7; t++) begin
-                outranks[s][t] = (slot_distance_q[t] > slot_distance_q[s]);
-            end
+            outranks[s][7:1] = outranks_q[s];
         end
     end
 
@@ -397,8 +408,10 @@ module tnl_seq
             .entry_valid     (ctx_entry_valid[c]),
             .entry           (next_entry),
             .flush           (ucode_wr_valid),
-            .fetch_en        (ctx_fetch_en[c]),
-            .fetch_addr      (ctx_fetch_addr[c]),
+            .fetch_issue_en  (ctx_issue_en[c]),
+            .fetch_issue_addr(ctx_issue_addr[c]),
+            .fetch_wait_en   (ctx_wait_en[c]),
+            .fetch_wait_addr (ctx_wait_addr[c]),
             .fetch_data      (ctx_fetch_data[c]),
             .position_ready  (ctx_position_ready[c]),
             .vertex_ready    (ctx_vertex_ready[c]),
@@ -410,7 +423,6 @@ module tnl_seq
             .slot_mask       (slot_mask),
             .port0_wr_valid  (port0_wr_valid),
             .port0_wr_addr   (port0_wr_addr),
-            .write_hit       (write_hit),
             .ready           (ctx_ready[c]),
             .grant           (ctx_grant[c]),
             .active          (ctx_active[c]),
@@ -433,33 +445,46 @@ module tnl_seq
     end
 
     // Fetch context 0 on port 1 and context 1 on port 0. A load takes port 0
-    // only while the sequencer is idle and halted.
-    assign port0_en   = ucode_wr_valid || ctx_fetch_en[1];
-    assign port0_addr = ucode_wr_valid ? ucode_wr_addr : ctx_fetch_addr[1];
+    // only while the sequencer is idle and halted, so it joins the waiting
+    // side of context 1's select.
+    assign port0_grant     = ctx_grant[1] && !ucode_wr_valid;
+    assign port0_wait_en   = ucode_wr_valid || ctx_wait_en[1];
+    assign port0_wait_addr = ucode_wr_valid ? ucode_wr_addr : ctx_wait_addr[1];
+
+    // Select each port's address at its own macro. The layout places these
+    // muxes at the address pins, so that only the grant crosses to them.
+    assign fetch_enable_hi0  = port0_grant ? ctx_issue_en[1] : port0_wait_en;
+    assign fetch_address_hi0 = port0_grant ? ctx_issue_addr[1] : port0_wait_addr;
+    assign fetch_enable_hi1  = ctx_grant[0] ? ctx_issue_en[0] : ctx_wait_en[0];
+    assign fetch_address_hi1 = ctx_grant[0] ? ctx_issue_addr[0] : ctx_wait_addr[0];
+    assign fetch_enable_lo0  = port0_grant ? ctx_issue_en[1] : port0_wait_en;
+    assign fetch_address_lo0 = port0_grant ? ctx_issue_addr[1] : port0_wait_addr;
+    assign fetch_enable_lo1  = ctx_grant[0] ? ctx_issue_en[0] : ctx_wait_en[0];
+    assign fetch_address_lo1 = ctx_grant[0] ? ctx_issue_addr[0] : ctx_wait_addr[0];
 
     tnl_sram_256x32 u_ucode_hi (
         .clk    (clk),
-        .en0    (port0_en),
+        .en0    (fetch_enable_hi0),
         .we0    (ucode_wr_valid),
         .wmask0 (4'b1111),
-        .addr0  (port0_addr),
+        .addr0  (fetch_address_hi0),
         .wdata0 (ucode_wr_data[63:32]),
         .rdata0 (ucode_hi_rdata0),
-        .en1    (ctx_fetch_en[0]),
-        .addr1  (ctx_fetch_addr[0]),
+        .en1    (fetch_enable_hi1),
+        .addr1  (fetch_address_hi1),
         .rdata1 (ucode_hi_rdata1)
     );
 
     tnl_sram_256x32 u_ucode_lo (
         .clk    (clk),
-        .en0    (port0_en),
+        .en0    (fetch_enable_lo0),
         .we0    (ucode_wr_valid),
         .wmask0 (4'b1111),
-        .addr0  (port0_addr),
+        .addr0  (fetch_address_lo0),
         .wdata0 (ucode_wr_data[31:0]),
         .rdata0 (ucode_lo_rdata0),
-        .en1    (ctx_fetch_en[0]),
-        .addr1  (ctx_fetch_addr[0]),
+        .en1    (fetch_enable_lo1),
+        .addr1  (fetch_address_lo1),
         .rdata1 (ucode_lo_rdata1)
     );
 

@@ -15,10 +15,12 @@ module tnl_seq_context
     input  logic              entry_valid,
     input  logic [7:0]        entry,
 
-    // microcode port
+    // microcode port, with the address for each outcome of the grant
     input  logic              flush,
-    output logic              fetch_en,
-    output logic [7:0]        fetch_addr,
+    output logic              fetch_issue_en,
+    output logic [7:0]        fetch_issue_addr,
+    output logic              fetch_wait_en,
+    output logic [7:0]        fetch_wait_addr,
     input  logic [63:0]       fetch_data,
 
     // vertex words of the context's set
@@ -34,7 +36,6 @@ module tnl_seq_context
     input  logic [7:0][63:0]  slot_mask,
     input  logic              port0_wr_valid,
     input  logic [8:0]        port0_wr_addr,
-    input  logic [7:0]        write_hit,
 
     // issue
     output logic              ready,
@@ -75,12 +76,18 @@ module tnl_seq_context
     // Fetch
     logic              fetch_live_q;
     logic [7:0]        fetch_addr_q;
+    logic [7:0]        fetch_next_q;
+    logic [7:0]        fetch_after_next;
+    logic [7:0]        entry_next;
+    logic              fetch_en;
     logic              capture;
     logic              taken;
     logic              issue_fetch_en;
     logic [7:0]        issue_fetch_addr;
+    logic [7:0]        issue_fetch_next;
     logic              wait_fetch_en;
     logic [7:0]        wait_fetch_addr;
+    logic [7:0]        wait_fetch_next;
 
     // Vertex and light loop
     logic              active_q;
@@ -151,7 +158,9 @@ module tnl_seq_context
     // Register the visible slots a cycle ahead, to keep the version compare
     // out of the issue decision. A table changes at an edge only by a merge,
     // which clears the merged slot's mask at the same edge, or by opening a
-    // version that no vertex can see, so the lookup does not change.
+    // version that no vertex can see, so the lookup does not change. At
+    // pickup they come from the new vertex's version, so its first issue
+    // never reads a row of the previous vertex's version.
     assign eligible_now    = visible_slots(version_q, base_version, slot_live, slot_distance);
     assign eligible_pickup = visible_slots(pickup_version, base_version, slot_live, slot_distance);
 
@@ -171,7 +180,6 @@ module tnl_seq_context
         .slot_mask      (slot_mask),
         .port0_wr_valid (port0_wr_valid),
         .port0_wr_addr  (port0_wr_addr),
-        .write_hit      (write_hit),
         .bank_addr      (bank_addr),
         .conflict       (conflict)
     );
@@ -198,17 +206,29 @@ module tnl_seq_context
     assign ready = active_q && instr_valid_q && position_ready && (!ends || vertex_loaded) &&
                    (!is_dot || (operand_ready && !conflict));
 
-    // Choose the next fetch address for both outcomes of the issue decision
+    // Choose the next fetch address for both outcomes of the issue decision.
+    // Every candidate comes from a register, so the grant is the only late
+    // select, and it is applied at the macros' address pins.
+    assign fetch_after_next = fetch_next_q + 8'd1;
+    assign entry_next       = entry + 8'd1;
+
     always_comb begin
         if (taken) begin
             issue_fetch_en   = 1'b1;
             issue_fetch_addr = instr_target;
+            issue_fetch_next = instr_target + 8'd1;
         end else if (ends) begin
             issue_fetch_en   = entry_valid;
             issue_fetch_addr = entry;
+            issue_fetch_next = entry_next;
+        end else if (fetch_live_q) begin
+            issue_fetch_en   = 1'b1;
+            issue_fetch_addr = fetch_next_q;
+            issue_fetch_next = fetch_after_next;
         end else begin
             issue_fetch_en   = 1'b1;
-            issue_fetch_addr = fetch_live_q ? fetch_addr_q + 8'd1 : fetch_addr_q;
+            issue_fetch_addr = fetch_addr_q;
+            issue_fetch_next = fetch_next_q;
         end
     end
 
@@ -218,18 +238,25 @@ module tnl_seq_context
         if (instr_valid_q) begin
             wait_fetch_en   = active_q || pickup;
             wait_fetch_addr = fetch_addr_q;
+            wait_fetch_next = fetch_next_q;
         end else if (fetch_live_q) begin
             wait_fetch_en   = 1'b1;
-            wait_fetch_addr = fetch_addr_q + 8'd1;
+            wait_fetch_addr = fetch_next_q;
+            wait_fetch_next = fetch_after_next;
         end else begin
             wait_fetch_en   = entry_valid && !active_q;
             wait_fetch_addr = entry;
+            wait_fetch_next = entry_next;
         end
     end
 
-    assign fetch_en   = !flush && (grant ? issue_fetch_en : wait_fetch_en);
-    assign fetch_addr = grant ? issue_fetch_addr : wait_fetch_addr;
-    assign capture    = fetch_live_q && (!instr_valid_q || (grant && !taken && !ends));
+    assign fetch_issue_en   = !flush && issue_fetch_en;
+    assign fetch_issue_addr = issue_fetch_addr;
+    assign fetch_wait_en    = !flush && wait_fetch_en;
+    assign fetch_wait_addr  = wait_fetch_addr;
+
+    assign fetch_en = grant ? fetch_issue_en : fetch_wait_en;
+    assign capture  = fetch_live_q && (!instr_valid_q || (grant && !taken && !ends));
 
     // Track the fetch
     always_ff @(posedge clk or negedge rst_n) begin
@@ -242,8 +269,10 @@ module tnl_seq_context
         end
     end
 
+    // Keep the fetched address and its successor
     always_ff @(posedge clk) begin
-        fetch_addr_q <= fetch_addr;
+        fetch_addr_q <= grant ? issue_fetch_addr : wait_fetch_addr;
+        fetch_next_q <= grant ? issue_fetch_next : wait_fetch_next;
     end
 
     // Take the fetched instruction
