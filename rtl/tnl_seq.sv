@@ -112,16 +112,16 @@ module tnl_seq
     logic [1:0][2:0]   ctx_pickup_version;
     logic [1:0]        ctx_entry_valid;
     logic [7:0]        next_entry;
-    logic [1:0]        ctx_issue_en;
-    logic [1:0][7:0]   ctx_issue_addr;
-    logic [1:0]        ctx_wait_en;
-    logic [1:0][7:0]   ctx_wait_addr;
+    (* keep = "true" *) logic [1:0]      ctx_issue_en;
+    (* keep = "true" *) logic [1:0][7:0] ctx_issue_addr;
+    (* keep = "true" *) logic [1:0]      ctx_wait_en;
+    (* keep = "true" *) logic [1:0][7:0] ctx_wait_addr;
     logic [1:0][63:0]  ctx_fetch_data;
     logic [1:0]        ctx_position_ready;
     logic [1:0]        ctx_vertex_ready;
     logic [1:0]        ctx_vertex_loaded;
     logic [1:0]        ctx_ready;
-    logic [1:0]        ctx_grant;
+    (* keep = "true" *) logic [1:0]      ctx_grant;
     logic [1:0]        ctx_active;
     logic [1:0][1:0]   ctx_set;
     logic [1:0][2:0]   ctx_version;
@@ -166,17 +166,20 @@ module tnl_seq
     logic [31:0]       ucode_hi_rdata1;
     logic [31:0]       ucode_lo_rdata0;
     logic [31:0]       ucode_lo_rdata1;
-    logic              port0_grant;
-    logic              port0_wait_en;
-    logic [7:0]        port0_wait_addr;
-    logic              fetch_enable_hi0;
-    logic              fetch_enable_hi1;
-    logic              fetch_enable_lo0;
-    logic              fetch_enable_lo1;
-    logic [7:0]        fetch_address_hi0;
-    logic [7:0]        fetch_address_hi1;
-    logic [7:0]        fetch_address_lo0;
-    logic [7:0]        fetch_address_lo1;
+    (* keep = "true" *) logic       port0_grant;
+    (* keep = "true" *) logic       port0_wait_en;
+    (* keep = "true" *) logic [7:0] port0_wait_addr;
+
+    // Keep one copy of each port's select, so that each can be placed at
+    // its own macro
+    (* dont_touch = "true" *) logic       fetch_enable_hi0;
+    (* dont_touch = "true" *) logic       fetch_enable_hi1;
+    (* dont_touch = "true" *) logic       fetch_enable_lo0;
+    (* dont_touch = "true" *) logic       fetch_enable_lo1;
+    (* dont_touch = "true" *) logic [7:0] fetch_address_hi0;
+    (* dont_touch = "true" *) logic [7:0] fetch_address_hi1;
+    (* dont_touch = "true" *) logic [7:0] fetch_address_lo0;
+    (* dont_touch = "true" *) logic [7:0] fetch_address_lo1;
 
     // Read a set's flag, taking the last set for the unused index
     function automatic logic set_flag(input logic [SETS-1:0] flags, input logic [1:0] index);
