@@ -331,6 +331,42 @@ def ring():
             stream.draw(random_positions(rng, count))
         else:
             stream.empty_draw()
+
+    # Hold the next base with an eight-light draw
+    rows = scene_rows(model_view(-30.0, 25.0), (0.3, 0.2, 0.1, 1.0))
+    for light in range(8):
+        rows.update(light_rows(light, normalize((0.3 - 0.1 * light, 0.4, 0.7)), 6.0 + light,
+                               (0.02, 0.05, 0.03), (0.03, 0.04, 0.03), (0.02, 0.06, 0.03)))
+    stream.state_rows(rows)
+    stream.lit_draw(random_lit_vertices(rng, 4), 8)
+
+    # Write the draw color and the terms of lights 0 and 1 on the version after
+    # it. Seven rows make its merge end while the draw's second vertex holds
+    # its red-term read for the specular result.
+    rows = {9: [0.2, 0.3, 0.1, 1.0]}
+    rows.update({row: [0.1, 0.3, 0.2, 0.0] for row in (18, 19, 20)})
+    rows.update({row: [0.05, 0.2, 0.4, 0.0] for row in (23, 24, 25)})
+    stream.state_rows(rows)
+    stream.lit_draw(random_lit_vertices(rng, 8), 2)
+
+    # Fill the other six delta slots with empty draws
+    for index in range(6):
+        stream.state_rows({9: [0.1 * index, 0.2, 0.3, 1.0]})
+        stream.empty_draw()
+
+    # Wait for a free slot, which is the merged one, and reopen it with other
+    # red terms that a stale slot pick would read
+    stream.state_rows({18: [0.3, 0.0, 0.6, 0.0], 23: [0.25, 0.1, 0.0, 0.0]})
+    stream.lit_draw(random_lit_vertices(rng, 1), 2)
+
+    # Open one more version first, since the next one would carry the same
+    # number modulo eight as the last vertex of the context that picks it up
+    stream.state_rows({9: [0.5, 0.5, 0.5, 1.0]})
+    stream.empty_draw()
+
+    # Follow a matrix change at once with a position-only vertex
+    stream.state_rows(transform_rows(model_view(-50.0, 5.0)))
+    stream.draw(random_positions(rng, 2))
     return stream
 
 
