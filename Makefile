@@ -71,7 +71,8 @@ $(BUILD)/stamps/placed_timing.sha: FORCE $(PLACED_DEF)
 	$(call stamp,$(PLACED_DEF) $(MODES),$(PLACED_DEF) $(SDC_FILES) scripts/report_placed_timing.tcl flow/rc.tcl tools/tools.mk)
 
 $(BUILD)/stamps/early.sha: FORCE $(PLACED_DEF)
-	$(call stamp,$(PLACED_DEF),$(PLACED_DEF) $(SDC_FILES) $(CONFIG) signoff/$(DESIGN).limits.toml signoff/pending design.json)
+	$(call stamp,$(PLACED_DEF),$(PLACED_DEF) $(wildcard constraints/*.sdc) $(CONFIG_83) $(CONFIG_100) signoff/$(DESIGN)_rules.toml \
+	    $(wildcard signoff/*.limits.toml) signoff/pending design.json)
 
 $(BUILD)/stamps/bench.sha: FORCE
 	$(call stamp,$(BENCH_CHECKS),$(RTL_FILES) $(BENCH_INPUTS) signoff/$(DESIGN).limits.toml)
@@ -99,9 +100,10 @@ $(BUILD)/bench.pass: $(BUILD)/stamps/bench.sha
 # Sign-off's constraint and tap checks on the placed design
 early: $(BUILD)/early.pass
 
-$(BUILD)/early.pass: $(BUILD)/stamps/early.sha
+$(BUILD)/early.pass: $(BUILD)/stamps/early.sha $(GRADE_DESIGN)
 	@rm -f $@
-	signoff run $(CONFIG) --early $(PLACED_DEF)
+	signoff run $(CONFIG_83) --early $(PLACED_DEF) --out $(BUILD)/signoff_early/$(DESIGN)
+	signoff run $(CONFIG_100) --early $(PLACED_DEF) --out $(BUILD)/signoff_early/$(DESIGN)_100
 	@touch $@
 
 # Reference model on the project's test cases
