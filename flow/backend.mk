@@ -63,7 +63,7 @@ endef
 
 $(eval $(call backend_stage,7_spares,spares,$(LAYOUT)/6_detail_place.odb,\
     $(LAYOUT)/7_spares.odb $(LAYOUT)/reports/spares.txt,spares))
-$(eval $(call backend_stage,8_cts,cts,$(LAYOUT)/7_spares.odb,$(LAYOUT)/8_cts.odb,clock tree))
+$(eval $(call backend_stage,8_cts,cts,$(LAYOUT)/7_spares.odb flow/reset_tree.tcl,$(LAYOUT)/8_cts.odb,clock tree))
 $(eval $(call backend_stage,9_global_route,global_route,$(LAYOUT)/8_cts.odb,$(LAYOUT)/9_global_route.odb,\
     global route,ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)))
 $(eval $(call backend_stage,10_detail_route,detail_route,$(LAYOUT)/9_global_route.odb,\

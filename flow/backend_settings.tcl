@@ -134,6 +134,34 @@ set clock(balance_step) 0.04
 set clock(balance_rounds) 20
 set clock(port_buffer) sky130_fd_sc_hd__buf_2
 
+# reset tree
+set reset(port) rst_n
+set reset(sync_stage) {u_core_reset.stage2*}
+set reset(leaf_cell) sky130_fd_sc_hd__buf_8
+set reset(leaf_sinks) 20
+set reset(leaf_span) 150.0
+set reset(branch_cell) sky130_fd_sc_hd__buf_16
+set reset(branch_loads) 6
+set reset(branch_span) 250.0
+
+# A buf_16 gave 0.55 ns of slew at the slow corner on 0.36 pF, so a hub
+# drives at most four branches within 400 um
+set reset(hub_cell) sky130_fd_sc_hd__buf_16
+set reset(hub_branches) 4
+set reset(hub_span) 400.0
+set reset(tap_hubs) 6
+set reset(tap_span) 1000.0
+set reset(bypass_cell) sky130_fd_sc_hd__mux2i_4
+set reset(root_inverter) sky130_fd_sc_hd__inv_8
+set reset(repeater) sky130_fd_sc_hd__buf_16
+set reset(repeater_spacing) 700.0
+set reset(far_leg_weight) 4.0
+set reset(direct_reach) 150.0
+
+# Edges on the held reset nets stay a tenth inside the SDC's 0.5 ns, as
+# repair's own margin keeps the other nets on the global routes
+set reset(max_slew) 0.45
+
 # timing repair, after the tree and on the global routes
 set repair(setup_margin) 0.0
 set repair(hold_margin) 0.1

@@ -570,6 +570,9 @@ puts "clock tree: $tree_cells cells held"
 detailed_placement
 global_connect
 
+# Build the core reset tree on the placed sinks
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # Buffer the ports that meet logic directly
 buffer_logic_ports "clock tree"
 detailed_placement
@@ -583,6 +586,7 @@ read_constraints $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_corners "clock tree before repair"
+report_reset "clock tree before repair"
 
 # Repair at both corners
 repair_design
@@ -593,6 +597,9 @@ detailed_placement
 check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/cts_check.txt
 estimate_parasitics -placement
 report_corners "clock tree"
+if {[report_reset "clock tree"]} {
+    error "clock tree: the reset tree breaks its slew or load limits"
+}
 report_respin_cones "clock tree" slow
 report_design_area
 

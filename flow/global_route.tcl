@@ -140,6 +140,7 @@ puts "global route: $violations antenna violations left"
 report_macro_input_reach "global route"
 estimate_parasitics -global_routing
 report_corners "global route"
+report_reset "global route"
 report_respin_cones "global route" slow
 
 write_db $::env(LAYOUT_DIR)/9_global_route.odb

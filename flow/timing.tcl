@@ -60,3 +60,66 @@ proc extract_corners {prefix} {
     }
     report_parasitic_annotation
 }
+
+# Print the worst reset arrival and slack at the slow corner, from rst_n
+# through the bypass as in capture mode and from the core synchronizer as
+# in func mode, and the slew and load on the held reset tree's nets.
+# Return the count of those nets past their limits.
+proc report_reset {stage} {
+    global reset
+    set starts [list capture [get_ports $reset(port)] func [get_pins "$reset(sync_stage)/CLK"]]
+    foreach {mode start} $starts {
+        set path [find_timing_paths -scenes slow -from $start -path_delay max -sort_by_slack -group_path_count 1]
+        if {![llength $path]} {
+            puts "$stage: reset $mode has no timed path"
+            continue
+        }
+        set path [lindex $path 0]
+        puts [format "%s: reset %s arrival %.3f ns, slack %+.3f ns at %s" $stage $mode \
+            [get_property $path arrival] [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+    }
+
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match reset_* [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets [$net getName] 1
+                }
+            }
+        }
+    }
+    set worst_slew 0.0
+    set worst_load 0.0
+    set failed 0
+    foreach name [dict keys $nets] {
+        with_output_to_variable text {
+            report_check_types -max_slew -max_capacitance -digits 3 -net [get_nets $name]
+        }
+        set check {}
+        set over 0
+        foreach line [split $text \n] {
+            if {[regexp {^max (slew|capacitance)} $line -> check]} {
+                continue
+            }
+            if {![regexp {^\S+\s+([-0-9.]+)\s+([-0-9.]+)\s+[-0-9.]+} $line -> limit value]} {
+                continue
+            }
+            if {$check eq "slew"} {
+                set worst_slew [expr {max($worst_slew, $value)}]
+                set over [expr {$over || $value > $reset(max_slew)}]
+            } elseif {$check eq "capacitance"} {
+                set worst_load [expr {max($worst_load, $value / $limit)}]
+                set over [expr {$over || $value > $limit}]
+            }
+        }
+        if {$over} {
+            puts "$stage: reset net $name FAIL, past the slew or load limit"
+            incr failed
+        }
+    }
+    puts [format "%s: reset tree %d nets, worst slew %.3f ns (limit %.2f), worst load %.0f%% of its limit, %d failing" \
+        $stage [dict size $nets] $worst_slew $reset(max_slew) [expr {100 * $worst_load}] $failed]
+    return $failed
+}

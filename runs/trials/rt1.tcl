@@ -1,0 +1,2 @@
+# Reset tree, placement seed 1
+set place(seed) 1
