@@ -69,14 +69,35 @@ proc placeable {x y} {
     return [lrange $best 1 2]
 }
 
-# Free columns from the floorplan, which run through every tier
+# Read the bands and free columns from the floorplan
+# The north tier's columns run through every tier.
 set reset_columns {}
-foreach line [split [read [set file [open $::env(LAYOUT_DIR)/reports/floorplan.txt]]] \n] {
-    if {[lindex $line 0] eq "column" && [lindex $line 1] eq "north"} {
-        lappend reset_columns [expr {([lindex $line 2] + [lindex $line 4]) / 2}]
+set reset_areas {}
+set file [open $::env(LAYOUT_DIR)/reports/floorplan.txt]
+foreach line [split [read $file] \n] {
+    switch [lindex $line 0] {
+        band {lappend reset_areas [lrange $line 1 5]}
+        column {
+            lappend reset_areas [list "[lindex $line 1] [lindex $line 2]" {*}[lrange $line 2 5]]
+            if {[lindex $line 1] eq "north"} {
+                lappend reset_columns [expr {([lindex $line 2] + [lindex $line 4]) / 2}]
+            }
+        }
     }
 }
 close $file
+
+# Name the band or column that holds a point
+proc area_of {x y} {
+    global reset_areas
+    foreach area $reset_areas {
+        lassign $area name x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return $name
+        }
+    }
+    return other
+}
 
 # Lay a path from one point to another across the tiers in a free column
 # The leg from the column to the far point is weighted, because it can
@@ -198,15 +219,23 @@ puts "reset tree: $removed buffers removed behind the mux, [llength $sinks] sink
 
 # Drive clusters of sinks from leaf buffers, leaves from branch buffers and
 # branches from hub buffers, each at the middle of what it drives
-proc drive_placed {items limit span master prefix} {
+# Leaves and branches keep to one band or column, since their nets
+# otherwise cross the macros
+proc drive_placed {items limit span master prefix {by_area 0}} {
+    set groups [dict create]
+    foreach item $items {
+        dict lappend groups [expr {$by_area ? [area_of {*}[lrange $item 1 2]] : "all"}] $item
+    }
     set inputs {}
-    foreach cluster [clusters $items $limit $span] {
-        lappend inputs [drive $cluster $master "${prefix}[incr ::cells($prefix)]" [placeable {*}[middle $cluster]]]
+    dict for {area group} $groups {
+        foreach cluster [clusters $group $limit $span] {
+            lappend inputs [drive $cluster $master "${prefix}[incr ::cells($prefix)]" [placeable {*}[middle $cluster]]]
+        }
     }
     return $inputs
 }
-set leaves [drive_placed $sinks $reset(leaf_sinks) $reset(leaf_span) $reset(leaf_cell) reset_leaf]
-set branches [drive_placed $leaves $reset(branch_loads) $reset(branch_span) $reset(branch_cell) reset_branch]
+set leaves [drive_placed $sinks $reset(leaf_sinks) $reset(leaf_span) $reset(leaf_cell) reset_leaf 1]
+set branches [drive_placed $leaves $reset(branch_loads) $reset(branch_span) $reset(branch_cell) reset_branch 1]
 set hubs [drive_placed $branches $reset(hub_branches) $reset(hub_span) $reset(hub_cell) reset_hub]
 
 # Feed each item from a net at a place by a line of repeaters of its own
