@@ -137,7 +137,9 @@ set clock(port_buffer) sky130_fd_sc_hd__buf_2
 # reset tree
 set reset(port) rst_n
 set reset(sync_stage) {u_core_reset.stage2*}
-set reset(leaf_cell) sky130_fd_sc_hd__buf_8
+# A buf_8 leaf on 20 pins over 95 um reached 0.46 ns of slew on the
+# global routes of channel A (trial rt2)
+set reset(leaf_cell) sky130_fd_sc_hd__buf_12
 set reset(leaf_sinks) 20
 set reset(leaf_span) 150.0
 set reset(branch_cell) sky130_fd_sc_hd__buf_16

@@ -1,0 +1,2 @@
+# Reset tree with buf_12 leaves, placement seed 1
+set place(seed) 1
