@@ -285,4 +285,5 @@ Record                         Decided
 ``transition_limit.rst``       Release 1.2's growth by part; the SDC cannot hold SRAM pins apart
 ``area_recovery.rst``          Release 1.3's cuts, growth and the outline ladder to 29%
 ``r22.rst``                    Release 1.3's release runs r21 and r22, and both revisions' sign-off
+``reset_tree.rst``             A placed reset tree from rst_n in place of repair's chains
 ============================== ==================================================
