@@ -81,6 +81,20 @@ class CommandStream:
     def empty_draw(self, entry=POSITION_ENTRY, lights=0):
         self.draw([], entry, lights)
 
+    def next_slot(self):
+        # Replay opens and seals to find the delta slot of the next version
+        opened = 0
+        open_version = False
+        header = True
+        for last, data in self.beats:
+            if header and data >> 60 == tnl_model.OPCODE_STATE and not open_version:
+                opened += 1
+                open_version = True
+            elif header and data >> 60 == tnl_model.OPCODE_DRAW:
+                open_version = False
+            header = last
+        return opened % 7 + 1
+
 
 # Scene arithmetic
 
@@ -294,6 +308,28 @@ def versions():
     stream.lit_draw(random_lit_vertices(rng, 4), 2)
     stream.state_rows(transform_rows(model_view(0.0, 0.0)))
     stream.draw(random_positions(rng, 4))
+
+    # Fill the ring up to slot 6, write light 2 there, then only its green terms (row 29) in slot 7
+    fillers = iter(0.02 * step for step in range(1, 13))
+    while stream.next_slot() != 6:
+        stream.state_rows({9: [0.05, next(fillers), 0.05, 1.0]})
+        stream.empty_draw()
+    stream.state_rows(light_rows(2, normalize((0.2, -0.3, 0.9)), 6.0,
+                                 (0.02, 0.1, 0.05), (0.35, 0.3, 0.1), (0.02, 0.1, 0.05)))
+    stream.lit_draw(random_lit_vertices(rng, 2), 3)
+    stream.state_rows({29: [0.02, 0.05, 0.05, 0.0]})
+    stream.lit_draw(random_lit_vertices(rng, 2), 3)
+
+    # Reopen slot 6 without row 29, so that its stale row 29 must not be read
+    while stream.next_slot() != 6:
+        stream.state_rows({9: [0.05, next(fillers), 0.05, 1.0]})
+        stream.empty_draw()
+    stream.state_rows({28: [0.03, 0.12, 0.06, 0.0], 30: [0.03, 0.08, 0.12, 0.0]})
+    stream.lit_draw(random_lit_vertices(rng, 4), 3)
+
+    # Read row 29 again on the next version, from the base once slot 6 merges
+    stream.state_rows({9: [0.1, 0.05, 0.1, 1.0]})
+    stream.lit_draw(random_lit_vertices(rng, 4), 3)
     return stream
 
 
