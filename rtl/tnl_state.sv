@@ -69,11 +69,12 @@ module tnl_state (
     // Table changes, decoded a cycle ahead
     logic [7:1]        set_slot;
     logic [63:0]       set_row;
+    logic [5:0]        set_row_number;
+    logic [7:1]        written;
+    logic [7:1]        written_next;
+    logic              merge_set_left;
     logic [7:1]        retire;
     logic [7:1]        retire_next;
-    logic [7:0][63:0]  mask_next;
-    logic [7:1]        slot_written_next;
-    logic              merge_left_next;
 
     // Base clear
     logic [6:0]        clear_row;
@@ -351,34 +352,42 @@ module tnl_state (
         end
     end
 
-    // Compute the written-row masks of the next cycle from the registered enables
+    // Keep each slot's written flag equal to the OR of its mask
     always_comb begin
-        mask_next[0] = 64'd0;
         for (int s = 1; s <= 7; s++) begin
-            for (int r = 0; r < 64; r++) begin
-                mask_next[s][r] = !retire[s] && (mask[s][r] || (set_slot[s] && set_row[r]));
-            end
-            slot_written_next[s] = |mask_next[s];
+            written_next[s] = !retire[s] && (written[s] || set_slot[s]);
         end
-        merge_left_next = |(mask_next[merge_slot] & ({64{1'b1}} << merge_row));
+    end
+
+    // Count a set still pending for the merging slot, at or past the merge row, as a row left.
+    // The parser never writes a sealed slot; this keeps the module exact for any inputs.
+    always_comb begin
+        merge_set_left = 1'b0;
+        for (int s = 1; s <= 7; s++) begin
+            if (merge_slot == 3'(s)) begin
+                merge_set_left = set_slot[s] && ({1'b0, set_row_number} >= merge_row);
+            end
+        end
     end
 
     // Predict the merge's end for the next cycle
     always_comb begin
         for (int s = 1; s <= 7; s++) begin
             retire_next[s] = (merge_start && (next_slot == 3'(s)) && !merge_stage[0] &&
-                              !slot_written_next[s]) ||
+                              !written_next[s]) ||
                              (merge_active && !merge_done && !merge_read_go && !merge_stage[0] &&
-                              (merge_slot == 3'(s)) && !merge_left_next);
+                              (merge_slot == 3'(s)) && !merge_rows_left && !merge_set_left);
         end
     end
 
     // Register the set and clear enables beside the table
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            set_slot <= '0;
-            set_row  <= '0;
-            retire   <= '0;
+            set_slot       <= '0;
+            set_row        <= '0;
+            set_row_number <= 6'd0;
+            written        <= '0;
+            retire         <= '0;
         end else begin
             for (int s = 1; s <= 7; s++) begin
                 set_slot[s] <= next_mask_set && (open_slot == 3'(s));
@@ -386,7 +395,9 @@ module tnl_state (
             for (int r = 0; r < 64; r++) begin
                 set_row[r] <= row_write_row == 6'(r);
             end
-            retire <= retire_next;
+            set_row_number <= row_write_row;
+            written        <= written_next;
+            retire         <= retire_next;
         end
     end
 
@@ -396,7 +407,12 @@ module tnl_state (
         if (!rst_n) begin
             mask <= '0;
         end else begin
-            mask <= mask_next;
+            for (int s = 1; s <= 7; s++) begin
+                for (int r = 0; r < 64; r++) begin
+                    mask[s][r] <= !retire[s] && (mask[s][r] || (set_slot[s] && set_row[r]));
+                end
+            end
+            mask[0] <= 64'd0;
         end
     end
 
