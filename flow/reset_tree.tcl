@@ -205,9 +205,17 @@ foreach item $loads {
     if {[lindex $item 4] == $mux_polarity} {
         lappend sinks [lrange $item 0 3]
     } else {
-        [lindex $item 0] connect $root_net
+        set direct_items [lappend direct_items $item]
         incr direct
     }
+}
+
+# Carry each load of the mux's own polarity on a line of its own
+# The APB's copy of the core reset can stand across the die from the mux,
+# and on the mux's output it left 0.54 ns of slew there.
+foreach item [expr {[info exists direct_items] ? $direct_items : {}}] {
+    lassign $item iterm item_x item_y
+    $iterm connect [repeat_along $root_net [column_path $root_x $root_y $item_x $item_y] reset_direct]
 }
 set pins 0
 foreach item $sinks {

@@ -115,7 +115,8 @@ proc report_reset {stage} {
             }
         }
         if {$over} {
-            puts "$stage: reset net $name FAIL, past the slew or load limit"
+            set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+            puts "$stage: reset net $name FAIL, past the slew or load limit, driven by [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
             incr failed
         }
     }
