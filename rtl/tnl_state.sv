@@ -62,19 +62,9 @@ module tnl_state (
     logic [7:0][63:0]  mask;
     logic              open_valid;
     logic [2:0]        open_slot;
-    logic [7:1]        open_select;
+    logic [2:0]        last_slot;
     logic [2:0]        next_open_slot;
     logic [7:0][7:0]   vertex_count;
-
-    // Table changes, decoded a cycle ahead
-    logic [7:1]        set_slot;
-    logic [63:0]       set_row;
-    logic [5:0]        set_row_number;
-    logic [7:1]        written;
-    logic [7:1]        written_next;
-    logic              merge_set_left;
-    logic [7:1]        retire;
-    logic [7:1]        retire_next;
 
     // Base clear
     logic [6:0]        clear_row;
@@ -119,6 +109,7 @@ module tnl_state (
     logic              command_write;
     logic [8:0]        command_addr;
     logic [3:0][31:0]  command_word;
+    logic              command_mask_set;
     logic              command_const;
     logic [1:0]        command_const_index;
     logic [3:0]        next_enable;
@@ -137,17 +128,8 @@ module tnl_state (
 
     assign newest_version   = newest_q;
     assign version_is_open  = open_valid;
-    assign version_can_open = !(|(live[7:1] & open_select));
-
-    // Encode the slot that the next open takes
-    always_comb begin
-        next_open_slot = 3'd0;
-        for (int s = 1; s <= 7; s++) begin
-            if (open_select[s]) begin
-                next_open_slot = next_open_slot | 3'(s);
-            end
-        end
-    end
+    assign next_open_slot   = (last_slot == 3'd7) ? 3'd1 : last_slot + 3'd1;
+    assign version_can_open = !live[next_open_slot];
 
     assign clear_busy      = !clear_row[6];
     assign base_clear_busy = clear_busy;
@@ -197,7 +179,7 @@ module tnl_state (
 
     assign merge_read_go = merge_active && merge_rows_left && !clear_busy && !merge_write_now &&
                            !const_active && !row_write_valid;
-    assign merge_done    = |retire;
+    assign merge_done    = merge_active && !merge_rows_left && (merge_stage == 2'b00);
 
     // Look up the constant row for the draw's version
     assign const_lookup_version = const_grant ? const_request_version : const_version;
@@ -275,6 +257,7 @@ module tnl_state (
             command_write       <= 1'b0;
             command_addr        <= 9'd0;
             command_word        <= '0;
+            command_mask_set    <= 1'b0;
             command_const       <= 1'b0;
             command_const_index <= 2'd0;
         end else begin
@@ -282,6 +265,7 @@ module tnl_state (
             command_write       <= next_write;
             command_addr        <= next_addr;
             command_word        <= next_word;
+            command_mask_set    <= next_mask_set;
             command_const       <= next_const;
             command_const_index <= const_grant ? 2'd0 : const_reads;
         end
@@ -352,80 +336,17 @@ module tnl_state (
         end
     end
 
-    // Keep each slot's written flag equal to the OR of its mask
-    always_comb begin
-        for (int s = 1; s <= 7; s++) begin
-            written_next[s] = !retire[s] && (written[s] || set_slot[s]);
-        end
-    end
-
-    // Count a set still pending for the merging slot, at or past the merge row, as a row left.
-    // The parser never writes a sealed slot; this keeps the module exact for any inputs.
-    always_comb begin
-        merge_set_left = 1'b0;
-        for (int s = 1; s <= 7; s++) begin
-            if (merge_slot == 3'(s)) begin
-                merge_set_left = set_slot[s] && ({1'b0, set_row_number} >= merge_row);
-            end
-        end
-    end
-
-    // Predict the merge's end for the next cycle
-    always_comb begin
-        for (int s = 1; s <= 7; s++) begin
-            retire_next[s] = (merge_start && (next_slot == 3'(s)) && !merge_stage[0] &&
-                              !written_next[s]) ||
-                             (merge_active && !merge_done && !merge_read_go && !merge_stage[0] &&
-                              (merge_slot == 3'(s)) && !merge_rows_left && !merge_set_left);
-        end
-    end
-
-    // Register the set and clear enables beside the table
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            set_slot       <= '0;
-            set_row        <= '0;
-            set_row_number <= 6'd0;
-            written        <= '0;
-            retire         <= '0;
-        end else begin
-            for (int s = 1; s <= 7; s++) begin
-                set_slot[s] <= next_mask_set && (open_slot == 3'(s));
-            end
-            for (int r = 0; r < 64; r++) begin
-                set_row[r] <= row_write_row == 6'(r);
-            end
-            set_row_number <= row_write_row;
-            written        <= written_next;
-            retire         <= retire_next;
-        end
-    end
-
-    // Mark rows at the edge that takes their second beat, and clear a slot as its merge ends.
-    // A slot opens only while it is not live, when its mask is already clear, so the open needs no clear of its own.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            mask <= '0;
-        end else begin
-            for (int s = 1; s <= 7; s++) begin
-                for (int r = 0; r < 64; r++) begin
-                    mask[s][r] <= !retire[s] && (mask[s][r] || (set_slot[s] && set_row[r]));
-                end
-            end
-            mask[0] <= 64'd0;
-        end
-    end
-
-    // Open, seal and merge
+    // Open, seal, merge and mark rows
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             base_q              <= 3'd0;
             newest_q            <= 3'd0;
             live                <= '0;
             version_of_slot     <= '0;
+            mask                <= '0;
             open_valid          <= 1'b0;
             open_slot           <= 3'd1;
-            open_select         <= 7'b0000001;
+            last_slot           <= 3'd7;
             merge_active        <= 1'b0;
             merge_slot          <= 3'd1;
             merge_row           <= 7'd0;
@@ -433,19 +354,21 @@ module tnl_state (
             merge_stage_row     <= '0;
         end else begin
             if (version_open) begin
-                for (int s = 1; s <= 7; s++) begin
-                    if (open_select[s]) begin
-                        live[s]            <= 1'b1;
-                        version_of_slot[s] <= newest_q + 3'd1;
-                    end
-                end
-                newest_q    <= newest_q + 3'd1;
-                open_valid  <= 1'b1;
-                open_slot   <= next_open_slot;
-                open_select <= {open_select[6:1], open_select[7]};
+                live[next_open_slot]            <= 1'b1;
+                version_of_slot[next_open_slot] <= newest_q + 3'd1;
+                mask[next_open_slot]            <= 64'd0;
+                newest_q                        <= newest_q + 3'd1;
+                open_valid                      <= 1'b1;
+                open_slot                       <= next_open_slot;
+                last_slot                       <= next_open_slot;
             end
             if (version_seal) begin
                 open_valid <= 1'b0;
+            end
+
+            // Set a row's bit at the edge that takes its second beat
+            if (command_mask_set) begin
+                mask[command_addr[8:6]][command_addr[5:0]] <= 1'b1;
             end
 
             if (merge_start) begin
@@ -461,18 +384,16 @@ module tnl_state (
 
             // Retire the slot at the edge that takes its last copy write
             if (merge_done) begin
-                merge_active <= 1'b0;
-                base_q       <= version_of_slot[merge_slot];
-            end
-            for (int s = 1; s <= 7; s++) begin
-                if (retire[s]) begin
-                    live[s] <= 1'b0;
-                end
+                merge_active       <= 1'b0;
+                base_q             <= version_of_slot[merge_slot];
+                live[merge_slot]   <= 1'b0;
+                mask[merge_slot]   <= 64'd0;
             end
 
             // Keep slot 0, the base, out of the delta tables
             live[0]            <= 1'b0;
             version_of_slot[0] <= 3'd0;
+            mask[0]            <= 64'd0;
         end
     end
 
