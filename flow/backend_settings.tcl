@@ -156,7 +156,7 @@ set reset(tap_span) 1000.0
 set reset(bypass_cell) sky130_fd_sc_hd__mux2i_4
 set reset(root_inverter) sky130_fd_sc_hd__inv_8
 set reset(repeater) sky130_fd_sc_hd__buf_16
-set reset(repeater_spacing) 500.0
+set reset(repeater_spacing) 400.0
 set reset(far_leg_weight) 4.0
 set reset(direct_reach) 150.0
 

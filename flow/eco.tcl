@@ -64,33 +64,42 @@ foreach {name from to} $eco(swaps) {
     }
     puts "eco: $name from $from to $to"
 }
-# Route again the nets of the markers that the detailed route left
-set markers_left 0
-set file [open $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt]
-while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers_left
-    }
-    if {[regexp {srcs:(.*)} $line -> sources]} {
-        foreach source $sources {
-            if {[regexp {^net:(.*)$} $source -> name]} {
-                set net [$block findNet [string map {\\ {}} $name]]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    lappend nets $net
+# Return the signal nets that a router's report names
+proc marker_nets {report} {
+    global block
+    set nets {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.*)$} $source -> name]} {
+                    set net [$block findNet [string map {\\ {}} $name]]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend nets $net
+                    }
                 }
             }
         }
     }
+    close $file
+    return $nets
 }
-close $file
-puts "eco: $markers_left markers of the detailed route"
 
-foreach net [lsort -unique $nets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# Take the wires off nets, so that the router lays them again
+proc destroy_wires {nets} {
+    foreach net [lsort -unique $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
+
+# Route again the nets of the markers that the detailed route left
+set markers_left [count_markers $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt]
+lappend nets {*}[marker_nets $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt]
+puts "eco: $markers_left markers of the detailed route"
+destroy_wires $nets
 puts "eco: [llength [lsort -unique $nets]] nets to route again"
 global_route -end_incremental
 
@@ -101,6 +110,26 @@ file delete $drc_report
 detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 set markers [count_markers $drc_report]
 puts "eco: $markers violations left"
+
+# Route the nets of the markers left again while their count falls
+# Where a crowded corner leaves markers that swing between neighbours, the
+# nets of the markers are laid again from their guides, and the rounds stop
+# as soon as a round gains nothing.
+for {set round 1} {$markers && $round <= $eco(marker_rounds)} {incr round} {
+    set nets [marker_nets $drc_report]
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+    file copy -force $drc_report $::env(LAYOUT_DIR)/reports/eco_drc_round$round.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    set previous $markers
+    set markers [count_markers $drc_report]
+    puts "eco: $markers violations left after marker round $round, on [llength [lsort -unique $nets]] nets"
+    if {$markers >= $previous} {
+        break
+    }
+}
 if {$markers} {
     error "eco: $markers violations left, see $drc_report"
 }

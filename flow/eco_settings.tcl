@@ -7,6 +7,10 @@
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 
+# Rounds that route the nets of markers left by the detailed route again,
+# while each round lowers their count
+set eco(marker_rounds) 4
+
 # Rounds of the repair on extracted wires, the later ones only while a
 # round changes a cell. Two rounds left two of the second round's own
 # buffers at 0.51 ns of slew (run t8).

@@ -223,7 +223,7 @@ foreach item $sinks {
         incr pins
     }
 }
-puts "reset tree: $removed buffers removed behind the mux, [llength $sinks] sinks ($pins reset and set pins), $direct loads left on the mux"
+puts "reset tree: $removed buffers removed behind the mux, [llength $sinks] sinks ($pins reset and set pins), $direct loads of its own polarity"
 
 # Drive clusters of sinks from leaf buffers, leaves from branch buffers and
 # branches from hub buffers, each at the middle of what it drives
@@ -281,16 +281,14 @@ puts [format "reset tree: %d leaves, %d branches, %d hubs, %d taps, %d line repe
 # Repair strung the reset through chains of up to 40 buffers, so the
 # cells and nets are held, and the stage checks their slew and load.
 set held_cells 0
-set held_nets [dict create [$pin_net getName] $pin_net [$root_net getName] $root_net]
+set held_nets [dict create]
 foreach inst [$block getInsts] {
     if {[string match reset_* [$inst getName]]} {
         $inst setDoNotTouch 1
         incr held_cells
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-                dict set held_nets [$net getName] $net
-            }
+        set net [[output_of $inst] getNet]
+        if {$net ne "NULL"} {
+            dict set held_nets [$net getName] $net
         }
     }
 }

@@ -84,7 +84,7 @@ proc report_reset {stage} {
         if {[string match reset_* [$inst getName]]} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                if {[$iterm isOutputSignal] && $net ne "NULL"} {
                     dict set nets [$net getName] 1
                 }
             }
