@@ -206,6 +206,22 @@ def scene_rows(view, color):
     return rows
 
 
+def underflow_vertex(x_sum, x_carry, y_sum, y_carry):
+    # Build a vertex whose x/w and y/w products have these exponent sums
+    inverse_exponent = max(min(x_sum, y_sum) // 2, 1)
+    w = fp.pack(0, 253 - inverse_exponent, 0x4000)
+    inverse = fp.reciprocal(w)
+    assert fp.exponent_of(inverse) == inverse_exponent
+    coordinates = []
+    for total, carry, sign in ((x_sum, x_carry, 0), (y_sum, y_carry, 1)):
+        coordinate = fp.pack(sign, total - inverse_exponent, 0x6000 if carry else 0x2000)
+        # Check the carry
+        product = fp.significand_of(coordinate) * fp.significand_of(inverse)
+        assert product >> 31 == carry
+        coordinates.append(Raw(coordinate))
+    return (coordinates + [0.0, Raw(w)], None)
+
+
 # Cases
 
 def workload():
@@ -608,6 +624,20 @@ def arith():
                        **light_rows(0, (0.0, 0.0, 1.0), 1.0, (0.25, 0.0, 0.0), (0.25, 0.0, 0.0),
                                     (0.25 + 2.0 ** -12, 0.0, 0.0))})
     stream.lit_draw([([0.5, 0.5, 0.5, 1.0], [0.0, 0.0, 1.0, 0.0])], 1)
+
+    # Divide by w at exponent sums around the flush, with and without a carry
+    # A product that fails to flush wraps to a large exponent, which the scale
+    # of 2^126 saturates, and a product of exponent 1 lands between 1 and 2.
+    stream.state_rows(viewport_rows((2.0 ** 126, 2.0 ** 126, 0.0), (0.0, 0.0, 0.5), (0.5, 0.5, 0.5, 1.0)))
+    stream.draw([
+        underflow_vertex(127, True, 128, False),
+        underflow_vertex(125, True, 126, False),
+        underflow_vertex(123, True, 100, False),
+        underflow_vertex(119, True, 64, False),
+        underflow_vertex(111, True, 2, False),
+        underflow_vertex(95, True, 63, True),
+        underflow_vertex(2, True, 129, False),
+    ])
     return stream
 
 
