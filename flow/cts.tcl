@@ -588,6 +588,20 @@ estimate_parasitics -placement
 report_corners "clock tree before repair"
 report_reset "clock tree before repair"
 
+# Release the reset nets over their limits to repair
+# A line that the rows force round a macro can run longer than its
+# repeater spacing (0.54 ns on one placement), and repair buffers it.
+foreach name $::reset_failing {
+    set net [[ord::get_db_block] findNet $name]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            [$iterm getInst] setDoNotTouch 0
+        }
+    }
+    puts "clock tree: reset net $name released to repair"
+}
+
 # Repair at both corners
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin) {*}[setup_repair_options]

@@ -93,6 +93,7 @@ proc report_reset {stage} {
     set worst_slew 0.0
     set worst_load 0.0
     set failed 0
+    set ::reset_failing {}
     foreach name [dict keys $nets] {
         with_output_to_variable text {
             report_check_types -max_slew -max_capacitance -digits 3 -net [get_nets $name]
@@ -117,6 +118,7 @@ proc report_reset {stage} {
         if {$over} {
             set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
             puts "$stage: reset net $name FAIL, past the slew or load limit, driven by [get_full_name $driver] ([get_property [get_cells -of_objects $driver] ref_name])"
+            lappend ::reset_failing $name
             incr failed
         }
     }
