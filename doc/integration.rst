@@ -137,7 +137,8 @@ where a supply pin has no met5 shape on its own tracks.
 Clocks and resets
 -----------------
 
-``clk`` (12.0 ns) and ``pclk`` (20.0 ns) are asynchronous. The block's
+``clk`` (12.0 ns in the 83.3 MHz grade, 10.0 ns in the 100 MHz grade) and
+``pclk`` (20.0 ns) are asynchronous. The block's
 clock tree starts at the ``clk`` pin at the northwest corner, so route the
 SoC's clock generator output there. On the parasitics that sign-off
 extracts, the clock reaches its last sink 3.23 ns after the pin at ss,
@@ -159,21 +160,26 @@ Port budgets
 
 Every input is driven by a ``buf_2`` and every output loaded with 15 fF in
 the block's constraints. The budgets are the external delays that the
-block's timing allows, against the clock of each interface:
+block's timing allows, against the clock of each interface. The 100 MHz
+grade's figures are given where they differ from the 83.3 MHz grade's:
 
-============================= ======= ========= ========== ==========
-Ports                         Clock   func      capture    shift
-============================= ======= ========= ========== ==========
-``s_axis_*`` in, tready out   clk     5.4 ns    10.0 ns    10.0 ns
-``m_axis_*`` out, tready in   clk     4.8 ns    10.0 ns    10.0 ns
-APB inputs and outputs        pclk    10.0 ns   10.0 ns    10.0 ns
-``rst_n``                     clk     12.0 ns   12.0 ns    12.0 ns
-``scan_in``                   either  hold only 10.0 ns    10.0 ns
-``scan_out``                  either  untimed   10.0 ns    10.0 ns
-============================= ======= ========= ========== ==========
+============================= ======= ================ ========== ==========
+Ports                         Clock   func             capture    shift
+============================= ======= ================ ========== ==========
+``s_axis_*`` in, tready out   clk     5.4 ns (4.5 ns)  10.0 ns    10.0 ns
+``m_axis_*`` out, tready in   clk     4.8 ns (4.0 ns)  10.0 ns    10.0 ns
+APB inputs and outputs        pclk    10.0 ns          10.0 ns    10.0 ns
+``rst_n``, ``presetn``        either  12.0 ns (10.0)   12.0 ns    12.0 ns
+                                                       (10.0)     (10.0)
+``scan_in``                   either  hold only        10.0 ns    10.0 ns
+``scan_out``                  either  untimed          10.0 ns    10.0 ns
+============================= ======= ================ ========== ==========
 
-In the test modes both clocks run at 40.0 ns. The ``rst_n`` figure is a
-maximum delay from the pin, independent of the clock's latency.
+In the test modes both clocks run at 40.0 ns in both grades. The reset
+figure is a maximum delay from the pin, independent of the clock's
+latency, and equals one core period of the grade. The constraints of each
+grade are in ``constraints/``: ``morwong_tnl_MODE.sdc`` for 83.3 MHz and
+``morwong_tnl_100_MODE.sdc`` for 100 MHz.
 
 Exceptions at the top level
 ---------------------------
@@ -209,13 +215,13 @@ them from the block's SDC of the mode instead.
        models keep their clock-to-output arcs (from ``clk`` for bits 0 to
        6, from ``pclk`` for bit 7).
    * - func
-     - ``set_max_delay 12.0 -ignore_clock_latency -from`` and
+     - ``set_max_delay 12.0 -ignore_clock_latency -from`` (10.0 in the 100 MHz grade) and
        ``set_false_path -hold -from``
      - ``rst_n``, ``presetn``
      - Asserted asynchronously and released through a two-flop
        synchronizer
      - Where no register of the pin's own clock drives the pin,
-       ``set_max_delay 12.0 -ignore_clock_latency`` and
+       ``set_max_delay 12.0 -ignore_clock_latency`` (10.0 in the 100 MHz grade) and
        ``set_false_path -hold``, both ``-to`` the pin. The models hold a
        setup check of the rising edge against ``clk`` (``rst_n``) or
        ``pclk`` (``presetn``), and no hold check.
@@ -225,7 +231,7 @@ them from the block's SDC of the mode instead.
      - Each bit reaches only the scan data pin of its chain's first flop
      - Nothing. The models hold hold checks only.
    * - func
-     - ``set_max_delay 12.0 -ignore_clock_latency`` and
+     - ``set_max_delay 12.0 -ignore_clock_latency`` (10.0 in the 100 MHz grade) and
        ``set_false_path -hold`` between the clocks
      - None, inside the block
      - Every crossing ends in a synchronizer or in a register that a

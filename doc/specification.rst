@@ -6,7 +6,8 @@ graphics SoC. It takes command packets from command fetch on a 64-bit
 AXI4-Stream, keeps per-draw state in four renamed state banks, runs
 per-vertex microcode that issues one dot product per cycle, and sends two
 64-bit beats per vertex to rasterizer setup. It is one flat block in
-sky130hd with eight SRAM macros from the kit and a 12.0 ns core clock.
+sky130hd with eight SRAM macros from the kit. One layout serves two speed
+grades of the SoC: 83.3 MHz (a 12.0 ns core clock) and 100 MHz (10.0 ns).
 
 The ancestor design is described in "Implementation of a 3D Graphics
 Hardwired T&L Accelerator based on a SoC Platform for a Mobile System",
@@ -20,7 +21,8 @@ Clocks and resets
 ============ ========= ============================================================
 Signal       Domain    Description
 ============ ========= ============================================================
-``clk``      core      12.0 ns in mission mode, 40.0 ns in the test modes
+``clk``      core      12.0 ns (83.3 MHz grade) or 10.0 ns (100 MHz grade) in
+                       mission mode, 40.0 ns in the test modes
 ``rst_n``    core      Active low, asserted asynchronously, released on the second
                        rising edge of ``clk`` by ``tnl_reset_sync``
 ``pclk``     APB       20.0 ns, asynchronous to ``clk``; 40.0 ns in the test modes
@@ -30,6 +32,36 @@ Signal       Domain    Description
 
 In test mode (``test_mode`` high) both reset synchronizers pass the reset
 pin straight through, so scan controls every reset.
+
+Speed grades
+~~~~~~~~~~~~
+
+Each grade has its own constraints for the three modes
+(``constraints/morwong_tnl_func.sdc`` and so on for 83.3 MHz,
+``constraints/morwong_tnl_100_*.sdc`` for 100 MHz). They differ only in the
+core clock, the stream budgets, which stay the same share of the period,
+and the bound on the resets and the clock crossings, which is one core
+period. The layout is built to the 100 MHz constraints, which are the
+tighter in every budget, and signed off under both. Hold does not depend on
+the period.
+
+====================================== ============= =============
+Budget                                 83.3 MHz      100 MHz
+====================================== ============= =============
+``clk`` period, mission mode           12.0 ns       10.0 ns
+Command stream, in and out (45%)       5.4 ns        4.5 ns
+Vertex stream, in and out (40%)        4.8 ns        4.0 ns
+``set_max_delay`` on ``rst_n``,        12.0 ns       10.0 ns
+``presetn`` and the crossings
+``pclk``, APB inputs and outputs       20.0, 10.0 ns 20.0, 10.0 ns
+Both clocks in the test modes          40.0 ns       40.0 ns
+Clock uncertainty, setup and hold      0.36, 0.05 ns 0.36, 0.05 ns
+====================================== ============= =============
+
+In capture and shift mode ``rst_n`` reaches every reset and set pin
+through the synchronizer's bypass, so the reset's own tree must carry it
+across the die within the bound less the flops' recovery time. The
+layout builds that tree (see "Reset tree" below).
 
 Number formats
 --------------
@@ -363,6 +395,22 @@ returns. An instruction with op 0 takes its context's issue cycle. At
 LANES 2 nothing issues in the cycle after a DOT. The issue
 decision also gives the next fetch address of each context and the bank
 address of the row (the version lookup).
+
+The version lookup is made again in every cycle from the present version
+tables, and no slot picked in an earlier cycle is held for a waiting
+instruction. A merge can end, free a slot and let the parser reopen it for
+a newer version while a lit vertex's row read waits for the specular
+result, and the read must then still return the row of the vertex's own
+version. The slots that a context's vertex can see are registered at the
+edge that picks the vertex up, from that vertex's own version, so its first
+instruction looks its rows up against its own version with no cycle added.
+The conflict with a port 0 write compares the written bank address with
+the instruction's own lookup.
+
+Each microcode port's fetch address is chosen among registered candidates
+(the program counter, its successor, the branch target and the entry) by
+a mux of its own beside the macro, so that only the grant of the issue
+decision crosses to the macros.
 
 The sequencer is idle when neither context holds a vertex and the input
 buffer holds no vertex word. Microcode can be written only then.
@@ -834,6 +882,30 @@ The limits are 3.5 ns of insertion delay and 0.7 ns of skew over all sinks,
 SRAM pins included, at every corner. The tree builder of the layout tool,
 run from the pin with a skew bound, reached 4.25 ns at the slow corner,
 and with the trunk and the gated nets listed 6.5 ns, so it is not used.
+
+Reset tree
+----------
+
+The core reset leaves the synchronizer's bypass mux (``u_core_reset``) and
+reaches the reset and set pins of about 1,560 flops, the spare flops
+included. The clock tree stage builds a placed tree for it, after the
+clock tree and before timing repair, and holds its cells and nets against
+repair:
+
+* a trunk of ``buf_16`` repeaters from the ``rst_n`` pin at the northwest
+  corner to the mux, through the nearest free column;
+* leaves (``buf_12``) beside clusters of up to 20 pins within 150 um,
+  branches (``buf_16``) over up to 6 leaves within 250 um, and hubs
+  (``buf_16``) over up to 4 branches within 400 um, each kept to one band
+  or column;
+* taps over up to 6 hubs, fed from a root cell at the mux, with lines of
+  ``buf_16`` repeaters about every 400 um that run through the free
+  columns.
+
+The mux is sized to ``mux2i_4`` and followed by an inverter that restores
+the polarity. A tree net whose slew exceeds 0.45 ns before repair is
+released to repair, which buffers it. The stage prints the reset's
+arrival in capture and func mode at every later stage.
 
 Power grid
 ----------

@@ -205,6 +205,11 @@ set route(clock_layers) met3-met4
 # track over capacity.
 set route(layer_adjustment) {met1 0.15 met2 0.1 met3 0 met4 0}
 set route(congestion_iterations) 100
+# Cells under gcell edges that the first global route overflows by this
+# many tracks or more, and under the gcells next to them, are padded by
+# this many sites on each side before they are legalized
+set route(padding_overflow) 4
+set route(padding_sites) 1
 set route(diode) sky130_fd_sc_hd__diode_2
 set route(antenna_margin) 30
 set route(antenna_rounds) 3

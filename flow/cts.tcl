@@ -588,19 +588,7 @@ estimate_parasitics -placement
 report_corners "clock tree before repair"
 report_reset "clock tree before repair"
 
-# Release the reset nets over their limits to repair
-# A line that the rows force round a macro can run longer than its
-# repeater spacing (0.54 ns on one placement), and repair buffers it.
-foreach name $::reset_failing {
-    set net [[ord::get_db_block] findNet $name]
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            [$iterm getInst] setDoNotTouch 0
-        }
-    }
-    puts "clock tree: reset net $name released to repair"
-}
+release_reset_nets "clock tree"
 
 # Repair at both corners
 repair_design

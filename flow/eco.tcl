@@ -111,25 +111,31 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routin
 set markers [count_markers $drc_report]
 puts "eco: $markers violations left"
 
-# Route the nets of the markers left again while their count falls
+# Route the nets of the markers left again while their count falls, and
+# return the count at the end
 # Where a crowded corner leaves markers that swing between neighbours, the
 # nets of the markers are laid again from their guides, and the rounds stop
 # as soon as a round gains nothing.
-for {set round 1} {$markers && $round <= $eco(marker_rounds)} {incr round} {
-    set nets [marker_nets $drc_report]
-    global_route -start_incremental
-    destroy_wires $nets
-    global_route -end_incremental
-    file copy -force $drc_report $::env(LAYOUT_DIR)/reports/eco_drc_round$round.rpt
-    file delete $drc_report
-    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-    set previous $markers
-    set markers [count_markers $drc_report]
-    puts "eco: $markers violations left after marker round $round, on [llength [lsort -unique $nets]] nets"
-    if {$markers >= $previous} {
-        break
+proc route_markers_again {drc_report markers} {
+    global eco bottom top
+    for {set round 1} {$markers && $round <= $eco(marker_rounds)} {incr round} {
+        set nets [marker_nets $drc_report]
+        global_route -start_incremental
+        destroy_wires $nets
+        global_route -end_incremental
+        file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
+        file delete $drc_report
+        detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+        set previous $markers
+        set markers [count_markers $drc_report]
+        puts "eco: $markers violations left after marker round $round, on [llength [lsort -unique $nets]] nets"
+        if {$markers >= $previous} {
+            break
+        }
     }
+    return $markers
 }
+set markers [route_markers_again $drc_report $markers]
 if {$markers} {
     error "eco: $markers violations left, see $drc_report"
 }
@@ -202,6 +208,7 @@ proc repair_round {round} {
     detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
     set markers [count_markers $drc_report]
     puts "eco: $markers violations left after repair round $round"
+    set markers [route_markers_again $drc_report $markers]
     if {$markers} {
         error "eco: $markers violations left after repair round $round, see $drc_report"
     }

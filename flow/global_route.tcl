@@ -41,6 +41,8 @@ global_route -congestion_report_file $congestion_report -congestion_iterations $
 # An incremental route left a few gcell edges over capacity where a full one
 # left none, and a full one takes a few seconds here.
 estimate_parasitics -global_routing
+report_reset "global route before repair"
+release_reset_nets "global route"
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 repair_timing -setup -setup_margin $repair(setup_margin) {*}[setup_repair_options]
 recover_area "global route"
@@ -92,6 +94,52 @@ foreach inst [$block getInsts] {
     }
 }
 puts "global route: $swaps $route(npc_cell) cells swapped for $route(npc_replacement)"
+
+# Give the cells under the most crowded gcells room before they are legalized
+# At 10.0 ns the detailed route left its markers where more nets cross a
+# gcell than it has tracks, in channel A in front of the east banks, and
+# the first global route overflows the same gcell edges by the most
+# tracks. Cells under an edge over by at least route(padding_overflow)
+# tracks, and under the gcells next to it, get route(padding_sites) sites
+# on each side, so that legalizing spreads them.
+set gcell [expr {$floorplan(gcell_tracks) * [[[ord::get_db_tech] findLayer met2] getPitch]}]
+set crowded [dict create]
+if {$route(padding_sites) > 0 && [file exists $congestion_report]} {
+    set file [open $congestion_report]
+    set over 0
+    while {[gets $file line] >= 0} {
+        regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            if {$usage - $capacity < $route(padding_overflow)} {
+                continue
+            }
+            set column [expr {int(($x0 + $x1) / 2.0 * [$block getDbUnitsPerMicron] / $gcell)}]
+            set row [expr {int(($y0 + $y1) / 2.0 * [$block getDbUnitsPerMicron] / $gcell)}]
+            foreach dx {-1 0 1} {
+                foreach dy {-1 0 1} {
+                    dict set crowded [expr {$column + $dx}],[expr {$row + $dy}] 1
+                }
+            }
+        }
+    }
+    close $file
+}
+set padded {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [$inst isDoNotTouch] || [$master getName] eq $floorplan(tap_master)} {
+        continue
+    }
+    set box [$inst getBBox]
+    set key [expr {int(([$box xMin] + [$box xMax]) / 2 / $gcell)}],[expr {int(([$box yMin] + [$box yMax]) / 2 / $gcell)}]
+    if {[dict exists $crowded $key]} {
+        lappend padded [$inst getName]
+    }
+}
+if {[llength $padded]} {
+    set_placement_padding -instances [get_cells $padded] -left $route(padding_sites) -right $route(padding_sites)
+}
+puts "global route: [llength $padded] cells under [dict size $crowded] crowded gcells padded by $route(padding_sites) sites"
 detailed_placement
 global_connect
 file delete $congestion_report

@@ -126,3 +126,20 @@ proc report_reset {stage} {
         $stage [dict size $nets] $worst_slew $reset(max_slew) [expr {100 * $worst_load}] $failed]
     return $failed
 }
+
+# Release the reset tree's nets that report_reset found over their limits
+# to repair, with their drivers
+# A line that the rows force round a macro can run longer than its
+# repeater spacing (0.54 ns on one placement), and repair buffers it.
+proc release_reset_nets {stage} {
+    foreach name $::reset_failing {
+        set net [[ord::get_db_block] findNet $name]
+        $net setDoNotTouch 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                [$iterm getInst] setDoNotTouch 0
+            }
+        }
+        puts "$stage: reset net $name released to repair"
+    }
+}
