@@ -368,3 +368,79 @@ does about it and the run that covers it.
      - ``runs/transition_limit.rst`` (the SDC probe), and run r22's
        electrical check with the 172 listed SRAM pins held to the SDC's
        limit.
+
+Review of the 100 MHz grade
+---------------------------
+
+The plan's section on the 100 MHz grade was reviewed against release
+1.3's records, the specification, the RTL and the constraints before
+design work on the grade. The table keeps each case with what the design
+does about it and the test or run that covers it. The grade's runs are
+recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
+``runs/reset_tree.rst`` and the release run's record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - J1
+     - The 448 ``u_state.mask`` endpoints that fail before repair are the
+       version table (the written-row masks of the seven delta slots, 7 by
+       64), not mask registers at the banks' ``wmask0``, which are tied
+       high. Release 1.3's area recovery record named them wrongly.
+     - The record is corrected. The table's set and clear enables were
+       registered beside it in two forms, both with the change edges
+       kept. Each took the table out of the placement's failing
+       endpoints (443 to 68 on seed 1), but neither ended better at the
+       global route on either seed, so the table keeps release 1.3's
+       logic.
+     - ``runs/grade_rtl.rst`` (placed endpoints by group and the global
+       route on two seeds for both forms), and a shadow copy of the table
+       compared every cycle in all twelve bench runs, which was not
+       committed.
+   * - J2
+     - A pick of the version made once at fetch goes stale: the first
+       vertex after a matrix change, and a merge that frees a slot which
+       the parser reopens while a lit vertex's row read waits.
+     - No pick is held. The lookup is made again every cycle from the
+       present tables, and the slots a vertex can see are registered at
+       its pickup from its own version, so no cycle is added and the
+       latency stays 24 cycles at LANES 4.
+     - The ring case's stale-pick tail (``tests/cases/README.rst``): a
+       sequencer that holds the slot picked at fetch fails the versions
+       run on it, and passed every run before. Bench ``latency``: 24
+       cycles.
+   * - J3
+     - In capture and shift ``rst_n`` reaches every flop under the
+       grade's 10.0 ns bound, and release 1.3's reset net, strung by
+       repair, arrives at 10.8 ns.
+     - A placed reset tree from the pin and the bypass mux, built at the
+       clock tree stage and held against repair
+       (``flow/reset_tree.tcl``).
+     - ``runs/reset_tree.rst``; the reset arrival in capture and func at
+       every stage from the clock tree on, and sign-off's recovery slack
+       in every mode (RESET_J3).
+   * - J4
+     - The respin's paths fall below zero at 10.0 ns on release 1.3's
+       base, and a metal-only change cannot move the registers that its
+       inverter chains join.
+     - The base places the status snapshot bit beside
+       ``color_over_one``'s driver and the diffuse-condition registers
+       beside lane 2's exponent product registers, where spare groups
+       stand, before legalization.
+     - The respin stage on the release base at 10.0 ns (RESPIN_J4).
+   * - J5
+     - All microcode and bank read address pins fail before repair, and
+       the fetch address waits for the grant, which waits for both
+       contexts.
+     - Each microcode port's address is chosen among registered
+       candidates by a mux of its own at the macro, so that only the
+       grant crosses, and the read-conflict check no longer reads the
+       version table at the written row.
+     - ``runs/grade_rtl.rst`` (trial tB against g2 at the global route),
+       and bench ``workload``: 24.37 cycles a two-light vertex at LANES
+       4, as before.

@@ -242,6 +242,39 @@ r22          signoff    819                   0           0.281 Release 1.3: r21
                                                                 from an empty folder
 ============ ========== ===================== =========== ===== ====================================================================
 
+The 100 MHz grade's runs lay out at 10.0 ns in release 1.3's outline
+(``g0_baseline.rst``, ``grade_rtl.rst``, ``reset_tree.rst``). WNS is the
+flow's slow setup slack at the global route, or after the ECO stage for
+the routed rows, and ``s1`` and ``s2`` in a name are the placement seed.
+
+============ ========== ========= ========== =========== ====================================================================
+Run          Stage      WNS (ns)  Overflow   DRC         What changed
+============ ========== ========= ========== =========== ====================================================================
+g0s1, g0s2   route      -1.305,   2,695,     not run     Release 1.3's RTL and flow at 10.0 ns, the outline frozen
+                        -1.653    1,195
+g1s1         route      -1.628    1,458      not run     g0 with synthesis at 12.0 ns
+g2s2         routed     -1.291    1,309      96 left     g0 with the respin registers beside their logic and six flops
+                                                         a gate copy
+t1s1, t1s2   route      -1.438,   4,019,     not run     g2 with the version table's registered enables (J1)
+                        -2.913    8,205
+t12s1, s2    route      -2.084,   3,476,     not run     t1 with the fetch address muxed at the macros (J2, J5)
+                        -2.976    12,170
+tBs1, tBs2   route,     -0.851,   2,964,     1 left      g2 with J2 and J5; tBs2 routed with one marker left after the
+             routed     -0.498    1,656                  ECO stage
+tCs1, tCs2   route      -0.297,   2,618,     not run     tB with the placed reset tree (J3)
+                        -0.628    1,838
+t3s1, tDs1,  route      -1.341,   2,486,     not run     tC with J1's lighter form; t3s2 stopped at the reset tree's
+tDs2                    -0.817,   2,052,                 slew check
+                        -3.083    2,088
+r23          routed     -0.243    2,979      3,315       The release flow on seed 1: the detailed route's first call
+                                                         left 3,315 markers at channel A's east junction; stopped
+c4s2         routed     -0.561    1,796      0           The release flow before the padding, on seed 2
+a12s1        routed     -0.142    993        0           The release RTL and flow built to the 83.3 MHz grade's
+                        (12 ns)                          constraints
+r24          signoff    R24WNS    1,844      R24DRC      Release 2.0: the release flow on seed 2 with the crowded cells
+                                                         padded, from an empty folder
+============ ========== ========= ========== =========== ====================================================================
+
 Records
 -------
 
@@ -285,5 +318,8 @@ Record                         Decided
 ``transition_limit.rst``       Release 1.2's growth by part; the SDC cannot hold SRAM pins apart
 ``area_recovery.rst``          Release 1.3's cuts, growth and the outline ladder to 29%
 ``r22.rst``                    Release 1.3's release runs r21 and r22, and both revisions' sign-off
+``g0_baseline.rst``            Release 1.3's flow at 10.0 ns: the 100 MHz grade's baseline
+``grade_rtl.rst``              The 100 MHz grade's RTL and flow changes at the global route
+``r24.rst``                    Release 2.0's release run under both grades' limits
 ``reset_tree.rst``             A placed reset tree from rst_n in place of repair's chains
 ============================== ==================================================

@@ -143,3 +143,54 @@ $(LAYOUT)/reports/face_cells.txt: $(LAYOUT)/1_floorplan.odb scripts/face_cells.t
 face-cells: $(LAYOUT)/reports/face_cells.txt
 
 .PHONY: face-cells
+
+# Setup slack of both revisions at core periods between the grades, on the
+# parasitics that sign-off extracted under the 100 MHz grade's limits, and
+# the shortest period at which every mode of both passes
+PERIODS ?= 10.0 10.5 11.0 11.5 12.0
+PERIOD_DIR = $(BUILD)/period_scan
+PERIOD_LIBS = $(SLOW_CELL_LIB) $(LAYOUT_SRAM_LIBS)
+PERIOD_SPEF_base = $(BUILD)/signoff/$(DESIGN)_100/parasitics/ss_100C_1v60.spef
+PERIOD_SPEF_respin = $(BUILD)/signoff/$(DESIGN)_100_respin/parasitics/ss_100C_1v60.spef
+PERIOD_DB_base = $(FINAL_DB)
+PERIOD_DB_respin = $(BUILD)/respin/layout/final.odb
+
+# Run the scan at period $(1) and mode $(2) of the revision whose database
+# and parasitics the shell's db and spef name, logging to $(3)
+PERIOD_RUN = PERIOD_DB=$$db PERIOD_SPEF=$$spef PERIOD_LIBS="$(PERIOD_LIBS)" PERIOD_VALUE=$(1) PERIOD_MODE=$(2) \
+    PERIOD_SDC=constraints/$(DESIGN)_100_$(2).sdc PERIOD_WORK=$$(dirname $(3)) $(BACKEND_TOOL) scripts/period_scan.tcl > $(3) 2>&1
+
+period-scan: $(LAYOUT_SRAM_LIBS)
+	@shortest=""; \
+	for period in $(PERIODS); do \
+	    closed=1; \
+	    for revision in base respin; do \
+	        if [ $$revision = base ]; then db=$(PERIOD_DB_base); spef=$(PERIOD_SPEF_base); \
+	        else db=$(PERIOD_DB_respin); spef=$(PERIOD_SPEF_respin); fi; \
+	        mkdir -p $(PERIOD_DIR)/$$revision; \
+	        for mode in $(MODES); do \
+	            log=$(PERIOD_DIR)/$$revision/$${mode}_$$period.log; \
+	            $(call PERIOD_RUN,$$period,$$mode,$$log) || closed=0; \
+	            grep -h "^period scan:" $$log | sed "s/^/$$revision /" \
+	                || { echo "period scan: $$revision $$mode at $$period did not run"; tail -3 $$log; closed=0; }; \
+	        done; \
+	    done; \
+	    if [ $$closed = 1 ] && [ -z "$$shortest" ]; then shortest=$$period; fi; \
+	done; \
+	if [ -z "$$shortest" ]; then echo "period scan: no period of $(PERIODS) closes both revisions"; exit 1; fi; \
+	echo "period scan: the shortest period of $(PERIODS) at which every mode of both revisions closes is $$shortest ns"
+
+# A period of 5.0 ns must fail
+period-scan-test: $(LAYOUT_SRAM_LIBS)
+	@mkdir -p $(PERIOD_DIR)/test
+	@echo "period scan: 5.0 ns must fail"
+	@status=0; db=$(PERIOD_DB_base); spef=$(PERIOD_SPEF_base); \
+	$(call PERIOD_RUN,5.0,func,$(PERIOD_DIR)/test/func_5.0.log) || status=$$?; \
+	grep -h "^period scan:" $(PERIOD_DIR)/test/func_5.0.log; \
+	if [ $$status -ne 0 ] && grep -q "^period scan: FAIL, func misses 5.0 ns" $(PERIOD_DIR)/test/func_5.0.log; then \
+	    echo "period scan: 5.0 ns failed as it must"; \
+	else \
+	    echo "period scan: FAILED, 5.0 ns was not caught"; exit 1; \
+	fi
+
+.PHONY: period-scan period-scan-test
