@@ -165,7 +165,7 @@ SIGNOFF_VIEWS := views views-check
 # that moves the recorded figures
 SIGNOFF_ARGS ?=
 
-signoff: signoff-base signoff-checks signoff-respin signoff-views
+signoff: signoff-base signoff-checks signoff-respin signoff-views signoff-periods
 	@failed=$$(cat $(BUILD)/signoff_steps/*.failed 2>/dev/null | tr '\n' ' '); \
 	grep -H "^SIGNOFF" $(BUILD)/signoff.log $(BUILD)/signoff_100.log $(BUILD)/signoff_respin.log $(BUILD)/signoff_100_respin.log 2>/dev/null; \
 	if [ -n "$$failed" ]; then echo "signoff: steps failed: $$failed"; exit 1; fi; \
@@ -219,6 +219,12 @@ signoff-views:
 	$(call signoff_step,views-base,views views-check)
 	$(call signoff_step,views-respin,views views-check REVISION=respin)
 
+# Both revisions at periods between the grades, on the 100 MHz grade's
+# parasitics from sign-off
+signoff-periods:
+	$(call signoff_step,period-scan,period-scan)
+	$(call signoff_step,period-scan-test,period-scan-test)
+
 # Floorplan, pin, scan and band items on the routed design, fill and taps
 # left out of the band densities
 floorplan-check-final: $(FINAL_DEF) $(LAYOUT)/reports/floorplan.txt
@@ -231,4 +237,4 @@ floorplan-check-final: export MACRO_LEFS := $(MACRO_LEFS)
 floorplan-check-final:
 	$(FLOORPLAN_CHECK)
 
-.PHONY: power-sources signoff signoff-base signoff-checks signoff-respin signoff-views floorplan-check-final
+.PHONY: power-sources signoff signoff-base signoff-checks signoff-respin signoff-views signoff-periods floorplan-check-final
