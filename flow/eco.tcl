@@ -85,6 +85,59 @@ proc marker_nets {report} {
     return $nets
 }
 
+# Return the signal nets with a wire shape within window um of a marker of
+# a router's report, so that a marker where more nets cross than there are
+# tracks gets the nets that crowd it, not only the two that touch
+proc nets_near_markers {report window} {
+    global block
+    set margin [expr {round($window * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    set file [open $report]
+    while {[gets $file line] >= 0} {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] sign {-1 -1 1 1} {
+                expr {round($value * [$block getDbUnitsPerMicron]) + $sign * $margin}
+            }]
+        }
+    }
+    close $file
+    set nets {}
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set bounds [$wire getBBox]
+        set near {}
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {[$bounds xMin] <= $x1 && [$bounds xMax] >= $x0 && [$bounds yMin] <= $y1 && [$bounds yMax] >= $y0} {
+                lappend near $box
+            }
+        }
+        if {![llength $near]} {
+            continue
+        }
+        set shapes [odb::dbWireShapeItr]
+        $shapes begin $wire
+        set found 0
+        while {!$found && [$shapes next $shape]} {
+            foreach box $near {
+                lassign $box x0 y0 x1 y1
+                if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
+                    set found 1
+                    break
+                }
+            }
+        }
+        if {$found} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # Take the wires off nets, so that the router lays them again
 proc destroy_wires {nets} {
     foreach net [lsort -unique $nets] {
@@ -114,12 +167,13 @@ puts "eco: $markers violations left"
 # Route the nets of the markers left again while their count falls, and
 # return the count at the end
 # Where a crowded corner leaves markers that swing between neighbours, the
-# nets of the markers are laid again from their guides, and the rounds stop
-# as soon as a round gains nothing.
+# nets of the markers and every net with a wire near them are laid again
+# from their guides, in a wider window each round, and the rounds stop as
+# soon as a round leaves more than it found.
 proc route_markers_again {drc_report markers} {
     global eco bottom top
     for {set round 1} {$markers && $round <= $eco(marker_rounds)} {incr round} {
-        set nets [marker_nets $drc_report]
+        set nets [concat [marker_nets $drc_report] [nets_near_markers $drc_report [expr {$round * $eco(marker_window)}]]]
         global_route -start_incremental
         destroy_wires $nets
         global_route -end_incremental
@@ -129,7 +183,7 @@ proc route_markers_again {drc_report markers} {
         set previous $markers
         set markers [count_markers $drc_report]
         puts "eco: $markers violations left after marker round $round, on [llength [lsort -unique $nets]] nets"
-        if {$markers >= $previous} {
+        if {$markers > $previous} {
             break
         }
     }

@@ -8,8 +8,11 @@ set eco(slew_margin) 20
 set eco(cap_margin) 20
 
 # Rounds that route the nets of markers left by the detailed route again,
-# while each round lowers their count
+# with the nets near them, while each round lowers their count
 set eco(marker_rounds) 4
+# Half width in um of the window round a marker whose nets are routed again
+# in the first round, growing by as much each round
+set eco(marker_window) 3.0
 
 # Rounds of the repair on extracted wires, the later ones only while a
 # round changes a cell. Two rounds left two of the second round's own
