@@ -81,7 +81,7 @@ $(BUILD)/stamps/bench.sha: FORCE
 GRADE_DESIGN := $(BUILD)/grade_100/design.json
 
 $(GRADE_DESIGN): design.json scripts/grade_design.py
-	@python3 scripts/grade_design.py design.json --clock clk=10.0 --out $@
+	@python3 scripts/grade_design.py design.json --clock clk=10.0 --sdc constraints/morwong_tnl_func.sdc constraints/morwong_tnl_100_func.sdc --out $@
 
 grade-design: $(GRADE_DESIGN)
 

@@ -47,7 +47,7 @@ respin-sources: $(RESPIN_DESIGN)
 RESPIN_GRADE_DESIGN := $(RESPIN)/design_100.json
 
 $(RESPIN_GRADE_DESIGN): $(RESPIN_DESIGN) scripts/grade_design.py
-	@python3 scripts/grade_design.py $(RESPIN_DESIGN) --clock clk=10.0 --out $@
+	@python3 scripts/grade_design.py $(RESPIN_DESIGN) --clock clk=10.0 --sdc constraints/morwong_tnl_func.sdc constraints/morwong_tnl_100_func.sdc --out $@
 
 # Synthesis of the patched RTL, for sign-off's netlist checks and the
 # equivalence hints

@@ -168,8 +168,9 @@ puts "eco: $markers violations left"
 # return the count at the end
 # Where a crowded corner leaves markers that swing between neighbours, the
 # nets of the markers and every net with a wire near them are laid again
-# from their guides, in a wider window each round, and the rounds stop as
-# soon as a round leaves more than it found.
+# from their guides, in a wider window each round, for a few rounds at
+# most. One round on a single marker can leave a few new ones beside it
+# (run r24), which the next, wider round takes in.
 proc route_markers_again {drc_report markers} {
     global eco bottom top
     for {set round 1} {$markers && $round <= $eco(marker_rounds)} {incr round} {
@@ -180,12 +181,8 @@ proc route_markers_again {drc_report markers} {
         file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
         file delete $drc_report
         detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-        set previous $markers
         set markers [count_markers $drc_report]
         puts "eco: $markers violations left after marker round $round, on [llength [lsort -unique $nets]] nets"
-        if {$markers > $previous} {
-            break
-        }
     }
     return $markers
 }
@@ -218,6 +215,8 @@ proc repair_round {round} {
     extract_corners $::env(LAYOUT_DIR)/reports/eco_round$round
     set over [electrical_violations $::env(LAYOUT_DIR)/reports/eco_electrical_round$round.txt]
     puts "eco: $over slew, capacitance and fanout violations on extracted wires before repair round $round"
+    report_reset "eco round $round"
+    release_reset_nets "eco round $round"
     remove_fillers
     set masters {}
     set locked {}

@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser(description="Write a design.json whose clock runs at a grade's period.")
     parser.add_argument("source", help="the design.json to copy")
     parser.add_argument("--clock", required=True, help="PORT=NS, the clock port and the grade's period")
+    parser.add_argument("--sdc", nargs=2, metavar=("FROM", "TO"), help="the flow's SDC to replace by the grade's")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -23,6 +24,14 @@ def main():
         sys.exit(f"grade design: FAIL, {args.source} has {len(clocks)} clocks on port {port}, not one")
     clocks[0]["period_ns"] = period
     clocks[0]["target_ns"] = period
+
+    # Name the grade's SDC as the flow's
+    if args.sdc:
+        flow = design.get("flow") or {}
+        sdc = flow.get("sdc") or []
+        if args.sdc[0] not in sdc:
+            sys.exit(f"grade design: FAIL, {args.source} names no flow SDC {args.sdc[0]}")
+        flow["sdc"] = [args.sdc[1] if name == args.sdc[0] else name for name in sdc]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
     print(f"grade design: {port} at {period:g} ns in {args.out}")
