@@ -95,7 +95,10 @@ set clock(gate_sinks) 6
 # A clock gate copy drives its flops with no buffer, so its cluster is held
 # to a half perimeter: copies with 6 to 8 flops over 150 um of wire reached
 # 161 ps of slew at the typical corner on sign-off's parasitics (run t2).
-set clock(gate_span) 100.0
+# At 10.0 ns a gate's six flops over a half perimeter of 98 um still read
+# 0.231 ns at their clock pins at the slow corner on sign-off's parasitics
+# (run r24), so the span, not the count, sets the slew.
+set clock(gate_span) 70.0
 set clock(branch_loads) 16
 set clock(branch_span) 300.0
 set clock(hub_branches) 3
