@@ -154,7 +154,7 @@ lappend nets {*}[marker_nets $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt]
 puts "eco: $markers_left markers of the detailed route"
 destroy_wires $nets
 puts "eco: [llength [lsort -unique $nets]] nets to route again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 
 # Route the touched nets in detail
 lassign [split $route(signal_layers) -] bottom top
@@ -167,17 +167,22 @@ puts "eco: $markers violations left"
 # Route the nets of the markers left again while their count falls, and
 # return the count at the end
 # Where a crowded corner leaves markers that swing between neighbours, the
-# nets of the markers and every net with a wire near them are laid again
-# from their guides, in a wider window each round, for a few rounds at
-# most. One round on a single marker can leave a few new ones beside it
+# nets of the markers, and where there are few markers every net with a
+# wire near them, are laid again from their guides, in a wider window each
+# round, for a few rounds at most. The global route goes on past its
+# overflow, which the detailed route then settles, since with the nets of
+# 1,343 markers taken off it stopped the stage (run r25). One round on a single marker can leave a few new ones beside it
 # (run r24), which the next, wider round takes in.
 proc route_markers_again {drc_report markers} {
     global eco bottom top
     for {set round 1} {$markers && $round <= $eco(marker_rounds)} {incr round} {
-        set nets [concat [marker_nets $drc_report] [nets_near_markers $drc_report [expr {$round * $eco(marker_window)}]]]
+        set nets [marker_nets $drc_report]
+        if {$markers <= $eco(window_markers)} {
+            lappend nets {*}[nets_near_markers $drc_report [expr {$round * $eco(marker_window)}]]
+        }
         global_route -start_incremental
         destroy_wires $nets
-        global_route -end_incremental
+        global_route -end_incremental -allow_congestion
         file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
         file delete $drc_report
         detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
@@ -227,9 +232,15 @@ proc repair_round {round} {
             lappend locked $inst
         }
     }
+    # Repair setup only where the settings ask for it
+    # At 10.0 ns setup repair on extracted wires gained 0.012 ns (run r24)
+    # and resized or buffered cells on 1,191 nets in another layout, whose
+    # routing then left 1,343 markers and overflowed (run r25).
     global_route -start_incremental
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
-    repair_timing -setup -setup_margin $eco(setup_margin)
+    if {$eco(setup_repair)} {
+        repair_timing -setup -setup_margin $eco(setup_margin)
+    }
     repair_timing -hold -hold_margin $eco(hold_margin)
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement

@@ -13,11 +13,17 @@ set eco(marker_rounds) 4
 # Half width in um of the window round a marker whose nets are routed again
 # in the first round, growing by as much each round
 set eco(marker_window) 3.0
+# Markers up to which the window's nets are routed again too
+set eco(window_markers) 50
 
 # Rounds of the repair on extracted wires, the later ones only while a
 # round changes a cell. Two rounds left two of the second round's own
 # buffers at 0.51 ns of slew (run t8).
 set eco(repair_rounds) 3
+
+# Setup repair in the rounds: off, since at 10.0 ns it gained 0.012 ns on
+# extracted wires and its changes crowded the routes it had to redo
+set eco(setup_repair) 0
 
 # Slack that the rounds keep in hand, in ns, since their buffers lengthen
 # paths that the global-route repair had closed (run t7: -0.024 ns at ss)

@@ -86,3 +86,28 @@ broke the tree's 0.45 ns check. The tree now checks and holds only the
 nets that its own cells drive, leaves the mux's output to repair, carries
 the mux's loads of its own polarity on a line of their own, and places its
 line repeaters every 400 um.
+
+Mutants
+-------
+
+Sign-off's mutant run draws 30 mutants of the RTL. With the grade's RTL
+two survive, and no RTL was changed to remove either:
+
+- ``rtl/tnl_float_mul.sv`` line 80, bit 6 of ``exponent_sum`` stuck at 1
+  in ``exponent_sum < 9'd128``. A 9-bit sum is below 128 exactly when bits
+  8 and 7 are clear, so bit 6 never changes the comparison; all 512 sums
+  were checked by hand. The arith case gained a draw at exponent sums from
+  2 to 129 on both of the multiplier's paths, which catches three nearby
+  mutants that every bench run had missed (a carry path that never
+  flushes, and both compare bits stuck).
+- ``rtl/tnl_seq_lookup.sv`` line 52, bit 0 of ``write_slot`` stuck at 0 as
+  the select of ``newest[write_slot]``. It can differ only when port 0
+  writes a delta slot that a running vertex can see, and the parser writes
+  only the open version's slot, which no running vertex can see, while a
+  merge writes only the base. This is an argument from the RTL, not a
+  proof, and the mutant stays listed.
+
+The version case gained a version in delta slot 6 that does not write row
+29 after an earlier version did, which caught the first registered-enable
+form's surviving mutant (mask bit [6][29] set without a write), and the
+ring case gained the stale-pick tail of review J2.

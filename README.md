@@ -5,18 +5,85 @@ instrument-cluster graphics SoC. It reads command packets from command
 fetch on a 64-bit AXI4-Stream, keeps per-draw state in four renamed state
 banks, runs per-vertex microcode that issues one dot product per cycle on
 four multiplier lanes, and sends two 64-bit beats per vertex to rasterizer
-setup. It is one flat block in sky130hd with eight SRAM macros from the kit,
-closed at 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C. It ships in two
-revisions: the base (revision 0) and a metal-only respin (revision 1) that
-zeroes the specular term of a light whose diffuse dot product is not
-positive and adds a sticky color-saturation flag to STATUS bit 3.
+setup. It is one flat block in sky130hd with eight SRAM macros from the kit.
+One layout serves two speed grades: it closes at 12.0 ns (83.3 MHz) at ss,
+1.60 V, 100 C, and is laid out for 10.0 ns (100 MHz), which it misses by
+«MISS» ns. It ships in two revisions: the base (revision 0) and a
+metal-only respin (revision 1) that zeroes the specular term of a light
+whose diffuse dot product is not positive and adds a sticky
+color-saturation flag to STATUS bit 3.
 
-![Routed layout](doc/images/r22_layout.png)
+![Routed layout](doc/images/«RUN»_layout.png)
 
-The routed base of run r22 (release 1.3): the banks in the west and east
+The routed base of run «RUN» (release 2.0): the banks in the west and east
 columns, the microcode SRAMs in a centre column over the logic slot, the
-input and output buffers beside the slot, and channel B, 121 um tall,
-between the slot and the middle tier.
+input and output buffers beside the slot, and channel A between the north
+and middle tiers, where the routing is densest.
+
+## Release 2.0
+
+Release 2.0 is commit «COMMIT». Its worktree with an empty build folder ran
+`make signoff SIGNOFF_ARGS=--record` (run «RUN», `runs/«RUN».rst`):
+synthesis and the layout at 10.0 ns, both revisions, sign-off of each
+revision under the 83.3 MHz and the 100 MHz grade's limits (four runs),
+the own checks, the layer comparison, the views and the period scan. make
+printed `signoff: every step passed` and exited with status 0. SRAM timing
+rests on the kit's typical-only views, so every figure that involves the
+macros is an estimate.
+
+The 83.3 MHz grade ends as release 1.3 did, SIGNOFF OPEN only on the die
+area, in both revisions. The 100 MHz grade misses 10.0 ns by «MISS» ns in
+mission mode at ss and ends SIGNOFF OPEN on that setup item and the die
+area. Both revisions close every mode at 10.5 ns on the same parasitics
+(`make period-scan`), so the shortest period of the grade, in steps of
+0.5 ns, is 10.5 ns (95.2 MHz). What limits it is the issue decision: the
+path from a context's row register through the version lookup and the
+grant to a bank's read address.
+
+«TABLE»
+
+What changed against release 1.3, and why (`runs/g0_baseline.rst`,
+`runs/grade_rtl.rst`, `runs/reset_tree.rst`, `runs/grade_routing.rst`):
+
+- Release 1.3's flow at 10.0 ns begins repair at -8.75 ns and 1,372
+  failing endpoints on seed 1 and does not route.
+- Each microcode port's fetch address is chosen at its macro among
+  registered candidates, and the read-conflict check compares the port 0
+  write address with the instruction's own lookup instead of reading the
+  version table. At the global route on seed 2 this took the slack from
+  -1.29 to -0.50 ns. The version lookup is made again every cycle, and the
+  pickup takes the vertex's own version with no cycle added (review J2).
+- A placed reset tree carries `rst_n` and the core synchronizer's output to
+  every reset pin, held against repair (review J3).
+- The status snapshot bit and the diffuse-condition registers stand beside
+  the logic that the respin joins them to, with extra spare groups beside
+  them, and the spares aim at 3.6% (review J4).
+- Clock gate copies hold six flops within 70 um (review H1).
+- The layout runs on placement seed 2, pads the cells under the most
+  crowded gcells before the global route's legalization, and the ECO stage
+  routes markers again with the nets near them.
+- The version table's registered enables (review J1) cut the placement's
+  failing endpoints but ended worse at the global route on both seeds, so
+  they are not kept.
+
+What stays open:
+
+- The die area, as in release 1.3 (`signoff/pending`).
+- 10.0 ns, missed by «MISS» ns after three attempts, listed in
+  `signoff/pending` for both revisions of the 100 MHz grade.
+- Placement seed 1 does not route at 10.0 ns: the detailed route leaves
+  thousands of markers at the junction of channel A and the east column
+  («S1» with the release flow).
+- The lanes, the output unit and the special-function unit were not
+  rebalanced between their stages. At the release's global route their
+  paths are within «LANES» ns, and the miss lies in the issue decision.
+- Sign-off's mutant run draws 30 mutants and two survive: one in the
+  multiplier's underflow test, which no input can tell apart (all 512 sums
+  were checked), and one in the sequencer's write-slot lookup, which a
+  reachable state cannot tell apart either by the argument in
+  `runs/grade_rtl.rst`, not by a proof.
+- «OTHER»
+
 
 ## Release 1.3
 
