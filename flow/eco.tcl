@@ -154,7 +154,7 @@ lappend nets {*}[marker_nets $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt]
 puts "eco: $markers_left markers of the detailed route"
 destroy_wires $nets
 puts "eco: [llength [lsort -unique $nets]] nets to route again"
-global_route -end_incremental -allow_congestion
+global_route -end_incremental
 
 # Route the touched nets in detail
 lassign [split $route(signal_layers) -] bottom top
@@ -169,9 +169,10 @@ puts "eco: $markers violations left"
 # Where a crowded corner leaves markers that swing between neighbours, the
 # nets of the markers, and where there are few markers every net with a
 # wire near them, are laid again from their guides, in a wider window each
-# round, for a few rounds at most. The global route goes on past its
-# overflow, which the detailed route then settles, since with the nets of
-# 1,343 markers taken off it stopped the stage (run r25). One round on a single marker can leave a few new ones beside it
+# round, for a few rounds at most. With the nets near each of 1,343
+# markers taken off, the incremental global route overflowed and stopped
+# the stage (run r25), and letting it go on past the overflow left
+# thousands of markers (run r26). One round on a single marker can leave a few new ones beside it
 # (run r24), which the next, wider round takes in.
 proc route_markers_again {drc_report markers} {
     global eco bottom top
@@ -182,7 +183,7 @@ proc route_markers_again {drc_report markers} {
         }
         global_route -start_incremental
         destroy_wires $nets
-        global_route -end_incremental -allow_congestion
+        global_route -end_incremental
         file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
         file delete $drc_report
         detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
@@ -232,10 +233,7 @@ proc repair_round {round} {
             lappend locked $inst
         }
     }
-    # Repair setup only where the settings ask for it
-    # At 10.0 ns setup repair on extracted wires gained 0.012 ns (run r24)
-    # and resized or buffered cells on 1,191 nets in another layout, whose
-    # routing then left 1,343 markers and overflowed (run r25).
+    # Repair setup where the settings ask for it
     global_route -start_incremental
     repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
     if {$eco(setup_repair)} {

@@ -21,9 +21,10 @@ set eco(window_markers) 50
 # buffers at 0.51 ns of slew (run t8).
 set eco(repair_rounds) 3
 
-# Setup repair in the rounds: off, since at 10.0 ns it gained 0.012 ns on
-# extracted wires and its changes crowded the routes it had to redo
-set eco(setup_repair) 0
+# Setup repair in the rounds. At 10.0 ns it gained 0.012 ns on extracted
+# wires (run r24), but leaving it out did not keep the rounds' routing from
+# crowding (run r25), so it stays on.
+set eco(setup_repair) 1
 
 # Slack that the rounds keep in hand, in ns, since their buffers lengthen
 # paths that the global-route repair had closed (run t7: -0.024 ns at ss)
