@@ -374,10 +374,11 @@ Review of the 100 MHz grade
 
 The plan's section on the 100 MHz grade was reviewed against release
 1.3's records, the specification, the RTL and the constraints before
-design work on the grade. The table keeps each case with what the design
+design work on the grade. The grade is not released: no layout at 10.0 ns
+has yet passed its ECO stage and sign-off (``runs/r25.rst``). The table keeps each case with what the design
 does about it and the test or run that covers it. The grade's runs are
 recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
-``runs/reset_tree.rst`` and the release run's record.
+``runs/reset_tree.rst``, ``runs/grade_routing.rst`` and ``runs/r25.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -422,8 +423,12 @@ recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
        clock tree stage and held against repair
        (``flow/reset_tree.tcl``).
      - ``runs/reset_tree.rst``; the reset arrival in capture and func at
-       every stage from the clock tree on, and sign-off's recovery slack
-       in every mode (RESET_J3).
+       every stage from the clock tree on. Run r24's sign-off under the
+       100 MHz grade passed capture and shift, the reset's worst path
+       with +1.86 ns against the bound on sign-off's parasitics (period
+       scan). One line repeater's input read 0.517 ns there, over the
+       0.5 ns limit, and the ECO stage now releases such nets to repair
+       (``runs/r25.rst``).
    * - J4
      - The respin's paths fall below zero at 10.0 ns on release 1.3's
        base, and a metal-only change cannot move the registers that its
@@ -432,7 +437,12 @@ recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
        ``color_over_one``'s driver and the diffuse-condition registers
        beside lane 2's exponent product registers, where spare groups
        stand, before legalization.
-     - The respin stage on the release base at 10.0 ns (RESPIN_J4).
+     - Open. On run r24's base the respin stage found no spare inverter
+       within its first span of the diffuse register, whose nearest
+       groups spend theirs on the exponent bits, and stopped. Two extra
+       spare groups now stand beside the diffuse registers, but no later
+       base routed, so the three paths were not timed at 10.0 ns
+       (``runs/r25.rst``).
    * - J5
      - All microcode and bank read address pins fail before repair, and
        the fetch address waits for the grant, which waits for both

@@ -161,7 +161,8 @@ Port budgets
 Every input is driven by a ``buf_2`` and every output loaded with 15 fF in
 the block's constraints. The budgets are the external delays that the
 block's timing allows, against the clock of each interface. The 100 MHz
-grade's figures are given where they differ from the 83.3 MHz grade's:
+grade's figures are given where they differ from the 83.3 MHz grade's.
+That grade is not released yet, so its figures serve for planning only:
 
 ============================= ======= ================ ========== ==========
 Ports                         Clock   func             capture    shift

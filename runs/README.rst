@@ -271,8 +271,15 @@ r23          routed     -0.243    2,979      3,315       The release flow on see
 c4s2         routed     -0.561    1,796      0           The release flow before the padding, on seed 2
 a12s1        routed     -0.142    993        0           The release RTL and flow built to the 83.3 MHz grade's
                         (12 ns)                          constraints
-r24          signoff    R24WNS    1,844      R24DRC      Release 2.0: the release flow on seed 2 with the crowded cells
-                                                         padded, from an empty folder
+r24          signoff    -0.419    1,844      0           The release flow on seed 2 with the crowded cells padded, from
+                                                         an empty folder: electrical, spare and respin failures
+r24s1        routed     -0.518    3,015      2,293       r24's flow on seed 1
+r25          routed     -1.413    1,889      940 (ECO)   r24 with more spares and tighter gate copies: the ECO's repair
+                        (GR)                             round left 940 markers and more after its marker rounds
+r25s1        routed     -0.858    2,944      3,146       r25's flow on seed 1; stopped in the ECO stage
+                        (GR)
+r26          routed     -0.821    2,023      12,023      r25 with two sites of padding: stopped in the ECO stage
+                        (GR)                 (ECO)
 ============ ========== ========= ========== =========== ====================================================================
 
 Records
@@ -320,6 +327,7 @@ Record                         Decided
 ``r22.rst``                    Release 1.3's release runs r21 and r22, and both revisions' sign-off
 ``g0_baseline.rst``            Release 1.3's flow at 10.0 ns: the 100 MHz grade's baseline
 ``grade_rtl.rst``              The 100 MHz grade's RTL and flow changes at the global route
-``r24.rst``                    Release 2.0's release run under both grades' limits
+``r25.rst``                    The grade's release runs r24 to r26, none of which passes
+``grade_routing.rst``          Routing the 100 MHz grade on both seeds
 ``reset_tree.rst``             A placed reset tree from rst_n in place of repair's chains
 ============================== ==================================================

@@ -23,6 +23,14 @@ c4s2      r23's flow on seed 2                   1,796      0              4 (re
 r24       c4s2 with the crowded cells padded     1,844      0              0 with the    -0.419
           and the ECO's marker rounds                                      marker rounds
 r24s1     r24's flow on seed 1                   3,015      2,293          6,101         -0.518 (DR)
+r25       r24 with more spares, gate copies      1,889      255            940 after     -1.413 (GR)
+          within 70 um and the ECO's fixes                                 repair round
+                                                                           1, then
+                                                                           11,036
+r25s1     r25's flow on seed 1                   2,944      3,146          stopped       -0.858 (GR)
+r26       r25 with two sites of padding over     2,023      23             12,023 after  -0.821 (GR)
+          edges three tracks over                                          repair round
+                                                                           1
 a12s1     r24's RTL and flow built to 12.0 ns,   993        0              0             -0.142 at
           seed 1                                                                         12.0 ns
 ========= ====================================== ========== ============== ============= =============
@@ -33,7 +41,8 @@ reports as "more nets than tracks" at the junction named above
 (``1278.28 992.17`` to ``1386.83 1033.16`` in r23). Seed 2 routes, and the
 release lays out on it (``place(seed)`` in ``flow/settings.tcl``).
 
-Two changes helped seed 2 close:
+Two changes helped seed 2 close in r24, though neither held for the
+layouts after it (``r25.rst``):
 
 - The cells under every gcell edge that the first global route overflows
   by four tracks or more, and under the gcells next to it, get one site of

@@ -5,85 +5,104 @@ instrument-cluster graphics SoC. It reads command packets from command
 fetch on a 64-bit AXI4-Stream, keeps per-draw state in four renamed state
 banks, runs per-vertex microcode that issues one dot product per cycle on
 four multiplier lanes, and sends two 64-bit beats per vertex to rasterizer
-setup. It is one flat block in sky130hd with eight SRAM macros from the kit.
-One layout serves two speed grades: it closes at 12.0 ns (83.3 MHz) at ss,
-1.60 V, 100 C, and is laid out for 10.0 ns (100 MHz), which it misses by
-«MISS» ns. It ships in two revisions: the base (revision 0) and a
-metal-only respin (revision 1) that zeroes the specular term of a light
-whose diffuse dot product is not positive and adds a sticky
-color-saturation flag to STATUS bit 3.
+setup. It is one flat block in sky130hd with eight SRAM macros from the kit,
+closed at 12.0 ns (83.3 MHz) at ss, 1.60 V, 100 C. It ships in two
+revisions: the base (revision 0) and a metal-only respin (revision 1) that
+zeroes the specular term of a light whose diffuse dot product is not
+positive and adds a sticky color-saturation flag to STATUS bit 3.
 
-![Routed layout](doc/images/«RUN»_layout.png)
+![Routed layout](doc/images/r22_layout.png)
 
-The routed base of run «RUN» (release 2.0): the banks in the west and east
+The routed base of run r22 (release 1.3): the banks in the west and east
 columns, the microcode SRAMs in a centre column over the logic slot, the
-input and output buffers beside the slot, and channel A between the north
-and middle tiers, where the routing is densest.
+input and output buffers beside the slot, and channel B, 121 um tall,
+between the slot and the middle tier.
 
-## Release 2.0
+Release 1.3 is the latest release. The repository now holds the work
+toward a 100 MHz grade (10.0 ns) in the same outline, which is not
+released; its state is given below.
 
-Release 2.0 is commit «COMMIT». Its worktree with an empty build folder ran
-`make signoff SIGNOFF_ARGS=--record` (run «RUN», `runs/«RUN».rst`):
-synthesis and the layout at 10.0 ns, both revisions, sign-off of each
-revision under the 83.3 MHz and the 100 MHz grade's limits (four runs),
-the own checks, the layer comparison, the views and the period scan. make
-printed `signoff: every step passed` and exited with status 0. SRAM timing
-rests on the kit's typical-only views, so every figure that involves the
-macros is an estimate.
+## The 100 MHz grade (not released)
 
-The 83.3 MHz grade ends as release 1.3 did, SIGNOFF OPEN only on the die
-area, in both revisions. The 100 MHz grade misses 10.0 ns by «MISS» ns in
-mission mode at ss and ends SIGNOFF OPEN on that setup item and the die
-area. Both revisions close every mode at 10.5 ns on the same parasitics
-(`make period-scan`), so the shortest period of the grade, in steps of
-0.5 ns, is 10.5 ns (95.2 MHz). What limits it is the issue decision: the
-path from a context's row register through the version lookup and the
-grant to a bank's read address.
+The SoC's faster bin runs the block at 100 MHz. One layout is to serve both
+bins, built to 10.0 ns and signed off under both grades' limits in both
+revisions (`signoff/morwong_tnl_100.toml`, `signoff/morwong_tnl_100_respin.toml`
+beside the 83.3 MHz grade's two). The grade's constraints
+(`constraints/morwong_tnl_100_*.sdc`) differ from the 83.3 MHz grade's only
+in the clock, the stream budgets and the reset and crossing bounds
+(`doc/specification.rst`, "Speed grades"). `make` now builds to them, and
+`make signoff` runs all four configurations and the period scan.
 
-«TABLE»
+No layout at 10.0 ns has passed yet. The closest, run r24 (commit a911908
+with b32ae38's ECO stage, `runs/r25.rst`), routed clean and missed 10.0 ns
+by 0.380 ns in mission mode at ss, on 17 endpoints of the issue decision
+(a context's row register through the version lookup and the grant to a
+bank's read address), with capture and shift met through the new reset
+tree. On its parasitics the base closes every mode at 10.5 ns (95.2 MHz)
+and closes 12.0 ns with +0.848 ns. It failed on one reset line pin at
+0.517 ns, on the spare share (2.98%) and in the respin stage, and the
+changes that answer those moved the placement so that the ECO stage's
+repairs no longer route (r25, r26).
 
-What changed against release 1.3, and why (`runs/g0_baseline.rst`,
+| Figure | Release 1.3 at 12.0 ns (r22) | 10.0 ns baseline, seed 1 (g0) | Run r24 at 10.0 ns |
+|---|---|---|---|
+| Placement before repair | -4.816 ns, 811 endpoints | -8.754 ns, 1,372 endpoints | not measured |
+| Global route, setup at ss | -0.256 ns (trial a2) | -1.305 ns | -0.561 ns |
+| Gcell edges over at the global route | 819 | 2,695 | 1,844 |
+| Detailed route and ECO markers | 0 | 96 left (g2s2, seed 2) | 0 |
+| Setup at ss, sign-off, 100 MHz limits | | | -0.380 ns (func), met in capture and shift |
+| Setup at ss, sign-off, 83.3 MHz limits | +0.222 ns | | +0.848 ns |
+| Standard cells, routed | 517,737 um2 | | 547,090 um2 |
+| Shortest period both grades' modes close (base) | | | 10.5 ns |
+
+What the grade's work changed (`runs/g0_baseline.rst`,
 `runs/grade_rtl.rst`, `runs/reset_tree.rst`, `runs/grade_routing.rst`):
 
-- Release 1.3's flow at 10.0 ns begins repair at -8.75 ns and 1,372
-  failing endpoints on seed 1 and does not route.
 - Each microcode port's fetch address is chosen at its macro among
   registered candidates, and the read-conflict check compares the port 0
   write address with the instruction's own lookup instead of reading the
-  version table. At the global route on seed 2 this took the slack from
-  -1.29 to -0.50 ns. The version lookup is made again every cycle, and the
-  pickup takes the vertex's own version with no cycle added (review J2).
+  version table (review J2, J5). At the global route on seed 2 this took
+  the slack from -1.29 to -0.50 ns. The version lookup is made again every
+  cycle, and the pickup takes the vertex's own version with no cycle
+  added, so the latency stays 24 cycles.
 - A placed reset tree carries `rst_n` and the core synchronizer's output to
-  every reset pin, held against repair (review J3).
+  every reset pin (review J3): 10.40 to 5.65 ns in capture mode at the
+  global route.
 - The status snapshot bit and the diffuse-condition registers stand beside
   the logic that the respin joins them to, with extra spare groups beside
-  them, and the spares aim at 3.6% (review J4).
-- Clock gate copies hold six flops within 70 um (review H1).
+  them (review J4), and the spares aim at 3.6% of the cells.
+- Clock gate copies hold six flops within 70 um (review H1), since six
+  within 100 um still read 0.231 ns at ss on sign-off's parasitics (r24).
 - The layout runs on placement seed 2, pads the cells under the most
   crowded gcells before the global route's legalization, and the ECO stage
-  routes markers again with the nets near them.
+  routes markers again with the nets near them and releases reset nets
+  over their limit to repair.
 - The version table's registered enables (review J1) cut the placement's
   failing endpoints but ended worse at the global route on both seeds, so
-  they are not kept.
+  they are not kept. The area recovery record now names the 448
+  `u_state.mask` endpoints correctly, as the version table's masks.
+- Test cases: the ring case's stale-pick tail (review J2), a version in
+  delta slot 6 that leaves row 29 unwritten, and an arith draw at the
+  multiplier's flush.
 
-What stays open:
+What is open:
 
-- The die area, as in release 1.3 (`signoff/pending`).
-- 10.0 ns, missed by «MISS» ns after three attempts, listed in
-  `signoff/pending` for both revisions of the 100 MHz grade.
-- Placement seed 1 does not route at 10.0 ns: the detailed route leaves
-  thousands of markers at the junction of channel A and the east column
-  («S1» with the release flow).
+- 10.0 ns: missed by 0.380 ns in r24, listed for both revisions of the
+  grade in `signoff/pending`.
+- A layout at 10.0 ns that passes the ECO stage with the answers to r24's
+  failures, and with it the respin at 10.0 ns (J4), the clock pin slew
+  within 0.2 ns (H1), and the band densities (the slot stood at 69.4% of
+  70% in r24).
+- Placement seed 1 does not route at 10.0 ns: its detailed route leaves
+  thousands of markers at the junction of channel A and the east column.
 - The lanes, the output unit and the special-function unit were not
-  rebalanced between their stages. At the release's global route their
-  paths are within «LANES» ns, and the miss lies in the issue decision.
-- Sign-off's mutant run draws 30 mutants and two survive: one in the
-  multiplier's underflow test, which no input can tell apart (all 512 sums
-  were checked), and one in the sequencer's write-slot lookup, which a
-  reachable state cannot tell apart either by the argument in
-  `runs/grade_rtl.rst`, not by a proof.
-- «OTHER»
-
+  rebalanced between their stages. At r24's global route their worst path
+  was -0.13 ns, and the miss lies in the issue decision.
+- Sign-off's mutant run draws 30 mutants, and two survive: one in the
+  multiplier's underflow test, which no input can tell apart, and one in
+  the sequencer's write-slot lookup, which no reachable state tells apart
+  by the argument in `runs/grade_rtl.rst`, without a proof.
+- The die area, as in release 1.3.
 
 ## Release 1.3
 
@@ -363,10 +382,10 @@ respin, and exited non-zero on the project's clock check.
 | `tb/` | Self-checking top-level testbench and SRAM simulation models |
 | `model/` | Reference model of both revisions, microcode assembler and test-case generator |
 | `tests/cases/` | Test inputs and expected outputs written by the model |
-| `constraints/` | SDC for the modes `func`, `capture` and `shift` |
+| `constraints/` | SDC for the modes `func`, `capture` and `shift` of each grade |
 | `flow/` | Layout scripts, one per stage, and their make includes |
 | `scripts/` | Own checks, reports and view writers that the sign-off command does not make |
-| `signoff/` | Sign-off configurations of both revisions, locked limits and the list of open items |
+| `signoff/` | Sign-off configurations of both revisions and both grades, locked limits and the list of open items |
 | `tools/` | Everything that names the installed tools, with their versions |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Table of layout runs, trial settings and a record of each run that decided something |
@@ -380,7 +399,7 @@ sign-off command's lock, design, bench, mutant and coverage checks, the
 respin's bench, the four-state reset checks, the layout flow through
 detailed placement, an equivalence check of the placed netlist against the
 RTL, a test of the equivalence job's folding of clock gate copies, the
-early sign-off on the placed design and the floorplan and scan checks,
+early sign-off on the placed design under both grades and the floorplan and scan checks,
 each own check once on a bad input. It takes about 10 minutes.
 Other targets:
 
@@ -401,7 +420,8 @@ Other targets:
 | `make respin` | The respin's sources, synthesis, spare-cell stage and GDS into `build/respin/` |
 | `make views` | Hand-off views of the base (`REVISION=respin` for the respin) into `build/views/` |
 | `make gds-compare` | Layer-by-layer comparison of the two GDS files |
-| `make signoff` | Both revisions to GDS, the sign-off command on each, the own checks, the comparison and the views |
+| `make signoff` | Both revisions to GDS, the sign-off command on each under both grades' limits, the own checks, the comparison, the views and the period scan |
+| `make period-scan` | Setup of both revisions at periods from 10.0 to 12.0 ns on sign-off's parasitics of the 100 MHz grade, and the shortest period at which every mode closes |
 | `make placed-timing` | Slow-corner timing of the placed design in every mode |
 | `make reference` | The reference model against every test case at both revisions |
 | `tb/run.sh` | Every bench run in Verilator, outside the sign-off command |
