@@ -97,3 +97,20 @@ Open points
   checked by the tree's limit.
 - The nor2 that takes the mux output at its own polarity stays on the mux
   net. It lies 2 um from the mux.
+
+Later changes
+-------------
+
+On the placements that followed, with the sequencer's fetch muxes, the
+check stopped the clock tree stage three times: the bypass mux's output
+read 0.48 to 0.54 ns, following the slew of its select input, and 500 to
+700 um lines up to 0.57 ns. The tree now holds and checks only the nets
+that its own cells drive and leaves the mux's output to repair, carries the
+mux's loads of its own polarity on a line of their own, places the line
+repeaters every 400 um, and releases a held net that breaks 0.45 ns to
+repair at the clock tree, at the global route and in each repair round of
+the ECO stage (``runs/grade_rtl.rst``, ``runs/r25.rst``). In run r24 one
+line forced round a macro still read 0.517 ns at its repeater on
+sign-off's parasitics, before the ECO stage released such nets. On that
+run's parasitics the reset's worst path in capture and shift had +1.86 ns
+against the 10.0 ns bound.
