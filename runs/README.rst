@@ -280,6 +280,8 @@ r25s1        routed     -0.858    2,944      3,146       r25's flow on seed 1; s
                         (GR)
 r26          routed     -0.821    2,023      12,023      r25 with two sites of padding: stopped in the ECO stage
                         (GR)                 (ECO)
+r27          routed     -1.413    1,889      8,470 (ECO) Main's last flow, r25's layout: stopped in the ECO stage
+                        (GR)
 ============ ========== ========= ========== =========== ====================================================================
 
 Records

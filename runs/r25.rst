@@ -67,6 +67,18 @@ markers, the marker rounds cleared them to 0 at the third round, and the
 first repair round's routing then left 6,710 and, after the rounds,
 12,023. The run was stopped, and the setting was not kept.
 
+r27
+---
+
+Main's last flow (commit 3ad4ff8: setup repair back in the ECO rounds, the
+window's nets only round up to 50 markers, and the incremental global
+routes stopping on overflow) ran from an empty folder through the ECO stage
+on seed 2. Its layout up to the detailed route was r25's, figure for
+figure, and its ECO stage went as r25's first did: the first reroute
+cleared the 255 markers, the first repair round changed 1,191 nets and left
+1,343 markers, and the first marker round, on their own 786 nets, left
+8,470. The run was stopped there.
+
 What is left
 ------------
 
