@@ -45,8 +45,11 @@ set spares(reach) 100.0
 # an xor2 besides, and the status register has three extra groups: 132
 # groups of the smaller kind gave 2.92% of the routed cell area (run r11).
 # At 10.0 ns repair grows the cells further, and 3.3% ended at 2.98% of
-# the routed cells (run r24).
-set spares(share) 0.036
+# the routed cells (run r24). Aimed at 3.6%, with extra groups, the groups
+# moved the placement, whose ECO stage then did not route (runs r25 to
+# r27), so the share stays here and the ECO stage's last step adds the
+# groups that the share and the respin still need (flow/eco_fix.tcl).
+set spares(share) 0.033
 
 # Plan groups this far inside the reach, since legalizing moves them and a
 # cell can lie between the points of the lattice.
@@ -58,20 +61,12 @@ set spares(least_region) 15.0
 set spares(adder_groups) 4
 set spares(extra_spacing) 30.0
 set spares(status_groups) 3
-set spares(diffuse_groups) 2
 # The adder tree's extra groups stand beside lane 2's product registers,
 # whose exponent bits the respin gates, one group for each pair of bits. Set
 # at the middle of the whole tree, they stood 100 um from those registers,
 # and at the middle of every register of the multiplier, 250 um.
 set spares(adder_cells) {{u_array.g_multiplier\\\[2\\\].u_multiplier.product\\\[*}}
-# The status register's extra groups stand beside the snapshot bit that the
-# respin joins to color_over_one, which the base places beside that net's
-# driver, and two more beside the diffuse-condition registers, which it
-# places beside lane 2's product registers. Without them the respin found
-# no spare inverter within its first span of the diffuse register there,
-# since the adder tree's groups spend theirs on the exponent bits (run r24).
-set spares(status_cells) {{u_apb.status_core\\\[3\\\]*}}
-set spares(diffuse_cells) {{u_array.diffuse_off*}}
+set spares(status_cells) {u_apb.status_core*}
 set spares(core_reset) u_core_reset
 set spares(chains) 7
 
@@ -97,8 +92,11 @@ set clock(gate_sinks) 6
 # 161 ps of slew at the typical corner on sign-off's parasitics (run t2).
 # At 10.0 ns a gate's six flops over a half perimeter of 98 um still read
 # 0.231 ns at their clock pins at the slow corner on sign-off's parasitics
-# (run r24), so the span, not the count, sets the slew.
-set clock(gate_span) 70.0
+# (run r24). A span of 70 um moved the placement, whose ECO stage then did
+# not route (runs r25 to r27), so the span stays here and the ECO stage's
+# last step splits the copies whose clock pins read over the limit
+# (flow/eco_fix.tcl).
+set clock(gate_span) 100.0
 set clock(branch_loads) 16
 set clock(branch_span) 300.0
 set clock(hub_branches) 3

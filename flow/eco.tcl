@@ -221,8 +221,6 @@ proc repair_round {round} {
     extract_corners $::env(LAYOUT_DIR)/reports/eco_round$round
     set over [electrical_violations $::env(LAYOUT_DIR)/reports/eco_electrical_round$round.txt]
     puts "eco: $over slew, capacitance and fanout violations on extracted wires before repair round $round"
-    report_reset "eco round $round"
-    release_reset_nets "eco round $round"
     remove_fillers
     set masters {}
     set locked {}

@@ -191,8 +191,7 @@ proc extra_points {patterns count spacing kind} {
 }
 set extras [concat \
     [extra_points $spares(adder_cells) $spares(adder_groups) $spares(extra_spacing) "beside the adder tree"] \
-    [extra_points $spares(status_cells) $spares(status_groups) $spares(extra_spacing) "beside the status register"] \
-    [extra_points $spares(diffuse_cells) $spares(diffuse_groups) $spares(extra_spacing) "beside the diffuse register"]]
+    [extra_points $spares(status_cells) $spares(status_groups) $spares(extra_spacing) "beside the status register"]]
 
 # Start from the pitch at which a square grid keeps every point within the
 # reach, and narrow it until the grid and the extras give the share
