@@ -13,7 +13,7 @@ CELL_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
 MACRO_GDS := $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)
 KLAYOUT ?= klayout
 
-FINAL_DB := $(LAYOUT)/11_eco.odb
+FINAL_DB := $(LAYOUT)/12_eco_fix.odb
 FINAL_DEF := $(LAYOUT)/final.def
 FINAL_NETLIST := $(LAYOUT)/final.v
 FINAL_GDS := $(LAYOUT)/final.gds
@@ -68,7 +68,9 @@ $(eval $(call backend_stage,9_global_route,global_route,$(LAYOUT)/8_cts.odb,$(LA
     global route,ROUTE_ALLOW_CONGESTION=$(ROUTE_ALLOW_CONGESTION)))
 $(eval $(call backend_stage,10_detail_route,detail_route,$(LAYOUT)/9_global_route.odb,\
     $(LAYOUT)/10_detail_route.odb,detail route,ROUTE_ITERATIONS=$(ROUTE_ITERATIONS)))
-$(eval $(call backend_stage,11_eco,eco,$(LAYOUT)/10_detail_route.odb flow/eco_settings.tcl,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),eco))
+$(eval $(call backend_stage,11_eco,eco,$(LAYOUT)/10_detail_route.odb flow/eco_settings.tcl flow/eco_routing.tcl,$(LAYOUT)/11_eco.odb,eco))
+$(eval $(call backend_stage,12_eco_fix,eco_fix,$(LAYOUT)/11_eco.odb flow/eco_settings.tcl flow/eco_routing.tcl flow/eco_fix_settings.tcl,\
+    $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST),fix))
 
 # The antenna check that sign-off makes, over the final DEF with the LEFs
 # that sign-off reads. It stops the flow on any violation, and a failed

@@ -6,6 +6,7 @@ source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source [file join [file dirname [info script]] eco_settings.tcl]
 source [file join [file dirname [info script]] macro_inputs.tcl]
+source [file join [file dirname [info script]] eco_routing.tcl]
 
 read_db $::env(LAYOUT_DIR)/10_detail_route.odb
 read_corners
@@ -21,21 +22,6 @@ foreach {layer adjustment} $route(layer_adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set block [ord::get_db_block]
-
-# Count the violations in a router's report
-proc count_markers {report} {
-    set markers 0
-    if {[file exists $report]} {
-        set file [open $report]
-        while {[gets $file line] >= 0} {
-            if {[string match "violation type:*" [string trim $line]]} {
-                incr markers
-            }
-        }
-        close $file
-    }
-    return $markers
-}
 
 # Swap the listed cells for a drive of the same footprint
 # Each swap answers a DRC marker of the kit's deck on the routed design, so
@@ -64,89 +50,8 @@ foreach {name from to} $eco(swaps) {
     }
     puts "eco: $name from $from to $to"
 }
-# Return the signal nets that a router's report names
-proc marker_nets {report} {
-    global block
-    set nets {}
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {[regexp {srcs:(.*)} $line -> sources]} {
-            foreach source $sources {
-                if {[regexp {^net:(.*)$} $source -> name]} {
-                    set net [$block findNet [string map {\\ {}} $name]]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                        lappend nets $net
-                    }
-                }
-            }
-        }
-    }
-    close $file
-    return $nets
-}
 
-# Return the signal nets with a wire shape within window um of a marker of
-# a router's report, so that a marker where more nets cross than there are
-# tracks gets the nets that crowd it, not only the two that touch
-proc nets_near_markers {report window} {
-    global block
-    set margin [expr {round($window * [$block getDbUnitsPerMicron])}]
-    set boxes {}
-    set file [open $report]
-    while {[gets $file line] >= 0} {
-        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
-            lappend boxes [lmap value [list $x0 $y0 $x1 $y1] sign {-1 -1 1 1} {
-                expr {round($value * [$block getDbUnitsPerMicron]) + $sign * $margin}
-            }]
-        }
-    }
-    close $file
-    set nets {}
-    set shape [odb::dbShape]
-    foreach net [$block getNets] {
-        set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set bounds [$wire getBBox]
-        set near {}
-        foreach box $boxes {
-            lassign $box x0 y0 x1 y1
-            if {[$bounds xMin] <= $x1 && [$bounds xMax] >= $x0 && [$bounds yMin] <= $y1 && [$bounds yMax] >= $y0} {
-                lappend near $box
-            }
-        }
-        if {![llength $near]} {
-            continue
-        }
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
-        set found 0
-        while {!$found && [$shapes next $shape]} {
-            foreach box $near {
-                lassign $box x0 y0 x1 y1
-                if {[$shape xMin] <= $x1 && [$shape xMax] >= $x0 && [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
-                    set found 1
-                    break
-                }
-            }
-        }
-        if {$found} {
-            lappend nets $net
-        }
-    }
-    return $nets
-}
 
-# Take the wires off nets, so that the router lays them again
-proc destroy_wires {nets} {
-    foreach net [lsort -unique $nets] {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-}
 
 # Route again the nets of the markers that the detailed route left
 set markers_left [count_markers $::env(LAYOUT_DIR)/reports/detail_route_drc.rpt]
@@ -164,52 +69,11 @@ detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routin
 set markers [count_markers $drc_report]
 puts "eco: $markers violations left"
 
-# Route the nets of the markers left again while their count falls, and
-# return the count at the end
-# Where a crowded corner leaves markers that swing between neighbours, the
-# nets of the markers, and where there are few markers every net with a
-# wire near them, are laid again from their guides, in a wider window each
-# round, for a few rounds at most. With the nets near each of 1,343
-# markers taken off, the incremental global route overflowed and stopped
-# the stage (run r25), and letting it go on past the overflow left
-# thousands of markers (run r26). One round on a single marker can leave a few new ones beside it
-# (run r24), which the next, wider round takes in.
-proc route_markers_again {drc_report markers} {
-    global eco bottom top
-    for {set round 1} {$markers && $round <= $eco(marker_rounds)} {incr round} {
-        set nets [marker_nets $drc_report]
-        if {$markers <= $eco(window_markers)} {
-            lappend nets {*}[nets_near_markers $drc_report [expr {$round * $eco(marker_window)}]]
-        }
-        global_route -start_incremental
-        destroy_wires $nets
-        global_route -end_incremental
-        file copy -force $drc_report [file rootname $drc_report]_round$round.rpt
-        file delete $drc_report
-        detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
-        set markers [count_markers $drc_report]
-        puts "eco: $markers violations left after marker round $round, on [llength [lsort -unique $nets]] nets"
-    }
-    return $markers
-}
 set markers [route_markers_again $drc_report $markers]
 if {$markers} {
     error "eco: $markers violations left, see $drc_report"
 }
 
-# Count the slew, capacitance and fanout violations on extracted wires
-proc electrical_violations {report} {
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set file [open $report]
-    set over 0
-    foreach line [split [read $file] \n] {
-        if {[string match "*VIOLATED*" $line]} {
-            incr over
-        }
-    }
-    close $file
-    return $over
-}
 
 # Repair slew and load on the extracted wires, and route what changed
 # Only new and resized cells may move: every other cell is locked while
@@ -288,10 +152,9 @@ set violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/eco_anten
 puts "eco: $violations antenna violations"
 report_macro_input_reach "eco"
 
-# Write the final design before extraction, which drops the router's patches
+# Write the design before extraction, which drops the router's patches;
+# the last fixes (flow/eco_fix.tcl) start from it and write the final design
 write_db $::env(LAYOUT_DIR)/11_eco.odb
-write_def $::env(LAYOUT_DIR)/final.def
-write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] $::env(LAYOUT_DIR)/final.v
 
 # Time on extracted wires
 extract_corners $::env(LAYOUT_DIR)/reports/eco_after

@@ -88,7 +88,7 @@ rc-fit: $(FINAL_DB) $(FINAL_DEF) $(LAYOUT)/9_global_route.odb $(LAYOUT)/8_cts.od
 # Standard-cell area by part at each stage of the layout, from the scan swap
 # on. The scan swap's cells are the baseline that resizing and removal are
 # counted from, so it comes first.
-GROWTH_STAGES ?= 2_scan_swap 6_detail_place 7_spares 8_cts 9_global_route 10_detail_route 11_eco
+GROWTH_STAGES ?= 2_scan_swap 6_detail_place 7_spares 8_cts 9_global_route 10_detail_route 11_eco 12_eco_fix
 GROWTH_DIR = $(LAYOUT)/growth
 # The bands whose growth is shown stage by stage
 GROWTH_BAND_NAMES ?= channel_b slot

@@ -1,0 +1,470 @@
+# Last fixes on the routed design
+#
+# After the ECO stage's repair rounds, on the flow's extraction of the
+# routed wires:
+# - reset tree nets over their slew or load limit are released to repair,
+#   which buffers them (the tree holds its nets against repair until then);
+# - clock nets whose clock pins read over the clock-pin slew get the next
+#   drive of their buffer or inverter, or, behind a clock gate copy that is
+#   already the largest gate, a second copy that takes half the loads;
+# - spare groups of logic cells go beside the driver of the diffuse
+#   register's input, for the respin's inverter chain, and where a cell is
+#   farthest from a group while the groups hold less than their share.
+# Only new and resized cells move; every other cell is locked while they
+# are legalized, and only the nets of changed cells are routed again.
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] backend_settings.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] eco_settings.tcl]
+source [file join [file dirname [info script]] eco_fix_settings.tcl]
+source [file join [file dirname [info script]] respin_settings.tcl]
+source [file join [file dirname [info script]] macro_inputs.tcl]
+source [file join [file dirname [info script]] eco_routing.tcl]
+
+read_db $::env(LAYOUT_DIR)/11_eco.odb
+read_corners
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] rc.tcl]
+set_thread_count $route(threads)
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+foreach {layer adjustment} $route(layer_adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+lassign [split $route(signal_layers) -] bottom top
+
+proc microns {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Taps, fill and diodes carry no logic
+proc logic_cell {master} {
+    return [expr {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}]
+}
+
+# Nets whose wires the round takes off, and cells that it lets move
+set touched {}
+set movable {}
+proc touch {net} {
+    global touched
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+    }
+}
+proc touch_cell {inst} {
+    global movable
+    lappend movable $inst
+    foreach iterm [$inst getITerms] {
+        touch [$iterm getNet]
+    }
+}
+
+# Return the clock nets whose clock pins read over the slew, each with its
+# worst pin and slew, worst first
+proc slow_clock_nets {} {
+    global block fix
+    set worst {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set name [$mterm getName]
+            if {!([$master isBlock] ? [regexp {^clk[0-9]$} $name] : $name eq "CLK")} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            set slew [get_property [get_pins "[$inst getName]/$name"] slew_max_rise]
+            if {$slew eq "" || $slew <= $fix(clock_slew)} {
+                continue
+            }
+            set key [$net getName]
+            if {![dict exists $worst $key] || $slew > [lindex [dict get $worst $key] 1]} {
+                dict set worst $key [list $net $slew "[$inst getName]/$name"]
+            }
+        }
+    }
+    return [lsort -real -decreasing -index 1 [dict values $worst]]
+}
+
+# Say whether the fixes can size or split a clock net's driver
+proc fixable {net} {
+    global fix
+    set source [driver_iterm $net]
+    if {$source eq "NULL"} {
+        return 0
+    }
+    set master [[[$source getInst] getMaster] getName]
+    if {$master in $fix(clock_sizes)} {
+        set family [regsub {_[0-9]+$} $master {}]
+        if {[lindex [lsearch -all -inline -glob $fix(clock_sizes) ${family}_*] end] ne $master} {
+            return 1
+        }
+    }
+    return [expr {$master in $fix(split_cells) && [llength [$net getITerms]] > 2}]
+}
+
+# Give a clock net's buffer or inverter the next drive, or split the
+# clock gate copy that drives it
+proc fix_clock_net {net slew pin} {
+    global block db fix dbu
+    set source [driver_iterm $net]
+    if {$source eq "NULL"} {
+        puts [format "fix: clock net %s at %.3f ns has no driver in the block, left" [$net getName] $slew]
+        return 0
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    set next ""
+    if {$master in $fix(clock_sizes)} {
+        set family [regsub {_[0-9]+$} $master {}]
+        set sizes [lsearch -all -inline -glob $fix(clock_sizes) ${family}_*]
+        set next [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
+    }
+    if {$next ne ""} {
+        # The clock tree holds its cells against repair
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $next]
+        $inst setDoNotTouch $held
+        touch_cell $inst
+        puts [format "fix: clock net %s at %.3f ns (%s): %s from %s to %s" [$net getName] $slew $pin [$inst getName] $master $next]
+        return 1
+    }
+    if {$master in $fix(split_cells)} {
+        # Split the loads across the longer axis of their box
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list $iterm {*}[centre [$iterm getInst]]]
+            }
+        }
+        if {[llength $loads] < 2} {
+            puts [format "fix: clock net %s at %.3f ns has one load, left" [$net getName] $slew]
+            return 0
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $axis $loads]
+        lassign [centre $inst] gx gy
+        set half [expr {[llength $loads] / 2}]
+        set near [lrange $loads 0 $half-1]
+        set far [lrange $loads $half end]
+        # The new copy takes the half farther from the gate
+        set first [lindex $near 0]
+        set last [lindex $far end]
+        if {abs([lindex $first $axis] - ($axis == 1 ? $gx : $gy)) > abs([lindex $last $axis] - ($axis == 1 ? $gx : $gy))} {
+            set far [lrange $loads 0 [expr {[llength $loads] - $half - 1}]]
+        }
+        set name "[$inst getName]_split"
+        for {set k 2} {[$block findInst $name] ne "NULL"} {incr k} {
+            set name "[$inst getName]_split$k"
+        }
+        set clone [odb::dbInst_create $block [$inst getMaster] $name]
+        if {$clone eq "NULL"} {
+            error "fix: cannot create $name"
+        }
+        set fx [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+        set fy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+        $clone setLocation [expr {round($fx * $dbu)}] [expr {round($fy * $dbu)}]
+        $clone setPlacementStatus PLACED
+        foreach iterm [$inst getITerms] {
+            set other [$clone findITerm [[$iterm getMTerm] getName]]
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                connect_held $other [$iterm getNet]
+            }
+        }
+        set split [odb::dbNet_create $block "${name}_net"]
+        $split setSigType CLOCK
+        [output_iterm $clone] connect $split
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        foreach load $far {
+            set iterm [lindex $load 0]
+            set cell [$iterm getInst]
+            set cell_held [$cell isDoNotTouch]
+            $cell setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $split
+            $cell setDoNotTouch $cell_held
+        }
+        $net setDoNotTouch $held
+        $split setDoNotTouch $held
+        $clone setDoNotTouch [$inst isDoNotTouch]
+        touch $net
+        touch_cell $clone
+        puts [format "fix: clock net %s at %.3f ns (%s): %s split, %d of %d loads to %s" \
+            [$net getName] $slew $pin [$inst getName] [llength $far] [llength $loads] $name]
+        return 1
+    }
+    puts [format "fix: clock net %s at %.3f ns (%s) is driven by %s, which the fixes neither size further nor split, left" [$net getName] $slew $pin $master]
+    return 0
+}
+
+# Spare groups as placed: index, centre of the cells
+proc spare_groups {} {
+    global block
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare([0-9]+)_} [$inst getName] -> group]} {
+            dict lappend members $group [centre $inst]
+        }
+    }
+    set groups {}
+    dict for {group points} $members {
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        dict set groups $group [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+    }
+    return $groups
+}
+
+# Spare area and other cell area, as the spare check counts them
+proc spare_share {} {
+    global block
+    set spare 0.0
+    set other 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![logic_cell $master]} {
+            continue
+        }
+        set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+        if {[regexp {^spare[0-9]+_} [$inst getName]]} {
+            set spare [expr {$spare + $area}]
+        } else {
+            set other [expr {$other + $area}]
+        }
+    }
+    return [list $spare $other]
+}
+
+# Add a group of logic cells with its tie cell at a point, in one row
+set next_group [expr {[tcl::mathfunc::max 0 {*}[dict keys [spare_groups]]] + 1}]
+proc add_group {x y kind} {
+    global block db fix next_group dbu
+    set index $next_group
+    incr next_group
+    set width 0.0
+    foreach {role name} $fix(group) {
+        set master [$db findMaster $name]
+        if {$master eq "NULL"} {
+            error "fix: no cell $name"
+        }
+        set width [expr {$width + [microns [$master getWidth]]}]
+    }
+    set left [expr {$x - $width / 2}]
+    set bottom [expr {round($y / 2.72) * 2.72}]
+    set low [odb::dbNet_create $block "spare${index}_low"]
+    set cells {}
+    foreach {role name} $fix(group) {
+        set master [$db findMaster $name]
+        set inst [odb::dbInst_create $block $master "spare${index}_$role"]
+        $inst setLocation [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}]
+        $inst setPlacementStatus PLACED
+        set left [expr {$left + [microns [$master getWidth]]}]
+        lappend cells $role $inst
+    }
+    foreach {role inst} $cells {
+        if {$role eq $::spares(tie_role)} {
+            [$inst findITerm LO] connect $low
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal]} {
+                    $iterm connect $low
+                }
+            }
+        }
+    }
+    foreach {role inst} $cells {
+        $inst setDoNotTouch 1
+        touch_cell $inst
+    }
+    $low setDoNotTouch 1
+    touch $low
+    puts [format "fix: spare group %d at (%.1f, %.1f) %s" $index $x $y $kind]
+}
+
+# Add the groups beside the diffuse register's input driver, and then where
+# a cell lies farthest from a group until the share is reached
+proc add_spare_groups {} {
+    global block fix respin
+    set diffuse [$block findNet $respin(diffuse)]
+    if {$diffuse eq "NULL"} {
+        error "fix: no net $respin(diffuse)"
+    }
+    set register [[driver_iterm $diffuse] getInst]
+    set input [[$register findITerm D] getNet]
+    set source [[driver_iterm $input] getInst]
+    lassign [centre $source] x y
+    for {set k 0} {$k < $fix(diffuse_groups)} {incr k} {
+        add_group [expr {$x + ($k - ($fix(diffuse_groups) - 1) / 2.0) * $fix(group_spacing)}] $y \
+            "beside [$source getName], the driver of the diffuse register's input"
+    }
+
+    # Each cell's distance to its nearest group
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[logic_cell [$inst getMaster]] && ![regexp {^spare[0-9]+_} [$inst getName]]} {
+            lappend cells [centre $inst]
+        }
+    }
+    set groups [dict values [spare_groups]]
+    set nearest [lmap cell $cells {
+        lassign $cell cx cy
+        tcl::mathfunc::min {*}[lmap group $groups {expr {hypot([lindex $group 0] - $cx, [lindex $group 1] - $cy)}}]
+    }]
+    set group_area 0.0
+    foreach {role name} $fix(group) {
+        set master [[ord::get_db] findMaster $name]
+        set group_area [expr {$group_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    lassign [spare_share] spare other
+    while {$spare < $fix(spare_share) * $other} {
+        set far [tcl::mathfunc::max {*}$nearest]
+        lassign [lindex $cells [lsearch -exact -real $nearest $far]] x y
+        add_group $x $y [format "for the cell %.1f um from a group" $far]
+        set spare [expr {$spare + $group_area}]
+        set nearest [lmap cell $cells gap $nearest {
+            expr {min($gap, hypot([lindex $cell 0] - $x, [lindex $cell 1] - $y))}
+        }]
+    }
+}
+
+# One round: the fixes of its kinds, legalized with every other cell locked,
+# and the changed nets routed again
+proc fix_round {round} {
+    global block eco fix route bottom top touched movable
+    extract_corners $::env(LAYOUT_DIR)/reports/fix_round$round
+    set failing [report_reset "fix round $round"]
+    set slow [slow_clock_nets]
+    puts "fix: round $round, [llength $slow] clock nets over $fix(clock_slew) ns, $failing reset nets over their limits"
+    set can 0
+    foreach entry $slow {
+        incr can [fixable [lindex $entry 0]]
+    }
+    if {$round > 1 && !$can && !$failing} {
+        return 0
+    }
+    remove_fillers
+    set masters {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        dict set masters [$inst getName] [[$inst getMaster] getName]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set touched {}
+    set movable {}
+    global_route -start_incremental
+    if {$failing} {
+        release_reset_nets "fix round $round"
+        repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    }
+    set fixed 0
+    foreach entry $slow {
+        incr fixed [fix_clock_net {*}$entry]
+    }
+    if {$round == 1} {
+        add_spare_groups
+    }
+    # Cells that repair added or resized move too
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            touch_cell $inst
+        }
+    }
+    foreach inst $movable {
+        $inst setPlacementStatus PLACED
+    }
+    set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+    detailed_placement
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+    destroy_wires [dict values $touched]
+    puts "fix: round $round, $fixed clock nets fixed, [llength [lsort -unique $movable]] cells placed, [dict size $touched] nets to route again"
+    global_route -end_incremental
+    set drc_report $::env(LAYOUT_DIR)/reports/fix_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+    set markers [count_markers $drc_report]
+    puts "fix: $markers violations left after round $round"
+    set markers [route_markers_again $drc_report $markers]
+    if {$markers} {
+        error "fix: $markers violations left after round $round, see $drc_report"
+    }
+    filler_placement $route(fill)
+    return [expr {$fixed + $failing + ($round == 1)}]
+}
+for {set round 1} {$round <= $fix(clock_rounds)} {incr round} {
+    if {![fix_round $round]} {
+        break
+    }
+}
+global_connect
+check_supplies
+
+# Check
+check_placement -verbose -report_file_name $::env(LAYOUT_DIR)/reports/fix_check.txt
+set violations [check_antennas -report_file $::env(LAYOUT_DIR)/reports/fix_antennas.txt]
+puts "fix: $violations antenna violations"
+report_macro_input_reach "fix"
+lassign [spare_share] spare other
+puts [format "fix: spare groups hold %.0f um2, %.2f%% of %.0f um2 of other cells" $spare [expr {100 * $spare / $other}] $other]
+
+# Write the final design before extraction, which drops the router's patches
+write_db $::env(LAYOUT_DIR)/12_eco_fix.odb
+write_def $::env(LAYOUT_DIR)/final.def
+write_verilog -remove_cells [concat [list $floorplan(tap_master)] $route(fill)] $::env(LAYOUT_DIR)/final.v
+
+# Time on extracted wires
+extract_corners $::env(LAYOUT_DIR)/reports/fix_after
+report_corners "fix"
+report_reset "fix"
+set slow [slow_clock_nets]
+puts "fix: [llength $slow] clock nets over $fix(clock_slew) ns after the fixes"
+foreach entry $slow {
+    lassign $entry net slew pin
+    puts [format "fix: clock net %s at %.3f ns (%s)" [$net getName] $slew $pin]
+}
+set over [electrical_violations $::env(LAYOUT_DIR)/reports/fix_electrical.txt]
+puts "fix: $over slew, capacitance and fanout violations on extracted wires"
