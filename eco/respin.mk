@@ -64,7 +64,7 @@ respin-synth: $(RESPIN_SYNTH)/synth.v
 RESPIN_ENV = $(BACKEND_ENV) RESPIN_BASE=$(FINAL_DB) RESPIN_DIR=$(RESPIN_LAYOUT)
 
 $(RESPIN_LAYOUT)/respin.sha: $(FINAL_DB) $(LAYOUT_SRAM_LIBS) FORCE
-	$(call stamp,$(RESPIN_ENV),flow/respin.tcl flow/respin_settings.tcl $(BACKEND_COMMON) $(FINAL_DB))
+	$(call stamp,$(RESPIN_ENV),flow/respin.tcl flow/respin_settings.tcl flow/respin_chain_settings.tcl $(BACKEND_COMMON) $(FINAL_DB))
 
 $(RESPIN_DB) $(RESPIN_DEF) $(RESPIN_NETLIST) &: $(RESPIN_LAYOUT)/respin.sha
 	@echo "layout: respin"

@@ -7,9 +7,10 @@
 # - clock nets whose clock pins read over the clock-pin slew get the next
 #   drive of their buffer or inverter, or, behind a clock gate copy that is
 #   already the largest gate, a second copy that takes half the loads;
-# - spare groups of logic cells go beside the driver of the diffuse
-#   register's input, for the respin's inverter chain, and where a cell is
-#   farthest from a group while the groups hold less than their share.
+# - spare groups of logic cells go beside the drivers of the diffuse
+#   register's input and of color_over_one, for the respin's inverter
+#   chains, and where a cell lies farthest from a group while the groups
+#   hold less than their share.
 # Only new and resized cells move; every other cell is locked while they
 # are legalized, and only the nets of changed cells are routed again.
 
@@ -321,7 +322,7 @@ proc add_group {x y kind} {
 # Add the groups beside the diffuse register's input driver, and then where
 # a cell lies farthest from a group until the share is reached
 proc add_spare_groups {} {
-    global block fix respin
+    global block db fix respin
     set diffuse [$block findNet $respin(diffuse)]
     if {$diffuse eq "NULL"} {
         error "fix: no net $respin(diffuse)"
@@ -333,6 +334,34 @@ proc add_spare_groups {} {
     for {set k 0} {$k < $fix(diffuse_groups)} {incr k} {
         add_group [expr {$x + ($k - ($fix(diffuse_groups) - 1) / 2.0) * $fix(group_spacing)}] $y \
             "beside [$source getName], the driver of the diffuse register's input"
+    }
+
+    # And beside color_over_one's driver, which drives nothing in the base
+    # and which the respin carries to the flag on a chain of spare
+    # inverters. A metal-only change cannot resize it, so it takes its
+    # strongest drive here.
+    set saturation [$block findNet $respin(saturation)]
+    if {$saturation eq "NULL"} {
+        error "fix: no net $respin(saturation)"
+    }
+    set source [[driver_iterm $saturation] getInst]
+    set master [[$source getMaster] getName]
+    set strongest [regsub {_[0-9]+$} $master "_$fix(respin_drive)"]
+    if {$strongest ne $master} {
+        if {[$db findMaster $strongest] eq "NULL"} {
+            error "fix: no cell $strongest for [$source getName]"
+        }
+        set held [$source isDoNotTouch]
+        $source setDoNotTouch 0
+        $source swapMaster [$db findMaster $strongest]
+        $source setDoNotTouch $held
+        touch_cell $source
+        puts "fix: [$source getName], the driver of $respin(saturation), from $master to $strongest"
+    }
+    lassign [centre $source] x y
+    for {set k 0} {$k < $fix(saturation_groups)} {incr k} {
+        add_group [expr {$x + ($k - ($fix(saturation_groups) - 1) / 2.0) * $fix(group_spacing)}] $y \
+            "beside [$source getName], the driver of $respin(saturation)"
     }
 
     # Each cell's distance to its nearest group

@@ -45,6 +45,13 @@ set fix(group) {
 # exponent bits, and the respin found no free inverter within its first
 # span of that driver (run r24).
 set fix(diffuse_groups) 2
+# And beside color_over_one's driver, a nor3b_1, which reached the flag's
+# or2 77 um away at 1.09 ns of slew (run r24's routed design), so that the
+# respin's chain from it starts within a few um.
+set fix(saturation_groups) 2
+# Drive that color_over_one's driver takes: the nor3b_1 read 0.58 ns of
+# slew at an inverter 20 um away in the respin (run r24's routed design).
+set fix(respin_drive) 4
 set fix(group_spacing) 12.0
 
 # Share of the other standard cells that the spare groups hold at least

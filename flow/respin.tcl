@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] backend_settings.tcl]
 source [file join [file dirname [info script]] respin_settings.tcl]
+source [file join [file dirname [info script]] respin_chain_settings.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 
@@ -291,9 +292,9 @@ proc span_of {points} {
 # the groups and the parity of the inverters so far, and takes the least
 # wire, with a cost for each stop, whose first stretch keeps within the
 # reach of the weak driver and every other within the repeat span.
-proc chain_stops {start loads parity} {
+proc chain_stops {start loads parity first_span} {
     global groups respin
-    if {!$parity && [span_of [concat [list $start] $loads]] <= $respin(first_span)} {
+    if {!$parity && [span_of [concat [list $start] $loads]] <= $first_span} {
         return {}
     }
     # Take only groups with the least count of free inverters, two where a
@@ -308,7 +309,7 @@ proc chain_stops {start loads parity} {
     set previous {}
     dict for {group xy} $nodes {
         set gap [span_of [list $start $xy]]
-        if {$gap <= $respin(first_span)} {
+        if {$gap <= $first_span} {
             dict set cost $group,1 [expr {$gap + $respin(stop_cost)}]
         }
     }
@@ -368,9 +369,15 @@ proc chain_stops {start loads parity} {
 set chain_nets {}
 set carried_nets {}
 proc carry {net loads parity name {last {}}} {
-    global groups chain_nets
-    set start [centre [[driver $net] getInst]]
-    set stops [chain_stops $start $loads $parity]
+    global groups chain_nets respin
+    set source [[driver $net] getInst]
+    set start [centre $source]
+    # A weak driver reaches its first stop over a shorter span
+    set first_span $respin(first_span)
+    if {[regexp $respin(weak_drivers) [[$source getMaster] getName]]} {
+        set first_span $respin(weak_first_span)
+    }
+    set stops [chain_stops $start $loads $parity $first_span]
     set carried $net
     set k 0
     foreach group $stops {
@@ -553,7 +560,9 @@ $flag rename $respin(flag_net)
 set hold [new_net $respin(hold_net)]
 set next [new_net $respin(next_net)]
 connect $mux A0 $flag
-connect $mux S [find_net $respin(take)]
+# The take signal comes from the status handshake, which can lie far from
+# the status register's bit 3, so it is carried too (even parity)
+connect $mux S [carry [find_net $respin(take)] [list [centre $mux]] 0 $respin(take_repeat_net)]
 connect $mux X $hold
 connect $either B $hold
 connect $either X $next
