@@ -7,6 +7,8 @@
 # - clock nets whose clock pins read over the clock-pin slew get the next
 #   drive of their buffer or inverter, or, behind a clock gate copy that is
 #   already the largest gate, a second copy that takes half the loads;
+# - cells on the paths that miss the setup target at the slow corner take
+#   larger drives where that gains;
 # - spare groups of logic cells go beside the drivers of the diffuse
 #   register's input and of color_over_one, for the respin's inverter
 #   chains, and where a cell lies farthest from a group while the groups
@@ -190,10 +192,12 @@ proc fix_clock_net {net slew pin} {
         if {abs([lindex $first $axis] - ($axis == 1 ? $gx : $gy)) > abs([lindex $last $axis] - ($axis == 1 ? $gx : $gy))} {
             set far [lrange $loads 0 [expr {[llength $loads] - $half - 1}]]
         }
-        set name "[$inst getName]_split"
-        for {set k 2} {[$block findInst $name] ne "NULL"} {incr k} {
-            set name "[$inst getName]_split$k"
-        }
+        # The new copy takes the next free copy number of the original
+        # gate, as the clock tree's copies are named, so that the
+        # equivalence job folds it into the original as it folds those
+        set base [regsub {_copy[0-9]+$} [$inst getName] {}]
+        for {set k 1} {[$block findInst "${base}_copy$k"] ne "NULL"} {incr k} {}
+        set name "${base}_copy$k"
         set clone [odb::dbInst_create $block [$inst getMaster] $name]
         if {$clone eq "NULL"} {
             error "fix: cannot create $name"
@@ -393,6 +397,127 @@ proc add_spare_groups {} {
     }
 }
 
+# Sizes of each logic function in the cell library, smallest first, without
+# the cells that the flow keeps repair off
+proc size_families {} {
+    global flow route
+    set families {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            set name [$master getName]
+            if {![regexp {^(.*__[a-z0-9]+)_([0-9]+)$} $name -> family size]} {
+                continue
+            }
+            set barred 0
+            foreach pattern [concat $flow(dont_use) [list $route(npc_cell)]] {
+                if {[string match $pattern $name]} {
+                    set barred 1
+                }
+            }
+            if {!$barred} {
+                dict lappend families $family [list $size $master]
+            }
+        }
+    }
+    dict for {family sizes} $families {
+        dict set families $family [lmap entry [lsort -integer -index 0 $sizes] {lindex $entry 1}]
+    }
+    return $families
+}
+
+# The next larger size of a cell's function, or NULL
+proc larger {families master} {
+    if {![regexp {^(.*__[a-z0-9]+)_([0-9]+)$} [$master getName] -> family size] || ![dict exists $families $family]} {
+        return NULL
+    }
+    set sizes [dict get $families $family]
+    set next [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
+    return [expr {$next eq "" ? "NULL" : $next}]
+}
+
+# Give the cells on the paths that miss a setup target at the slow corner
+# larger drives, one size at a time, keeping a size only where it raises
+# the total negative setup slack without lowering the worst setup slack or
+# the fast corner's hold slack below its floor. Registers, clock gates, macros
+# and held cells keep their size. The extracted wires stay as they are
+# until the round routes the resized cells' nets again.
+proc size_for_setup {label target} {
+    global fix
+    set families [size_families]
+    set resized {}
+    set trials 0
+    for {set pass 1} {$pass <= $fix(size_passes)} {incr pass} {
+        set ends [find_timing_paths -scenes slow -path_delay max -slack_max $target \
+            -group_path_count $fix(size_endpoints) -endpoint_path_count 1 -sort_by_slack]
+        if {![llength $ends]} {
+            break
+        }
+        set kept 0
+        set tried {}
+        foreach end $ends {
+            # The path's cells, by their delay from input to output
+            set stages {}
+            set previous ""
+            foreach point [get_property $end points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                    lappend stages [list [expr {$arrival - $previous}] [sta::sta_to_db_inst [get_cells -of_objects $pin]]]
+                }
+                set previous $arrival
+            }
+            set taken 0
+            foreach stage [lsort -real -decreasing -index 0 $stages] {
+                lassign $stage delay inst
+                if {$delay < $fix(size_min_delay) || $taken >= $fix(size_cells)} {
+                    break
+                }
+                set master [$inst getMaster]
+                if {[dict exists $tried [$inst getName]] || [$inst isDoNotTouch] || [$master isBlock]
+                    || [$inst findITerm CLK] ne "NULL" || [$inst findITerm GATE] ne "NULL"} {
+                    continue
+                }
+                dict set tried [$inst getName] 1
+                incr taken
+                # Step up while each step gains
+                while 1 {
+                    set next [larger $families [$inst getMaster]]
+                    if {$next eq "NULL"} {
+                        break
+                    }
+                    set wns [worst_slack -max -scene slow]
+                    set tns [total_negative_slack -max -scene slow]
+                    set hold [worst_slack -min -scene fast]
+                    set before [$inst getMaster]
+                    $inst swapMaster $next
+                    incr trials
+                    if {[total_negative_slack -max -scene slow] > $tns + 1e-4 && [worst_slack -max -scene slow] >= $wns - 1e-4
+                        && [worst_slack -min -scene fast] >= min($hold, $fix(hold_floor))} {
+                        if {![dict exists $resized [$inst getName]]} {
+                            dict set resized [$inst getName] [list $inst [$before getName]]
+                        }
+                        incr kept
+                        continue
+                    }
+                    $inst swapMaster $before
+                    break
+                }
+            }
+        }
+        puts [format "fix: %s sizing pass %d, %d paths under %.2f ns, %d sizes kept, slow setup WNS %.3f ns, TNS %.3f ns" \
+            $label $pass [llength $ends] $target $kept [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+        if {!$kept} {
+            break
+        }
+    }
+    dict for {name entry} $resized {
+        lassign $entry inst from
+        touch_cell $inst
+        puts "fix: $name from $from to [[$inst getMaster] getName] ($label)"
+    }
+    puts "fix: [dict size $resized] cells resized for $label after $trials trials"
+}
+
 # One round: the fixes of its kinds, legalized with every other cell locked,
 # and the changed nets routed again
 proc fix_round {round} {
@@ -424,6 +549,9 @@ proc fix_round {round} {
     if {$failing} {
         release_reset_nets "fix round $round"
         repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+    }
+    if {$round == 1} {
+        size_for_setup setup $fix(setup_target)
     }
     set fixed 0
     foreach entry $slow {
@@ -497,3 +625,10 @@ foreach entry $slow {
 }
 set over [electrical_violations $::env(LAYOUT_DIR)/reports/fix_electrical.txt]
 puts "fix: $over slew, capacitance and fanout violations on extracted wires"
+
+# The fixes must leave the limits met: a round whose marker rounds laid
+# hundreds of nets again round the crowded corner left nets at 2.0 ns of
+# slew (a trial on run r24's routed design), and the stage stops on that.
+if {$over} {
+    error "fix: $over slew, capacitance and fanout violations on extracted wires, see $::env(LAYOUT_DIR)/reports/fix_electrical.txt"
+}

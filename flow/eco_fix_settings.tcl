@@ -6,6 +6,19 @@
 # flow's at the clock pins (run r24: 0.231 ns against 0.233 ns).
 set fix(clock_slew) 0.19
 
+# Setup slack that the sizing seeks at the slow corner, in ns. The flow's
+# extraction read setup 0.04 ns under sign-off's on run r24 (-0.419 against
+# -0.380 ns), so a small target keeps sign-off's figure at it or above.
+set fix(setup_target) 0.02
+# Passes over the paths under the target, endpoints a pass, and on each
+# path the cells tried, those with the longest delay first down to the least
+set fix(size_passes) 4
+set fix(size_endpoints) 200
+set fix(size_cells) 8
+set fix(size_min_delay) 0.15
+# Hold slack at the fast corner that a size may not take the design below
+set fix(hold_floor) 0.08
+
 # Rounds of the clock fixes, each on the wires that the last one routed
 set fix(clock_rounds) 3
 
