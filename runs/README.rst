@@ -282,6 +282,17 @@ r26          routed     -0.821    2,023      12,023      r25 with two sites of p
                         (GR)                 (ECO)
 r27          routed     -1.413    1,889      8,470 (ECO) Main's last flow, r25's layout: stopped in the ECO stage
                         (GR)
+r28          signoff    -0.420    1,844      0           r24's layout again, byte for byte through the ECO stage, with
+                                                         the last-fix stage: all four sign-offs open on listed items
+                                                         only; equivalence failed on the split gates' names
+r28s1        routed     -0.070    3,015      2,293       r28's flow on seed 1: stopped in the ECO stage (GRT-0232)
+                        (GR)
+r29          signoff    -0.431    1,844      0           Release 2.0 (commit 134ac0e) from an empty folder: r24's layout
+                        (fix)                            with the last fixes and sizing; 10.0 ns missed by 0.298 ns on
+                                                         sign-off's parasitics, 10.5 ns closes
+r29c         fix stage  -0.389    1,844      849 (fix)   r29's ECO database with delay buffers before failing
+                        (sizing)                         registers' clock pins: one kept, the rest past the insertion
+                                                         cap or the launched paths; stopped on markers
 ============ ========== ========= ========== =========== ====================================================================
 
 Records
@@ -332,4 +343,6 @@ Record                         Decided
 ``r25.rst``                    The grade's release runs r24 to r26, none of which passes
 ``grade_routing.rst``          Routing the 100 MHz grade on both seeds
 ``reset_tree.rst``             A placed reset tree from rst_n in place of repair's chains
+``r28.rst``                    r24's layout with the last fixes on the routed design, and seed 1
+``r29.rst``                    Release 2.0's run, its worst paths, and the capture clock delay trial
 ============================== ==================================================
