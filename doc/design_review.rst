@@ -333,7 +333,13 @@ does about it and the run that covers it.
        (sign-off), insertion 3.23 ns and skew 0.50 ns at ss on sign-off's
        parasitics. At ss one sequencer word's clock pin reads 0.222 ns,
        over the 0.2 ns named here, behind a gate copy that release 1.2
-       had too (0.226 ns on the flow's extraction in both): open.
+       had too (0.226 ns on the flow's extraction in both). Release 2.0
+       keeps six flops a copy within 100 um and adds the last-fix stage:
+       on the routed design a copy whose flops read over 0.19 ns on the
+       flow's extraction is split in two, and a buffer or inverter over
+       it takes the next drive. Run r29's clock check on sign-off's
+       parasitics reads the clock pins at 0.189 ns at most at ss
+       (``runs/r29.rst``): closed.
    * - H2
      - Area recovery takes the slack that the metal-only respin needs; a
        metal-only change cannot resize a cell to win it back.
@@ -374,11 +380,14 @@ Review of the 100 MHz grade
 
 The plan's section on the 100 MHz grade was reviewed against release
 1.3's records, the specification, the RTL and the constraints before
-design work on the grade. The grade is not released: no layout at 10.0 ns
-has yet passed its ECO stage and sign-off (``runs/r25.rst``). The table keeps each case with what the design
-does about it and the test or run that covers it. The grade's runs are
-recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
-``runs/reset_tree.rst``, ``runs/grade_routing.rst`` and ``runs/r25.rst``.
+design work on the grade. Release 2.0 lays the block out at 10.0 ns and
+misses that period by 0.298 ns at ss in mission mode on sign-off's
+parasitics, which stays listed; it closes every mode at 10.5 ns in both
+revisions (``runs/r29.rst``). The table keeps each case with what
+the design does about it and the test or run that covers it. The grade's
+runs are recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
+``runs/reset_tree.rst``, ``runs/grade_routing.rst``, ``runs/r25.rst``,
+``runs/r28.rst`` and ``runs/r29.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -427,8 +436,10 @@ recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
        100 MHz grade passed capture and shift, the reset's worst path
        with +1.86 ns against the bound on sign-off's parasitics (period
        scan). One line repeater's input read 0.517 ns there, over the
-       0.5 ns limit, and the ECO stage now releases such nets to repair
-       (``runs/r25.rst``).
+       0.5 ns limit. The last-fix stage on the routed design releases
+       such nets to repair, which buffered that line and added 0.62 ns to
+       the capture arrival on the flow's extraction (8.49 to 9.11 ns);
+       capture and shift pass in the release run (``runs/r29.rst``).
    * - J4
      - The respin's paths fall below zero at 10.0 ns on release 1.3's
        base, and a metal-only change cannot move the registers that its
@@ -437,12 +448,19 @@ recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
        ``color_over_one``'s driver and the diffuse-condition registers
        beside lane 2's exponent product registers, where spare groups
        stand, before legalization.
-     - Open. On run r24's base the respin stage found no spare inverter
-       within its first span of the diffuse register, whose nearest
-       groups spend theirs on the exponent bits, and stopped. Two extra
-       spare groups now stand beside the diffuse registers, but no later
-       base routed, so the three paths were not timed at 10.0 ns
-       (``runs/r25.rst``).
+     - Open at 10.0 ns. On run r24's base the respin stage found no spare
+       inverter near the diffuse register and stopped. The last-fix stage
+       now adds spare groups of logic cells beside the diffuse register's
+       input driver and ``color_over_one``'s driver, which it gives its
+       strongest drive, and the respin carries the take signal to the flag
+       on a chain. On the release base the respin stage reads, at ss on
+       the flow's extraction at 10.0 ns, lane 2's exponent -0.159 ns, the
+       diffuse copies -0.255 ns and the flag +3.672 ns: the flag meets
+       0.2 ns, the other two do not. Sizing the exponent paths in the base
+       toward 0.65 ns did not route (``runs/r28.rst``). On sign-off's
+       parasitics at 10.0 ns only two base endpoints miss in the respin,
+       so both paths meet zero there; at 12.0 ns the period adds 2 ns to
+       each, and the respin's timing meets the 83.3 MHz grade (``runs/r29.rst``).
    * - J5
      - All microcode and bank read address pins fail before repair, and
        the fetch address waits for the grant, which waits for both

@@ -43,7 +43,9 @@ core clock, the stream budgets, which stay the same share of the period,
 and the bound on the resets and the clock crossings, which is one core
 period. The layout is built to the 100 MHz constraints, which are the
 tighter in every budget, and signed off under both. Hold does not depend on
-the period.
+the period. Release 2.0 meets the 83.3 MHz grade's budgets and misses
+10.0 ns by 0.298 ns at ss in mission mode; every mode of both revisions
+closes at 10.5 ns (the README gives the figures).
 
 ====================================== ============= =============
 Budget                                 83.3 MHz      100 MHz
@@ -840,7 +842,7 @@ every sink sits the same number of stages from the trunk:
 * branch inverters (``clkinv_16``), each at the middle of up to 16 loads
   within 300 um;
 * one leaf stage: a clock gate, or a copy of it, beside each cluster of up
-  to 8 of its flops within a half perimeter of 100 um, or a ``clkbuf_8``
+  to 6 of its flops within a half perimeter of 100 um, or a ``clkbuf_8``
   over up to 8 free sinks. The SRAM clock pins sit on these leaves with the
   flops.
 
@@ -878,6 +880,17 @@ Release 1.0 3.627, 0.631     2.042, 0.345     1.353, 0.215     151.8 ps
 Release 1.1 3.332, 0.636     1.901, 0.373     1.283, 0.249     138.9 ps
 =========== ================ ================ ================ ==============
 
+After routing, the last-fix stage times the tree on the flow's extraction
+of the routed wires. A clock net whose clock pins read over 0.19 ns of
+slew at ss, the tree's 0.2 ns rule less a little, takes the next drive of
+its buffer or inverter, and behind a gate copy that is already the largest
+clock gate (``sdlclkp_4``) a further copy takes the half of the flops on
+the far side of their box. A new copy is named and driven as the tree's
+copies are. A net behind the largest buffer or inverter is left: split,
+such inverters loaded the net before them past the 0.5 ns slew limit. In
+the release run the stage resized or split the drivers of 37 nets in two
+rounds.
+
 The limits are 3.5 ns of insertion delay and 0.7 ns of skew over all sinks,
 SRAM pins included, at every corner. The tree builder of the layout tool,
 run from the pin with a skew bound, reached 4.25 ns at the slow corner,
@@ -904,8 +917,10 @@ repair:
 
 The mux is sized to ``mux2i_4`` and followed by an inverter that restores
 the polarity. A tree net whose slew exceeds 0.45 ns before repair is
-released to repair, which buffers it. The stage prints the reset's
-arrival in capture and func mode at every later stage.
+released to repair, which buffers it, and so is one that exceeds it on
+the extracted wires of the routed design, in the last-fix stage: a line
+forced round a macro read 0.52 ns at its next repeater there. The stage
+prints the reset's arrival in capture and func mode at every later stage.
 
 Power grid
 ----------
@@ -967,6 +982,20 @@ cell are in the README's table.
 Spare flops are clocked by ``clk``, reset by the core reset (``sdfrtp``),
 chained, and have D tied low.
 
+Timing repair at 10.0 ns grows the other cells after the spare stage, and
+the routed design's groups held 2.98% of them (run r24). The last-fix
+stage on the routed design therefore adds groups of logic cells only, each
+with its own tie cell (one mux2, and nand2, nor2, and2, or2, xor2, two
+inverters and a21oi): two beside the diffuse register's input driver and
+two beside ``color_over_one``'s driver, where the respin's inverter chains
+start, and then one at a time where a cell lies farthest from a group,
+until the groups hold 3.05% of the other cells. They have no flop, because
+a flop added on the routed design would have to join a scan chain, the
+clock tree and the core reset. ``color_over_one``'s driver, which drives
+nothing in the base, takes its strongest drive (``nor3b_4``) in the same
+stage, since a metal-only change cannot resize it and its ``nor3b_1``
+read 0.58 ns of slew at a spare inverter 20 um away.
+
 The base design keeps three points for the respin:
 
 * ``u_array.diffuse_not_positive``, the light's "diffuse not positive"
@@ -994,10 +1023,15 @@ change, and no cell is added, moved or resized.
   a branch from the nearest chain net of the right parity to each copy
   where the copies do not fit one last stretch.
 * Point 2 adds the sticky color-saturation flag: a spare flop beside the
-  status register, whose next state is ``color_over_one`` or the flag
-  while ``status_take`` is low (a mux2 and an or2), feeds the D pin of
-  ``status_core[3]``. A chain of spare inverters carries
-  ``color_over_one`` from the output unit, about 700 um.
+  status register's bit 3, whose next state is ``color_over_one`` or the
+  flag while ``status_take`` is low (a mux2 and an or2), feeds the D pin of
+  ``status_core[3]``. The layout places that bit beside
+  ``color_over_one``'s driver, so ``color_over_one`` reaches the flag's
+  or2 directly (about 90 um), and a chain of spare inverters of an even
+  count carries ``status_take`` from the status handshake, about 900 um
+  away, to the mux. A net runs straight to its loads within 100 um of its
+  driver, or 30 um for a driver of the smallest drives, and otherwise
+  through a chain whose first inverter lies that near.
 
 The copies of the flag reset low with the spare flops, which gates lane 2
 only while the array is empty after reset.
