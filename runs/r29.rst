@@ -13,8 +13,11 @@ SIGNOFF_ARGS=--record``. A first start of the same command was cut off by
 the machine's shutdown during the respin's sign-off, and its folder was
 lost with the machine; the run recorded here started again from an empty
 folder on the new machine. make printed ``signoff: every step passed`` as
-its last line and its log holds no make error; the command ran in the
-background, and its exit status itself was not captured.
+its last line and its log holds no make error; its exit status was not
+captured. A second ``make signoff SIGNOFF_ARGS=--record`` in the same
+folder found every layout stage's stamp unchanged, ran every sign-off and
+own-check step again with the same figures (the same ``runs/signoff.csv``),
+and exited with status 0.
 
 The layout is r24's through the ECO stage, as in r28: the MD5 of
 ``10_detail_route.odb`` is r24's (``aaffc6ad...``) and that of

@@ -31,9 +31,11 @@ SIGNOFF_ARGS=--record` (run r29, `runs/r29.rst`): synthesis, the layout of
 the base at 10.0 ns on placement seed 2, sign-off under both grades, the
 own checks, the respin, its sign-off under both grades and own checks,
 the layer comparison, the views of both revisions and the period scan.
-make printed `signoff: every step passed` as its last line, with no make
-error in its log (it ran in the background, and its exit status itself was
-not captured). Commits after 134ac0e change documents, records and the list of open
+make printed `signoff: every step passed`; its exit status was not
+captured, and a second `make signoff SIGNOFF_ARGS=--record` in the same
+folder, which found every layout stage up to date, ran every sign-off and
+own-check step again with the same figures and exited with status 0.
+Commits after 134ac0e change documents, records and the list of open
 items only. SRAM timing rests on the kit's typical-only views, so every figure that involves the macros
 is an estimate.
 
@@ -80,8 +82,7 @@ signed off. The 83.3 MHz grade's two are open only on the outline, as
 release 1.3's were, now with +0.847 ns of setup against release 1.3's
 +0.222 ns. The 100 MHz grade's two are open on the outline and on setup
 in mission mode at ss, both listed in `signoff/pending` with their
-figures. Every own check passes, and `make signoff` ends with every step
-passed.
+figures. Every own check passes, and `make signoff` exits with status 0.
 
 The path that misses runs from context 0's row register through the issue
 decision to context 1's grant, and through the light offset's add into
@@ -166,10 +167,12 @@ What stays open:
   rebalanced between their stages: the miss lies in the issue decision.
 - Channel B (63.7% of 65%) and the slot (69.5% of 70%) sit within about a
   point of their limits.
-- Sign-off's mutant run draws 30 mutants, and two survive: one in the
-  multiplier's underflow test, which no input can tell apart, and one in
-  the sequencer's write-slot lookup, which no reachable state tells apart
-  by the argument in `runs/grade_rtl.rst`, without a proof.
+- Sign-off's mutant run draws 30 mutants. In r29 the base's run catches
+  29 and the respin's 28; the survivors are one in the sequencer's
+  write-slot lookup (both revisions), which no reachable state tells apart
+  by the argument in `runs/grade_rtl.rst`, without a proof, and one in the
+  multiplier's underflow test (the respin's draw), which no input can tell
+  apart.
 - The pins: each signal pin keeps release 1.3's side, layer and edge
   range, but the pin placer, run on the grade's netlist at the floorplan,
   put 210 of the 237 at other places along their ranges, up to 248 um
