@@ -293,6 +293,8 @@ r29          signoff    -0.431    1,844      0           Release 2.0 (commit 134
 r29c         fix stage  -0.389    1,844      849 (fix)   r29's ECO database with delay buffers before failing
                         (sizing)                         registers' clock pins: one kept, the rest past the insertion
                                                          cap or the launched paths; stopped on markers
+r30, r30s1   route      -0.858,   4,073,     not run     r29 with every signal pin at release 1.3's place (r29.rst)
+                        -1.349    5,369
 ============ ========== ========= ========== =========== ====================================================================
 
 Records
@@ -344,5 +346,5 @@ Record                         Decided
 ``grade_routing.rst``          Routing the 100 MHz grade on both seeds
 ``reset_tree.rst``             A placed reset tree from rst_n in place of repair's chains
 ``r28.rst``                    r24's layout with the last fixes on the routed design, and seed 1
-``r29.rst``                    Release 2.0's run, its worst paths, and the capture clock delay trial
+``r29.rst``                    Release 2.0's run, its worst paths, the capture clock delay trial and release 1.3's pins
 ============================== ==================================================

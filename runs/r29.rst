@@ -193,6 +193,33 @@ copy of r29's folder after the ECO stage:
 Delaying the capture clock does not close 10.0 ns within the insertion
 cap, and the trial is not kept.
 
+Release 1.3's pins (trials r30, r30s1)
+--------------------------------------
+
+r29's pin placer put 210 of the 237 signal pins at other places along
+their edge ranges than the pin table of releases 1.2 and 1.3 (written from
+run r20). A trial placed every signal pin from that table instead
+(``runs/trials/release_1_3_pins.patch``: ``scripts/pin_positions.py``
+turns the table into ``place_pin`` commands, ``flow/pin_positions.tcl``,
+which the floorplan sources in place of the pin placer), from an empty
+folder through the global route on both seeds:
+
+=========== ================== ================== ===================
+Run         Seed               Setup at ss (GR)   Gcell edges over
+=========== ================== ================== ===================
+r29         2, placer's pins   -0.561 ns, 21      1,844
+r30         2, release 1.3's   -0.858 ns, 34      4,073
+r28s1       1, placer's pins   -0.070 ns          3,015
+r30s1       1, release 1.3's   -1.349 ns, 310     5,369
+=========== ================== ================== ===================
+
+On seed 2 the global route's warning named its worst gcells near
+(1,256, 966) um, where the east column meets channel A, at up to 296% of
+their tracks; on seed 1 near the west edge at (28, 856) um, at up to
+406%. Both are worse than either seed with the placer's pins, by more
+than the overflow that the release's detailed route closed, so neither
+was routed, and release 2.0 keeps the placer's pins.
+
 Seed 1
 ------
 

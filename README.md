@@ -176,9 +176,12 @@ What stays open:
 - The pins: each signal pin keeps release 1.3's side, layer and edge
   range, but the pin placer, run on the grade's netlist at the floorplan,
   put 210 of the 237 at other places along their ranges, up to 248 um
-  from release 1.3's pin table. The grade was to keep release 1.3's pins;
-  holding them to that table would change the placement, which was not
-  run again. `doc/pin_table.rst` is now release 2.0's, and
+  from release 1.3's pin table. The grade was to keep release 1.3's pins.
+  Placing every pin from that table was tried (r30, r30s1): it doubled the
+  global route's overflow on both seeds (4,073 and 5,369 gcell edges
+  against 1,844 and 3,015) and took setup at the global route to -0.858 and -1.349 ns, against
+  -0.561 and -0.070 ns, so it
+  was not routed (`runs/r29.rst`). `doc/pin_table.rst` is now release 2.0's, and
   `doc/integration.rst` says so.
 - The die area, as in release 1.3.
 
