@@ -96,6 +96,13 @@ edges). The generated pin table (``doc/pin_table.rst``, written by
 position. Do not mirror the block: the SoC's met5 tracks below are fixed
 from the block's origin.
 
+The layout places every signal pin from a pin file (``flow/pin_positions.txt``)
+that ``scripts/pin_positions.py`` wrote from release 2.0's routed design
+(run r29), so that a new netlist keeps release 2.0's pins, shape for shape.
+The floorplan stage stops where the netlist and the file differ in a port,
+and the floorplan check fails on any pin that is not at its place in the
+file.
+
 Power
 -----
 

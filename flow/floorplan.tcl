@@ -309,26 +309,42 @@ foreach role [dict keys $macro_roles] {
     puts [format "floorplan: %-8s pins at most %.0f um from a row (%s)" $role $distance $pin]
 }
 
-# Place the pins by side
+# Read the pin file and match its ports with the netlist's
+set pin_boxes [read_pin_file $floorplan(pin_file)]
+set ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+        lappend ports [$bterm getName]
+    }
+}
+set missing [lmap name $ports {if {[dict exists $pin_boxes $name]} continue; set name}]
+set unknown [lmap name [dict keys $pin_boxes] {if {$name in $ports} continue; set name}]
+if {[llength $missing]} {
+    puts "floorplan: [llength $missing] signal ports of the netlist are not in $floorplan(pin_file): [join $missing {, }]"
+}
+if {[llength $unknown]} {
+    puts "floorplan: [llength $unknown] ports of $floorplan(pin_file) are not in the netlist: [join $unknown {, }]"
+}
+if {[llength $missing] || [llength $unknown]} {
+    error "floorplan: the netlist's signal ports and $floorplan(pin_file) differ"
+}
+
+# Planned spans by side
 # The command pins cover their band on the west edge and the vertex pins
 # theirs on the east edge, each widened by the set reach.
 lassign $floorplan(pin_layers) horizontal_layer vertical_layer
 proc band_span {name reach} {
     global band_boxes height
     lassign [dict get $band_boxes $name] x0 y0 x1 y1
-    return [format "%.0f-%.0f" [expr {max(2.0, $y0 - $reach)}] [expr {min($height - 2.0, $y1 + $reach)}]]
+    return [list [format %.0f [expr {max(2.0, $y0 - $reach)}]] [format %.0f [expr {min($height - 2.0, $y1 + $reach)}]]]
 }
-set apb_ports [get_ports {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}]
-set_io_pin_constraint -pin_names [get_ports s_axis_*] \
-    -region left:[band_span {*}$floorplan(command_pins)]
-set_io_pin_constraint -pin_names [get_ports m_axis_*] \
-    -region right:[band_span {*}$floorplan(vertex_pins)]
-set_io_pin_constraint -pin_names $apb_ports \
-    -region [format "bottom:%.0f-%.0f" [expr {$width / 3}] [expr {2 * $width / 3}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
-    -region [format "top:%.0f-%.0f" $floorplan(clock_pin_offset) [expr {$floorplan(clock_pin_offset) + 10}]]
-set_io_pin_constraint -pin_names [get_ports {scan_* test_mode}] \
-    -region [format "top:%.0f-%.0f" [expr {$floorplan(clock_pin_offset) + 20}] [expr {$width / 2}]]
+set pin_spans [list \
+    west {s_axis_*} [band_span {*}$floorplan(command_pins)] \
+    east {m_axis_*} [band_span {*}$floorplan(vertex_pins)] \
+    south {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr} \
+        [list [format %.0f [expr {$width / 3}]] [format %.0f [expr {2 * $width / 3}]]] \
+    north {clk rst_n} [list $floorplan(clock_pin_offset) [expr {$floorplan(clock_pin_offset) + 10}]] \
+    north {scan_* test_mode} [list [expr {$floorplan(clock_pin_offset) + 20}] [format %.0f [expr {$width / 2}]]]]
 
 # Keep the north and south pins out of the power grid's strap columns
 set boxes {}
@@ -341,11 +357,85 @@ foreach inst [$block getInsts] {
 set pair_width [expr {2 * $pdn(strap_width) + $pdn(strap_spacing)}]
 set excluded {}
 foreach left [lindex [strap_pairs $width $height $boxes] 0] {
-    set span [format "%.2f-%.2f" [expr {$left - $floorplan(strap_pin_clearance)}] \
+    lappend excluded [list [expr {$left - $floorplan(strap_pin_clearance)}] \
         [expr {$left + $pair_width + $floorplan(strap_pin_clearance)}]]
-    lappend excluded -exclude bottom:$span -exclude top:$span
 }
-place_pins -hor_layers $horizontal_layer -ver_layers $vertical_layer {*}$excluded
+
+# Place each signal pin at its box in the pin file
+# The box goes into the database as it stands. place_pin would stretch a
+# met2 pin of 0.485 um to 0.49 um about its centre, which takes it off the
+# manufacturing grid and across the die edge.
+set die [$block getDieArea]
+set problems {}
+set side_counts {north 0 east 0 south 0 west 0}
+foreach name $ports {
+    lassign [dict get $pin_boxes $name] layer_name x0 y0 x1 y1
+    set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+    lassign $box u0 v0 u1 v1
+
+    # Find its planned side and span
+    set planned ""
+    foreach {side patterns span} $pin_spans {
+        foreach pattern $patterns {
+            if {$planned eq "" && [string match $pattern $name]} {
+                set planned [list $side {*}$span]
+            }
+        }
+    }
+    if {$planned eq ""} {
+        lappend problems "$name has no planned side"
+        continue
+    }
+    lassign $planned side low high
+
+    # Check its edge, layer, span, strap columns and track
+    set edges [list west [expr {$u0 == [$die xMin]}] east [expr {$u1 == [$die xMax]}] \
+        south [expr {$v0 == [$die yMin]}] north [expr {$v1 == [$die yMax]}]]
+    set touched [lmap {edge touches} $edges {if {!$touches} continue; set edge}]
+    set inside [expr {$u0 >= [$die xMin] && $v0 >= [$die yMin] && $u1 <= [$die xMax] && $v1 <= [$die yMax]
+        && $u0 < $u1 && $v0 < $v1}]
+    if {!$inside || $touched ne [list $side]} {
+        lappend problems "$name touches [expr {[llength $touched] ? [join $touched {, }] : {no edge}}] of the die, planned $side"
+        continue
+    }
+    set vertical [expr {$side in {north south}}]
+    set planned_layer [expr {$vertical ? $vertical_layer : $horizontal_layer}]
+    set layer [$tech findLayer $layer_name]
+    if {$layer_name ne $planned_layer || $layer eq "NULL"} {
+        lappend problems "$name on $layer_name, planned $planned_layer"
+        continue
+    }
+    set along [expr {$vertical ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+    if {$along < $low || $along > $high} {
+        lappend problems [format "%s at %.3f um along the %s edge, outside %s to %s" $name $along $side $low $high]
+    }
+    foreach span [expr {$vertical ? $excluded : {}}] {
+        lassign $span left right
+        if {$along > $left && $along < $right} {
+            lappend problems [format "%s at %.3f um in the strap column from %.2f to %.2f" $name $along $left $right]
+        }
+    }
+    set grid [$block findTrackGrid $layer]
+    set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+    set centre [expr {$vertical ? ($u0 + $u1) / 2 : ($v0 + $v1) / 2}]
+    if {($vertical ? $u0 + $u1 : $v0 + $v1) % 2 || [lsearch -exact -integer -sorted $tracks $centre] < 0} {
+        lappend problems [format "%s off the %s tracks at %.3f um" $name $layer_name [expr {double($centre) / $dbu}]]
+    }
+
+    # Make the pin
+    set pin [odb::dbBPin_create [$block findBTerm $name]]
+    odb::dbBox_create $pin $layer {*}$box
+    $pin setPlacementStatus PLACED
+    dict incr side_counts $side
+}
+foreach problem $problems {
+    puts "floorplan: pin $problem"
+}
+if {[llength $problems]} {
+    error "floorplan: [llength $problems] pins of $floorplan(pin_file) break the planned sides, spans, layers or tracks"
+}
+puts "floorplan: [llength $ports] signal pins placed from $floorplan(pin_file)\
+    ([join [lmap {side count} $side_counts {format "%d %s" $count $side}] {, }])"
 
 # Record the sizes for the floorplan check
 set outline_area [expr {$width * $height}]

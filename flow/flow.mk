@@ -59,7 +59,11 @@ $(4) &: $(LAYOUT)/$(1).sha
 	@grep -h "^$(subst _, ,$(2)):" $(LAYOUT)/logs/$(1).log || true
 endef
 
-$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST),\
+# The pin file that flow/settings.tcl names, from which the floorplan places
+# every signal pin
+PIN_FILE := flow/pin_positions.txt
+
+$(eval $(call layout_stage,1_floorplan,floorplan,$(LAYOUT_NETLIST) $(PIN_FILE),\
     $(LAYOUT)/1_floorplan.odb $(LAYOUT)/1_floorplan.def $(LAYOUT)/reports/floorplan.txt))
 $(eval $(call layout_stage,2_scan_swap,scan_swap,$(LAYOUT)/1_floorplan.odb,$(LAYOUT)/2_scan_swap.odb))
 $(eval $(call layout_stage,3_pdn,pdn,$(LAYOUT)/2_scan_swap.odb,$(LAYOUT)/3_pdn.odb))
@@ -92,7 +96,8 @@ layout-reports: $(LAYOUT)/reports/bands.txt $(LAYOUT)/reports/6_detail_place.png
 trunk: $(LAYOUT)/reports/trunk.txt
 	@cat $<
 
-# The floorplan check on the placed design, and once on a bad input
+# The floorplan check on the placed design, and on bad inputs: a flipped
+# macro, and a pin away from its place in a pin file written from a good one
 floorplan-check: $(LAYOUT)/reports/floorplan.txt
 floorplan-check: export CHECK_DEF := $(PLACED_DEF)
 floorplan-check: export CHECK_FLOORPLAN := $(LAYOUT)/reports/floorplan.txt
@@ -117,6 +122,22 @@ floorplan-check-test: $(MACRO_LEFS)
 	    echo "floorplan check: the flipped macro failed as it must"; \
 	else \
 	    echo "floorplan check: FAILED, the flipped macro was not caught"; exit 1; \
+	fi
+	@echo "floorplan check: pins at the pin file's place must pass"
+	@python3 scripts/pin_positions.py tests/cases/floorplan_pins.def --source tests/cases/floorplan_pins.def \
+	    --out $(LAYOUT)/check_pins.txt
+	@CHECK_ITEMS=pins CHECK_PIN_FILE=$(LAYOUT)/check_pins.txt CHECK_DEF=tests/cases/floorplan_pins.def \
+	    $(FLOORPLAN_CHECK) > $(LAYOUT)/logs/check_pins.log 2>&1 || { tail -20 $(LAYOUT)/logs/check_pins.log; exit 1; }
+	@grep "^check" $(LAYOUT)/logs/check_pins.log
+	@echo "floorplan check: a moved pin must fail"
+	@CHECK_ITEMS=pins CHECK_PIN_FILE=$(LAYOUT)/check_pins.txt CHECK_DEF=tests/cases/floorplan_pin_moved.def \
+	    $(FLOORPLAN_CHECK) > $(LAYOUT)/logs/check_pin_moved.log 2>&1; \
+	status=$$?; grep "^check" $(LAYOUT)/logs/check_pin_moved.log; \
+	if [ $$status -ne 0 ] && grep -q "^check pins: m_axis_tvalid moved by 0.000 1.360 um" $(LAYOUT)/logs/check_pin_moved.log \
+	    && grep -q "^check pins: FAIL .* 3 of 4 pins at the pin file's place" $(LAYOUT)/logs/check_pin_moved.log; then \
+	    echo "floorplan check: the moved pin failed as it must"; \
+	else \
+	    echo "floorplan check: FAILED, the moved pin was not caught"; exit 1; \
 	fi
 
 .PHONY: floorplan pdn global-place layout layout-reports trunk floorplan-check-test

@@ -119,3 +119,25 @@ proc strap_pairs {width height boxes} {
     }
     return [list [lsort -real $pairs] $edge_count]
 }
+
+# Pins of the pin file by port, each its layer and box in um
+proc read_pin_file {path} {
+    set boxes {}
+    set handle [open $path]
+    set lines [split [read $handle] \n]
+    close $handle
+    foreach line $lines {
+        if {[string trim $line] eq "" || [string match #* $line]} {
+            continue
+        }
+        if {[llength $line] != 6} {
+            error "pin file: $path has a line of [llength $line] fields, not 6: $line"
+        }
+        set name [lindex $line 0]
+        if {[dict exists $boxes $name]} {
+            error "pin file: $path gives $name twice"
+        }
+        dict set boxes $name [lrange $line 1 end]
+    }
+    return $boxes
+}

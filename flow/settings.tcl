@@ -73,6 +73,10 @@ set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
 set floorplan(pin_layers) {met3 met2}
 set floorplan(clock_pin_offset) 20
 
+# Every signal pin stands where release 2.0's routed design has it (run
+# r29), within the sides, spans and layers above
+set floorplan(pin_file) flow/pin_positions.txt
+
 # The rows stop two rows short of the north and south die edges, so that
 # the rails there and the strap vias on them lie inside the die and clear
 # of the met2 pins. An even count keeps each row's orientation.

@@ -1,6 +1,7 @@
 # Floorplan and scan check
 
 source flow/settings.tcl
+source flow/macros.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(CELL_LEF)
@@ -276,7 +277,7 @@ if {"bands" in $items} {
     }
 }
 
-# Pin sides
+# Pin sides, and each pin at its place in the pin file
 if {"pins" in $items} {
     set sides {}
     foreach pattern {s_axis_*} { dict set sides $pattern west }
@@ -326,8 +327,68 @@ if {"pins" in $items} {
             }
         }
     }
-    result pins [expr {[llength $wrong] == 0}] \
-        [expr {[llength $wrong] ? "[llength $wrong] misplaced, first [lindex $wrong 0]" : "$count ports on their planned sides"}]
+    set sides_detail [expr {[llength $wrong] ? "[llength $wrong] misplaced, first [lindex $wrong 0]" : "$count ports on their planned sides"}]
+
+    # Compare each signal pin's shapes with its box in the pin file
+    set pin_file $floorplan(pin_file)
+    if {[info exists ::env(CHECK_PIN_FILE)]} {
+        set pin_file $::env(CHECK_PIN_FILE)
+    }
+    set pin_boxes [read_pin_file $pin_file]
+    set moved {}
+    set held 0
+    foreach port [$block getBTerms] {
+        set name [$port getName]
+        if {[$port getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $pin_boxes $name]} {
+            lappend moved "$name is not in the pin file"
+            continue
+        }
+        set shapes {}
+        foreach pin [$port getBPins] {
+            foreach shape [$pin getBoxes] {
+                lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        lassign [dict get $pin_boxes $name] layer x0 y0 x1 y1
+        set planned [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+        if {$shapes eq [list $planned]} {
+            incr held
+            continue
+        }
+        if {[llength $shapes] != 1} {
+            lappend moved "$name has [llength $shapes] shapes, the pin file one on $layer"
+            continue
+        }
+        lassign [lindex $shapes 0] actual_layer u0 v0 u1 v1
+        lassign [lrange $planned 1 end] p0 q0 p1 q1
+        if {$actual_layer ne $layer || $u1 - $u0 != $p1 - $p0 || $v1 - $v0 != $q1 - $q0} {
+            lappend moved [format "%s is %.3f by %.3f um on %s, the pin file has %.3f by %.3f um on %s" $name \
+                [um [expr {$u1 - $u0}]] [um [expr {$v1 - $v0}]] $actual_layer [um [expr {$p1 - $p0}]] [um [expr {$q1 - $q0}]] $layer]
+        } else {
+            lappend moved [format "%s moved by %.3f %.3f um, centre at %.3f %.3f against %.3f %.3f in the pin file" $name \
+                [um [expr {$u0 - $p0}]] [um [expr {$v0 - $q0}]] [um [expr {($u0 + $u1) / 2.0}]] [um [expr {($v0 + $v1) / 2.0}]] \
+                [um [expr {($p0 + $p1) / 2.0}]] [um [expr {($q0 + $q1) / 2.0}]]]
+        }
+    }
+    foreach name [dict keys $pin_boxes] {
+        if {[$block findBTerm $name] eq "NULL"} {
+            lappend moved "$name of the pin file is not in the design"
+        }
+    }
+    foreach problem [lrange $moved 0 19] {
+        puts "check pins: $problem"
+    }
+    if {[llength $moved] > 20} {
+        puts "check pins: and [expr {[llength $moved] - 20}] more"
+    }
+    set file_detail "$held of [dict size $pin_boxes] pins at the pin file's place ($pin_file)"
+    if {[llength $moved]} {
+        append file_detail ", first [lindex $moved 0]"
+    }
+    result pins [expr {[llength $wrong] == 0 && [llength $moved] == 0}] "$sides_detail, $file_detail"
 }
 
 # Scan chains
