@@ -194,3 +194,31 @@ period-scan-test: $(LAYOUT_SRAM_LIBS)
 	fi
 
 .PHONY: period-scan period-scan-test
+
+# Worst paths into the context row registers at the slow corner in mission
+# mode, on ROW_DB (a database or a DEF) with the parasitics of ROW_SPEF, with
+# the flow's extraction of a database where ROW_EXTRACT=1, or else with the
+# flow's estimates
+ROW_DB ?= $(FINAL_DB)
+ROW_SPEF ?=
+ROW_EXTRACT ?=
+ROW_SDC ?= $(SDC_FUNC)
+ROW_DIR ?= $(BUILD)/row_paths
+ROW_THREADS ?= 4
+
+row-paths:
+	@mkdir -p $(ROW_DIR)
+	@spef=$(ROW_SPEF); \
+	if [ "$(ROW_EXTRACT)" = 1 ]; then \
+	    spef=$(ROW_DIR)/extracted_ss.spef; \
+	    EXTRACT_DB=$(ROW_DB) EXTRACT_RULES=$(RCX_SLOW) EXTRACT_SPEF=$$spef \
+	        $(BACKEND_TOOL) scripts/extract.tcl > $(ROW_DIR)/extract.log 2>&1 || { tail -5 $(ROW_DIR)/extract.log; exit 1; }; \
+	    grep -h "^extract:" $(ROW_DIR)/extract.log; \
+	fi; \
+	ROW_DB=$(ROW_DB) ROW_SPEF=$$spef ROW_SDC=$(ROW_SDC) ROW_LIBS="$(SC_LIB_SLOW) $(SRAM_LIBS)" \
+	    ROW_LEFS="$(TECH_LEF) $(CELL_LEF) $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)" \
+	    ROW_THREADS=$(ROW_THREADS) ROW_REPORT=$(ROW_DIR)/row_paths.rpt \
+	    $(BACKEND_TOOL) scripts/row_paths.tcl > $(ROW_DIR)/row_paths.log 2>&1; \
+	status=$$?; grep -h "^row paths:" $(ROW_DIR)/row_paths.log || tail -5 $(ROW_DIR)/row_paths.log; exit $$status
+
+.PHONY: row-paths
