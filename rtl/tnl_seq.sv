@@ -107,6 +107,8 @@ module tnl_seq
 
     // Contexts
     logic [1:0]        ctx_pickup;
+    logic [1:0]        ctx_pickup_issue;
+    logic [1:0]        ctx_pickup_wait;
     logic [1:0][1:0]   ctx_pickup_set;
     logic [1:0][3:0]   ctx_pickup_lights;
     logic [1:0][2:0]   ctx_pickup_version;
@@ -320,7 +322,9 @@ module tnl_seq
     end
 
     // Hand each context its next vertex, straight from the descriptor or
-    // from the queue once the context finishes its current one
+    // from the queue once the context finishes its current one. The pickup
+    // is given for both outcomes of the context's grant, so that the grant
+    // stays the last select of the row register.
     assign next_entry = queue_valid_q ? queue_entry_q : draw_entry_q;
 
     always_comb begin
@@ -328,16 +332,19 @@ module tnl_seq
             ctx_finish[c]      = ctx_grant[c] && ctx_ends[c];
             ctx_entry_valid[c] = queue_valid_q ? (queue_ctx_q == 1'(c)) : (draw_held_q && (load_ctx_q == 1'(c)));
             if (queue_valid_q) begin
-                ctx_pickup[c]         = (queue_ctx_q == 1'(c)) && (!ctx_active[c] || ctx_finish[c]);
+                ctx_pickup_issue[c]   = (queue_ctx_q == 1'(c)) && (!ctx_active[c] || ctx_ends[c]);
+                ctx_pickup_wait[c]    = (queue_ctx_q == 1'(c)) && !ctx_active[c];
                 ctx_pickup_set[c]     = queue_set_q;
                 ctx_pickup_lights[c]  = queue_lights_q;
                 ctx_pickup_version[c] = queue_version_q;
             end else begin
-                ctx_pickup[c]         = direct_start && (load_ctx_q == 1'(c));
+                ctx_pickup_issue[c]   = direct_start && (load_ctx_q == 1'(c));
+                ctx_pickup_wait[c]    = direct_start && (load_ctx_q == 1'(c));
                 ctx_pickup_set[c]     = load_set_q;
                 ctx_pickup_lights[c]  = draw_lights_q;
                 ctx_pickup_version[c] = draw_version_q;
             end
+            ctx_pickup[c] = ctx_grant[c] ? ctx_pickup_issue[c] : ctx_pickup_wait[c];
         end
     end
 
@@ -404,7 +411,8 @@ module tnl_seq
             .clk             (clk),
             .rst_n           (rst_n),
             .scan_en         (scan_en),
-            .pickup          (ctx_pickup[c]),
+            .pickup_issue    (ctx_pickup_issue[c]),
+            .pickup_wait     (ctx_pickup_wait[c]),
             .pickup_set      (ctx_pickup_set[c]),
             .pickup_lights   (ctx_pickup_lights[c]),
             .pickup_version  (ctx_pickup_version[c]),

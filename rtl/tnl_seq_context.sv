@@ -7,8 +7,9 @@ module tnl_seq_context
     input  logic              rst_n,
     input  logic              scan_en,
 
-    // next vertex
-    input  logic              pickup,
+    // next vertex, with the pickup for each outcome of the grant
+    input  logic              pickup_issue,
+    input  logic              pickup_wait,
     input  logic [1:0]        pickup_set,
     input  logic [3:0]        pickup_lights,
     input  logic [2:0]        pickup_version,
@@ -99,11 +100,24 @@ module tnl_seq_context
     logic [3:0]        light_count_q;
     logic [3:0]        light_index_q;
     logic [5:0]        light_offset_q;
-    logic [5:0]        light_offset_next;
     logic              more_lights_q;
     logic              unlit_q;
     logic [5:0]        row;
     logic [5:0]        row_q;
+    logic              pickup;
+    logic [5:0]        fetch_row;
+    logic              fetch_relative;
+    logic [5:0]        light_offset_step;
+    logic [5:0]        row_sum;
+    logic [5:0]        row_stepped_sum;
+    logic [5:0]        row_held;
+    logic [5:0]        row_stepped;
+    logic              capture_wait;
+    logic              capture_issue;
+    logic              row_wait_en;
+    logic              row_issue_en;
+    logic [5:0]        row_wait;
+    logic [5:0]        row_issue;
 
     // Scoreboard
     logic [3:0]        eye_pending_q;
@@ -130,6 +144,7 @@ module tnl_seq_context
     logic              diffuse_off_q;
     logic [23:0]       specular_q;
 
+    assign pickup    = grant ? pickup_issue : pickup_wait;
     assign active    = active_q;
     assign set_index = set_q;
     assign version   = version_q;
@@ -292,23 +307,53 @@ module tnl_seq_context
     // Add the light offset to the row as the instruction is taken, so that
     // the issue decision starts from a register. The instruction sees the
     // offset as it stands after that edge, and a vertex that starts under a
-    // waiting instruction sees offset zero.
+    // waiting instruction sees offset zero. Every candidate is formed before
+    // the grant, which selects last. The stepped sum holds for every offset
+    // value modulo 64, since a loop that does not end the pass steps past 35.
+    assign fetch_row         = fetch_data[53:48];
+    assign fetch_relative    = fetch_data[56];
+    assign light_offset_step = light_offset_q + 6'd5;
+    assign row_sum           = fetch_row + light_offset_q;
+    assign row_stepped_sum   = fetch_row + light_offset_step;
+    assign row_held          = fetch_relative ? row_sum : fetch_row;
+    assign row_stepped       = fetch_relative ? row_stepped_sum : fetch_row;
+
+    // Pick the candidate when waiting
+    assign capture_wait = fetch_live_q && !instr_valid_q;
+    assign row_wait_en  = capture_wait || pickup_wait;
+
     always_comb begin
-        if (pickup) begin
-            light_offset_next = 6'd0;
-        end else if (grant && instr_loop) begin
-            light_offset_next = light_offset_q + 6'd5;
+        if (!row_wait_en) begin
+            row_wait = row_q;
+        end else if (pickup_wait && !capture_wait) begin
+            row_wait = instr_row;
+        end else if (pickup_wait) begin
+            row_wait = fetch_row;
         end else begin
-            light_offset_next = light_offset_q;
+            row_wait = row_held;
+        end
+    end
+
+    // Pick the candidate when issuing
+    assign capture_issue = fetch_live_q && (!instr_valid_q || (!taken && !ends));
+    assign row_issue_en  = capture_issue || pickup_issue;
+
+    always_comb begin
+        if (!row_issue_en) begin
+            row_issue = row_q;
+        end else if (pickup_issue && !capture_issue) begin
+            row_issue = instr_row;
+        end else if (pickup_issue) begin
+            row_issue = fetch_row;
+        end else if (instr_loop) begin
+            row_issue = row_stepped;
+        end else begin
+            row_issue = row_held;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (capture) begin
-            row_q <= fetch_data[53:48] + (fetch_data[56] ? light_offset_next : 6'd0);
-        end else if (pickup) begin
-            row_q <= instr_row;
-        end
+        row_q <= grant ? row_issue : row_wait;
     end
 
     // Step the vertex and its light loop
@@ -337,7 +382,7 @@ module tnl_seq_context
             end
             if (instr_loop) begin
                 light_index_q  <= light_index_q + 4'd1;
-                light_offset_q <= light_offset_q + 6'd5;
+                light_offset_q <= light_offset_step;
                 more_lights_q  <= ({1'b0, light_index_q} + 5'd2 < {1'b0, light_count_q});
             end
         end
