@@ -54,18 +54,14 @@ module tnl_float_add
 
     assign aligned_y = (difference > 8'd15) ? 16'd0 : (significand_y >> difference[3:0]);
 
-    // Add or subtract significands
-    logic        subtract_in;
-    logic [16:0] total_in;
-
-    assign subtract_in = a[23] ^ b[23];
-    assign total_in = subtract_in ? ({1'b0, significand_x} - {1'b0, aligned_y}) : ({1'b0, significand_x} + {1'b0, aligned_y});
-
-    // Register the sum at two stages
+    // Register the aligned operands at two stages
+    // The add waits for the second stage, which leaves the first stage room
+    // for a gate on an operand, as the respin puts on lane 2's exponent.
     logic        sign_x;
     logic [7:0]  exponent_x;
     logic        subtract;
-    logic [16:0] total;
+    logic [15:0] operand_x;
+    logic [15:0] operand_y;
     logic [STAGES-1:0] gated_clk;
 
     for (genvar i = 0; i < STAGES; i++) begin : g_gate
@@ -77,19 +73,26 @@ module tnl_float_add
         );
     end
 
-    if (STAGES == 2) begin : g_sum_register
+    if (STAGES == 2) begin : g_operand_register
         always_ff @(posedge gated_clk[0]) begin
             sign_x <= sign_x_in;
             exponent_x <= exponent_x_in;
-            subtract <= subtract_in;
-            total <= total_in;
+            subtract <= a[23] ^ b[23];
+            operand_x <= significand_x;
+            operand_y <= aligned_y;
         end
-    end else begin : g_sum_wire
+    end else begin : g_operand_wire
         assign sign_x = sign_x_in;
         assign exponent_x = exponent_x_in;
-        assign subtract = subtract_in;
-        assign total = total_in;
+        assign subtract = a[23] ^ b[23];
+        assign operand_x = significand_x;
+        assign operand_y = aligned_y;
     end
+
+    // Add or subtract significands
+    logic [16:0] total;
+
+    assign total = subtract ? ({1'b0, operand_x} - {1'b0, operand_y}) : ({1'b0, operand_x} + {1'b0, operand_y});
 
     // Normalize a carry
     logic [7:0]  exponent_up;
