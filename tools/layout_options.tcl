@@ -17,3 +17,16 @@ proc spend_slack_for_area {} {
 proc few_cells_repair_options {} {
     return [list -few_cells]
 }
+
+# Hold each net that a repair lays again to a length near the span of its
+# pins, so that the router takes it the short way and lets other nets give
+# way. The setting is kept in the design.
+proc limit_route_length {nets factor reach} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach net $nets {
+        set box [$net getTermBBox]
+        set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+        set name [string map {[ \[ ] \]} [$net getName]]
+        set_net_routing -max_length [expr {max($factor * $span, $span + $reach)}] [get_nets $name]
+    }
+}
