@@ -119,12 +119,7 @@ proc repair_round {round} {
             }
         }
     }
-    dict for {name net} $changed {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
+    destroy_wires [dict values $changed]
     puts "eco: [dict size $changed] nets of new and resized cells to route again in round $round"
     global_route -end_incremental
     set drc_report $::env(LAYOUT_DIR)/reports/eco_repair_drc.rpt

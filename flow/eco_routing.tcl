@@ -4,6 +4,12 @@
 # slew, capacitance and fanout violations on extracted wires. The globals
 # block, eco, bottom and top are set by the stage that sources this file.
 
+# The layout tool's own options, for the length limit of nets laid again
+if {![info exists ::env(LAYOUT_OPTIONS)] || $::env(LAYOUT_OPTIONS) eq ""} {
+    error "eco routing: LAYOUT_OPTIONS is not set"
+}
+source $::env(LAYOUT_OPTIONS)
+
 # Count the violations in a router's report
 proc count_markers {report} {
     set markers 0
@@ -93,14 +99,20 @@ proc nets_near_markers {report window} {
     return $nets
 }
 
-# Take the wires off nets, so that the router lays them again
+# Take the wires off nets, so that the router lays them again, and hold
+# them to a length near their pins' span
+# Laid again through a crowded column, a repaired net of 79 um ran 2,199 um
+# round it and cost 2.4 ns at ss (trial t4s2).
 proc destroy_wires {nets} {
-    foreach net [lsort -unique $nets] {
+    global eco
+    set nets [lsort -unique $nets]
+    foreach net $nets {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+    limit_route_length $nets $eco(route_length_factor) $eco(route_length_reach)
 }
 
 # Route the nets of the markers left again while their count falls, and

@@ -30,3 +30,8 @@ set eco(setup_repair) 1
 # paths that the global-route repair had closed (run t7: -0.024 ns at ss)
 set eco(setup_margin) 0.05
 set eco(hold_margin) 0.05
+
+# Longest route of a net laid again, as a multiple of its pins' span or the
+# span and a reach in um, whichever is longer
+set eco(route_length_factor) 2.0
+set eco(route_length_reach) 50.0
