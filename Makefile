@@ -49,6 +49,8 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/views.mk
 include eco/respin.mk
+include tests/mutants/mutants.mk
+include tools/formal.mk
 
 # Stamps
 # Rewrite the stamp $@ only when the hash of its settings $(1) and files $(2)
