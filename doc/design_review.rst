@@ -472,3 +472,61 @@ runs are recorded in ``runs/g0_baseline.rst``, ``runs/grade_rtl.rst``,
      - ``runs/grade_rtl.rst`` (trial tB against g2 at the global route),
        and bench ``workload``: 24.37 cycles a two-light vertex at LANES
        4, as before.
+
+Closing 10.0 ns after release 2.0
+---------------------------------
+
+The plan's section on closing 10.0 ns after release 2.0 was reviewed
+against release 2.0's records, the sequencer RTL, the floorplan settings
+and the respin stage. The RTL change and the held pins are in; no layout
+of them has reached sign-off yet, so release 2.0 stays the release
+(``runs/row_update.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - Id
+     - Case
+     - Fix
+     - Covered by
+   * - K1
+     - One placed group of both contexts' row registers cannot sit at
+       both faces of ``ucode_hi``, which carry the two ports' read data
+       400 um apart.
+     - Each context's row register and candidates placed at its own
+       port's face, with the lookups free.
+     - Tried as trial t5 on both seeds and not kept: context 1's macro
+       read gains 0.11 ns, its lookup family loses 0.73 ns
+       (``runs/row_update.rst``, ``runs/trials/row_faces.patch``).
+   * - K2
+     - The light offset steps by 5 modulo 64 past 35, which a candidate
+       over 0 to 35 gets wrong, and the bench never selects the stepped
+       candidate.
+     - Both sums are exact for every 6-bit offset.
+     - ``make sequencer-equivalence``: the sequencer equals release 2.0's
+       register by register, and ``sequencer-equivalence-test`` (offset
+       stepping by 4) differs. The bench's cases share one microcode file
+       at the case root, so a case cannot carry a program whose loop does
+       not end the pass; the proof stands for the stepped candidate.
+   * - K3
+     - At a pickup the macro's data is the next word or nothing, not the
+       waiting instruction's row.
+     - The pickup candidate is the instruction register's row, unless the
+       word is captured at the same edge.
+     - The bench's latency run (24 cycles) and the sequencer proof.
+   * - K4
+     - The respin's gate extends the adder stage in front of it, and its
+       paths miss review J4's 0.2 ns at 10.0 ns.
+     - The two-stage adders add in their second stage.
+     - The respin cone through lane 2's exponent reads +2.249 ns at the
+       global route against r29's +0.283 ns; the respin stage itself was
+       not run on a new base.
+   * - K5
+     - Shared leaf buffers or a later capture clock cannot give the
+       0.298 ns without taking it from the reverse path.
+     - No gain is counted from skew; the RTL change alone recovers it.
+     - ``runs/row_update_baseline.rst`` gives both directions with their
+       clock arrivals; on seed 2 at the global route the lookup family
+       reads +0.393 and -0.043 ns against -0.196 and -0.561 ns.
+

@@ -414,6 +414,34 @@ Each microcode port's fetch address is chosen among registered candidates
 a mux of its own beside the macro, so that only the grant of the issue
 decision crosses to the macros.
 
+Each context keeps the bank row of its current instruction in a register
+(``row_q``), so that the lookup starts from a register. The row is taken
+as the instruction is captured from the microcode read data, with the
+context's light offset added where the instruction is relative (bit 56).
+The offset is 6 bits wide, starts at zero when a vertex is picked up and
+steps by 5 modulo 64 at each issue of a loop instruction, so a program
+whose loop instruction does not end the pass reaches offsets above 35. The
+register's next value is formed before the issue decision for both of its
+outcomes, and the grant selects between them last:
+
+================ ==================================================================
+Candidate        Value
+================ ==================================================================
+Held sum         The fetched row plus the offset as it stands (the fetched row alone
+                 for an absolute instruction)
+Stepped sum      The fetched row plus the offset stepped by 5, taken where a loop
+                 instruction issues
+Fetched row      The fetched row alone, where a vertex is picked up at the edge that
+                 captures the word
+Instruction row  The instruction register's row, where a vertex is picked up under a
+                 waiting instruction, since the read data then holds the next word
+                 or nothing
+================ ==================================================================
+
+The sequencer gives each context its pickup for both outcomes of its grant
+(``pickup_issue`` and ``pickup_wait``), so that the grant is the last
+select of the register's input and enable.
+
 The sequencer is idle when neither context holds a vertex and the input
 buffer holds no vertex word. Microcode can be written only then.
 
@@ -430,6 +458,9 @@ edge that ends cycle ``i``. The bank data and the B operand enter the lane
 operand registers at the end of cycle ``i + 1``. Two multiply stages and
 two adder levels of two stages each follow, so the result is registered at
 the end of cycle ``i + 7`` at LANES 4, and one cycle later at LANES 2.
+The first stage of each adder orders and aligns the operands, and the
+second adds the significands and normalizes, which leaves the first stage
+room for the respin's gate on lane 2's exponent.
 Parity of the A operand is checked after the operand register, and a
 mismatch sets the sticky parity error. At LANES 2 each pass is checked, so
 a row with bad words in both halves gives two pulses.

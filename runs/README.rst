@@ -347,4 +347,7 @@ Record                         Decided
 ``reset_tree.rst``             A placed reset tree from rst_n in place of repair's chains
 ``r28.rst``                    r24's layout with the last fixes on the routed design, and seed 1
 ``r29.rst``                    Release 2.0's run, its worst paths, the capture clock delay trial and release 1.3's pins
+``row_update_baseline.rst``    Release 2.0's two path families into the sequencer's row registers at 10.0 ns
+``seed1_junction.rst``         Seed 1's markers at channel A's junction with the east column, traced to the version table
+``row_update.rst``             The row update's RTL at the global route on both seeds, its routes and the ECO length limit
 ============================== ==================================================

@@ -15,6 +15,38 @@ Release 2.0 is the latest release. Its layout is built to 10.0 ns
 (100 MHz); it meets timing at 83.3 MHz and misses 10.0 ns by 0.3 ns, and
 the die area stays open in both grades, as given below.
 
+## Work after release 2.0
+
+The main branch is not a release. It holds the fourth attempt at 10.0 ns
+and release 2.0's pins, and `make signoff` on it does not yet pass: the
+last-fix stage stops on slew violations left on extracted wires, so no
+sign-off runs. Build release 2.0 from its commit for a signed-off layout.
+
+- The sequencer's row register takes candidates formed before the issue
+  decision, with the grant as the last select, and the two-stage adders add
+  in their second stage. The bench passes unchanged in both revisions (24
+  cycles of latency, 4 and 24.37 cycles a vertex), the sequencer is proved
+  equal to release 2.0's (`make sequencer-equivalence`, with a wrong copy
+  that must differ), and at the global route on seed 2 the row paths go
+  from -0.561 to -0.043 ns (`runs/row_update.rst`).
+- Every signal pin is placed from `flow/pin_positions.txt`, written from
+  release 2.0's routed design, and the floorplan check fails on a moved pin.
+- The ECO stages hold each net that they lay again near its pins' span,
+  which keeps the ECO stage at -0.436 ns (seed 2) and -0.541 ns (seed 1),
+  both with no marker. The last-fix stage then loses 0.58 ns on seed 2
+  through an earlier capture clock at context 1's row registers, which is
+  open.
+- Mutant 16 is proved equal to the RTL (`make mutant-16`). Mutant 18 is not
+  equal: in a simulation of the versions run with one STATE header moved,
+  its false read conflict delays one output beat by a cycle with the same
+  data, which the bench, checking data and not cycles, cannot see. Its
+  proof at the top ends without an answer, and no case catches it yet, so
+  it stays a listed survivor.
+- Seed 1's markers at channel A's junction with the east column come from
+  the version table (`runs/seed1_junction.rst`). Placing the row registers
+  at their macro faces (review K1) lost more on the lookups than it gained,
+  and is kept as a trial patch.
+
 ## Release 2.0
 
 Release 2.0 is commit 134ac0e. It adds the SoC's faster bin: one layout,
