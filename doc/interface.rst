@@ -54,7 +54,7 @@ No port accepts a transfer while the logic behind it is in reset.
   cycles after the reset is released), ``s_axis_tready`` is low.
 * While ``rst_n`` is asserted, ``m_axis_tvalid`` is low.
 * While ``presetn`` is asserted, the APB port does not answer.
-* While the core is in reset, an access to STATUS or UCODE_HI ends at once
+* While the core is in reset, a STATUS read or a UCODE_HI write ends at once
   with ``pslverr``. CTRL, UCODE_ADDR, UCODE_LO and CONFIG answer as usual.
 
 Requests that meet
@@ -81,12 +81,15 @@ Clearing RUN during a vertex
   RUN is set again.
 
 APB against either reset
-  A reset of either domain alone resets both ends of both handshakes. An
-  access in progress when ``rst_n`` is asserted ends with ``pslverr``. An
-  access in progress when ``presetn`` is asserted is abandoned by the APB
-  master with the reset, and a microcode write that the core had not yet
-  taken is dropped. The first access after either reset ends is served
-  normally.
+  A reset of either domain alone resets both ends of both handshakes. A
+  UCODE_HI write in progress when ``rst_n`` is asserted ends with
+  ``pslverr``, and a STATUS read then ends with ``pslverr`` or with the
+  snapshot taken before the reset. An access in progress when ``presetn`` is
+  asserted is abandoned by the APB master with the reset, and a microcode
+  write that the core had not yet taken is dropped. The first access after
+  ``presetn`` ends is served normally. STATUS reads and UCODE_HI writes end
+  with ``pslverr`` for up to five pclk cycles after ``rst_n`` rises, and are
+  served normally after that.
 
 Status snapshot against sticky events
   A sticky event in the same cycle as the snapshot edge is kept for the next
@@ -135,6 +138,7 @@ but not by ``presetn``.
 Software tells the revisions apart by their behaviour, because CONFIG and
 every other register read the same in both. After ``rst_n``, read STATUS
 once to clear any stale flag, send one draw whose draw color has a channel
-above 1.0 (for example red 2.0 with no lights), wait until IDLE is set and
-read STATUS again. Bit 3 is set in revision 1 and clear in revision 0.
+above 1.0 (for example red 2.0 with no lights), then read STATUS until IDLE
+is set. Bit 3 is set in one of these reads in revision 1 and in none of them
+in revision 0.
 

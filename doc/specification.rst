@@ -171,7 +171,10 @@ Header bits outside the fields listed are ignored. A STATE header with
 ``s_axis_tlast`` set writes nothing and opens a version like any STATE
 packet, and is not an error.
 
-Errors in packets set the sticky protocol error in the status word:
+Errors in packets set the sticky protocol error in the status word within
+two cycles after the parser takes the beat that shows the error, which can
+be later than its transfer while the parser waits for room in the input
+buffer:
 
 * A STATE packet that ends inside a row. The missing words of that row are
   written as zero, and the row counts as written.
@@ -270,11 +273,12 @@ Per-draw constants
 
 The parser queues up to four draw descriptors, and a DRAW header with
 vertices waits while the queue is full. When the parser accepts the header
-of a DRAW that has vertices, the state store reads rows 7, 8 and 9 of the draw's version over port 0, with the
-version lookup above, and pushes them as one entry into the output unit's
-per-draw constant queue (four entries). The queue's head advances when the
-draw's last vertex leaves the output unit. The parser holds the draw's
-first vertex beat until the queue has room.
+of a DRAW that has vertices, the state store reads rows 7, 8 and 9 of the
+draw's version over port 0, with the version lookup above, and pushes them
+as one entry into the output unit's per-draw constant queue (four entries).
+The queue's head advances when the draw's last vertex leaves the output
+unit. The parser holds the draw's first vertex beat until the queue has room
+and the previous draw's three rows have been pushed.
 
 Microcode
 ---------
@@ -442,8 +446,9 @@ The sequencer gives each context its pickup for both outcomes of its grant
 (``pickup_issue`` and ``pickup_wait``), so that the grant is the last
 select of the register's input and enable.
 
-The sequencer is idle when neither context holds a vertex and the input
-buffer holds no vertex word. Microcode can be written only then.
+The sequencer is idle when neither context holds a vertex, the output unit
+has passed on every vertex that it started, and the input buffer holds no
+vertex word. Microcode can be written only then.
 
 Dot-product array
 -----------------
@@ -455,15 +460,15 @@ pair sums.
 
 A DOT issued in cycle ``i`` puts its bank address into the macros at the
 edge that ends cycle ``i``. The bank data and the B operand enter the lane
-operand registers at the end of cycle ``i + 1``. Two multiply stages and
-two adder levels of two stages each follow, so the result is registered at
-the end of cycle ``i + 7`` at LANES 4, and one cycle later at LANES 2.
-The first stage of each adder orders and aligns the operands, and the
-second adds the significands and normalizes, which leaves the first stage
-room for the respin's gate on lane 2's exponent.
-Parity of the A operand is checked after the operand register, and a
-mismatch sets the sticky parity error. At LANES 2 each pass is checked, so
-a row with bad words in both halves gives two pulses.
+operand registers at the end of cycle ``i + 1``. Two multiply stages and two
+adder levels of two stages each follow, so the result is registered at the
+end of cycle ``i + 7`` at LANES 4, and one cycle later at LANES 2. The first
+stage of each adder orders and aligns the operands, and the second adds the
+significands and normalizes, which leaves the first stage room for the
+respin's gate on lane 2's exponent. Parity of the A operand is checked after
+the operand register, and a mismatch sets the sticky parity error. Rows read
+as per-draw constants are not checked. At LANES 2 each pass is checked, so a
+row with bad words in both halves gives two pulses.
 
 The light accumulator holds three U4.12 channels for each context. It
 starts at zero with each vertex. When the result of a vertex's last
@@ -540,7 +545,12 @@ Address Name          Access Fields
 ======= ============= ====== =======================================================
 0x000   CTRL          RW     ``[0]`` RUN (reset 0), ``[1]`` PARITY_INJECT (reset 0):
                              state words written while set get byte 0's parity bit
-                             inverted
+                             inverted. A CTRL write takes effect at the pclk edge
+                             that ends its setup phase, and both bits reach the core
+                             within three clk cycles after that edge. PARITY_INJECT
+                             acts on each word when the parser writes it to the
+                             banks, which can be later than its beat's transfer
+                             while the parser waits.
 0x004   STATUS        RO     Snapshot of the core's status, taken by handshake
 0x008   UCODE_ADDR    RW     ``[7:0]`` microcode address (reset 0)
 0x00C   UCODE_LO      WO     Lower word of the next instruction (held, not reset)
@@ -554,7 +564,8 @@ STATUS bits:
 ======= =================== ==========================================================
 Bit     Name                Meaning
 ======= =================== ==========================================================
-0       IDLE                Sequencer idle, both buffers empty
+0       IDLE                No vertex in the engine, from the parser to the vertex
+                            stream's output register
 1       PARITY_ERROR        Sticky; cleared when a snapshot captures it
 2       PROTOCOL_ERROR      Sticky; cleared when a snapshot captures it
 3       COLOR_SATURATION    Revision 0: reads 0. Revision 1: sticky, set when a
@@ -567,18 +578,18 @@ Bit     Name                Meaning
 A sticky bit is cleared at the snapshot edge only if the snapshot captured
 it set, so an event after the snapshot is kept for the next read.
 
-The address decode is full, so no register appears twice. UCODE_ADDR
-wraps from 255 to 0. A write to STATUS or CONFIG is ignored and a read of
-UCODE_LO or UCODE_HI returns 0, and neither ends with ``pslverr``. An
-access to an unmapped address ends with ``pslverr``, and a read returns 0.
-A STATUS read or a UCODE_HI write holds ``pready`` low for about 110 to
-120 ns while its handshake runs. VERTEX_COUNT counts a vertex when it
-leaves the output unit. IDLE does not reflect the base clear.
-A write to UCODE_HI ends with ``pslverr`` and changes nothing when RUN is
-set, when the sequencer is not idle, or when the core is in reset. A read
-of STATUS ends with ``pslverr`` and returns 0 when the core is in reset.
-CTRL, UCODE_ADDR, UCODE_LO and CONFIG are in the APB domain and answer
-without wait states.
+Bits that the tables do not list read 0, and writes to them are ignored. The
+address decode is full, so no register appears twice. UCODE_ADDR wraps from
+255 to 0. A write to STATUS or CONFIG is ignored and a read of UCODE_LO or
+UCODE_HI returns 0, and neither ends with ``pslverr``. An access to an
+unmapped address ends with ``pslverr``, and a read returns 0. A STATUS read
+or a UCODE_HI write takes 4 to 6 wait states at a 12.0 or 10.0 ns clk and a
+20.0 ns pclk while its handshake runs. VERTEX_COUNT counts a vertex when it
+leaves the output unit. IDLE does not reflect the base clear. A write to
+UCODE_HI ends with ``pslverr`` and changes nothing when RUN is set, when the
+sequencer is not idle, or when the core is in reset. A read of STATUS ends
+with ``pslverr`` and returns 0 when the core is in reset. CTRL, UCODE_ADDR,
+UCODE_LO and CONFIG are in the APB domain and answer without wait states.
 
 Resets alone
 ------------
@@ -599,8 +610,7 @@ Resets alone
   handshakes is reset and the core end is reset by the synchronized APB
   reset. A microcode write that the core has not yet taken is dropped. A
   STATUS read cut by ``presetn`` after the core took its snapshot loses the
-  sticky bits that the snapshot cleared. A change of RUN reaches the core
-  within three ``clk`` cycles after the ``pclk`` edge that writes it.
+  sticky bits that the snapshot cleared.
 
 Unit interfaces
 ---------------
