@@ -1108,15 +1108,18 @@ Run              What it shows
 workload         Sustained position-only and two-light draws; throughput figures
 latency          Position-only vertices one at a time; the latency figure
 small_draws      Draws of six vertices with a matrix change before each
-versions         Slot reuse, shared versions, empty draws, unwritten rows, merges
+versions         Slot reuse, shared versions, empty draws, unwritten rows, merges,
+                 and merges that meet state packets and empty draws
 viewport         Two draws that differ only in viewport and color
-lights           Eight lights, saturation, perpendicular and back-facing lights
+lights           Eight lights, saturation, perpendicular and back-facing lights,
+                 reserved sources and draws without normals
 protocol         Every packet error, followed by normal traffic
 arith            Number-format corners, then colors exactly at 1.0
 apb              Registers, refused microcode writes, RUN, parity and snapshot
 reset_core       ``rst_n`` alone in traffic and in each handshake phase
 reset_apb        ``presetn`` alone in traffic and in each handshake phase
-backpressure     Random gaps on both streams and long output stalls
+backpressure     Random gaps on both streams, long output stalls, and stalls of 1
+                 to 10 cycles at each phase of a vertex under sustained load
 ================ ================================================================
 
 With LANES 4 the runs measure a position-only latency of 24 cycles, 4.00

@@ -12,6 +12,8 @@ import ucode
 DRAW_FIELDS = (0xF << 60) | (0xFF << 16) | (0xF << 8) | 1
 POSITION_ENTRY = ucode.POSITION_ONLY_ENTRY
 LIT_ENTRY = ucode.LIT_ENTRY
+NORMAL_PROBE_ENTRY = ucode.NORMAL_PROBE_ENTRY
+ZERO_SOURCE_ENTRIES = ucode.ZERO_SOURCE_ENTRIES
 
 
 class Raw(int):
@@ -760,6 +762,126 @@ def color_flag():
     return stream
 
 
+def zero_sources():
+    rng = random.Random(113)
+    stream = CommandStream()
+    rows = {**scene_rows(model_view(30.0, 20.0), (0.1, 0.1, 0.1, 0.5)), **two_lights()}
+    rows[5] = [0.5, 0.25, 0.125, 0.0625]
+    stream.state_rows(rows)
+
+    # Leave eye normals, light terms and normal words behind in both contexts
+    # and every vertex register set
+    stream.lit_draw(random_lit_vertices(rng, 3), 2)
+
+    # Dot row 5 with each reserved source into red, without and with normals
+    ones = [1.0, 1.0, 1.0, 1.0]
+    entries = [ZERO_SOURCE_ENTRIES[source] for source in sorted(ZERO_SOURCE_ENTRIES)]
+    for entry in entries:
+        stream.draw([(ones, None)], entry)
+        stream.draw([(ones, ones)], entry, normals=True)
+
+    # Repeat in draws of three vertices, so that every register set and
+    # context takes a reserved source right after a lit vertex
+    for entry in entries:
+        stream.lit_draw(random_lit_vertices(rng, 2), 2)
+        stream.draw(random_positions(rng, 3), entry)
+        stream.draw(random_lit_vertices(rng, 3), entry, normals=True)
+    return stream
+
+
+def no_normals():
+    rng = random.Random(114)
+    stream = CommandStream()
+    view = model_view(30.0, 20.0)
+    rows = scene_rows(view, (0.2, 0.3, 0.4, 1.0))
+    rows[2] = [0.25, 0.25, 0.25, 0.25]
+    stream.state_rows(rows)
+
+    # Take clip z from the normal words, in six one-vertex draws of which the
+    # first and the fourth carry normals
+    ones = [1.0, 1.0, 1.0, 1.0]
+    halves = [0.5, 0.5, 0.5, 0.5]
+    for index in range(6):
+        if index in (0, 3):
+            stream.draw([(ones, halves)], NORMAL_PROBE_ENTRY, normals=True)
+        else:
+            stream.draw([(ones, None)], NORMAL_PROBE_ENTRY)
+
+    # Fill every register set with normals, then send draws without them
+    stream.draw(random_lit_vertices(rng, 3), NORMAL_PROBE_ENTRY, normals=True)
+    stream.draw(random_positions(rng, 3), NORMAL_PROBE_ENTRY)
+    stream.draw(random_lit_vertices(rng, 2), NORMAL_PROBE_ENTRY, normals=True)
+    stream.draw(random_positions(rng, 4), NORMAL_PROBE_ENTRY)
+
+    # Run the lit program with lights where the draw has no normals, after
+    # lit vertices whose normals face light 0, so that a stale normal would
+    # add its diffuse term
+    lights = two_lights()
+    stream.state_rows({**transform_rows(view), **normal_rows(identity()), **lights})
+    facing = lights[16][:3] + [0.0]
+    stream.lit_draw([(position, facing) for position, _ in random_positions(rng, 3)], 2)
+    stream.draw(random_positions(rng, 4), LIT_ENTRY, 2)
+    stream.lit_draw([(position, facing) for position, _ in random_positions(rng, 1)], 2)
+    stream.draw(random_positions(rng, 2), LIT_ENTRY, 2)
+    stream.draw(random_positions(rng, 2), LIT_ENTRY, 0)
+    return stream
+
+
+def stalls():
+    rng = random.Random(115)
+    stream = CommandStream()
+    stream.state_rows(scene_rows(model_view(30.0, 20.0), (0.3, 0.5, 0.7, 1.0)))
+    stream.draw(random_positions(rng, 160))
+    return stream
+
+
+def full_state(index):
+    # Fill every row of a version, spare rows included, with values set by index
+    rows = scene_rows(model_view(7.0 * index, 3.0 * (index % 7) - 9.0),
+                      (0.1 + 0.01 * (index % 40), 0.3, 0.2 + 0.005 * (index % 50), 1.0))
+    for light in range(8):
+        rows.update(light_rows(light, normalize((0.1 * light - 0.4, 0.3 + 0.01 * (index % 20), 0.8)),
+                               4.0 + light + index % 3, (0.02, 0.1 + 0.002 * index, 0.2),
+                               (0.03, 0.15, 0.1), (0.01, 0.2 - 0.001 * index, 0.15)))
+    for row in list(range(10, 16)) + list(range(56, 64)):
+        rows[row] = [0.001 * (index + 1) * (row + 1), -0.5, 2.0 + index, 0.25 * row]
+    return rows
+
+
+def merges():
+    rng = random.Random(116)
+    stream = CommandStream()
+    stream.state_rows(full_state(0))
+    stream.empty_draw()
+
+    # Open a version for a position-only vertex in each round, six more
+    # sealed by empty draws, and a seventh that a lit draw reads
+    for index in range(12):
+        first = full_state(8 * index + 1)
+        stream.state(8, [first[row] for row in range(8, 64)])
+        stream.draw(random_positions(rng, 1))
+        for packet in range(2, 9):
+            rows = full_state(8 * index + packet)
+            stream.state(0, [rows[row] for row in range(64)])
+            if packet < 8:
+                stream.empty_draw()
+        stream.lit_draw(random_lit_vertices(rng, 3), 2)
+
+    # Write one row a version, with two empty draws after each
+    for group in range(40):
+        if group % 3 == 0:
+            row, values = 9, [0.05 + 0.02 * group, 0.4, 0.6 - 0.01 * group, 1.0]
+        elif group % 3 == 1:
+            row, values = 8, [300.0 + group, 250.0 - group, 0.5 + 0.005 * group, 0.0]
+        else:
+            row, values = 7, [320.0 - group, -240.0 + group, 0.5, 0.0]
+        stream.state(row, [values])
+        stream.empty_draw()
+        stream.empty_draw()
+    stream.draw(random_positions(rng, 4))
+    return stream
+
+
 CASES = {
     "workload": workload,
     "latency": latency,
@@ -774,6 +896,10 @@ CASES = {
     "color_limit": color_limit,
     "diffuse_sign": diffuse_sign,
     "color_flag": color_flag,
+    "zero_sources": zero_sources,
+    "no_normals": no_normals,
+    "stalls": stalls,
+    "merges": merges,
 }
 
 CASE_HEADER = "// Generated by model/gen_cases.py from the reference model; regenerate, do not edit\n"

@@ -33,6 +33,19 @@ module tb_morwong_tnl;
     localparam real PCLK_PHASE        = 7.3;
     localparam real WATCHDOG_NS       = 1.0e6;
 
+    // Output stalls in a paced position draw
+    localparam int STALL_LANES    = 4;
+    localparam int STALL_VERTICES = 160;
+    localparam int STALL_VERTEX   = 60;
+    localparam int STALL_OFFSETS  = 4;
+    localparam int STALL_LENGTHS  = 8;
+    localparam int STALL_CYCLES [STALL_LENGTHS] = '{1, 2, 3, 4, 5, 6, 8, 10};
+
+    // Command beats that must never wait
+    localparam logic [1:0] WATCH_NONE       = 2'd0;
+    localparam logic [1:0] WATCH_PAYLOAD    = 2'd1;
+    localparam logic [1:0] WATCH_EMPTY_DRAW = 2'd2;
+
     // Clocks and resets
     logic clk = 1'b0;
     logic pclk = 1'b0;
@@ -114,6 +127,8 @@ module tb_morwong_tnl;
 
     // Command driver state
     bit command_starts_vertex = 0;
+    logic [1:0] command_watch = WATCH_NONE;
+    bit command_waited = 0;
     int source_gap_percent = 0;
     int vertex_pace_cycles = 0;
     bit abort_streams = 0;
@@ -126,8 +141,11 @@ module tb_morwong_tnl;
     longint cycle = 0;
     logic [64:0] expected_queue [$];
     longint first_beat_cycles [$];
+    longint vertex_in_cycles [$];
     int latencies [$];
     longint vertex_out_cycles [$];
+    longint vertex_shown_cycles [$];
+    longint last_stall_cycle = -1;
     int output_beats = 0;
     int output_vertices = 0;
     int vertices_since_reset = 0;
@@ -140,6 +158,8 @@ module tb_morwong_tnl;
     realtime rst_n_fell = 0.0;
     realtime presetn_fell = 0.0;
     logic [64:0] stalled_beat = '0;
+    int watch_wait_cycles [4] = '{0, 0, 0, 0};
+    int watch_waited_beats [4] = '{0, 0, 0, 0};
 
     // Status accumulation
     bit parity_allowed = 0;
@@ -230,8 +250,16 @@ module tb_morwong_tnl;
             end
             if (command_starts_vertex) begin
                 first_beat_cycles.push_back(cycle);
+                vertex_in_cycles.push_back(cycle);
                 accepted_vertices++;
             end
+        end
+
+        // Count the cycles and beats of watched beats that wait
+        if (s_axis_tvalid && !s_axis_tready && command_watch != WATCH_NONE) begin
+            watch_wait_cycles[command_watch]++;
+            if (!command_waited) watch_waited_beats[command_watch]++;
+            command_waited = 1;
         end
 
         // Hold both ports closed in core reset, from the edge after rst_n falls
@@ -253,6 +281,7 @@ module tb_morwong_tnl;
             if (!output_presented && output_beats % 2 == 1 && first_beat_cycles.size() > 0) begin
                 latencies.push_back(int'(cycle - 1 - first_beat_cycles.pop_front()));
             end
+            if (!output_presented && output_beats % 2 == 0) vertex_shown_cycles.push_back(cycle);
             output_presented = 1;
             if (m_axis_tready) begin
                 if (expected_queue.size() == 0) begin
@@ -277,6 +306,9 @@ module tb_morwong_tnl;
                 output_presented = 0;
             end
         end
+
+        // Note the last cycle with m_axis_tready low
+        if (rst_n && !m_axis_tready) last_stall_cycle = cycle;
 
         // Keep a stalled beat stable until taken
         if (rst_n && stalled_before) begin
@@ -474,13 +506,23 @@ module tb_morwong_tnl;
     endtask
 
     // Poll STATUS until idle with a number of live versions
-    task automatic wait_status_idle(int live, string what);
+    task automatic wait_status_idle(int live, string what, int tries = 40);
         logic [31:0] status;
-        for (int i = 0; i < 40; i++) begin
+        for (int i = 0; i < tries; i++) begin
             read_status(status);
             if (status[STATUS_IDLE] && int'(status[7:4]) == live) return;
         end
         fail($sformatf("%s: STATUS %08h never showed IDLE with %0d live versions", what, status, live));
+    endtask
+
+    // Poll STATUS until a number of delta slots is live
+    task automatic wait_live_versions(int live, string what);
+        logic [31:0] status;
+        for (int i = 0; i < 200; i++) begin
+            read_status(status);
+            if (int'(status[7:4]) == live) return;
+        end
+        fail($sformatf("%s: LIVE_VERSIONS still reads %0d, never %0d", what, status[7:4], live));
     endtask
 
     task automatic check_vertex_count(string what);
@@ -576,8 +618,11 @@ module tb_morwong_tnl;
     function automatic void clear_records();
         expected_queue.delete();
         first_beat_cycles.delete();
+        vertex_in_cycles.delete();
         latencies.delete();
         vertex_out_cycles.delete();
+        vertex_shown_cycles.delete();
+        last_stall_cycle = -1;
         output_beats = 0;
         output_vertices = 0;
         accepted_vertices = 0;
@@ -596,14 +641,14 @@ module tb_morwong_tnl;
         expected_queue.push_back({last, source.expected[2 * vertex + 1][63:0]});
     endfunction
 
-    // Command beats waiting to be presented: starts_vertex, tlast, tdata
-    logic [65:0] command_queue [$];
+    // Command beats waiting to be presented: watch, starts_vertex, tlast, tdata
+    logic [67:0] command_queue [$];
     bit command_busy = 0;
     longint vertex_presented = 0;
 
     // Present each queued beat until it is taken, changing inputs on the falling edge
     initial forever begin
-        logic [65:0] entry;
+        logic [67:0] entry;
         int waited;
         wait (command_queue.size() > 0);
         command_busy = 1;
@@ -618,6 +663,8 @@ module tb_morwong_tnl;
         s_axis_tdata = entry[63:0];
         s_axis_tlast = entry[64];
         command_starts_vertex = entry[65];
+        command_watch = entry[67:66];
+        command_waited = 0;
         if (entry[65]) vertex_presented = cycle;
         waited = 0;
         forever begin
@@ -629,12 +676,13 @@ module tb_morwong_tnl;
         @(negedge clk);
         s_axis_tvalid = 1'b0;
         command_starts_vertex = 1'b0;
+        command_watch = WATCH_NONE;
         command_busy = 0;
     end
 
     // Queue a beat for the player, which sends it while the test goes on
-    function automatic void present(logic [63:0] data, bit last, bit starts_vertex);
-        if (!abort_streams) command_queue.push_back({starts_vertex, last, data});
+    function automatic void present(logic [63:0] data, bit last, bit starts_vertex, logic [1:0] watch = WATCH_NONE);
+        if (!abort_streams) command_queue.push_back({watch, starts_vertex, last, data});
     endfunction
 
     task automatic wait_sent();
@@ -955,6 +1003,7 @@ module tb_morwong_tnl;
         set_ctrl(32'h0);
         load_microcode();
         test_diffuse_sign();
+        test_operands();
     endtask
 
     // Version reuse, then every delta slot live after the slot ring wraps, each from reset
@@ -963,6 +1012,7 @@ module tb_morwong_tnl;
         run_case("versions", source);
         fresh_core("ring");
         run_case("ring", source);
+        test_merges();
     endtask
 
     // Number limits, then colors at exactly 1.0, each from reset
@@ -1817,6 +1867,287 @@ module tb_morwong_tnl;
         wait_status_idle(0, "workload twice after a full stop");
         check_vertex_count("workload twice after a full stop");
         if (output_vertices != 2 * source.meta[4]) fail($sformatf("backpressure: %0d vertices out, expected %0d", output_vertices, 2 * source.meta[4]));
+        test_stalls();
+    endtask
+
+    // Reserved sources, then draws without normals, each from reset
+    task automatic test_operands();
+        tb_case source;
+        int earlier;
+        earlier = errors;
+        fresh_core("zero_sources");
+        run_case("zero_sources", source);
+        say($sformatf("zero_sources: %0d errors", errors - earlier));
+        earlier = errors;
+        fresh_core("no_normals");
+        run_case("no_normals", source);
+        say($sformatf("no_normals: %0d errors", errors - earlier));
+    endtask
+
+    // Latency of each vertex of one paced draw, from its first command beat
+    // taken to its beat 1 taken, and the cycle its first beat was taken
+    int paced_latencies [$];
+    longint paced_accepted [$];
+    int paced_first_later;
+
+    // Play a position draw from reset at one vertex every 4 cycles, with
+    // m_axis_tready low for a number of cycles that starts an offset after
+    // beat 1 of vertex STALL_VERTEX is taken
+    task automatic paced_draw(tb_case source, int draw, int stall, int offset);
+        fresh_core($sformatf("stall of %0d cycles at offset %0d", stall, offset));
+        clear_records();
+        send_state_before(source, draw);
+        wait_sent();
+        wait_cycles(20);
+        vertex_pace_cycles = 16 / STALL_LANES;
+        send_draw(source, draw, 0, source.draw_vertices[draw]);
+
+        // Wake in the time step of the handshake, before the next falling edge
+        if (stall > 0) begin
+            wait (output_vertices > STALL_VERTEX);
+            repeat (offset) @(posedge clk);
+            sink_hold_cycles = stall;
+        end
+        wait_sent();
+        wait_drained(4000, $sformatf("paced draw, stall of %0d cycles at offset %0d", stall, offset));
+        vertex_pace_cycles = 0;
+
+        paced_latencies.delete();
+        paced_accepted.delete();
+        if (vertex_out_cycles.size() != source.draw_vertices[draw] || vertex_in_cycles.size() != source.draw_vertices[draw] ||
+            vertex_shown_cycles.size() != source.draw_vertices[draw]) begin
+            fail($sformatf("stalls: %0d vertices in and %0d out, expected %0d", vertex_in_cycles.size(), vertex_out_cycles.size(),
+                           source.draw_vertices[draw]));
+            return;
+        end
+        foreach (vertex_out_cycles[k]) begin
+            paced_latencies.push_back(int'(vertex_out_cycles[k] - vertex_in_cycles[k]));
+            paced_accepted.push_back(vertex_in_cycles[k] - vertex_in_cycles[0]);
+        end
+
+        // Find the first vertex that shows on m_axis after the stall
+        paced_first_later = source.draw_vertices[draw];
+        for (int k = source.draw_vertices[draw] - 1; k > STALL_VERTEX; k--) begin
+            if (vertex_shown_cycles[k] > last_stall_cycle) paced_first_later = k;
+        end
+    endtask
+
+    // Output stalls of 1 to 10 cycles under sustained load: the latency that
+    // each adds to every later vertex, against the same draw without a stall.
+    // A vertex whose beat shows during the stall waits for it whatever the
+    // design, so the later vertices are those that first show after it.
+    task automatic test_stalls();
+        tb_case source;
+        int draw;
+        int reference [$];
+        longint reference_accepted [$];
+        int added [STALL_LENGTHS][STALL_OFFSETS];
+        int lowest;
+        int highest;
+        string line;
+        if (lanes != STALL_LANES) begin
+            fail($sformatf("stalls: the stall limits hold at LANES %0d, CONFIG reads %0d, so nothing was checked", STALL_LANES, lanes));
+            return;
+        end
+        load_case("stalls", source);
+        draw = source.find_draw(0, 1'b0);
+        if (draw < 0 || source.draw_vertices[draw] != STALL_VERTICES) fatal($sformatf("stalls: the case has no position draw of %0d vertices", STALL_VERTICES));
+        set_ctrl(CTRL_RUN);
+
+        // Measure the draw without a stall
+        say($sformatf("stalls: draw of %0d vertices, one every %0d cycles, without a stall", STALL_VERTICES, 16 / STALL_LANES));
+        paced_draw(source, draw, 0, 0);
+        if (paced_latencies.size() != STALL_VERTICES) return;
+        reference = paced_latencies;
+        reference_accepted = paced_accepted;
+        lowest = reference[0];
+        highest = reference[0];
+        foreach (reference[k]) begin
+            if (reference[k] < lowest) lowest = reference[k];
+            if (reference[k] > highest) highest = reference[k];
+        end
+        say($sformatf("stalls: latency without a stall %0d to %0d cycles", lowest, highest));
+
+        // Stall after beat 1 of vertex STALL_VERTEX is taken
+        foreach (STALL_CYCLES[n]) begin
+            for (int offset = 0; offset < STALL_OFFSETS; offset++) begin
+                int limit;
+                int worst;
+                int over;
+                int moved;
+                limit = STALL_CYCLES[n] <= 2 ? 0 : STALL_CYCLES[n] + 1;
+                paced_draw(source, draw, STALL_CYCLES[n], offset);
+                if (paced_latencies.size() != STALL_VERTICES) return;
+                worst = 0;
+                moved = 0;
+                if (paced_first_later > STALL_VERTEX + 2) begin
+                    fail($sformatf("stalls: %0d cycles at offset %0d, vertices %0d to %0d showed during the stall, so it did not start where intended",
+                                   STALL_CYCLES[n], offset, STALL_VERTEX + 1, paced_first_later - 1));
+                end
+                over = 0;
+                for (int k = paced_first_later; k < STALL_VERTICES; k++) begin
+                    int extra;
+                    extra = paced_latencies[k] - reference[k];
+                    if (extra > worst) worst = extra;
+                    if (extra > limit) over++;
+                end
+                if (over > 0) begin
+                    fail($sformatf("stalls: a stall of %0d cycles at offset %0d adds up to %0d cycles to %0d of the %0d vertices from vertex %0d on, limit %0d",
+                                   STALL_CYCLES[n], offset, worst, over, STALL_VERTICES - paced_first_later, paced_first_later, limit));
+                end
+                foreach (paced_accepted[k]) if (paced_accepted[k] != reference_accepted[k]) moved++;
+                if (moved > 0) say($sformatf("stalls: %0d cycles at offset %0d, %0d vertices taken at other cycles than without a stall",
+                                             STALL_CYCLES[n], offset, moved));
+                added[n][offset] = worst;
+            end
+        end
+
+        // Print the table
+        say($sformatf("stalls: latency added to the vertices that show after the stall, by stall length and offset after beat 1 of vertex %0d is taken",
+                      STALL_VERTEX));
+        say("stalls:    n  offset 0  offset 1  offset 2  offset 3  limit");
+        foreach (STALL_CYCLES[n]) begin
+            line = $sformatf("stalls: %4d", STALL_CYCLES[n]);
+            for (int offset = 0; offset < STALL_OFFSETS; offset++) line = {line, $sformatf("  %8d", added[n][offset])};
+            say({line, $sformatf("  %5d", STALL_CYCLES[n] <= 2 ? 0 : STALL_CYCLES[n] + 1)});
+        end
+    endtask
+
+    // Queue a packet from a beat on, watching state payload and empty DRAW headers
+    function automatic void send_packet_watched(tb_case source, int packet, int first);
+        bit empty_draw;
+        empty_draw = source.packet_opcode[packet] == 2 && source.packet_first[packet] == source.packet_last[packet];
+        for (int i = first; i <= source.packet_last[packet]; i++) begin
+            logic [1:0] watch;
+            watch = WATCH_NONE;
+            if (source.packet_opcode[packet] == 1 && i > source.packet_first[packet]) watch = WATCH_PAYLOAD;
+            if (empty_draw) watch = WATCH_EMPTY_DRAW;
+            present(source.commands[i][63:0], source.commands[i][64], source.beat_starts_vertex[i], watch);
+        end
+    endfunction
+
+    // Describe the watched waits since a snapshot of the counters
+    function automatic string watched_waits(int cycles [4], int beats [4]);
+        return $sformatf("%0d cycles under %0d state payload beats, %0d cycles at %0d empty DRAW headers",
+                         watch_wait_cycles[WATCH_PAYLOAD] - cycles[WATCH_PAYLOAD], watch_waited_beats[WATCH_PAYLOAD] - beats[WATCH_PAYLOAD],
+                         watch_wait_cycles[WATCH_EMPTY_DRAW] - cycles[WATCH_EMPTY_DRAW], watch_waited_beats[WATCH_EMPTY_DRAW] - beats[WATCH_EMPTY_DRAW]);
+    endfunction
+
+    function automatic int watched_wait_cycles(int cycles [4]);
+        return watch_wait_cycles[WATCH_PAYLOAD] - cycles[WATCH_PAYLOAD] + watch_wait_cycles[WATCH_EMPTY_DRAW] - cycles[WATCH_EMPTY_DRAW];
+    endfunction
+
+    // Merges against state packets and empty draws. Each round holds the base
+    // with a vertex that waits for RUN, opens seven versions, then sets RUN
+    // and sends the seventh packet's payload while the merges run. The
+    // round's first version can merge only between packets, so the seventh
+    // header is sent once it has, and is not held for a free slot.
+    task automatic test_merges();
+        tb_case source;
+        int rounds;
+        int round;
+        int last_lit;
+        int round_cycles [4];
+        int round_beats [4];
+        int payload_cycles [4];
+        int payload_beats [4];
+        int total;
+        int payload_total;
+        logic [31:0] status;
+        load_case("merges", source);
+        protocol_allowed = 0;
+        protocol_seen = 0;
+        color_seen = 0;
+        set_ctrl(32'h0);
+        fresh_core("merges");
+        clear_records();
+        expect_all(source);
+
+        // Find the rounds, each ended by a lit draw right after its seventh state packet
+        rounds = 0;
+        last_lit = -1;
+        foreach (source.packet_first[p]) begin
+            int draw;
+            draw = source.packet_draw(p);
+            if (draw >= 0 && source.draw_normals[draw]) begin
+                if (p == 0 || source.packet_opcode[p - 1] != 1) fatal("merges: a lit draw does not follow a state packet");
+                rounds++;
+                last_lit = p;
+            end
+        end
+        if (rounds == 0 || last_lit == source.packet_first.size() - 1) fatal("merges: the case has no rounds or nothing after them");
+        say($sformatf("merges: %0d rounds of seven versions, then %0d packets back to back", rounds, source.packet_first.size() - 1 - last_lit));
+
+        round = 0;
+        total = 0;
+        payload_total = 0;
+        round_cycles = watch_wait_cycles;
+        round_beats = watch_waited_beats;
+        for (int p = 0; p < source.packet_first.size(); p++) begin
+            int draw;
+            draw = p + 1 < source.packet_first.size() ? source.packet_draw(p + 1) : -1;
+
+            // Send what follows the rounds with RUN set
+            if (p == last_lit + 1) begin
+                wait_sent();
+                set_ctrl(CTRL_RUN);
+                round_cycles = watch_wait_cycles;
+                round_beats = watch_waited_beats;
+            end
+            // Start each round with every version merged
+            if (source.packet_opcode[p] == 1 && draw >= 0 && !source.draw_normals[draw]) begin
+                wait_sent();
+                wait_status_idle(0, $sformatf("merges before round %0d", round), 400);
+                round_cycles = watch_wait_cycles;
+                round_beats = watch_waited_beats;
+            end
+            if (source.packet_opcode[p] != 1 || draw < 0 || !source.draw_normals[draw]) begin
+                send_packet_watched(source, p, source.packet_first[p]);
+                continue;
+            end
+
+            // Open the seventh version with the header alone, once six are live
+            wait_sent();
+            wait_live_versions(6, $sformatf("merges round %0d", round));
+            present(source.commands[source.packet_first[p]][63:0], 1'b0, 1'b0);
+            wait_sent();
+            wait_cycles(4);
+            read_status(status);
+            if (status[7:4] != 4'd7) fail($sformatf("merges round %0d: LIVE_VERSIONS reads %0d before RUN, expected 7", round, status[7:4]));
+
+            // Set RUN, then send the payload at one beat a cycle
+            set_ctrl(CTRL_RUN);
+            wait_cycles(round);
+            payload_cycles = watch_wait_cycles;
+            payload_beats = watch_waited_beats;
+            send_packet_watched(source, p, source.packet_first[p] + 1);
+            wait_sent();
+            say($sformatf("merges round %0d: payload sent %0d cycles after RUN, s_axis_tready low for %s", round, round,
+                          watched_waits(payload_cycles, payload_beats)));
+            payload_total += watched_wait_cycles(payload_cycles);
+
+            // Let the lit draw through and the merges end, and clear RUN for the next round
+            send_packet(source, p + 1);
+            wait_sent();
+            wait_output_vertices(source.draw_first_vertex[draw] + source.draw_vertices[draw], 20000, $sformatf("merges round %0d", round));
+            wait_status_idle(0, $sformatf("merges round %0d", round), 400);
+            set_ctrl(32'h0);
+            say($sformatf("merges round %0d: in all, s_axis_tready low for %s", round, watched_waits(round_cycles, round_beats)));
+            if (watched_wait_cycles(round_cycles) > 0) fail($sformatf("merges round %0d: a merge held up state packets or empty draws", round));
+            total += watched_wait_cycles(round_cycles);
+            round_cycles = watch_wait_cycles;
+            round_beats = watch_waited_beats;
+            round++;
+            p++;
+        end
+        say($sformatf("merges: %0d wait cycles over the %0d rounds, %0d of them under the payloads sent after RUN", total, rounds, payload_total));
+        wait_sent();
+        finish_case(source, 4000);
+
+        // Packets back to back
+        say($sformatf("merges back to back: s_axis_tready low for %s", watched_waits(round_cycles, round_beats)));
+        if (watched_wait_cycles(round_cycles) > 0) fail("merges back to back: a merge held up state packets or empty draws");
+        say($sformatf("merges: %0d vertices checked", output_vertices));
     endtask
 
     // Reset, configuration and microcode common to every run
@@ -1844,10 +2175,10 @@ module tb_morwong_tnl;
     endtask
 
     // Test selected by name, started once the common start-up is done
-    localparam int TESTS = 13;
+    localparam int TESTS = 16;
     localparam string TEST_NAMES [TESTS] = '{"workload", "latency", "small_draws", "versions", "viewport", "lights",
                                              "protocol", "arith", "apb", "reset_core", "reset_apb", "backpressure",
-                                             "respin"};
+                                             "respin", "operands", "stalls", "merges"};
     int started_test = -1;
 
     initial begin : main
@@ -1881,5 +2212,8 @@ module tb_morwong_tnl;
     initial begin wait (started_test == 10); test_reset_apb();      conclude(); end
     initial begin wait (started_test == 11); test_backpressure();   conclude(); end
     initial begin wait (started_test == 12); test_respin();         conclude(); end
+    initial begin wait (started_test == 13); test_operands();       conclude(); end
+    initial begin wait (started_test == 14); test_stalls();         conclude(); end
+    initial begin wait (started_test == 15); test_merges();         conclude(); end
 
 endmodule
