@@ -72,6 +72,7 @@ module tnl_seq
     logic [7:0]        draw_entry_q;
     logic [3:0]        draw_lights_q;
     logic [2:0]        draw_version_q;
+    logic              draw_normals_q;
     logic              draw_take;
 
     // Vertex loading
@@ -98,6 +99,7 @@ module tnl_seq
     logic [SETS-1:0]            set_position_q;
     logic [SETS-1:0]            set_complete_q;
     logic [SETS-1:0]            set_draw_last_q;
+    logic [SETS-1:0]            set_normals_q;
     logic [SETS-1:0][3:0]       beat_write;
     logic [SETS-1:0][3:0][47:0] beat_word;
     logic [3:0][47:0]           op_words;
@@ -129,7 +131,11 @@ module tnl_seq
     logic [1:0][2:0]   ctx_version;
     logic [1:0]        ctx_is_dot;
     logic [1:0]        ctx_ends;
-    logic [1:0][1:0]   ctx_src;
+    logic [1:0][2:0]   ctx_src;
+    logic [1:0]        ctx_source_position;
+    logic [1:0]        ctx_source_normal;
+    logic [1:0]        ctx_source_eye;
+    logic [1:0]        ctx_source_light;
     logic [1:0][3:0]   ctx_dest;
     logic [1:0][8:0]   ctx_bank_addr;
     logic [1:0]        ctx_res_write;
@@ -154,7 +160,10 @@ module tnl_seq
     logic              op_valid_q;
     logic              op_ctx_q;
     logic [1:0]        op_set_q;
-    logic [1:0]        op_src_q;
+    logic              op_source_position_q;
+    logic              op_source_normal_q;
+    logic              op_source_eye_q;
+    logic              op_source_light_q;
     logic [3:0]        op_dest_q;
     logic              op_end_q;
     logic              op_draw_last_q;
@@ -224,6 +233,7 @@ module tnl_seq
             draw_entry_q   <= draw_entry;
             draw_lights_q  <= draw_lights;
             draw_version_q <= draw_version;
+            draw_normals_q <= draw_normals;
         end
     end
 
@@ -276,12 +286,14 @@ module tnl_seq
             set_position_q  <= '0;
             set_complete_q  <= '0;
             set_draw_last_q <= '0;
+            set_normals_q   <= '0;
         end else begin
             for (int s = 0; s < SETS; s++) begin
                 if (beat_take && (load_set_q == 2'(s))) begin
                     set_position_q[s]  <= (beat_q != 2'd0);
                     set_complete_q[s]  <= vtx_beat_last;
                     set_draw_last_q[s] <= vtx_draw_last;
+                    set_normals_q[s]   <= draw_normals_q;
                 end
             end
         end
@@ -520,29 +532,47 @@ module tnl_seq
         assign pair_wait_q = 1'b0;
     end
 
+    // Decode each context's B operand source ahead of the grant. A vertex
+    // without normals selects no source for them, since its set still holds
+    // an older vertex's normal words, so it reads zero like sources 4 to 7.
+    always_comb begin
+        for (int c = 0; c < 2; c++) begin
+            ctx_source_position[c] = (ctx_src[c] == SRC_POSITION);
+            ctx_source_normal[c]   = (ctx_src[c] == SRC_NORMAL) && set_flag(set_normals_q, ctx_set[c]);
+            ctx_source_eye[c]      = (ctx_src[c] == SRC_EYE);
+            ctx_source_light[c]    = (ctx_src[c] == SRC_LIGHT);
+        end
+    end
+
     // Register the operand stage
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            op_valid_q     <= 1'b0;
-            op_ctx_q       <= 1'b0;
-            op_set_q       <= 2'd0;
-            op_src_q       <= 2'd0;
-            op_dest_q      <= 4'd0;
-            op_end_q       <= 1'b0;
-            op_draw_last_q <= 1'b0;
-            done_valid_q   <= 1'b0;
-            done_version_q <= 3'd0;
+            op_valid_q           <= 1'b0;
+            op_ctx_q             <= 1'b0;
+            op_set_q             <= 2'd0;
+            op_source_position_q <= 1'b0;
+            op_source_normal_q   <= 1'b0;
+            op_source_eye_q      <= 1'b0;
+            op_source_light_q    <= 1'b0;
+            op_dest_q            <= 4'd0;
+            op_end_q             <= 1'b0;
+            op_draw_last_q       <= 1'b0;
+            done_valid_q         <= 1'b0;
+            done_version_q       <= 3'd0;
         end else begin
             op_valid_q   <= issue_dot;
             done_valid_q <= |ctx_finish;
             if (|ctx_grant) begin
-                op_ctx_q       <= issue_ctx;
-                op_set_q       <= ctx_set[issue_ctx];
-                op_src_q       <= ctx_src[issue_ctx];
-                op_dest_q      <= ctx_dest[issue_ctx];
-                op_end_q       <= ctx_ends[issue_ctx];
-                op_draw_last_q <= set_flag(set_draw_last_q, ctx_set[issue_ctx]);
-                done_version_q <= ctx_version[issue_ctx];
+                op_ctx_q             <= issue_ctx;
+                op_set_q             <= ctx_set[issue_ctx];
+                op_source_position_q <= ctx_source_position[issue_ctx];
+                op_source_normal_q   <= ctx_source_normal[issue_ctx];
+                op_source_eye_q      <= ctx_source_eye[issue_ctx];
+                op_source_light_q    <= ctx_source_light[issue_ctx];
+                op_dest_q            <= ctx_dest[issue_ctx];
+                op_end_q             <= ctx_ends[issue_ctx];
+                op_draw_last_q       <= set_flag(set_draw_last_q, ctx_set[issue_ctx]);
+                done_version_q       <= ctx_version[issue_ctx];
             end
         end
     end
@@ -559,21 +589,17 @@ module tnl_seq
     assign op_position = {op_words[1], op_words[0]};
     assign op_normal   = {op_words[3], op_words[2]};
 
-    always_comb begin
-        case (op_src_q)
-            SRC_POSITION[1:0]: op_b = op_position;
-            SRC_NORMAL[1:0]:   op_b = op_normal;
-            SRC_EYE[1:0]:      op_b = {F24_ZERO, ctx_eye_normal[op_ctx_q]};
-            default:           op_b = {F24_ZERO, ctx_light_terms[op_ctx_q], F24_ONE};
-        endcase
-    end
+    assign op_b = ({96{op_source_position_q}} & op_position) |
+                  ({96{op_source_normal_q}}   & op_normal) |
+                  ({96{op_source_eye_q}}      & {F24_ZERO, ctx_eye_normal[op_ctx_q]}) |
+                  ({96{op_source_light_q}}    & {F24_ZERO, ctx_light_terms[op_ctx_q], F24_ONE});
 
     assign op_valid            = op_valid_q;
     assign op_ctx              = op_ctx_q;
     assign op_dest             = op_dest_q;
     assign op_end              = op_end_q;
     assign op_draw_last        = op_draw_last_q;
-    assign op_diffuse_off      = (op_src_q == SRC_LIGHT[1:0]) && ctx_diffuse_off[op_ctx_q];
+    assign op_diffuse_off      = op_source_light_q && ctx_diffuse_off[op_ctx_q];
     assign vertex_done_valid   = done_valid_q;
     assign vertex_done_version = done_version_q;
 

@@ -46,7 +46,7 @@ module tnl_seq_context
     output logic [2:0]        version,
     output logic              is_dot,
     output logic              ends,
-    output logic [1:0]        src,
+    output logic [2:0]        src,
     output logic [3:0]        dest,
     output logic [8:0]        bank_addr,
 
@@ -70,7 +70,10 @@ module tnl_seq_context
     logic              instr_end_unlit;
     logic              instr_loop;
     logic [5:0]        instr_row;
-    logic [1:0]        instr_src;
+    logic [2:0]        instr_src;
+    logic              instr_reads_normal;
+    logic              instr_reads_eye;
+    logic              instr_reads_light;
     logic [3:0]        instr_dest;
     logic [7:0]        instr_target;
 
@@ -206,15 +209,11 @@ module tnl_seq_context
     assign light_issue     = grant && is_dot && ((instr_dest == DEST_DIFFUSE) || (instr_dest == DEST_SPECULAR));
 
     // Check the B operand. A result that returns this cycle is written at
-    // its end, in time for the operand stage of an issue in this cycle.
-    always_comb begin
-        case (instr_src)
-            SRC_POSITION[1:0]: operand_ready = 1'b1;
-            SRC_NORMAL[1:0]:   operand_ready = vertex_ready;
-            SRC_EYE[1:0]:      operand_ready = (eye_pending_after == 4'd0) && !eye_issue_q;
-            default:           operand_ready = (light_pending_after == 4'd0) && !light_issue_q;
-        endcase
-    end
+    // its end, in time for the operand stage of an issue in this cycle. The
+    // position and sources 4 to 7 do not wait.
+    assign operand_ready = (!instr_reads_normal || vertex_ready) &&
+                           (!instr_reads_eye || ((eye_pending_after == 4'd0) && !eye_issue_q)) &&
+                           (!instr_reads_light || ((light_pending_after == 4'd0) && !light_issue_q));
 
     // Hold the vertex's ending instruction until its last beat is in, so
     // that the draw's last vertex is known at the operand stage
@@ -290,17 +289,21 @@ module tnl_seq_context
         fetch_next_q <= grant ? issue_fetch_next : wait_fetch_next;
     end
 
-    // Take the fetched instruction
+    // Take the fetched instruction, with the operand wait decoded from its
+    // source so that no compare is left in the issue decision
     always_ff @(posedge clk) begin
         if (capture) begin
-            instr_op        <= fetch_data[63:60];
-            instr_end       <= fetch_data[59];
-            instr_end_unlit <= fetch_data[58];
-            instr_loop      <= fetch_data[57];
-            instr_row       <= fetch_data[53:48];
-            instr_src       <= fetch_data[45:44];
-            instr_dest      <= fetch_data[43:40];
-            instr_target    <= fetch_data[7:0];
+            instr_op           <= fetch_data[63:60];
+            instr_end          <= fetch_data[59];
+            instr_end_unlit    <= fetch_data[58];
+            instr_loop         <= fetch_data[57];
+            instr_row          <= fetch_data[53:48];
+            instr_src          <= fetch_data[46:44];
+            instr_reads_normal <= (fetch_data[46:44] == SRC_NORMAL);
+            instr_reads_eye    <= (fetch_data[46:44] == SRC_EYE);
+            instr_reads_light  <= (fetch_data[46:44] == SRC_LIGHT);
+            instr_dest         <= fetch_data[43:40];
+            instr_target       <= fetch_data[7:0];
         end
     end
 
