@@ -86,7 +86,12 @@ module tnl_state (
     logic              merge_done;
     logic [1:0]        merge_stage;
     logic [1:0][5:0]   merge_stage_row;
+    logic              merge_held;
+    logic [5:0]        merge_held_row;
+    logic [3:0][31:0]  merge_held_word;
+    logic              merge_port_free;
     logic              merge_write_now;
+    logic              merge_copy_now;
 
     // Constant reads
     logic              const_busy;
@@ -167,19 +172,22 @@ module tnl_state (
         end
     end
 
-    // Write each copied row two cycles after its read, so that reads and writes can alternate in pairs
-    assign merge_write_now = merge_stage[1];
-
-    // Give constant reads the port before parser writes and merge reads
+    // Give constant reads the port before parser writes and the merge
     assign const_grant  = const_request && !const_busy && const_room && !clear_busy;
     assign const_active = const_grant || (const_busy && (const_reads != 2'd3));
-    assign const_go     = const_active && !merge_write_now && !clear_busy;
+    assign const_go     = const_active && !clear_busy;
 
-    assign row_write_ready = !clear_busy && !merge_write_now && !const_active;
+    assign row_write_ready = !clear_busy && !const_active;
 
-    assign merge_read_go = merge_active && merge_rows_left && !clear_busy && !merge_write_now &&
-                           !const_active && !row_write_valid;
-    assign merge_done    = merge_active && !merge_rows_left && (merge_stage == 2'b00);
+    // Copy one row at a time in cycles that parser writes and constant reads leave free.
+    // A row goes to the base two cycles after its read, or is held for the next free
+    // cycle, so that a merge never holds up a state packet.
+    assign merge_port_free = !clear_busy && !const_active && !row_write_valid;
+    assign merge_write_now = (merge_stage[1] || merge_held) && merge_port_free;
+    assign merge_copy_now  = merge_stage[1] && merge_port_free;
+    assign merge_read_go   = merge_active && merge_rows_left && merge_port_free &&
+                             (merge_stage == 2'b00) && !merge_held;
+    assign merge_done      = merge_active && !merge_rows_left && (merge_stage == 2'b00) && !merge_held;
 
     // Look up the constant row for the draw's version
     assign const_lookup_version = const_grant ? const_request_version : const_version;
@@ -229,12 +237,6 @@ module tnl_state (
             next_enable = 4'b1111;
             next_write  = 1'b1;
             next_addr   = {3'd0, clear_row[5:0]};
-        end else if (merge_write_now) begin
-            next_enable = 4'b1111;
-            next_write  = 1'b1;
-            next_addr   = {3'd0, merge_stage_row[1]};
-            // Take the copied row from the read port, a half-cycle path like every bank read
-            next_word   = port0_rdata;
         end else if (const_go) begin
             next_enable = 4'b1111;
             next_addr   = {lookup_slot, const_row};
@@ -245,6 +247,11 @@ module tnl_state (
             next_addr     = {open_slot, row_write_row};
             next_word     = {parity_word, parity_word};
             next_mask_set = row_write_half;
+        end else if (merge_stage[1] || merge_held) begin
+            next_enable = 4'b1111;
+            next_write  = 1'b1;
+            next_addr   = {3'd0, merge_stage[1] ? merge_stage_row[1] : merge_held_row};
+            next_word   = merge_held_word;
         end else if (merge_read_go) begin
             next_enable = 4'b1111;
             next_addr   = {merge_slot, merge_next_row};
@@ -264,7 +271,9 @@ module tnl_state (
             command_enable      <= next_enable;
             command_write       <= next_write;
             command_addr        <= next_addr;
-            command_word        <= next_word;
+            // Take a row copied at once from the read port on the last mux, since
+            // this is a half-cycle path like every bank read
+            command_word        <= merge_copy_now ? port0_rdata : next_word;
             command_mask_set    <= next_mask_set;
             command_const       <= next_const;
             command_const_index <= const_grant ? 2'd0 : const_reads;
@@ -352,6 +361,8 @@ module tnl_state (
             merge_row           <= 7'd0;
             merge_stage         <= 2'b00;
             merge_stage_row     <= '0;
+            merge_held          <= 1'b0;
+            merge_held_row      <= 6'd0;
         end else begin
             if (version_open) begin
                 live[next_open_slot]            <= 1'b1;
@@ -382,6 +393,14 @@ module tnl_state (
             merge_stage     <= {merge_stage[0], merge_read_go};
             merge_stage_row <= {merge_stage_row[0], merge_next_row};
 
+            // Hold a copied row whose write could not go at once
+            if (merge_stage[1] && !merge_write_now) begin
+                merge_held     <= 1'b1;
+                merge_held_row <= merge_stage_row[1];
+            end else if (merge_write_now) begin
+                merge_held <= 1'b0;
+            end
+
             // Retire the slot at the edge that takes its last copy write
             if (merge_done) begin
                 merge_active       <= 1'b0;
@@ -394,6 +413,13 @@ module tnl_state (
             live[0]            <= 1'b0;
             version_of_slot[0] <= 3'd0;
             mask[0]            <= 64'd0;
+        end
+    end
+
+    // Capture the copied row in the cycle after its read, a half-cycle path like every bank read
+    always_ff @(posedge clk) begin
+        if (merge_stage[1]) begin
+            merge_held_word <= port0_rdata;
         end
     end
 
