@@ -155,9 +155,11 @@ Minor
      - At LANES 4 the output buffer fills and drains at the same rate, so
        a stall stretched every later vertex, and the output unit offered
        two words at once to a one-word port.
-     - A two-word holding register at the buffer's write port. The
-       specification states how a stall extends latency.
-     - Bench run ``backpressure`` (an 8-cycle gap in ``m_axis_tready``).
+     - A two-word holding register at the buffer's write port, from which
+       a beat that nothing in the buffer precedes moves straight to the
+       output register. The interface states how a stall extends latency.
+     - Bench run ``backpressure`` (an 8-cycle gap in ``m_axis_tready``, and
+       stalls of 1 to 10 cycles at four offsets under sustained load).
    * - R14
      - Issuing the w row late missed the latency budget.
      - The w row is the first instruction of the position-only program,

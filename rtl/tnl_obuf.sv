@@ -27,6 +27,7 @@ module tnl_obuf (
     logic        hold_high_pending;
     logic        hold_empty;
     logic        hold_load;
+    logic        hold_alone;
     logic        write_through;
     logic        hold_clk;
 
@@ -50,14 +51,14 @@ module tnl_obuf (
     logic        landing;
     logic        accept_low;
     logic        accept_high;
-    logic        reject;
+    logic [31:0] fetched_low;
 
     // Output register
     logic        buffer_empty;
     logic        output_free;
     logic        bypass;
-    logic        load_low;
-    logic        load_high;
+    logic        recall;
+    logic        load_output;
     logic        low_clk;
     logic        high_clk;
     logic [31:0] out_low;
@@ -81,6 +82,12 @@ module tnl_obuf (
     assign bypass       = ob_valid && buffer_empty && output_free;
     assign hold_load    = ob_valid && ob_ready && !bypass;
 
+    // Move a held beat that nothing in the buffer precedes straight to the
+    // output register once that frees, and skip its copy in the buffer. Its
+    // low word must be written by then, so that the write pointer shows where
+    // the beat ends.
+    assign recall = hold_alone && !hold_low_pending && output_free;
+
     // Write one word a cycle, low word first. The low word of a beat that
     // finds the holding register empty is written at once, so that beat 1
     // can follow beat 0 in the next cycle.
@@ -100,9 +107,10 @@ module tnl_obuf (
         hold_high <= ob_data[63:32];
     end
 
-    // Read one word a cycle. Word 0 of a beat is read only while the output
-    // register holds no whole beat or passes one on in this cycle.
-    assign fetch = (fetch_pointer != write_pointer) && (fetch_pointer[0] || output_free);
+    // Read one word a cycle. Word 1 is read only while the output register is
+    // free or passes its beat on and no beat is held alone, so that it always
+    // lands in a free output register.
+    assign fetch = (fetch_pointer != write_pointer) && (!fetch_pointer[0] || (!hold_alone && output_free));
 
     tnl_sram_512x32 u_ram (
         .clk    (clk),
@@ -117,19 +125,24 @@ module tnl_obuf (
         .rdata1 (ram_rdata)
     );
 
-    // A word lands at the end of the cycle after its read. Word 0 that meets
-    // a stalled beat in the output register is read again later, because the
-    // stall is known only in the cycle in which the word lands. The word read
-    // behind it is dropped.
+    // Keep word 0 when it lands, whatever the output register holds, and
+    // load the whole beat when word 1 lands. Word 0 of a beat held alone may
+    // be read in the cycle in which the beat is recalled, and is dropped.
     assign landing     = fetched && !dropped;
-    assign accept_low  = landing && !read_pointer[0] && output_free;
+    assign accept_low  = landing && !read_pointer[0];
     assign accept_high = landing && read_pointer[0];
-    assign reject      = landing && !read_pointer[0] && !output_free;
+
+    always_ff @(posedge clk) begin
+        if (accept_low) begin
+            fetched_low <= ram_rdata;
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hold_low_pending  <= 1'b0;
             hold_high_pending <= 1'b0;
+            hold_alone        <= 1'b0;
             write_pointer     <= 10'd0;
             read_pointer      <= 10'd0;
             fetch_pointer     <= 10'd0;
@@ -150,21 +163,32 @@ module tnl_obuf (
                 write_pointer <= write_pointer + 10'd1;
             end
 
-            if (accept_low || accept_high) begin
-                read_pointer <= read_pointer + 10'd1;
+            // Mark a held beat that nothing in the buffer precedes
+            if (hold_load) begin
+                hold_alone <= buffer_empty || recall;
+            end else if (recall) begin
+                hold_alone <= 1'b0;
             end
 
-            // Rewind the reads to the rejected word
-            if (reject) begin
-                fetch_pointer <= read_pointer;
-            end else if (fetch) begin
-                fetch_pointer <= fetch_pointer + 10'd1;
+            // Move the reads past both words of a recalled beat, to where the
+            // write pointer stands once its high word is written. Word 0 may
+            // have been read already.
+            if (recall) begin
+                read_pointer  <= write_pointer + {9'd0, hold_high_pending};
+                fetch_pointer <= write_pointer + {9'd0, hold_high_pending};
+            end else begin
+                if (landing) begin
+                    read_pointer <= read_pointer + 10'd1;
+                end
+                if (fetch) begin
+                    fetch_pointer <= fetch_pointer + 10'd1;
+                end
             end
 
             fetched <= fetch;
-            dropped <= reject && fetch;
+            dropped <= fetch && recall;
 
-            out_valid <= bypass || accept_high || (out_valid && !m_axis_tready);
+            out_valid <= bypass || recall || accept_high || (out_valid && !m_axis_tready);
 
             if (out_valid && m_axis_tready) begin
                 second_beat <= !second_beat;
@@ -173,31 +197,30 @@ module tnl_obuf (
     end
 
     // Load each half of the output register through its own clock gate. The
-    // buffer's read data arrives after the falling edge, so it meets only
-    // the bypass mux.
-    assign load_low  = bypass || accept_low;
-    assign load_high = bypass || accept_high;
+    // buffer's read data arrives after the falling edge, so it is muxed in
+    // last, under a select decoded from registers.
+    assign load_output = bypass || recall || accept_high;
 
     tnl_clock_gate u_low_gate (
         .clk         (clk),
-        .enable      (load_low),
+        .enable      (load_output),
         .test_enable (scan_en),
         .gated_clk   (low_clk)
     );
 
     tnl_clock_gate u_high_gate (
         .clk         (clk),
-        .enable      (load_high),
+        .enable      (load_output),
         .test_enable (scan_en),
         .gated_clk   (high_clk)
     );
 
     always_ff @(posedge low_clk) begin
-        out_low <= landing ? ram_rdata : beat_low;
+        out_low <= accept_high ? fetched_low : (hold_alone ? hold_low : beat_low);
     end
 
     always_ff @(posedge high_clk) begin
-        out_high <= landing ? ram_rdata : ob_data[63:32];
+        out_high <= accept_high ? ram_rdata : (hold_alone ? hold_high : ob_data[63:32]);
     end
 
     // Present the beat, with tlast restored to its own port
