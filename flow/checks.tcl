@@ -119,9 +119,10 @@ proc connect_held {iterm net} {
 }
 
 # The leaf of the scan enable tree, among those that drive fewer inputs
-# than the limit, whose driver stands nearest a point in um. The leaves are
-# the nets on the scan flops' SCE pins, which the scan stitch built.
-proc nearest_enable_leaf {x y limit} {
+# than the limit, whose driver stands nearest a point in um, or with
+# measure "pins" whose nearest pin does. The leaves are the nets on the
+# scan flops' SCE pins, which the scan stitch built.
+proc nearest_enable_leaf {x y limit {measure driver}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     if {![info exists ::enable_leaves]} {
@@ -138,18 +139,25 @@ proc nearest_enable_leaf {x y limit} {
     foreach net $::enable_leaves {
         set loads 0
         set where {}
+        set gap ""
         foreach iterm [$net getITerms] {
+            set box [[$iterm getInst] getBBox]
+            set reach [expr {abs($x - ([$box xMin] + [$box xMax]) / 2.0 / $dbu) + abs($y - ([$box yMin] + [$box yMax]) / 2.0 / $dbu)}]
             if {[$iterm isInputSignal]} {
                 incr loads
+                if {$measure eq "pins" && ($gap eq "" || $reach < $gap)} {
+                    set gap $reach
+                }
             } elseif {[$iterm isOutputSignal]} {
-                set box [[$iterm getInst] getBBox]
-                set where [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+                set where $reach
+                if {$gap eq "" || $reach < $gap || $measure ne "pins"} {
+                    set gap $reach
+                }
             }
         }
         if {$loads >= $limit || $where eq ""} {
             continue
         }
-        set gap [expr {abs($x - [lindex $where 0]) + abs($y - [lindex $where 1])}]
         if {$best eq "" || $gap < [lindex $best 0]} {
             set best [list $gap $net]
         }

@@ -129,6 +129,9 @@ proc fixable {net} {
     if {$source eq "NULL"} {
         return 0
     }
+    if {[dict exists $::far_gates [[$source getInst] getName]]} {
+        return 0
+    }
     set master [[[$source getInst] getMaster] getName]
     if {$master in $fix(clock_sizes)} {
         set family [regsub {_[0-9]+$} $master {}]
@@ -151,7 +154,7 @@ proc fix_clock_net {net slew pin} {
     set inst [$source getInst]
     set master [[$inst getMaster] getName]
     set next ""
-    if {$master in $fix(clock_sizes)} {
+    if {$master in $fix(clock_sizes) && ![dict exists $::far_gates [$inst getName]]} {
         set family [regsub {_[0-9]+$} $master {}]
         set sizes [lsearch -all -inline -glob $fix(clock_sizes) ${family}_*]
         set next [lindex $sizes [expr {[lsearch -exact $sizes $master] + 1}]]
@@ -165,6 +168,10 @@ proc fix_clock_net {net slew pin} {
         touch_cell $inst
         puts [format "fix: clock net %s at %.3f ns (%s): %s from %s to %s" [$net getName] $slew $pin [$inst getName] $master $next]
         return 1
+    }
+    if {$master in $fix(split_cells) && [dict exists $::far_gates [$inst getName]]} {
+        puts [format "fix: clock net %s at %.3f ns (%s): %s found no room for a copy near its loads, left" [$net getName] $slew $pin [$inst getName]]
+        return 0
     }
     if {$master in $fix(split_cells)} {
         # Split the loads across the longer axis of their box
@@ -206,9 +213,18 @@ proc fix_clock_net {net slew pin} {
         set fy [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
         $clone setLocation [expr {round($fx * $dbu)}] [expr {round($fy * $dbu)}]
         $clone setPlacementStatus PLACED
+        # The scan enable comes from the leaf of its tree with room that
+        # passes nearest the new copy: on the original gate's leaf, the
+        # splits left 34 SCE pins over the slew limit
         foreach iterm [$inst getITerms] {
-            set other [$clone findITerm [[$iterm getMTerm] getName]]
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [[$iterm getMTerm] getName]
+            set other [$clone findITerm $pin]
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            if {$pin eq "SCE"} {
+                connect_held $other [nearest_enable_leaf $fx $fy $::scan(enable_fanout) pins]
+            } else {
                 connect_held $other [$iterm getNet]
             }
         }
@@ -229,6 +245,7 @@ proc fix_clock_net {net slew pin} {
         $net setDoNotTouch $held
         $split setDoNotTouch $held
         $clone setDoNotTouch [$inst isDoNotTouch]
+        dict set ::split_of $name [list $net $inst]
         touch $net
         touch_cell $clone
         puts [format "fix: clock net %s at %.3f ns (%s): %s split, %d of %d loads to %s" \
@@ -488,11 +505,15 @@ proc size_for_setup {label target} {
                     set wns [worst_slack -max -scene slow]
                     set tns [total_negative_slack -max -scene slow]
                     set hold [worst_slack -min -scene fast]
+                    set slews [sta::max_slew_violation_count]
                     set before [$inst getMaster]
                     $inst swapMaster $next
                     incr trials
+                    # A larger input loads the cell's drivers, which took
+                    # eight nets past the slew limit on the routed design
                     if {[total_negative_slack -max -scene slow] > $tns + 1e-4 && [worst_slack -max -scene slow] >= $wns - 1e-4
-                        && [worst_slack -min -scene fast] >= min($hold, $fix(hold_floor))} {
+                        && [worst_slack -min -scene fast] >= min($hold, $fix(hold_floor))
+                        && [sta::max_slew_violation_count] <= $slews} {
                         if {![dict exists $resized [$inst getName]]} {
                             dict set resized [$inst getName] [list $inst [$before getName]]
                         }
@@ -520,17 +541,195 @@ proc size_for_setup {label target} {
 
 # One round: the fixes of its kinds, legalized with every other cell locked,
 # and the changed nets routed again
+# Return the movable cells that the legalizer moved more than the limit
+# from where they were meant to stand
+proc far_moves {origins} {
+    global dbu fix movable
+    set far {}
+    foreach inst [lsort -unique $movable] {
+        set name [$inst getName]
+        if {![dict exists $origins $name]} {
+            continue
+        }
+        lassign [dict get $origins $name] x y
+        lassign [$inst getLocation] nx ny
+        if {(abs($nx - $x) + abs($ny - $y)) / double($dbu) > $fix(max_move)} {
+            lappend far $inst
+        }
+    }
+    return $far
+}
+
+# Put the far-moved cells back where they were meant to stand and free the
+# placed cells around each, so that the legalizer can shift those a little
+# to make room. Every shifted cell's nets are routed again.
+proc make_room {far origins locked} {
+    global block dbu fix floorplan
+    set reach [expr {round($fix(room_reach) * $dbu)}]
+    set boxes {}
+    foreach inst $far {
+        lassign [dict get $origins [$inst getName]] x y
+        $inst setLocation $x $y
+        lappend boxes [list [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]]
+    }
+    set freed {}
+    foreach inst $locked {
+        if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq $floorplan(tap_master)} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                $inst setPlacementStatus PLACED
+                dict set freed [$inst getName] [list $inst $x $y]
+                break
+            }
+        }
+    }
+    detailed_placement
+    set shifted 0
+    dict for {name entry} $freed {
+        lassign $entry inst x y
+        lassign [$inst getLocation] nx ny
+        if {$nx != $x || $ny != $y} {
+            touch_cell $inst
+            incr shifted
+        }
+        $inst setPlacementStatus LOCKED
+    }
+    puts [format "fix: %d cells placed far, %d cells around them freed and %d shifted to make room" [llength $far] [dict size $freed] $shifted]
+}
+
+# Undo the fixes whose cells the legalizer moved far from where they were
+# meant to stand. In a full region a split's copy went 164 um from its
+# loads and a resized buffer far from its driver, each worse than before.
+# A resized cell takes its old size and place again, and a copy gives its
+# loads back to the gate it was split from, which is not split again.
+proc undo_far_moves {masters origins} {
+    global block db dbu fix movable touched
+    set undone 0
+    foreach inst [lsort -unique $movable] {
+        set name [$inst getName]
+        if {![dict exists $origins $name]} {
+            continue
+        }
+        lassign [dict get $origins $name] x y
+        lassign [$inst getLocation] nx ny
+        set move [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+        if {$move <= $fix(max_move)} {
+            continue
+        }
+        if {[dict exists $::split_of $name]} {
+            lassign [dict get $::split_of $name] net gate
+            set split [[output_iterm $inst] getNet]
+            foreach iterm [$split getITerms] {
+                if {[$iterm getInst] ne $inst} {
+                    set cell [$iterm getInst]
+                    set cell_held [$cell isDoNotTouch]
+                    $cell setDoNotTouch 0
+                    $split setDoNotTouch 0
+                    $iterm disconnect
+                    connect_held $iterm $net
+                    $cell setDoNotTouch $cell_held
+                }
+            }
+            $inst setDoNotTouch 0
+            foreach iterm [$inst getITerms] {
+                set other [$iterm getNet]
+                if {$other ne "NULL"} {
+                    set held [$other isDoNotTouch]
+                    $other setDoNotTouch 0
+                    $iterm disconnect
+                    $other setDoNotTouch $held
+                }
+            }
+            dict unset touched [$split getName]
+            dict unset ::split_of $name
+            dict set ::far_gates [$gate getName] 1
+            set movable [lsearch -all -inline -not -exact $movable $inst]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $split
+            puts [format "fix: copy %s placed %.1f um from its loads' centre, split undone" $name $move]
+            incr undone
+        } elseif {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+            set from [[$inst getMaster] getName]
+            set held [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster [dict get $masters $name]]
+            $inst setDoNotTouch $held
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            dict set ::far_gates $name 1
+            puts [format "fix: %s placed %.1f um away as %s, back to %s" $name $move $from [dict get $masters $name]]
+            incr undone
+        }
+    }
+    return $undone
+}
+
+# Give the driver of each net with a pin over the slew limit, on the
+# round's extraction, the next drive of its function. Sizing and spare
+# groups move cells and route their nets again, which left up to 0.72 ns
+# on nets that met the limit before the stage.
+proc fix_slew_nets {report} {
+    global block db
+    set families [size_families]
+    set drivers {}
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+        if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> name pin]} {
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+        }
+        if {$inst eq "NULL"} {
+            error "fix: no instance $name in the slew report $report"
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set source [driver_iterm [$iterm getNet]]
+        if {$source ne "NULL"} {
+            dict set drivers [[$source getInst] getName] [$source getInst]
+        }
+    }
+    close $file
+    set sized 0
+    dict for {name inst} $drivers {
+        set master [$inst getMaster]
+        set next [larger $families $master]
+        if {$next eq "NULL" || [$master isBlock] || [dict exists $::far_gates $name]} {
+            puts "fix: slew driver $name ([$master getName]) has no larger drive with room, left"
+            continue
+        }
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $next
+        $inst setDoNotTouch $held
+        touch_cell $inst
+        incr sized
+        puts "fix: slew driver $name from [$master getName] to [$next getName]"
+    }
+    return $sized
+}
+
 proc fix_round {round} {
     global block eco fix route bottom top touched movable
     extract_corners $::env(LAYOUT_DIR)/reports/fix_round$round
     set failing [report_reset "fix round $round"]
     set slow [slow_clock_nets]
-    puts "fix: round $round, [llength $slow] clock nets over $fix(clock_slew) ns, $failing reset nets over their limits"
+    set slew_report $::env(LAYOUT_DIR)/reports/fix_round${round}_electrical.txt
+    set over [electrical_violations $slew_report]
+    puts "fix: round $round, [llength $slow] clock nets over $fix(clock_slew) ns, $failing reset nets over their limits, $over slew, capacitance and fanout violations"
     set can 0
     foreach entry $slow {
         incr can [fixable [lindex $entry 0]]
     }
-    if {$round > 1 && !$can && !$failing} {
+    if {$round > 1 && !$can && !$failing && !$over} {
         return 0
     }
     remove_fillers
@@ -557,6 +756,9 @@ proc fix_round {round} {
     foreach entry $slow {
         incr fixed [fix_clock_net {*}$entry]
     }
+    if {$over} {
+        incr fixed [fix_slew_nets $slew_report]
+    }
     if {$round == 1} {
         add_spare_groups
     }
@@ -570,8 +772,19 @@ proc fix_round {round} {
     foreach inst $movable {
         $inst setPlacementStatus PLACED
     }
+    set origins {}
+    foreach inst [lsort -unique $movable] {
+        dict set origins [$inst getName] [$inst getLocation]
+    }
     set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
     detailed_placement
+    set far [far_moves $origins]
+    if {[llength $far]} {
+        make_room $far $origins $locked
+    }
+    if {[undo_far_moves $masters $origins]} {
+        detailed_placement
+    }
     foreach inst $locked {
         if {[$inst getPlacementStatus] eq "LOCKED"} {
             $inst setPlacementStatus PLACED
@@ -592,6 +805,8 @@ proc fix_round {round} {
     filler_placement $route(fill)
     return [expr {$fixed + $failing + ($round == 1)}]
 }
+set split_of {}
+set far_gates {}
 for {set round 1} {$round <= $fix(clock_rounds)} {incr round} {
     if {![fix_round $round]} {
         break

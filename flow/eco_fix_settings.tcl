@@ -19,8 +19,10 @@ set fix(size_min_delay) 0.15
 # Hold slack at the fast corner that a size may not take the design below
 set fix(hold_floor) 0.08
 
-# Rounds of the clock fixes, each on the wires that the last one routed
-set fix(clock_rounds) 3
+# Rounds of the clock and slew fixes, each on the wires that the last one
+# routed. A split loads the clock net before the gate, which the next round
+# sizes, so three rounds left that net at 0.22 ns.
+set fix(clock_rounds) 5
 
 # A clock net over the slew takes the next drive of its buffer or inverter.
 # A gate copy that is already the largest clock gate is split in two, the
@@ -35,6 +37,13 @@ set fix(clock_sizes) {
     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 }
 set fix(split_cells) {sky130_fd_sc_hd__sdlclkp_4}
+
+# Distance in um that a resized cell or a split's copy may be moved by the
+# legalizer before its fix is undone
+set fix(max_move) 40.0
+# Reach in um around such a cell's place within which the placed cells may
+# shift to make room for it before the fix is undone
+set fix(room_reach) 12.0
 
 # Spare groups that the fixes add, of logic cells only, since a flop would
 # have to join a scan chain, the clock tree and the core reset on a routed
