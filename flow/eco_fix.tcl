@@ -587,7 +587,7 @@ proc make_room {far origins locked} {
             }
         }
     }
-    detailed_placement
+    detailed_placement -max_displacement [expr {int($fix(room_reach))}]
     set shifted 0
     dict for {name entry} $freed {
         lassign $entry inst x y
@@ -595,6 +595,10 @@ proc make_room {far origins locked} {
         if {$nx != $x || $ny != $y} {
             touch_cell $inst
             incr shifted
+            set move [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
+            if {$move > $fix(room_reach)} {
+                puts [format "fix: %s shifted %.1f um to make room" $name $move]
+            }
         }
         $inst setPlacementStatus LOCKED
     }

@@ -42,7 +42,8 @@ set fix(split_cells) {sky130_fd_sc_hd__sdlclkp_4}
 # legalizer before its fix is undone
 set fix(max_move) 40.0
 # Reach in um around such a cell's place within which the placed cells may
-# shift to make room for it before the fix is undone
+# shift to make room for it before the fix is undone, and how far they may
+# shift: unbounded, a shifted nand4 went 55 um from its nets
 set fix(room_reach) 12.0
 
 # Spare groups that the fixes add, of logic cells only, since a flop would
