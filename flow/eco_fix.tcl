@@ -129,10 +129,15 @@ proc fixable {net} {
     if {$source eq "NULL"} {
         return 0
     }
-    if {[dict exists $::far_gates [[$source getInst] getName]]} {
-        return 0
-    }
     set master [[[$source getInst] getMaster] getName]
+    if {[dict exists $::far_gates [[$source getInst] getName]]} {
+        # A gate that found no room can still take a sharper clock edge
+        if {$master ni $fix(split_cells)} {
+            return 0
+        }
+        set feed [[[$source getInst] findITerm CLK] getNet]
+        return [expr {$feed ne "NULL" && [fixable $feed]}]
+    }
     if {$master in $fix(clock_sizes)} {
         set family [regsub {_[0-9]+$} $master {}]
         if {[lindex [lsearch -all -inline -glob $fix(clock_sizes) ${family}_*] end] ne $master} {
@@ -170,6 +175,26 @@ proc fix_clock_net {net slew pin} {
         return 1
     }
     if {$master in $fix(split_cells) && [dict exists $::far_gates [$inst getName]]} {
+        # A sharper clock edge at the gate is left to try
+        set feed [[$inst findITerm CLK] getNet]
+        set driver [expr {$feed eq "NULL" ? "NULL" : [driver_iterm $feed]}]
+        if {$driver ne "NULL" && ![dict exists $::far_gates [[$driver getInst] getName]]} {
+            set upstream [[[$driver getInst] getMaster] getName]
+            set family [regsub {_[0-9]+$} $upstream {}]
+            set sizes [lsearch -all -inline -glob $fix(clock_sizes) ${family}_*]
+            set next [lindex $sizes [expr {[lsearch -exact $sizes $upstream] + 1}]]
+            if {$upstream in $fix(clock_sizes) && $next ne ""} {
+                set feeder [$driver getInst]
+                set held [$feeder isDoNotTouch]
+                $feeder setDoNotTouch 0
+                $feeder swapMaster [$db findMaster $next]
+                $feeder setDoNotTouch $held
+                touch_cell $feeder
+                puts [format "fix: clock net %s at %.3f ns (%s): %s found no room for a copy near its loads, its clock driver %s from %s to %s" \
+                    [$net getName] $slew $pin [$inst getName] [$feeder getName] $upstream $next]
+                return 1
+            }
+        }
         puts [format "fix: clock net %s at %.3f ns (%s): %s found no room for a copy near its loads, left" [$net getName] $slew $pin [$inst getName]]
         return 0
     }
