@@ -133,11 +133,12 @@ set place(density) 0.56
 # serve other supplies
 set flow(dont_use) {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set place(timing_driven) 1
-# The placer's seed. A change is judged on placements from two seeds. At
-# 10.0 ns seed 1 left 3,315 markers after the detailed route's first call
-# (run r23), at channel A's junction with the east column, where seed 2's
-# placement routed (trial c4s2).
-set place(seed) 2
+# The placer's seed. A change is judged on placements from two seeds. On
+# release 2.1's netlist seed 2's ECO stage stopped on the global route's
+# congestion at the west edge, where bank 0's and bank 2's read data to
+# lanes 0 and 2 crowd past the west column (run r31), and seed 1 routed
+# with no marker (run r31s1).
+set place(seed) 1
 set place(routability_driven) 1
 set place(setup_margin) 0.0
 set place(signal_layers) met1-met4
