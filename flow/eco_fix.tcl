@@ -382,32 +382,36 @@ proc add_spare_groups {} {
             "beside [$source getName], the driver of the diffuse register's input"
     }
 
-    # And beside color_over_one's driver, which drives nothing in the base
-    # and which the respin carries to the flag on a chain of spare
-    # inverters. A metal-only change cannot resize it, so it takes its
-    # strongest drive here.
-    set saturation [$block findNet $respin(saturation)]
-    if {$saturation eq "NULL"} {
-        error "fix: no net $respin(saturation)"
-    }
-    set source [[driver_iterm $saturation] getInst]
-    set master [[$source getMaster] getName]
-    set strongest [regsub {_[0-9]+$} $master "_$fix(respin_drive)"]
-    if {$strongest ne $master} {
-        if {[$db findMaster $strongest] eq "NULL"} {
-            error "fix: no cell $strongest for [$source getName]"
+    # And beside the drivers of color_over_one, which drives nothing in the
+    # base, and of the status handshake's take signal, both of which the
+    # respin carries on chains of spare inverters. A metal-only change
+    # cannot resize them, so they take their strongest drive here: the
+    # take signal's and2b_1 stood 34 um from the nearest spare inverter,
+    # past a weak driver's first span (run r32).
+    foreach {name count} [list $respin(saturation) $fix(saturation_groups) $respin(take) $fix(take_groups)] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "fix: no net $name"
         }
-        set held [$source isDoNotTouch]
-        $source setDoNotTouch 0
-        $source swapMaster [$db findMaster $strongest]
-        $source setDoNotTouch $held
-        touch_cell $source
-        puts "fix: [$source getName], the driver of $respin(saturation), from $master to $strongest"
-    }
-    lassign [centre $source] x y
-    for {set k 0} {$k < $fix(saturation_groups)} {incr k} {
-        add_group [expr {$x + ($k - ($fix(saturation_groups) - 1) / 2.0) * $fix(group_spacing)}] $y \
-            "beside [$source getName], the driver of $respin(saturation)"
+        set source [[driver_iterm $net] getInst]
+        set master [[$source getMaster] getName]
+        set strongest [regsub {_[0-9]+$} $master "_$fix(respin_drive)"]
+        if {$strongest ne $master} {
+            if {[$db findMaster $strongest] eq "NULL"} {
+                error "fix: no cell $strongest for [$source getName]"
+            }
+            set held [$source isDoNotTouch]
+            $source setDoNotTouch 0
+            $source swapMaster [$db findMaster $strongest]
+            $source setDoNotTouch $held
+            touch_cell $source
+            puts "fix: [$source getName], the driver of $name, from $master to $strongest"
+        }
+        lassign [centre $source] x y
+        for {set k 0} {$k < $count} {incr k} {
+            add_group [expr {$x + ($k - ($count - 1) / 2.0) * $fix(group_spacing)}] $y \
+                "beside [$source getName], the driver of $name"
+        }
     }
 
     # Each cell's distance to its nearest group

@@ -72,8 +72,11 @@ set fix(diffuse_groups) 2
 # or2 77 um away at 1.09 ns of slew (run r24's routed design), so that the
 # respin's chain from it starts within a few um.
 set fix(saturation_groups) 2
-# Drive that color_over_one's driver takes: the nor3b_1 read 0.58 ns of
-# slew at an inverter 20 um away in the respin (run r24's routed design).
+# And beside the status handshake's take signal's driver
+set fix(take_groups) 2
+# Drive that the drivers of color_over_one and the take signal take: the
+# nor3b_1 read 0.58 ns of slew at an inverter 20 um away in the respin (run
+# r24's routed design).
 set fix(respin_drive) 4
 set fix(group_spacing) 12.0
 
