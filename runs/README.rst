@@ -295,6 +295,21 @@ r29c         fix stage  -0.389    1,844      849 (fix)   r29's ECO database with
                                                          cap or the launched paths; stopped on markers
 r30, r30s1   route      -0.858,   4,073,     not run     r29 with every signal pin at release 1.3's place (r29.rst)
                         -1.349    5,369
+f1 to f8     fix stage  -0.620    3,806      0           The last-fix stage's trials on the row update's routed design
+                        (f8)                             (commit 384e7ba, seed 2): far moves undone, room made, slew
+                                                         drivers sized (fix_stage.rst)
+r31          routed     -0.440    5,680      641 (ECO)   Release 2.1's RTL on seed 2: 490 markers after the detailed route
+                        (GR)                             along the west edge; the ECO stage's marker rounds stopped on
+                                                         congestion (GRT-0232)
+r31s1        routed     -0.188    157        0           r31 on seed 1 (runs/trials/r24s1.tcl): no marker, and the
+                        (fix)                            last-fix stage passes
+r32          signoff    -0.188    157        0           Release 2.1's flow on seed 1 from an empty folder: base OPEN on
+                        (fix)                            goals and 10.0 ns only; the respin stopped on the take signal's
+                                                         chain, and the south margin read 42.9% of its 40%
+s30          route      -3.707    8,923      not run     r32 with the south margin held to 30% while placing; stopped
+                        (GR)
+r33          signoff    -0.186    157        0           Release 2.1 (r32 with the take signal's driver sized and spare
+                        (fix)                            groups beside it), from an empty folder
 ============ ========== ========= ========== =========== ====================================================================
 
 Records
@@ -350,4 +365,6 @@ Record                         Decided
 ``row_update_baseline.rst``    Release 2.0's two path families into the sequencer's row registers at 10.0 ns
 ``seed1_junction.rst``         Seed 1's markers at channel A's junction with the east column, traced to the version table
 ``row_update.rst``             The row update's RTL at the global route on both seeds, its routes and the ECO length limit
+``fix_stage.rst``             The last-fix stage's far moves, and the trials that keep its fixes in place
+``r33.rst``                    Release 2.1's runs r31 to r33, seed 2's congestion at the west edge, and both revisions' sign-off
 ============================== ==================================================
