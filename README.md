@@ -11,41 +11,151 @@ revisions: the base (revision 0) and a metal-only respin (revision 1) that
 zeroes the specular term of a light whose diffuse dot product is not
 positive and adds a sticky color-saturation flag to STATUS bit 3.
 
-Release 2.0 is the latest release. Its layout is built to 10.0 ns
-(100 MHz); it meets timing at 83.3 MHz and misses 10.0 ns by 0.3 ns, and
-the die area stays open in both grades, as given below.
+Release 2.1 is the latest release. It mends four faults of the RTL
+against its documents and is laid out again in release 2.0's outline and
+pins. It meets timing at 83.3 MHz and misses 10.0 ns by 0.14 ns, and the
+die area stays open in both grades, as given below.
 
-## Work after release 2.0
+## Release 2.1
 
-The main branch is not a release. It holds the fourth attempt at 10.0 ns
-and release 2.0's pins, and `make signoff` on it does not yet pass: the
-last-fix stage stops on slew violations left on extracted wires, so no
-sign-off runs. Build release 2.0 from its commit for a signed-off layout.
+Release 2.1 is commit 1956eda. Its worktree with an empty build folder ran
+`make signoff SIGNOFF_ARGS=--record` (run r33, `runs/r33.rst`): synthesis,
+the layout of the base at 10.0 ns on placement seed 1, its sign-off under
+both grades' limits, the own checks, the respin, its sign-off under both
+grades and own checks, the layer comparison, the views of both revisions and
+the period scan. make ended with one step failed, the floorplan check on the
+routed design, on the south margin's density (below), and exited with status
+2; every other sign-off and own-check step passed. Commits after 1956eda
+change documents, records and the list of open items only. SRAM timing rests
+on the kit's typical-only views, so every figure that involves the macros is
+an estimate.
 
-- The sequencer's row register takes candidates formed before the issue
-  decision, with the grant as the last select, and the two-stage adders add
-  in their second stage. The bench passes unchanged in both revisions (24
-  cycles of latency, 4 and 24.37 cycles a vertex), the sequencer is proved
-  equal to release 2.0's (`make sequencer-equivalence`, with a wrong copy
-  that must differ), and at the global route on seed 2 the row paths go
-  from -0.561 to -0.043 ns (`runs/row_update.rst`).
-- Every signal pin is placed from `flow/pin_positions.txt`, written from
-  release 2.0's routed design, and the floorplan check fails on a moved pin.
-- The ECO stages hold each net that they lay again near its pins' span,
-  which keeps the ECO stage at -0.436 ns (seed 2) and -0.541 ns (seed 1),
-  both with no marker. The last-fix stage then loses 0.58 ns on seed 2
-  through an earlier capture clock at context 1's row registers, which is
-  open.
-- Mutant 16 is proved equal to the RTL (`make mutant-16`). Mutant 18 is not
-  equal: in a simulation of the versions run with one STATE header moved,
-  its false read conflict delays one output beat by a cycle with the same
-  data, which the bench, checking data and not cycles, cannot see. Its
-  proof at the top ends without an answer, and no case catches it yet, so
-  it stays a listed survivor.
-- Seed 1's markers at channel A's junction with the east column come from
-  the version table (`runs/seed1_junction.rst`). Placing the row registers
-  at their macro faces (review K1) lost more on the lookups than it gained,
-  and is kept as a trial patch.
+![Routed layout](doc/images/r33_layout.png)
+
+The routed base of run r33 (release 2.1), in release 2.0's arrangement on
+placement seed 1: the banks in the west and east columns, the microcode
+SRAMs in a centre column over the logic slot, and the input and output
+buffers beside the slot.
+
+| Target | Requirement | Base, 83.3 MHz | Respin, 83.3 MHz | Base, 100 MHz | Respin, 100 MHz | Source |
+|---|---|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C | setup slack >= 0 at 12.0 ns, or at 10.0 ns | +0.857 ns (func), +5.938 ns (capture, shift) | +0.857 ns, +5.938 ns | -0.143 ns (func, 6 of 15,357 endpoints, missed), +3.938 ns (capture, shift) | -0.143 ns (func, 6 of 15,363, missed), +3.938 ns | sign-off |
+| Hold, every corner | slack >= 0 | +0.095 ns at ff | +0.095 ns | +0.095 ns | +0.095 ns | sign-off |
+| Respin's paths at 10.0 ns, flow's extraction | >= 0.2 ns (review J4) | | | | exponent +0.693 ns, diffuse copies +0.839 ns, flag +2.347 ns | respin stage |
+| Position-only latency | <= 26 cycles | 24 cycles | 24 cycles | 24 cycles | 24 cycles | bench `latency` |
+| Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | 16.0 | 16.0 | 16.0 | bench `workload` |
+| Two-light throughput | <= 100.8 lane cycles | 97.5 (24.37 cycles at LANES 4) | 97.5 | 97.5 | 97.5 | bench `workload` |
+| Output stalls at LANES 4 | 0 cycles for 1 or 2, at most n + 1 for n | met for n of 1 to 10 at every offset | met | met | met | bench `backpressure` |
+| Clock insertion | <= 3.5 ns | 3.17 ns at ss | as the base | 3.17 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock skew | <= 0.7 ns | 0.42 ns at ss | as the base | 0.42 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock-pin slew | <= 150 ps at tt, 0.2 ns at ss | 111 ps at tt, 190 ps at ss | as the base | 111 ps, 190 ps | as the base | clock check on sign-off's parasitics |
+| Cells | about 38,000 | 30,916 at LANES 4 | 30,647 | as at 83.3 MHz | as at 83.3 MHz | synthesis |
+| Outline | 4:3 | 2,090.7 x 1,566.7 um (1.334) | the same | the same | the same | floorplan check |
+| Starting utilization | 46% | 28.1% (missed) | the same | the same | the same | floorplan check |
+| Die area | <= 2.85 mm2 | 3.276 mm2 (missed) | the same | the same | the same | sign-off goal |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | the same | the same | the same | floorplan check, sign-off |
+| Static IR drop | <= 3% per rail | 0.35% (VPWR), 0.31% (VGND) | 0.35%, 0.31% | 0.42%, 0.37% | 0.42%, 0.37% | sign-off |
+| Power on the bench's workload | | 119.6 mW | 119.6 mW | 132.9 mW | 132.9 mW | sign-off |
+| Spare cells | 3% of cell area, 100 um reach | 3.06%, farthest cell 84.1 um | the respin's cells from the spares | as at 83.3 MHz | as at 83.3 MHz | spare check |
+| Scan | full scan, 8 chains | 8 chains shift correctly | 8 chains shift correctly | the same | the same | scan check |
+| Slew, capacitance | within limits | within limits at every corner | within limits | within limits | within limits | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| Band densities | channels <= 65%, slot <= 70%, margins <= 40% | channel A 62.5%, channel B 59.3%, slot 61.5%, south margin 43.0% (missed) | as the base | as the base | as the base | floorplan check on the routed design |
+| Equivalence | final netlist = own RTL | proved | proved (patched RTL) | the same netlist | the same netlist | equivalence, sign-off `equiv`, `rtl` |
+| Metal-only respin | no change below mcon, no cell added or moved | | 0 cells added, moved or resized, 61 nets touched; nothing below mcon changed | | as at 83.3 MHz | layer comparison, sign-off `frozen` |
+
+All four configurations end SIGNOFF OPEN, not PASS, so the block is not
+signed off. The 83.3 MHz grade's two are open only on the outline. The
+100 MHz grade's two are open on the outline and on setup in mission mode
+at ss, by 0.143 ns against release 2.0's 0.298 ns, and both revisions
+close every mode at 10.5 ns (`make period-scan`). The floorplan check on
+the routed design fails on the south margin, 43.0% against its 40%. Each
+miss is listed in `signoff/pending` with its figure.
+
+The paths that miss 10.0 ns run from `ucode_hi`'s read data, taken after
+the falling edge, through the row's add into context 1's row registers
+(-0.143 to -0.061 ns), and from context 0's row register into
+`ucode_hi`'s address (-0.047 ns). The row-to-row path through the issue
+decision, release 2.0's worst, is not among the misses that sign-off's
+report lists (`runs/r33.rst`).
+
+| Figure | Release 2.0 (r29) | Release 2.1 (r33) |
+|---|---|---|
+| Cells after synthesis | 30,231 | 30,916 |
+| Global route, gcell edges over | 1,844 | 157 |
+| Setup at ss after the last fixes, flow's extraction, 10.0 ns | -0.431 ns | -0.186 ns |
+| Setup at ss, sign-off, 100 MHz limits | -0.298 ns | -0.143 ns |
+| Setup at ss, sign-off, 83.3 MHz limits | +0.847 ns | +0.857 ns |
+| Standard cells, routed | 548,466 um2 | 549,089 um2 |
+| Power on the bench's workload, 83.3 MHz | 116.14 mW | 119.6 mW |
+| Shortest period at which both revisions close | 10.5 ns | 10.5 ns |
+
+What release 2.1 changes (`runs/fix_stage.rst`, `runs/r33.rst`):
+
+- The sequencer reads the three-bit source field, so sources 4 to 7 give
+  a zero B operand with no operand wait, and a vertex without normals
+  presents zero normal words (specification, Microcode).
+- The output buffer moves a held beat straight to its output register
+  when nothing in the buffer precedes it, and keeps word 0 that lands on
+  a stalled beat, so a stall of 1 or 2 cycles adds nothing to later
+  vertices and a stall of n cycles at most n + 1 (interface, Stream
+  backpressure against full buffers).
+- A merge writes the base only in port 0 cycles that parser writes and
+  constant reads leave free, holding a copied row until such a cycle, so
+  state packets and empty draws never wait for a merge (interface,
+  Requests that meet, and Empty draws).
+- The bench has a test for each: the cases `zero_sources` and
+  `no_normals`, written by the reference model and played by the `lights`
+  run, a sweep of output stalls in the `backpressure` run, and the merge
+  rounds in the `versions` run. Each failed on the RTL before its mend.
+  The figures stay 24 cycles of latency and 4.00 and 24.37 cycles a
+  vertex.
+- From the work after release 2.0: the sequencer's row register takes
+  candidates formed before the issue decision, with the grant as the last
+  select; the two-stage adders add in their second stage; every signal
+  pin is placed from `flow/pin_positions.txt`, written from release
+  2.0's routed design, and the floorplan check fails on a moved pin; and
+  the ECO stages hold each net that they lay again near its pins' span.
+- The last-fix stage keeps its fixes where they were meant to stand: a
+  cell that the legalizer moves over 40 um gets room made round it, and
+  a fix that still lands far is undone. It sizes the drivers of nets over
+  the slew limit, and a split gate copy takes its scan enable from the
+  nearest leaf with room. On the row update's layout this took the stage
+  from 34 slew violations and -1.016 ns to none and -0.620 ns at 10.0 ns.
+  The take signal's driver now also gets its strongest drive and two
+  spare groups, as `color_over_one`'s has.
+- The layout runs on placement seed 1. On seed 2 the new netlist's ECO
+  stage stopped on congestion along the west edge (run r31), where bank
+  0's and bank 2's read data run to lanes 0 and 2 past the west column.
+
+What stays open:
+
+- 10.0 ns: missed by 0.143 ns in both revisions in mission mode at ss,
+  listed for both revisions of the grade in `signoff/pending`.
+- The south margin: 43.0% of its 40% on the routed design (37.4% after
+  placement). Holding it while placing overflowed the global route by
+  8,923 gcell edges at 30% and 2,344 at 33% (trials s30 and s33), against
+  157, so the layout keeps it and `make signoff` ends with the floorplan
+  check failed.
+- The die area, as in release 2.0.
+- Placement seed 2 no longer routes: its ECO stage stopped on congestion
+  at the west edge (run r31). The layout closes on one placement draw.
+- Sign-off's mutant run catches 29 of 30 mutants in the base and 28 in
+  the respin. The survivors are release 2.0's: mutant 18 in the
+  sequencer's write-slot lookup (both revisions), which delays an output
+  beat by a cycle with the same data, found by simulation, and whose
+  proof at the top ends without an answer; and mutant 16 in the
+  multiplier's underflow test (the respin's draw), proved equal to the
+  RTL (`make mutant-16`).
+- Channel A (62.5% of 65%) sits within three points of its limit.
+
+Scripts and patches that the layout no longer needs stay in the tree
+outside the build and CI: `runs/trials/capture_clock_delay.patch` runs on
+the last-fix stage at commit 134ac0e (release 2.0), and
+`runs/trials/row_faces.patch` (review K1) at commit 384e7ba. `make
+sequencer-equivalence` proves the sequencer equal to release 2.0's at
+commit 384e7ba; from commit ff48e57 on the sequencer differs by design,
+and the target fails as it must.
 
 ## Release 2.0
 
