@@ -308,6 +308,8 @@ r32          signoff    -0.188    157        0           Release 2.1's flow on s
                                                          chain, and the south margin read 42.9% of its 40%
 s30          route      -3.707    8,923      not run     r32 with the south margin held to 30% while placing; stopped
                         (GR)
+s33          routed     -2.536    2,344      0           r32 with the south margin held to 33% while placing: 94 slew,
+                        (ECO)                            load and fanout violations left after the ECO stage; stopped
 r33          signoff    -0.186    157        0           Release 2.1 (r32 with the take signal's driver sized and spare
                         (fix)                            groups beside it), from an empty folder
 ============ ========== ========= ========== =========== ====================================================================

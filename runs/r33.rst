@@ -50,7 +50,12 @@ on setup (-0.142 ns). Two steps failed:
   42.9% of its 40% (37.4% after placement). Holding the south
   margin to 30% while placing (trial s30) overflowed 8,923 gcell edges at
   the global route with -3.707 ns, and was stopped. Holding it to 33%
-  (trial s33) overflowed 2,344 edges at -1.782 ns; see below.
+  (trial s33) overflowed 2,344 edges at -1.782 ns; it routed with no
+  marker, but its ECO stage ended at -2.536 ns at 10.0 ns with 94 slew,
+  load and fanout violations left, and it was stopped there. The logic
+  that the hold keeps out of the margin crowds the slot and channel B
+  beside it, which costs more than the margin's limit is worth, so the
+  release keeps the margin at 43.0%.
 
 The release run (r33)
 ---------------------
