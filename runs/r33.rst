@@ -169,6 +169,10 @@ Not run or not checked
 ----------------------
 
 The south margin's limit was not met by any layout of this netlist that
-routed. The reference model and the bench ran on the RTL; the four mends
+routed. Its cells grew by 6,455 um2 from detailed placement to the final
+DEF of r33 (a short script over both DEFs, cells below the margin's top
+row): spare groups 2,340 um2, repair's remapped cells +2,077, clock gate
+copies 1,599, the reset tree 1,275 and the clock tree 1,018, while the
+synthesized logic there shrank by 1,829. The reference model and the bench ran on the RTL; the four mends
 were not checked on the routed netlist beyond sign-off's gate-level
 bench runs.

@@ -135,8 +135,12 @@ What stays open:
 - The south margin: 43.0% of its 40% on the routed design (37.4% after
   placement). Holding it while placing overflowed the global route by
   8,923 gcell edges at 30% and 2,344 at 33% (trials s30 and s33), against
-  157, so the layout keeps it and `make signoff` ends with the floorplan
-  check failed.
+  157, and at 33% the ECO stage ended at -2.536 ns at 10.0 ns with 94
+  electrical violations, so the layout keeps it and `make signoff` ends
+  with the floorplan check failed. Of the margin's growth after placement
+  (6,455 um2), spare groups take 2,340 um2, repair's remapped cells
+  2,077, clock gate copies 1,599 and the reset and clock trees 2,293,
+  while its flat logic shrank by 1,829.
 - The die area, as in release 2.0.
 - Placement seed 2 no longer routes: its ECO stage stopped on congestion
   at the west edge (run r31). The layout closes on one placement draw.
