@@ -83,13 +83,15 @@ Clearing RUN during a vertex
 APB against either reset
   A reset of either domain alone resets both ends of both handshakes. A
   UCODE_HI write in progress when ``rst_n`` is asserted ends with
-  ``pslverr``, and a STATUS read then ends with ``pslverr`` or with the
-  snapshot taken before the reset. An access in progress when ``presetn`` is
-  asserted is abandoned by the APB master with the reset, and a microcode
-  write that the core had not yet taken is dropped. The first access after
-  ``presetn`` ends is served normally. STATUS reads and UCODE_HI writes end
-  with ``pslverr`` for up to five pclk cycles after ``rst_n`` rises, and are
-  served normally after that.
+  ``pslverr``, or, when ``rst_n`` is asserted in the last three ``pclk``
+  cycles of the access, may end normally with the instruction written. A
+  STATUS read then ends with ``pslverr`` or with the snapshot taken before
+  the reset. An access in progress when ``presetn`` is asserted is abandoned
+  by the APB master with the reset, and a microcode write that the core had
+  not yet taken is dropped. The first access after ``presetn`` ends is
+  served normally. STATUS reads and UCODE_HI writes end with ``pslverr`` for
+  up to five pclk cycles after ``rst_n`` rises, and are served normally
+  after that.
 
 Status snapshot against sticky events
   A sticky event in the same cycle as the snapshot edge is kept for the next

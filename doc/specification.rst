@@ -601,11 +601,13 @@ Resets alone
   ``m_axis_tvalid`` is low. The core end of both handshakes is reset, and
   the APB end is reset by the synchronized core reset. A UCODE_HI write cut
   by ``rst_n`` ends with ``pslverr`` and leaves UCODE_ADDR unchanged, though
-  the core may already have written the instruction. A STATUS read cut by
-  ``rst_n`` may still end normally with the snapshot taken before the
-  reset. STATUS reads and UCODE_HI writes keep ending with ``pslverr`` for
-  up to five ``pclk`` cycles after ``rst_n`` is released, until the APB
-  unit has seen the release.
+  the core may already have written the instruction. One cut in the last
+  three ``pclk`` cycles of its access may instead end normally, with the
+  instruction written and UCODE_ADDR advanced. A STATUS read cut by
+  ``rst_n`` may still end normally with the snapshot taken before the reset.
+  STATUS reads and UCODE_HI writes keep ending with ``pslverr`` for up to
+  five ``pclk`` cycles after ``rst_n`` is released, until the APB unit has
+  seen the release.
 * ``presetn`` alone: the APB registers return to reset (RUN is 0), so no
   new vertex starts; vertices already started finish. The APB end of both
   handshakes is reset and the core end is reset by the synchronized APB
