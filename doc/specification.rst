@@ -252,12 +252,13 @@ version number and a 64-bit written-row mask.
   packets.
 * Merge: when the base version is not in use and the version after it is
   sealed, that version's written rows are copied into the base over port 0
-  in cycles that the parser and constant reads leave free. One row is copied
-  at a time, and a row costs two port-0 cycles: it is read from the delta
-  slot and written to the base two cycles later if port 0 is free then, or
-  else in the next free cycle. At the edge after the last write the base
-  version number becomes the merged version, and the slot's mask and live
-  bit are cleared.
+  in cycles that the parser and constant reads leave free. Reads and writes
+  alternate in pairs. Two rows are read from the delta slot, and each is
+  written to the base two cycles after its read, so a merge takes two cycles
+  a row while port 0 is otherwise free. A row whose write finds port 0 taken
+  is held, and written in the next free cycle. At the edge after the last
+  write the base version number becomes the merged version, and the slot's
+  mask and live bit are cleared.
 * Version lookup for row ``r`` by a vertex of version ``v``: let
   ``dist(x) = (x - base) mod 8``. Among live delta slots whose mask has bit
   ``r`` set and whose version ``u`` has ``1 <= dist(u) <= dist(v)``, the one

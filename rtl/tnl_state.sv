@@ -86,12 +86,15 @@ module tnl_state (
     logic              merge_done;
     logic [1:0]        merge_stage;
     logic [1:0][5:0]   merge_stage_row;
-    logic              merge_held;
-    logic [5:0]        merge_held_row;
-    logic [3:0][31:0]  merge_held_word;
+    logic [1:0]        merge_held;
+    logic [1:0][5:0]   merge_held_row;
+    logic [1:0][3:0][31:0] merge_held_word;
+    logic              merge_held_pick;
+    logic              merge_capture_slot;
     logic              merge_port_free;
-    logic              merge_write_now;
+    logic              merge_write_pending;
     logic              merge_copy_now;
+    logic              merge_release_now;
 
     // Constant reads
     logic              const_busy;
@@ -179,15 +182,20 @@ module tnl_state (
 
     assign row_write_ready = !clear_busy && !const_active;
 
-    // Copy one row at a time in cycles that parser writes and constant reads leave free.
-    // A row goes to the base two cycles after its read, or is held for the next free
-    // cycle, so that a merge never holds up a state packet.
-    assign merge_port_free = !clear_busy && !const_active && !row_write_valid;
-    assign merge_write_now = (merge_stage[1] || merge_held) && merge_port_free;
-    assign merge_copy_now  = merge_stage[1] && merge_port_free;
-    assign merge_read_go   = merge_active && merge_rows_left && merge_port_free &&
-                             (merge_stage == 2'b00) && !merge_held;
-    assign merge_done      = merge_active && !merge_rows_left && (merge_stage == 2'b00) && !merge_held;
+    // Copy rows in pairs, two reads then their two writes, in cycles that parser
+    // writes and constant reads leave free. A row whose write finds port 0 taken
+    // is held, at most two at a time, and written in the next free cycle, so that
+    // a merge never holds up a state packet.
+    assign merge_port_free     = !clear_busy && !const_active && !row_write_valid;
+    assign merge_write_pending = merge_stage[1] || (|merge_held);
+    assign merge_copy_now      = merge_stage[1] && merge_port_free;
+    assign merge_release_now   = !merge_stage[1] && (|merge_held) && merge_port_free;
+    assign merge_held_pick     = !merge_held[0];
+    assign merge_capture_slot  = merge_held[0];
+    assign merge_read_go       = merge_active && merge_rows_left && merge_port_free &&
+                                 !merge_write_pending;
+    assign merge_done          = merge_active && !merge_rows_left && (merge_stage == 2'b00) &&
+                                 !(|merge_held);
 
     // Look up the constant row for the draw's version
     assign const_lookup_version = const_grant ? const_request_version : const_version;
@@ -247,11 +255,11 @@ module tnl_state (
             next_addr     = {open_slot, row_write_row};
             next_word     = {parity_word, parity_word};
             next_mask_set = row_write_half;
-        end else if (merge_stage[1] || merge_held) begin
+        end else if (merge_write_pending) begin
             next_enable = 4'b1111;
             next_write  = 1'b1;
-            next_addr   = {3'd0, merge_stage[1] ? merge_stage_row[1] : merge_held_row};
-            next_word   = merge_held_word;
+            next_addr   = {3'd0, merge_stage[1] ? merge_stage_row[1] : merge_held_row[merge_held_pick]};
+            next_word   = merge_held_word[merge_held_pick];
         end else if (merge_read_go) begin
             next_enable = 4'b1111;
             next_addr   = {merge_slot, merge_next_row};
@@ -361,8 +369,8 @@ module tnl_state (
             merge_row           <= 7'd0;
             merge_stage         <= 2'b00;
             merge_stage_row     <= '0;
-            merge_held          <= 1'b0;
-            merge_held_row      <= 6'd0;
+            merge_held          <= 2'b00;
+            merge_held_row      <= '0;
         end else begin
             if (version_open) begin
                 live[next_open_slot]            <= 1'b1;
@@ -394,11 +402,12 @@ module tnl_state (
             merge_stage_row <= {merge_stage_row[0], merge_next_row};
 
             // Hold a copied row whose write could not go at once
-            if (merge_stage[1] && !merge_write_now) begin
-                merge_held     <= 1'b1;
-                merge_held_row <= merge_stage_row[1];
-            end else if (merge_write_now) begin
-                merge_held <= 1'b0;
+            if (merge_stage[1] && !merge_copy_now) begin
+                merge_held[merge_capture_slot]     <= 1'b1;
+                merge_held_row[merge_capture_slot] <= merge_stage_row[1];
+            end
+            if (merge_release_now) begin
+                merge_held[merge_held_pick] <= 1'b0;
             end
 
             // Retire the slot at the edge that takes its last copy write
@@ -416,10 +425,11 @@ module tnl_state (
         end
     end
 
-    // Capture the copied row in the cycle after its read, a half-cycle path like every bank read
+    // Capture the copied row in the cycle after its read, a half-cycle path like every bank read.
+    // With at most one row held when a copy arrives, the free slot takes it.
     always_ff @(posedge clk) begin
         if (merge_stage[1]) begin
-            merge_held_word <= port0_rdata;
+            merge_held_word[merge_capture_slot] <= port0_rdata;
         end
     end
 
