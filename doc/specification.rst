@@ -1113,7 +1113,7 @@ workload         Sustained position-only and two-light draws; throughput figures
 latency          Position-only vertices one at a time; the latency figure
 small_draws      Draws of six vertices with a matrix change before each
 versions         Slot reuse, shared versions, empty draws, unwritten rows, merges,
-                 and merges that meet state packets and empty draws
+                 merges that meet state packets and empty draws, and merge time
 viewport         Two draws that differ only in viewport and color
 lights           Eight lights, saturation, perpendicular and back-facing lights,
                  reserved sources and draws without normals

@@ -33,6 +33,15 @@ module tb_morwong_tnl;
     localparam real PCLK_PHASE        = 7.3;
     localparam real WATCHDOG_NS       = 1.0e6;
 
+    // Merge rate. A STATUS read begun MERGE_RATE_LIMIT cycles after beat 1
+    // of the vertex that held the base must show all seven versions merged,
+    // which allows two cycles for each of the 448 rows and a few cycles a merge.
+    localparam int MERGE_RATE_HELD_ROWS = 56;
+    localparam int MERGE_RATE_VERSIONS  = 7;
+    localparam int MERGE_RATE_ROWS      = 64;
+    localparam int MERGE_RATE_LIMIT     = 1000;
+    localparam int MERGE_RATE_WINDOW    = 4000;
+
     // Output stalls in a paced position draw
     localparam int STALL_LANES    = 4;
     localparam int STALL_VERTICES = 160;
@@ -172,6 +181,7 @@ module tb_morwong_tnl;
     // APB driver state
     bit apb_reset_seen = 0;
     realtime apb_setup_time = 0.0;
+    longint apb_setup_cycle = 0;
 
     // Clock control: a stopped clock rests low and gives only the pulses asked for
     bit clk_free = 1;
@@ -388,6 +398,7 @@ module tb_morwong_tnl;
         if (pclk) @(negedge pclk);
         apb_reset_seen = 0;
         apb_setup_time = $realtime;
+        apb_setup_cycle = cycle;
         psel = 1'b1;
         penable = 1'b0;
         pwrite = apb_request_write;
@@ -1013,6 +1024,7 @@ module tb_morwong_tnl;
         fresh_core("ring");
         run_case("ring", source);
         test_merges();
+        test_merge_rate();
     endtask
 
     // Number limits, then colors at exactly 1.0, each from reset
@@ -2150,6 +2162,125 @@ module tb_morwong_tnl;
         say($sformatf("merges: %0d vertices checked", output_vertices));
     endtask
 
+    // Merge rate. A vertex that waits for RUN holds the base while seven
+    // 64-row versions open, then RUN lets it through and the seven merge one
+    // after another with the command stream idle. Back-to-back STATUS reads
+    // time the merges from the vertex's beat 1.
+    task automatic test_merge_rate();
+        tb_case source;
+        int sealed;
+        int shown;
+        int reads;
+        int late;
+        longint run_cycle;
+        longint begun;
+        longint last_live;
+        longint cleared;
+        longint first_late;
+        int snapshot_cycles [4];
+        int snapshot_beats [4];
+        logic [31:0] status;
+        load_case("merge_rate", source);
+        protocol_allowed = 0;
+        protocol_seen = 0;
+        color_seen = 0;
+
+        // Find the held vertex's packets, then seven 64-row packets with empty draws
+        sealed = 2 + 2 * MERGE_RATE_VERSIONS;
+        if (source.packet_first.size() <= sealed || source.packet_opcode[0] != 1 ||
+            source.packet_last[0] - source.packet_first[0] != 2 * MERGE_RATE_HELD_ROWS || source.packet_draw(1) != 0 ||
+            source.draw_vertices[0] != 1 || source.draw_normals[0] || source.draw_lights[0] != 0) begin
+            fatal($sformatf("merge_rate: the case does not start with a %0d-row packet and a one-vertex position draw", MERGE_RATE_HELD_ROWS));
+        end
+        for (int p = 2; p < sealed; p += 2) begin
+            if (source.packet_opcode[p] != 1 || source.packet_last[p] - source.packet_first[p] != 2 * MERGE_RATE_ROWS ||
+                source.packet_opcode[p + 1] != 2 || source.packet_first[p + 1] != source.packet_last[p + 1]) begin
+                fatal($sformatf("merge_rate: packets %0d and %0d are not a %0d-row state packet and an empty draw", p, p + 1, MERGE_RATE_ROWS));
+            end
+        end
+
+        // Start from the base clear with RUN clear
+        set_ctrl(32'h0);
+        fresh_core("merge_rate");
+        clear_records();
+        expect_all(source);
+
+        // Hold the base with the vertex once its version has merged
+        send_packet(source, 0);
+        send_packet(source, 1);
+        wait_sent();
+        wait_live_versions(0, "merge_rate: the held vertex's version");
+
+        // Open seven versions, with no state payload beat or empty draw held up
+        snapshot_cycles = watch_wait_cycles;
+        snapshot_beats = watch_waited_beats;
+        for (int p = 2; p < sealed; p++) send_packet_watched(source, p, source.packet_first[p]);
+        wait_sent();
+        wait_cycles(4);
+        read_status(status);
+        say($sformatf("merge_rate: %0d versions opened, LIVE_VERSIONS reads %0d, s_axis_tready low for %s", MERGE_RATE_VERSIONS,
+                      status[7:4], watched_waits(snapshot_cycles, snapshot_beats)));
+        if (int'(status[7:4]) != MERGE_RATE_VERSIONS) fail($sformatf("merge_rate: LIVE_VERSIONS reads %0d before RUN, expected %0d", status[7:4], MERGE_RATE_VERSIONS));
+        if (watched_wait_cycles(snapshot_cycles) > 0) fail("merge_rate: state packets or empty draws waited while the base was held");
+        if (output_vertices != 0) fail("merge_rate: the held vertex came out while RUN was clear");
+
+        // Set RUN and read STATUS back to back until every version has merged
+        set_ctrl(CTRL_RUN);
+        run_cycle = cycle;
+        reads = 0;
+        late = 0;
+        shown = MERGE_RATE_VERSIONS;
+        last_live = -1;
+        cleared = -1;
+        first_late = -1;
+        forever begin
+            read_status(status);
+            begun = apb_setup_cycle;
+            reads++;
+            if (output_vertices == 0) begin
+                if (begun - run_cycle > MERGE_RATE_WINDOW) fatal($sformatf("merge_rate: the held vertex is not out %0d cycles after RUN", begun - run_cycle));
+                if (status[7:4] != 4'd0) continue;
+                fail("merge_rate: LIVE_VERSIONS reads 0 before the held vertex's beat 1 was taken");
+                break;
+            end
+            begun -= vertex_out_cycles[0];
+
+            // Note each merge as LIVE_VERSIONS steps down
+            if (int'(status[7:4]) != shown) begin
+                say($sformatf("merge_rate: LIVE_VERSIONS reads %0d at a STATUS read begun %0d cycles after beat 1", status[7:4], begun));
+                shown = int'(status[7:4]);
+            end
+            if (status[7:4] == 4'd0) begin
+                cleared = begun;
+                break;
+            end
+            last_live = begun;
+            if (begun >= MERGE_RATE_LIMIT) begin
+                if (late == 0) first_late = begun;
+                late++;
+            end
+            if (begun > MERGE_RATE_WINDOW) break;
+        end
+
+        // Report the merge time
+        if (cleared < 0) begin
+            fail($sformatf("merge_rate: LIVE_VERSIONS still reads %0d %0d cycles after beat 1", status[7:4], begun));
+        end else begin
+            say($sformatf("merge_rate: first STATUS read with LIVE_VERSIONS 0 begun %0d cycles after beat 1, last with live versions begun %0d cycles after, %0d reads",
+                          cleared, last_live, reads));
+        end
+        if (late > 0) begin
+            fail($sformatf("merge_rate: %0d STATUS reads begun %0d to %0d cycles after beat 1 showed live versions, limit %0d",
+                           late, first_late, last_live, MERGE_RATE_LIMIT));
+        end
+
+        // Read the merged base with the draws that follow
+        for (int p = sealed; p < source.packet_first.size(); p++) send_packet(source, p);
+        wait_sent();
+        finish_case(source, 4000);
+        say($sformatf("merge_rate: %0d vertices checked", output_vertices));
+    endtask
+
     // Reset, configuration and microcode common to every run
     task automatic start_up();
         logic [31:0] data;
@@ -2175,10 +2306,10 @@ module tb_morwong_tnl;
     endtask
 
     // Test selected by name, started once the common start-up is done
-    localparam int TESTS = 16;
+    localparam int TESTS = 17;
     localparam string TEST_NAMES [TESTS] = '{"workload", "latency", "small_draws", "versions", "viewport", "lights",
                                              "protocol", "arith", "apb", "reset_core", "reset_apb", "backpressure",
-                                             "respin", "operands", "stalls", "merges"};
+                                             "respin", "operands", "stalls", "merges", "merge_rate"};
     int started_test = -1;
 
     initial begin : main
@@ -2215,5 +2346,6 @@ module tb_morwong_tnl;
     initial begin wait (started_test == 13); test_operands();       conclude(); end
     initial begin wait (started_test == 14); test_stalls();         conclude(); end
     initial begin wait (started_test == 15); test_merges();         conclude(); end
+    initial begin wait (started_test == 16); test_merge_rate();     conclude(); end
 
 endmodule
