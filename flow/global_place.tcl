@@ -43,7 +43,33 @@ if {!$place(routability_driven)} {
     lappend options -skip_routability
 }
 lappend options -random_seed $place(seed)
+
+# Fence the written-row mask registers in a box while placing, when a box
+# is set. Left free, the cluster and its four lookups can settle in a
+# channel that their wiring overflows.
+set block [ord::get_db_block]
+set table_region ""
+if {[llength $place(table_box)] == 4} {
+    set dbu [$block getDefUnits]
+    set table_region [odb::dbRegion_create $block version_table]
+    lassign $place(table_box) x0 y0 x1 y1
+    odb::dbBox_create $table_region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set held 0
+    foreach inst [$block getInsts] {
+        if {[regexp $place(table_cells) [$inst getName]]} {
+            $table_region addInst $inst
+            incr held
+        }
+    }
+    puts [format "global place: %d table registers fenced in %s um" $held $place(table_box)]
+}
 global_placement {*}$options
+
+# Drop the fence once placed, so that later stages move these cells freely
+if {$table_region ne ""} {
+    odb::dbRegion_destroy $table_region
+}
 
 # Repair slew, capacitance and fanout on the final places
 estimate_parasitics -placement

@@ -133,13 +133,22 @@ set place(density) 0.56
 # serve other supplies
 set flow(dont_use) {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 set place(timing_driven) 1
-# The placer's seed. A change is judged on placements from two seeds. On
-# release 2.1's netlist seed 2's ECO stage stopped on the global route's
-# congestion at the west edge, where bank 0's and bank 2's read data to
-# lanes 0 and 2 crowd past the west column (run r31), and seed 1 routed
-# with no marker (run r31s1).
-set place(seed) 1
+# The placer's seed. A change is judged on placements from two seeds. With
+# the mask registers fenced (below), seeds 1, 2 and 3 overflowed 688, 736
+# and 171 gcell edges at the global route, all with positive setup slack
+# after its repair (runs m34a1 to m34a3), and the flow takes seed 3.
+set place(seed) 3
 set place(routability_driven) 1
+
+# Fence the 512 written-row mask registers in the slot's north-west part
+# during global placement only. Left free on the netlist with paired
+# merges, the cluster settled in channel A or the middle column by bank 1
+# on four seeds and by bank 2 on the fifth, and the global route overflowed
+# 4,147 to 21,191 gcell edges, mostly on its lookups (runs m34s1 to m34s5).
+# A box over the whole west half of the slot overflowed 5,618 edges in the
+# north margin and over the macros instead (run m34b1).
+set place(table_box) {760 300 1000 470}
+set place(table_cells) {^u_state\.mask\\?\[\d+\\?\]\$}
 set place(setup_margin) 0.0
 set place(signal_layers) met1-met4
 set place(clock_layers) met3-met4
