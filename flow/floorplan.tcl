@@ -295,7 +295,7 @@ foreach {name density} $floorplan(band_density) {
         error "floorplan: no band $name to hold to $density%"
     }
     create_blockage -region [dict get $band_boxes $name] -max_density $density
-    puts "floorplan: $name held to $density% density while placing"
+    puts "floorplan: $name open to placement on $density% of its area"
 }
 
 # Check that every macro pin has a row for its driver within reach

@@ -68,7 +68,13 @@ set floorplan(gap_density) 25
 set floorplan(gap_width) 120
 set floorplan(mouth_reach) 30
 set floorplan(mouth_density) 30
-set floorplan(band_density) {}
+# Share of a band's area, in percent, that a partial blockage leaves open
+# to global placement, which fills the rest to its own density. With the
+# mask fence the placed south margin read 43.3% of its 40% (run m34a3). At
+# 65% it read 32.8%, with 282 gcell edges over at the global route and
+# +0.044 ns after its repair (run h65s3); at 70% 32.1%, 351 edges and
+# -0.083 ns; at 38% 20.2%, with the north margin at 31.6% and 1,369 edges.
+set floorplan(band_density) {south_margin 65}
 set floorplan(tap_master) sky130_fd_sc_hd__tapvpwrvgnd_1
 set floorplan(pin_layers) {met3 met2}
 set floorplan(clock_pin_offset) 20
