@@ -9,7 +9,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/sky130hd
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
-CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+KIT_CELL_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+CELL_LEF := $(LAYOUT)/lef/sky130_fd_sc_hd_merged.lef
 MACRO_LEFS := $(foreach macro,$(MACROS),$(LAYOUT)/lef/$(macro).lef)
 LAYOUT_SRAM_LIBS := $(foreach macro,$(MACROS),$(LAYOUT)/lib/$(macro)_TT_1p8V_25C.lib)
 LAYOUT_LIBS = $(SC_LIB_SLOW) $(LAYOUT_SRAM_LIBS)
@@ -35,6 +36,12 @@ LAYOUT_COMMON = flow/settings.tcl flow/macros.tcl flow/checks.tcl flow/rc.tcl \
 # so that antenna repair and sign-off both see the nets into the SRAMs
 SRAM_GATE_AREA := 0.06
 
+# List the contacts on the set flops' SET_B ports that the kit's cell LEF
+# leaves out (flow/cell_lef.py)
+$(CELL_LEF): $(KIT_CELL_LEF) flow/cell_lef.py
+	@mkdir -p $(@D)
+	@python3 flow/cell_lef.py $< $@
+
 $(LAYOUT)/lef/%.lef: $(SRAM_DIR)/lef/%.lef flow/sram_lef.py
 	@mkdir -p $(@D)
 	@python3 flow/sram_lef.py $< $@ $(SRAM_GATE_AREA)
@@ -48,7 +55,7 @@ $(LAYOUT)/lib/%.lib: $(SRAM_DIR)/lib/%.lib
 # Run layout script $(2) for stage $(1), writing outputs $(4), when the hash
 # of its script, the common settings or its inputs $(3) changes
 define layout_stage
-$(LAYOUT)/$(1).sha: $(3) $$(LAYOUT_SRAM_LIBS) $$(MACRO_LEFS) FORCE
+$(LAYOUT)/$(1).sha: $(3) $$(LAYOUT_SRAM_LIBS) $$(MACRO_LEFS) $$(CELL_LEF) FORCE
 	$$(call stamp,$$(LAYOUT_ENV),flow/$(2).tcl $$(LAYOUT_COMMON) $(3))
 
 $(4) &: $(LAYOUT)/$(1).sha
@@ -109,7 +116,7 @@ floorplan-check-test: export TECH_LEF := $(TECH_LEF)
 floorplan-check-test: export CELL_LEF := $(CELL_LEF)
 floorplan-check-test: export MACRO_LEFS := $(MACRO_LEFS)
 floorplan-check-test: export CHECK_ITEMS := macros
-floorplan-check-test: $(MACRO_LEFS)
+floorplan-check-test: $(MACRO_LEFS) $(CELL_LEF)
 	@mkdir -p $(LAYOUT)/logs
 	@echo "floorplan check: good macro rows must pass"
 	@CHECK_DEF=tests/cases/floorplan_rows.def $(FLOORPLAN_CHECK) > $(LAYOUT)/logs/check_rows.log 2>&1 \
