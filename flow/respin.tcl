@@ -193,6 +193,22 @@ proc take_cell {group kind} {
     return $cell
 }
 
+# The free cell of a kind in a group nearest a point, or an empty string.
+# The legalizer can place a group's cells far from its tie cell: for the
+# diffuse register the tie stood about 25 um away and the group's first
+# inverter about 85 um, and the net read 0.54 ns of slew against 0.5 ns
+# (run r37).
+proc nearest_free {group kind xy} {
+    set best {}
+    foreach cell [free_cells $group $kind] {
+        set gap [manhattan $xy [centre $cell]]
+        if {$best eq "" || $gap < [lindex $best 0]} {
+            set best [list $gap $cell]
+        }
+    }
+    return [lindex $best 1]
+}
+
 # Connect a pin, noting the nets that lose or gain it
 # Kept cells and nets refuse new connections, so each is released here and
 # kept again at the end.
@@ -308,7 +324,7 @@ proc chain_stops {start loads parity first_span} {
     set cost {}
     set previous {}
     dict for {group xy} $nodes {
-        set gap [span_of [list $start $xy]]
+        set gap [span_of [list $start [centre [nearest_free $group inverter $start]]]]
         if {$gap <= $first_span} {
             dict set cost $group,1 [expr {$gap + $respin(stop_cost)}]
         }
@@ -380,12 +396,17 @@ proc carry {net loads parity name {last {}}} {
     set stops [chain_stops $start $loads $parity $first_span]
     set carried $net
     set k 0
+    set here $start
+    set points [list $start]
     foreach group $stops {
         incr k
-        set repeater [take_cell $group inverter]
+        set repeater [nearest_free $group inverter $here]
         if {$repeater eq ""} {
             error "respin: group [describe $group $start] has no free inverter left for [$net getName]"
         }
+        lappend ::claimed $repeater
+        set here [centre $repeater]
+        lappend points $here
         if {$k == [llength $stops] && $last ne ""} {
             set repeated [new_net $last]
         } else {
@@ -399,7 +420,7 @@ proc carry {net loads parity name {last {}}} {
             {*}[centre $repeater] [$repeated getName]]
         set carried $repeated
     }
-    set points [concat [list $start] [lmap group $stops {lindex [dict get $groups $group] 2}] $loads]
+    set points [concat $points $loads]
     set length 0.0
     for {set i 1} {$i < [llength $points]} {incr i} {
         set length [expr {$length + [manhattan [lindex $points $i-1] [lindex $points $i]]}]
@@ -594,7 +615,10 @@ global_route -end_incremental
 lassign [split $route(signal_layers) -] bottom top
 set drc_report $out/reports/respin_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+# Cure antennas with metal alone, since a diode would be a new cell: run
+# r37's respin took one in place of a filler
+detailed_route -output_drc $drc_report -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1 \
+    -bridge_antennas
 set markers 0
 if {[file exists $drc_report]} {
     set file [open $drc_report]
