@@ -238,14 +238,42 @@ proc connect {inst pin net} {
         [expr {$old eq "NULL" ? "-" : [$old getName]}] [$net getName]]
 }
 
+# Return the scan data pins behind a repeater and the repeaters after it,
+# each with whether an odd count of inverters lies on the way
+proc scan_behind {inst inverted depth} {
+    set found {}
+    if {[regexp {__(inv|clkinv)} [[$inst getMaster] getName]]} {
+        set inverted [expr {!$inverted}]
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {$load eq $output || ![$load isInputSignal]} {
+                continue
+            }
+            set next [$load getInst]
+            if {[[$load getMTerm] getName] eq "SCD"} {
+                lappend found [list $load $inverted]
+            } elseif {$depth < 6 && [regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [[$next getMaster] getName]]} {
+                lappend found {*}[scan_behind $next $inverted [expr {$depth + 1}]]
+            }
+        }
+    }
+    return $found
+}
+
 # Take the pins that a net feeds in the logic, leaving scan data pins on
 # the net
-# A buffer that repair put on the net moves with the logic, so the scan
-# data pins that it also drives are joined to the net itself, which keeps
-# the chain's order and its ungated value (run r19: rebuffer114321 on bit
-# 21). An inverter that drives scan data would change the chain's polarity
-# that way, and stops the stage.
+# A repeater that repair put on the net moves with the logic, so the scan
+# data pins that it or the repeaters after it drive are carried from the
+# net itself, through spare inverters where they lie far, which keeps the
+# chain's order and its ungated value (run r19: rebuffer114321 on bit 21;
+# run r38: a pair of inverters on bit 22). Behind an odd count of
+# inverters that would change the chain's polarity, and stops the stage.
 proc logic_sinks {net} {
+    global respin
     set sinks {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
@@ -253,19 +281,14 @@ proc logic_sinks {net} {
         }
         set inst [$iterm getInst]
         if {[regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [[$inst getMaster] getName]]} {
-            foreach output [$inst getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    foreach load [[$output getNet] getITerms] {
-                        if {[[$load getMTerm] getName] ne "SCD"} {
-                            continue
-                        }
-                        if {[regexp {__(inv|clkinv)} [[$inst getMaster] getName]]} {
-                            error "respin: inverter [$inst getName] on [$net getName] drives scan data too"
-                        }
-                        connect [$load getInst] SCD $net
-                        puts "respin: scan data of [[$load getInst] getName] taken from [$net getName] ahead of [$inst getName]"
-                    }
+            foreach entry [scan_behind $inst 0 1] {
+                lassign $entry load inverted
+                set flop [$load getInst]
+                if {$inverted} {
+                    error "respin: scan data of [$flop getName] lies behind an odd count of inverters on [$net getName]"
                 }
+                connect $flop SCD [carry $net [list [centre $flop]] 0 $respin(scan_repeat_net)]
+                puts "respin: scan data of [$flop getName] taken from [$net getName] ahead of [$inst getName]"
             }
         }
         lappend sinks $iterm

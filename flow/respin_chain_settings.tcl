@@ -12,3 +12,7 @@ set respin(weak_first_span) 30.0
 # 1 mm from the handshake on run r24's routed design, and the take net read
 # 1.42 ns of slew at the mux.
 set respin(take_repeat_net) {u_apb.status_take_repeat\[%d\]}
+
+# Nets of the chains that carry a product bit's ungated value to scan data
+# pins that repair's repeaters fed, where the pins lie past a stretch
+set respin(scan_repeat_net) {u_array.scan_repeat\[%d\]}
