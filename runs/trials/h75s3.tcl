@@ -1,0 +1,2 @@
+# The flow with 75% of the south margin open to placement
+set floorplan(band_density) {south_margin 75}
