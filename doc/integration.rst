@@ -5,8 +5,8 @@ Morwong-TNL is delivered as one hard block for the SoC's top level, in two
 revisions with the same outline, pins and supply. These notes give what you
 need to place it, feed it and connect it. Figures come from the routed
 design of run r22 (release 1.3), except where release 2.0's run r29 or
-release 2.1's run r33 is named. Release 2.1 places every signal pin from
-release 2.0's pin file, so its pins are release 2.0's. Release 2.0 keeps
+release 2.2's run r38 is named. Releases 2.1 and 2.2 place every signal pin
+from release 2.0's pin file, so their pins are release 2.0's. Release 2.0 keeps
 release 1.3's outline, supply pins, met5 tracks and each signal pin's side,
 layer and edge range, but the pin placer, run on release 2.0's netlist, put
 210 of the 237 signal pins at other places along their edge ranges, up to
@@ -154,12 +154,12 @@ Clocks and resets
 ``clk`` (12.0 ns in the 83.3 MHz grade, 10.0 ns in the 100 MHz grade) and
 ``pclk`` (20.0 ns) are asynchronous. The block's clock tree starts at the
 ``clk`` pin at the northwest corner, so route the SoC's clock generator
-output there. On the parasitics that sign-off extracts from release 2.1's
-routed design (run r33), the clock reaches its last sink 3.17 ns after the
-pin at ss, 1.83 ns at tt and 1.24 ns at ff, and the skew over all sinks is
-0.42 ns at ss, 0.29 ns at tt and 0.20 ns at ff; the slowest clock pin reads
-0.190 ns of slew at ss and 0.111 ns at tt. ``pclk`` reaches its last sink
-1.84 ns after its pin at ss, with 0.32 ns of skew. The figures are the same
+output there. On the parasitics that sign-off extracts from release 2.2's
+routed design (run r38), the clock reaches its last sink 3.16 ns after the
+pin at ss, 1.82 ns at tt and 1.23 ns at ff, and the skew over all sinks is
+0.33 ns at ss, 0.23 ns at tt and 0.16 ns at ff; the slowest clock pin reads
+0.185 ns of slew at ss and 0.109 ns at tt. ``pclk`` reaches its last sink
+1.98 ns after its pin at ss, with 0.21 ns of skew. The figures are the same
 in both grades, since the tree does not depend on the period. The mean
 arrival at the port registers was 2.87 ns at ss in release 1.2; it was not
 measured again.
@@ -180,10 +180,10 @@ Every input is driven by a ``buf_2`` and every output loaded with 15 fF in
 the block's constraints. The budgets are the external delays that the
 block's timing allows, against the clock of each interface. The 100 MHz
 grade's figures are given where they differ from the 83.3 MHz grade's.
-Release 2.1 is laid out to them but misses 10.0 ns inside the block by 0.143
-ns, on six paths from and to the microcode SRAM (see the README); the ports
-meet these budgets in both grades, and the block closes every mode at 10.5
-ns:
+Release 2.2 is laid out to them but misses 10.0 ns inside the block by 0.085
+ns, on three paths from and to the microcode SRAMs (see the README); the
+ports meet these budgets in both grades, and the block closes every mode at
+10.5 ns:
 
 ============================= ======= ================ ========== ==========
 Ports                         Clock   func             capture    shift

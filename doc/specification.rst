@@ -43,7 +43,7 @@ core clock, the stream budgets, which stay the same share of the period, and
 the bound on the resets and the clock crossings, which is one core period.
 The layout is built to the 100 MHz constraints, which are the tighter in
 every budget, and signed off under both. Hold does not depend on the period.
-Release 2.1 meets the 83.3 MHz grade's budgets and misses 10.0 ns by 0.143
+Release 2.2 meets the 83.3 MHz grade's budgets and misses 10.0 ns by 0.085
 ns at ss in mission mode; every mode of both revisions closes at 10.5 ns
 (the README gives the figures).
 

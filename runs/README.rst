@@ -312,6 +312,36 @@ s33          routed     -2.536    2,344      0           r32 with the south marg
                         (ECO)                            load and fanout violations left after the ECO stage; stopped
 r33          signoff    -0.186    157        0           Release 2.1 (r32 with the take signal's driver sized and spare
                         (fix)                            groups beside it), from an empty folder
+r34          routed     -0.911    4,147      1,619       Release 2.2's RTL on release 2.1's flow (seed 1): the mask
+                        (GR)                 (stopped)   registers in channel A by bank 1; the ECO stage stopped on
+                                                         congestion (GRT-0232)
+m34s2..s5    route      -6.872,   16,521,    not run     r34 on placement seeds 2 to 5 (runs/trials/m34s2.tcl to
+                        -1.199,   5,093,                 m34s5.tcl)
+                        -2.971,   11,790,
+                        -10.927   21,191
+m34a1..a3    route      -0.698,   688,       not run     The mask registers fenced in the slot while placing, seeds 1
+                        -1.744,   736,                   to 3
+                        -0.035    171
+m34b1        route      -0.411    5,618      not run     The fence over the slot's west half, seed 1
+r35          routed     -0.094    171        0           m34a3 from an empty folder (commit 37ae551): placed south
+                        (fix)                            margin 43.3%; the last-fix stage stopped on 2 slew violations
+f9..f11      fix stage  not read  171        44 shorts,  r35's ECO database, no room made where a freed cell would
+                                             DRT-0073    shift past 40 um (runs/trials/fix_room_undo.patch)
+h38s3, s1    route      -0.404,   1,369,     not run     38% of the south margin open to placement, seeds 3 and 1
+                        -0.789    929
+h65..h80s3   route      -1.090,   282,       not run     65%, 70%, 75% and 80% of the south margin open to placement
+                        -1.112,   351,
+                        -0.340,   233,
+                        -1.783    444
+r36          signoff    -0.361    282        0           Commit 4c6d123 from an empty folder: sign-off's DRC failed
+                        (fix)                            on four ct.1_b markers in two set flops
+r37          signoff    -0.151    46         0           Commit ec69416, the set flops' contact listed: base OPEN on
+                        (fix)                            goals and 10.0 ns; both respins failed on slew and a diode
+r38          signoff    -0.151    46         0           Commit 758c624, the respin's chains measured to their
+                        (fix)                            inverters: base as r37; the respin's scan chain 1 open at
+                                                         lane 2's product bit 22
+r39          signoff    -0.151    46         0           Release 2.2 (commit 8135620), from an empty folder
+                        (fix)
 ============ ========== ========= ========== =========== ====================================================================
 
 Records
@@ -369,4 +399,5 @@ Record                         Decided
 ``row_update.rst``             The row update's RTL at the global route on both seeds, its routes and the ECO length limit
 ``fix_stage.rst``             The last-fix stage's far moves, and the trials that keep its fixes in place
 ``r33.rst``                    Release 2.1's runs r31 to r33, seed 2's congestion at the west edge, and both revisions' sign-off
+``r39.rst``                    Release 2.2's runs r34 to r39: the mask fence, the south margin's blockage, the set flops' contact, the respin's chains
 ============================== ==================================================

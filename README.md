@@ -11,10 +11,139 @@ revisions: the base (revision 0) and a metal-only respin (revision 1) that
 zeroes the specular term of a light whose diffuse dot product is not
 positive and adds a sticky color-saturation flag to STATUS bit 3.
 
-Release 2.1 is the latest release. It mends four faults of the RTL
-against its documents and is laid out again in release 2.0's outline and
-pins. It meets timing at 83.3 MHz and misses 10.0 ns by 0.14 ns, and the
-die area stays open in both grades, as given below.
+Release 2.2 is the latest release. It copies merged state rows two cycles
+a row again and is laid out again in release 2.0's outline and pins. It
+meets timing at 83.3 MHz and misses 10.0 ns by 0.085 ns, and the die area
+stays open in both grades, as given below.
+
+## Release 2.2
+
+Release 2.2 is commit 8135620. Its worktree with an empty build folder ran
+`make signoff SIGNOFF_ARGS=--record` (run r39, `runs/r39.rst`): synthesis,
+the layout of the base at 10.0 ns on placement seed 3, its sign-off under
+both grades' limits, the own checks, the respin, its sign-off under both
+grades and own checks, the layer comparison, the views of both revisions and
+the period scan. make printed `signoff: every step passed`; its exit status was not captured. Commits after 8135620 change documents,
+records and the list of open items only. SRAM timing rests on the kit's
+typical-only views, so every figure that involves the macros is an
+estimate.
+
+![Routed layout](doc/images/r39_layout.png)
+
+The routed base of run r39 (release 2.2), in release 2.0's arrangement on
+placement seed 3: the banks in the west and east columns, the microcode
+SRAMs in a centre column over the logic slot, and the input and output
+buffers beside the slot. The written-row mask registers were fenced in the
+slot's north-west part while placing.
+
+| Target | Requirement | Base, 83.3 MHz | Respin, 83.3 MHz | Base, 100 MHz | Respin, 100 MHz | Source |
+|---|---|---|---|---|---|---|
+| Core clock, ss 1.60 V 100 C | setup slack >= 0 at 12.0 ns, or at 10.0 ns | +0.920 ns (func), +5.192 ns (capture, shift) | +0.920 ns, +5.192 ns | -0.085 ns (func, 3 of 15,615 endpoints, missed), +3.192 ns (capture, shift) | -0.082 ns (func, 3 of 15,621, missed), +3.192 ns | sign-off |
+| Hold, every corner | slack >= 0 | +0.097 ns at ff | +0.096 ns | +0.097 ns | +0.096 ns | sign-off |
+| Respin's paths at 10.0 ns, flow's extraction | >= 0.2 ns (review J4) | | | | exponent +0.656 ns, diffuse copies +0.662 ns, flag +2.452 ns | respin stage |
+| Merge of a written row | two cycles a row (review R2) | 894 cycles for seven 64-row versions | the same | the same | the same | bench `versions` |
+| Position-only latency | <= 26 cycles | 24 cycles | 24 cycles | 24 cycles | 24 cycles | bench `latency` |
+| Position-only throughput | <= 16.8 lane cycles | 16.0 (4.00 cycles at LANES 4) | 16.0 | 16.0 | 16.0 | bench `workload` |
+| Two-light throughput | <= 100.8 lane cycles | 97.5 (24.37 cycles at LANES 4) | 97.5 | 97.5 | 97.5 | bench `workload` |
+| Output stalls at LANES 4 | 0 cycles for 1 or 2, at most n + 1 for n | met for n of 1 to 10 at every offset | met | met | met | bench `backpressure` |
+| Clock insertion | <= 3.5 ns | 3.16 ns at ss | as the base | 3.16 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock skew | <= 0.7 ns | 0.33 ns at ss | as the base | 0.33 ns at ss | as the base | clock check on sign-off's parasitics |
+| Clock-pin slew | <= 150 ps at tt, 0.2 ns at ss | 109 ps at tt, 185 ps at ss | as the base | 109 ps, 185 ps | as the base | clock check on sign-off's parasitics |
+| Cells | about 38,000 | 31,388 at LANES 4 | 31,290 | as at 83.3 MHz | as at 83.3 MHz | synthesis |
+| Outline | 4:3 | 2,090.7 x 1,566.7 um (1.334) | the same | the same | the same | floorplan check |
+| Starting utilization | 46% | 28.1% (missed) | the same | the same | the same | floorplan check |
+| Die area | <= 2.85 mm2 | 3.276 mm2 (missed) | the same | the same | the same | sign-off goal |
+| Signal layers | met1 to met4 | met1 to met4, met5 supply only | the same | the same | the same | floorplan check, sign-off |
+| Static IR drop | <= 3% per rail | 0.31% (VPWR), 0.29% (VGND) | 0.31%, 0.29% | 0.38%, 0.34% | 0.38%, 0.34% | sign-off |
+| Power on the bench's workload | | 121.0 mW | 121.0 mW | 134.5 mW | 134.5 mW | sign-off |
+| Spare cells | 3% of cell area, 100 um reach | 3.05%, farthest cell 82.7 um | the respin's cells from the spares | as at 83.3 MHz | as at 83.3 MHz | spare check |
+| Scan | full scan, 8 chains | 8 chains shift correctly | 8 chains shift correctly | the same | the same | scan check |
+| Slew, capacitance | within limits | within limits at every corner | within limits | within limits | within limits | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | sign-off |
+| Band densities | channels <= 65%, slot <= 70%, margins <= 40% | channel A 60.7%, channel B 61.8%, slot 66.1%, south margin 35.7%, north margin 28.3% | as the base | as the base | as the base | floorplan check on the routed design |
+| Equivalence | final netlist = own RTL | proved | proved (patched RTL) | the same netlist | the same netlist | equivalence, sign-off `equiv`, `rtl` |
+| Metal-only respin | no change below mcon, no cell added or moved | | 0 cells added, moved or resized, 61 nets touched; nothing below mcon changed | | as at 83.3 MHz | layer comparison, sign-off `frozen` |
+
+All four configurations end SIGNOFF OPEN, not PASS, so the block is not
+signed off. The 83.3 MHz grade's two are open only on the outline. The
+100 MHz grade's two are open on the outline and on setup in mission mode
+at ss, by 0.085 ns in the base and 0.082 ns in the respin against release
+2.1's 0.143 ns, and both revisions close every mode at 10.5 ns (`make
+period-scan`). The floorplan check on the routed design passes every band.
+Each miss is listed in `signoff/pending` with its figure.
+
+The paths that miss 10.0 ns run from context 0's row register through the
+issue decision into `ucode_lo`'s chip select (-0.085 ns), and from
+`ucode_hi`'s read data, taken after the falling edge, into the row
+registers of contexts 1 and 0 (-0.080 and -0.077 ns) (`runs/r39.rst`).
+
+| Figure | Release 2.1 (r33) | Release 2.2 (r39) |
+|---|---|---|
+| Cells after synthesis | 30,916 | 31,388 |
+| Global route, gcell edges over | 157 | 46 |
+| Setup at ss after the last fixes, flow's extraction, 10.0 ns | -0.186 ns | -0.151 ns |
+| Setup at ss, sign-off, 100 MHz limits | -0.143 ns | -0.085 ns |
+| Setup at ss, sign-off, 83.3 MHz limits | +0.857 ns | +0.920 ns |
+| Standard cells, routed | 549,089 um2 | 571,648 um2 |
+| Power on the bench's workload, 83.3 MHz | 119.6 mW | 121.0 mW |
+| South margin on the routed design | 43.0% | 35.7% |
+| Shortest period at which both revisions close | 10.5 ns | 10.5 ns |
+
+What release 2.2 changes (`runs/r39.rst`):
+
+- A merge copies rows in pairs again: two reads from the delta slot, then
+  their two writes to the base, two cycles a row while port 0 is otherwise
+  free. A row whose write finds port 0 taken by a parser write or a
+  constant read is held, up to two rows, and written in the next free
+  cycle, so state packets and empty draws still never wait for a merge
+  (specification, State). Seven 64-row merges with the command stream idle
+  now end 894 cycles after the waiting vertex leaves, against about 1,340
+  in release 2.1. The `versions` run times them (case `merge_rate`), and
+  the check failed on release 2.1's RTL. The second hold slot adds 135
+  registers.
+- Global placement fences the 512 written-row mask registers in a box in
+  the slot's north-west part and drops the fence once placed. Left free on
+  the new netlist, the cluster settled by bank 1 or bank 2 on five seeds,
+  and the global route overflowed 4,147 to 21,191 gcell edges, mostly on
+  its lookups. The flow moves to placement seed 3.
+- A partial blockage leaves 65% of the south margin's area to the placer,
+  since the fence pushed logic south (43.3% after placement). The routed
+  design now keeps every band within its limit.
+- The layout reads a copy of the cell LEF that lists a contact on the
+  SET_B port of the scan flops with set, which the kit's LEF leaves out.
+  The router's own contact beside it made a cut longer than the DRC deck
+  allows (run r36).
+- The respin measures its chains to the spare inverter that it takes, not
+  to the group's tie cell, and cures antennas with metal alone. On run
+  r37 a chain's first stretch was 85 um and its net over the slew limit,
+  and the antenna cure put in a diode. It also carries a product bit's
+  ungated value to scan data pins that repair's repeaters fed up to six
+  deep, where it looked one buffer deep before: on run r38 a pair of
+  inverters on bit 22 left a scan chain of the respin open.
+
+What stays open:
+
+- 10.0 ns: missed by 0.085 ns in both revisions in mission mode at ss,
+  listed for both revisions of the grade in `signoff/pending`.
+- The die area and the starting utilization, as in release 2.0.
+- The flow closes on one placement draw (seed 3 with the fence); other
+  seeds were judged at the global route only.
+- Channel B (61.8% of 65%) and channel A (60.7%) sit within five points
+  of their limits, the slot (66.1% of 70%) within four.
+- Sign-off's mutant run catches 29 of 30 mutants in the base and 28 in
+  the respin. The survivors are release 2.0's: mutant 18 in the
+  sequencer's write-slot lookup (both revisions) and mutant 16 in the
+  multiplier's underflow test (the respin's draw), proved equal to the RTL
+  (`make mutant-16`).
+
+Scripts and patches that the layout no longer needs stay in the tree
+outside the build and CI: `runs/trials/capture_clock_delay.patch` runs on
+the last-fix stage at commit 134ac0e (release 2.0), `runs/trials/row_faces.patch`
+(review K1) at commit 384e7ba, and `runs/trials/fix_room_undo.patch`, a
+last-fix trial that was not kept, at commit 37ae551. `make
+sequencer-equivalence` proves the sequencer equal to release 2.0's at
+commit 384e7ba; from commit ff48e57 on the sequencer differs by design,
+and the target fails as it must.
 
 ## Release 2.1
 
