@@ -115,7 +115,7 @@ reference:
 
 # Continuous integration: each step in turn, and those that need the
 # placed design only once placement has passed
-CI_STEPS := reference bench respin-bench reset-known reset-known-test place equivalence gate-copies-test early floorplan floorplan-test scan scan-test
+CI_STEPS := reference bench respin-bench bench-lanes2 bench-lanes2-test reset-known reset-known-test place equivalence gate-copies-test early floorplan floorplan-test scan scan-test
 ci:
 	@failed=""; passed=0; placed=1; \
 	for step in $(CI_STEPS); do \
@@ -128,7 +128,7 @@ ci:
 	        scan-test) target=scan-check-test ;; \
 	        *) target=$$step ;; \
 	    esac; \
-	    if [ $$step != reference ] && [ $$step != bench ] && [ $$step != respin-bench ] && [ $$step != place ] && [ $$step != floorplan-test ] && [ $$step != reset-known ] && [ $$step != reset-known-test ] && [ $$placed = 0 ]; then \
+	    if [ $$step != reference ] && [ $$step != bench ] && [ $$step != respin-bench ] && [ $$step != bench-lanes2 ] && [ $$step != bench-lanes2-test ] && [ $$step != place ] && [ $$step != floorplan-test ] && [ $$step != reset-known ] && [ $$step != reset-known-test ] && [ $$placed = 0 ]; then \
 	        echo "=== ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue; \
 	    fi; \
 	    if $(MAKE) --no-print-directory $$target; then \

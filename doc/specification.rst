@@ -1130,7 +1130,23 @@ With LANES 4 the runs measure a position-only latency of 24 cycles, 4.00
 cycles per position-only vertex and 24.37 cycles per two-light vertex.
 Line and branch coverage of the RTL over all runs are 99.5% and 99.2%. The
 sign-off mutant draw catches 29 of 30 mutants over all modules and 20 of 20
-in control logic. The one survivor holds an input bit of an exponent
+in control logic. Coverage and the mutant draw are of the LANES 4 design,
+which holds none of the logic that only LANES 2 builds.
+
+The same runs are made at LANES 2, on a copy of the package with
+``LANES = 2``, in the four-state simulator, and each must show CONFIG
+reading 2 lanes. They are the only runs of the array's two-pass logic
+(the held words 2 and 3, the second pass of the operand registers and the
+partial-sum adder) and of the sequencer's issue every second cycle.
+Backpressure is not run at LANES 2: its stall part holds the output-stall
+limits, which are stated for LANES 4 only, and it fails at any other LANES
+value. The eleven other runs pass and measure a position-only latency of 25
+cycles, 8.00 cycles per position-only vertex and 34.93 cycles per
+two-light vertex. Two one-line faults of the second-pass operand registers,
+each alone, fail the latency run at LANES 2: without the B operand of the
+second pass the output beats are unknown, and with bit 26 of the held word
+2 dropped its parity check fails on good data. The respin's runs at
+revision 1 are not made at LANES 2. The one survivor holds an input bit of an exponent
 compare in the output unit whose result depends only on two other bits, so
 no input can show it.
 

@@ -759,7 +759,8 @@ The test command, which `.ci/run` calls, is:
 
 It runs the reference model on the test cases at both revisions, the
 sign-off command's lock, design, bench, mutant and coverage checks, the
-respin's bench, the four-state reset checks, the layout flow through
+respin's bench, the bench at LANES 2 (with a test that two faults of the
+array's second-pass operands fail it), the four-state reset checks, the layout flow through
 detailed placement, an equivalence check of the placed netlist against the
 RTL, a test of the equivalence job's folding of clock gate copies, the
 early sign-off on the placed design under both grades and the floorplan and scan checks,
@@ -787,6 +788,7 @@ Other targets:
 | `make period-scan` | Setup of both revisions at periods from 10.0 to 12.0 ns on sign-off's parasitics of the 100 MHz grade, and the shortest period at which every mode closes |
 | `make placed-timing` | Slow-corner timing of the placed design in every mode |
 | `make reference` | The reference model against every test case at both revisions |
+| `make bench-lanes2` | The bench runs at LANES 2 in the four-state simulator, on a copy of the package; `make bench-lanes2-test` shows them failing on two faults |
 | `tb/run.sh` | Every bench run in Verilator, outside the sign-off command |
 
 `build/` holds every output. Make it a link to a cache folder before the
